@@ -108,3 +108,23 @@ control merge                              1
 TX restripe and FIFO write                 2
 total                                      22 of 24
 =========================================  ===============
+
+Shared modules
+--------------
+
+=================  ==============================================================
+Module             Use
+=================  ==============================================================
+lnk_sync           two-flop synchronizer of a level or a Gray-coded value
+lnk_reset_sync     reset synchronizer, asserted at once and released after two edges
+lnk_clock_gate     regional clock gate around the kit's integrated clock gate cell
+lnk_sram_256x128   single-port 256 x 128 SRAM, read data in the next cycle
+lnk_crc8           CRC-8 of a control block's P[55:0], combinational
+lnk_crc32_step     one block's step of the frame CRC-32, combinational
+lnk_ring_stage     one ring node's register stage, hop count and register port
+=================  ==============================================================
+
+``lnk_ring_stage`` gives its node the register address of a served access in
+``address``, which holds from the command word on. ``read_data`` must be the
+register's value for that address, as combinational logic, and is placed in
+the data word. A write gives a one-cycle ``write_strobe`` with ``write_data``.
