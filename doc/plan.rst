@@ -1,6 +1,232 @@
 Chaffinch-LNK plan
 ==================
 
+Chaffinch-LNK is one port of the storage-fabric HBA. It joins four SerDes
+lanes of 25.78125 Gb/s with 64b/66b coding to a 128-bit AXI4-Stream interface
+in each direction, with eight virtual lanes (VLs), per-VL credits, link-level
+retry and lane-width downgrade. What is seen at its ports and registers is
+defined in the specification (Chaffinch-LNK interface). The limits named here
+are the specification's and the Chaffinch-LNK requirements'.
+
+The design is built in ASAP7 as two levels. The lane partition ``lnk_lane`` is
+hardened once and placed four times as ``u_lane0`` to ``u_lane3``. It contains
+one lane's receive front end, deskew buffer, transmit FIFO and back end, and
+its ring node. The top level ``lnk_top`` contains the RX and TX restripe, the
+framer and parser, the eight VL buffers and the replay buffer in 18 SRAMs, the
+credit and sequence state, the link controller, the top's ring node and the
+six regional clock gates. The core clock runs at 1.0625 GHz (941 ps).
+
+Each cell area, flop count and outline below that rests on a cell count is an
+estimate from the planned sizes (about 18,000 cells and 3,000 um2 of cells for
+each level's logic). The first synthesis has not run yet, and its counts will
+replace these figures. Figures marked (est.) are of this kind.
+
+Rates and throughput
+--------------------
+
+A lane carries one 66-bit block in each SerDes word. rx_clk and tx_clk run at
+the block rate, and no gearbox is needed. At x4 a row of four blocks holds two
+128-bit beats. The core datapath moves one beat a cycle, which gives it 36% of
+headroom over the line at x4.
+
+=================================  ==========================  ==============
+Quantity                           Arithmetic                  Value
+=================================  ==========================  ==============
+block rate per lane                25.78125 Gb/s / 66          390.625 MHz
+block period, rx_clk and tx_clk    1 / 390.625 MHz             2.56 ns
+beat period at x4                  2.56 ns / 2                 1.28 ns
+core cycles per beat at x4         1.28 ns / 0.941 ns          1.36
+core cycles per beat at x2         2.56 ns / 0.941 ns          2.72
+core cycles per beat at x1         5.12 ns / 0.941 ns          5.44
+payload rate at x4                 128 bit / 1.28 ns           100 Gb/s
+core datapath rate                 128 bit / 0.941 ns          136 Gb/s
+headroom at x4                     1.36 - 1                    36%
+=================================  ==========================  ==============
+
+Throughput is counted on the lanes. ``rx_cycles_per_beat`` and
+``tx_cycles_per_beat`` are the core cycles per two blocks carried at x4 during
+the sustained workload, with SKIP and FILL blocks not counted, printed with
+two decimals. A saturated line gives 1.36, which is the requirements' figure.
+FILL blocks are left out because they carry nothing and are sent only when
+less than a row is ready, which never happens on a saturated line. Control
+blocks count as carried, since framing cannot raise the line rate.
+
+The host sees the framing too. A frame of L beats costs 2L data blocks, one
+START and one TERMINATE, and the host-side figure is (L + 1) / L of the lane
+figure, 129/128 x 1.36 = 1.37 for 128-beat frames. The testbench prints both.
+The ALIGN row sent every 16,384 rows takes 0.006% of the line and is not
+corrected for.
+
+Clocks, resets and modes
+------------------------
+
+====================  ============================  ========  ================  =========  =====
+Clock                 Enters the top                Period    Domain            Insertion  Skew
+====================  ============================  ========  ================  =========  =====
+core_clk              north edge, centre            941 ps    link controller,  450 ps     100 ps
+                                                              six regions       target,
+                                                                                600 max
+rx_clk0 to rx_clk3    south edge, under lane N      2.56 ns   lane N's front    350 ps     80 ps
+                                                              end and deskew
+                                                              write side
+tx_clk                south edge, centre            2.56 ns   transmit back     600 ps     100 ps
+                                                              ends
+ring_clk              west edge                     10 ns     ring nodes        600 ps     100 ps
+====================  ============================  ========  ================  =========  =====
+
+Insertion and skew are limits at the slow corner (SS, 0.63 V, 100 C) with OCV.
+The clocks are asynchronous to each other. Each crossing uses one of the forms
+below, and its paths carry ``set_max_delay`` of one core period (941 ps) with
+the hold check removed. The bound keeps the bits of a Gray-coded pointer
+within one core cycle of each other, which prevents the reading side from
+sampling two changed bits.
+
+===========================  =====================  ============================
+Crossing                     Direction              Form
+===========================  =====================  ============================
+deskew buffer                rx_clkN to core_clk    Gray pointers, entries held
+                                                    stable until read
+transmit FIFO                core_clk to tx_clk     Gray pointers, entries held
+                                                    stable until read
+rx_pending, rx_locked        rx_clkN to core_clk    ``lnk_sync`` in the ungated
+                                                    link controller
+lane_enable                  core_clk to rx_clkN    ``lnk_sync``
+ring commands                ring_clk to core_clk   toggles through ``lnk_sync``,
+                                                    values held
+register copies              core_clk to ring_clk   request and acknowledge,
+                                                    data held under them
+===========================  =====================  ============================
+
+Each reset is synchronized inside every level that uses it by
+``lnk_reset_sync``, which asserts at once and releases after two edges of its
+clock. All other flops use synchronous reset, because the kit has no scan flop
+with an asynchronous reset. A region whose gate is stopped keeps its
+synchronized reset asserted until its clock returns, and takes the reset on
+its first edges after the gate opens. The core reset itself opens every gate.
+
+The longest sequence that a reset must cover is the core reset reaching a
+stopped region: two synchronizer edges, one edge to set the enable flop, one
+for the gate to pass, and one synchronous reset edge. These five edges take
+4.7 ns in the functional mode and 50 ns at the 100 MHz shift clock. The ring
+reset needs three edges of ring_clk, 30 ns. With one period of phase added,
+every case stays within 60 ns, well inside the specification's minimum of
+100 ns.
+
+======  ===================  =======  =========  ==========================
+Mode    Clocks               scan_en  test_mode  Clock gates
+======  ===================  =======  =========  ==========================
+func    as above             0        0          driven by the link
+                                                 controller
+shift   every clock 100 MHz  1        1          open, through the SE pin
+======  ===================  =======  =========  ==========================
+
+Scan chains
+-----------
+
+Each chain stays in one clock domain. A partition has four chains, on
+scan_in[0] to scan_in[3] (rx_clk, tx_clk, core_clk and ring_clk in that
+order). Their pins are on the west edge for scan_in and the east edge for
+scan_out, as for the ring. The top joins the tx, core and ring chains from
+lane to lane through the channels. The reset synchronizers are not scanned.
+
+=====  ==========  ======================================================
+Chain  Clock       Flops, in chain order
+=====  ==========  ======================================================
+0..3   rx_clkN     lane N's receive front end and deskew storage
+4      tx_clk      transmit back ends of lanes 0 to 3
+5      ring_clk    ring nodes of lanes 0 to 3, then the top's ring node
+6      core_clk    core side of lanes 0 to 3, then the link controller
+7      core_clk    VL buffer region, then the replay and transmit region
+=====  ==========  ======================================================
+
+Lane partition
+--------------
+
+The receive front end runs on rx_clk. The SerDes word is registered at the
+input. One stage then holds block lock on the sync header with a 66-position
+slip shifter over two words and the 64-bit parallel descrambler. A second
+stage deletes SKIP blocks and writes the deskew buffer. The front end is
+therefore two rx_clk cycles.
+
+The deskew buffer holds ``DESKEW_DEPTH`` entries (24) of 66-bit blocks in
+flops, written in rx_clk and read in the lane's gated core clock. The core
+side registers the head block and a count of available blocks for the top, and
+registers the top's pop, so no combinational path crosses the partition edge.
+The core pops at most one row a cycle, faster than any lane delivers a block.
+The ±100 ppm offset of rx_clk therefore cannot fill the buffer, and needs no
+compensation beyond SKIP deletion.
+
+The early lane's entry is freed only after the late lane's write pointer has
+crossed the synchronizer and the row has been popped, about 4.7 ns. Three
+entries (7.7 ns) are reserved for this, which also covers the phase between
+the clocks. The deskew tolerance is therefore (DESKEW_DEPTH - 3) x 2.56 ns.
+One entry is 66 scan flops with a write-enable multiplexer and a share of the
+read multiplexer for each bit, about 36 um2 (est.).
+
+=============  ===================  =================  ========================
+DESKEW_DEPTH   Tolerance            Cells (est.)       Utilization in 56 x 90 um
+=============  ===================  =================  ========================
+16             13 x 2.56 = 33.3 ns  2,710 um2          53.8%
+24 (planned)   21 x 2.56 = 53.8 ns  3,000 um2          59.5%
+28             25 x 2.56 = 64.0 ns  3,140 um2          62.3%
+=============  ===================  =================  ========================
+
+A depth of 28 breaks the 60% utilization in the planned outline. The outline
+would then grow to about 57.2 by 91.6 um, which the top still holds (see
+Floorplan).
+
+The transmit side has an 8-entry FIFO, written in core_clk and read in tx_clk.
+The back end reads one block a cycle, sends SKIP when the FIFO is empty,
+scrambles the payload and registers the SerDes word. The ring node runs on
+ring_clk and holds the lane registers, the PRBS31 generator on the transmit
+word and the checker on the received word.
+
+=========  ==============================================================  ==============
+Domain     Main contents                                                   Flops (est.)
+=========  ==============================================================  ==============
+rx_clk     input and slip words, descrambler, block register, lock,        2,000
+           deskew storage (24 x 66 = 1,584), write pointer
+core_clk   transmit FIFO storage (8 x 66 = 528), head register and count,  650
+           pointers and synchronizers
+tx_clk     scrambler, SerDes word register, PRBS31 generator, read         200
+           pointer
+ring_clk   ring stage, lane registers and counter copies                   130
+=========  ==============================================================  ==============
+
+Top level
+---------
+
+The receive path is placed in the VL buffer region. The RX restripe takes one
+row a cycle from the active lanes through the lane map into a row buffer and
+gives two blocks a cycle to the parser. The parser checks CRC-8 on control
+blocks and CRC-32 over frames, and writes accepted frames cut-through into
+their VL buffer. The host read side picks a VL at frame boundaries and drives
+m_axis through an eight-way read select that is pipelined along the north
+band.
+
+The transmit path is placed in the replay and transmit region. s_axis enters a
+two-entry input stage, from which beats are written into the replay buffer.
+s_axis_tready is registered from the stage's occupancy, and the credit and
+room checks use the staged beat's registered TDEST, so no port path runs from
+an s_axis input to s_axis_tready. The framer reads frames from the replay
+buffer, adds START and TERMINATE, merges control blocks, and the TX restripe
+writes whole rows into the active lanes' FIFOs.
+
+===========  =========  =================================  =======================
+Memory       Instances  Organization                       Contents
+===========  =========  =================================  =======================
+VL buffer    16         two fakeram_256x128 per VL, A for  256 lines of 256 bits
+                        beat 0 and B for beat 1            (8 KB) per VL
+replay       2          as a VL buffer                     256 lines (8 KB)
+===========  =========  =================================  =======================
+
+Each SRAM is single-port. In even cycles the writer owns A and the reader owns
+B, and in odd cycles the reverse, with a one-beat skid register on each side
+to meet the phase. Both sides then move one beat a cycle. The SRAM's only
+Liberty view is typical (218 ps access), and the flow times it with a 10%
+derate. The read path from the clock to the read data register comes to about
+310 ps of the 941 ps cycle, an estimate on that model.
+
 Top-level units
 ---------------
 
@@ -108,6 +334,314 @@ control merge                              1
 TX restripe and FIFO write                 2
 total                                      22 of 24
 =========================================  ===============
+
+Core clock trunk
+----------------
+
+core_clk enters at the north-centre pin (x = 242 um). A root buffer beside the
+pin drives a short trunk to a cluster of the six regional gates and to the
+link controller's branch. The gates are ICG cells behind ``lnk_clock_gate``
+and stand within about 20 um of the pin. Their clock pins arrive 60 to 150 ps
+after the root. Each gate drives the tree of one region.
+
+=============  =====================================  ======================  ============
+Gate           Region                                 Tree after the gate     Sinks (est.)
+=============  =====================================  ======================  ============
+gate_lane0..3  core side of lane N                    lane trunk to the       650 each
+                                                      partition's core_clk
+                                                      pin, then the
+                                                      partition's tree
+gate_vlbuf     RX restripe, parser, VL buffers, read  along the north band    5,000
+               select, m_axis                         and the channels
+gate_txrp      input stage, replay buffer, framer,    around the centre       1,800
+               TX restripe
+none           link controller and enable flops       ungated branch          250
+=============  =====================================  ======================  ============
+
+Every sink is planned at 450 ps of insertion, against the limit of 600 ps,
+with 100 ps of skew across the top and the partitions.
+
+========================================  ===========================
+Segment (slow corner)                     Plan
+========================================  ===========================
+root pin to a gate's clock pin            60 to 150 ps
+gate, CLK to GCLK                         about 50 ps
+lane trunk, gate to partition pin         to reach 300 ps at the pin
+partition tree, pin to sinks              150 ps
+VL buffer and replay trees                to reach 450 ps at sinks
+link controller branch                    450 ps at sinks
+========================================  ===========================
+
+The partition's core_clk tree is built for least skew and is balanced to
+150 ps of insertion from its core_clk pin. Its measured insertion is carried
+in the partition's Liberty view, and the top balances the four lane trunks
+against that figure. The top's clock report counts only the top's registers.
+Insertion and skew across both levels are therefore measured by flat timing of
+the routed netlists and parasitics of both.
+
+The enable flops are ordinary sinks of the ungated branch at the common
+insertion, placed beside the gates. Their path to the gate must settle in one
+cycle, measured from the enable flop's clock to the gate's clock pin on the
+next edge. That pin arrives about 300 ps earlier than the enable flop's clock,
+and the path loses this difference.
+
+==========================================  ==============  ==============
+Enable path, slow corner                    Gate at 150 ps  Gate at 60 ps
+==========================================  ==============  ==============
+clock period                                941 ps          941 ps
+gate pin earlier than the enable flop       -300 ps         -390 ps
+setup uncertainty                           -30 ps          -30 ps
+5% OCV on the launch and capture clocks     -30 ps          -26 ps
+ICGx1 ENA setup                             -70 ps          -70 ps
+enable flop clock to output                 -100 ps         -100 ps
+wire to the gate                            -10 ps          -10 ps
+slack                                       about 400 ps    about 315 ps
+==========================================  ==============  ==============
+
+Hold is safe at both corners, because the launch clock reaches the enable flop
+later than the capture clock reaches the gate.
+
+Port budgets count from the mean clock arrival at the port's registers, and
+those registers must stand close to that mean. The m_axis flops and the s_axis
+input stage are each fed from one branch of their region's tree in the north
+band, and the SerDes registers of a partition from one branch of its rx or tx
+tree.
+
+Lane, transmit and ring clocks
+------------------------------
+
+Each rx_clkN pin of the top lies straight below its partition's rx_clk pin,
+and the clock crosses the 6 um south strip as a plain wire. All rx_clk sinks
+of a lane are inside its partition. The partition's rx tree is balanced to
+250 ps of insertion and 60 ps of skew, which leaves margin under the limits of
+350 ps and 80 ps.
+
+tx_clk enters at the south centre (x = 242 um) and is carried along the south
+strip by a balanced tree to the four partitions' tx_clk pins. The farthest pin
+is about 120 um from the centre. The strip tree is planned at 150 ps and the
+partition's tx tree at 200 ps, 350 ps in all against the limit of 600 ps. The
+four partition trees are identical, and the skew across them is the spread of
+the strip arrivals plus one partition's own skew, planned at 60 ps against the
+limit of 100 ps.
+
+ring_clk enters on the west edge and runs east along the south edge of the
+logic band. It feeds the top's ring node west of u_lane0 and drops to each
+partition's ring_clk pin on its west edge through the channel beside it. The
+ring data moves west to east with the trunk, so a downstream node tends to see
+its clock later than its upstream neighbour. The node-to-node hops are checked
+for hold at the fast corner, and buffers are added where the hold is short.
+The limits are 600 ps of insertion and 100 ps of skew.
+
+Idle power
+----------
+
+While the link is idle all six gates are stopped. The only core_clk logic
+still clocked is on the ungated branch.
+
+=============================================  ============================================
+Stays clocked in idle                          Reason
+=============================================  ============================================
+root buffer and trunk to the gates' clock      ahead of the gates
+pins
+link controller, enable flops and the          they detect the wake and hold
+tready_hold flop                               s_axis_tready low while a region is stopped
+synchronizers of rx_pending, rx_locked and     the wake sources must be seen while
+the ring toggles                               every region is stopped
+core reset synchronizer                        it must act while every region is stopped
+=============================================  ============================================
+
+The ungated branch holds about 250 of the 9,650 core_clk flops (2.6%, est.),
+and 97.4% lie behind a gate against the 95% required. Its tree is the root
+buffer, the short run to the gate cluster and the controller's subtree. Idle
+clock power is therefore close to that share of the full-load clock power. At
+full load all regions also switch data, which idle lacks apart from the
+controller's counters, and leakage is the same in both. The idle figure is
+expected well under 10% of full load (est.), against the 20% limit. It is
+measured by power analysis of the routed design with the activity of
+``+test=idle`` and ``+test=workload``.
+
+Two rules keep an idle link idle. rx_pending is masked by lane_enable, so a
+block stranded in a disabled lane's deskew buffer does not hold the link
+awake. A wake caused only by rx_pending sends no ALIGN row, which keeps two
+idle ports from waking each other in turn.
+
+Floorplan
+---------
+
+The partition outline follows from its cells at the required 60% utilization
+and the 1:1.6 aspect ratio.
+
+===========================  ====================================  ==============
+Partition                    Arithmetic                            Value
+===========================  ====================================  ==============
+cells (est.)                 18,000 cells                          3,000 um2
+area at 60%                  3,000 / 0.6                           5,000 um2
+width                        sqrt(5,000 / 1.6) = 55.9, rounded     56 um
+height                       1.6 x 56 = 89.6, rounded              90 um
+outline                      56 x 90                               5,040 um2
+utilization                  3,000 / 5,040                         59.5%
+===========================  ====================================  ==============
+
+The receive front end is placed south-west, the transmit back end south-east,
+the deskew storage across the middle and the core side along the north. The
+partition routes M1 to M6. Pins on the south and north edges are on M5, and
+pins on the west and east edges on M4.
+
+=====  ==========================================================  =====  ==============
+Edge   Pins                                                        Count  Pitch
+=====  ==========================================================  =====  ==============
+south  serdes_rx_data[65:0], rx_clk, rx_rst_n (west half),         136    0.384 um
+       serdes_tx_data[65:0], tx_clk, tx_rst_n (east half)
+north  rx_head_block[65:0], rx_head_count[1:0], rx_pop,            147    0.336 um
+       rx_locked, rx_pending (west half), tx_block[65:0],
+       tx_write, tx_space[3:0] (east half), core_clk,
+       core_rst_n, lane_enable, scan_en, test_mode (centre)
+west   ring_clk, ring_rst_n, ring_in_data[15:0], ring_in_valid,    23     loose
+       scan_in[3:0]
+east   ring_out_data[15:0], ring_out_valid, scan_out[3:0]          21     loose
+total                                                              327
+=====  ==========================================================  =====  ==============
+
+On the south edge each half carries 68 pins, which need 68 x 0.384 = 26.1 um
+(eight M5 tracks apart) of its 28 um. On the north edge each half carries 71
+pins, which need 71 x 0.336 = 23.9 um (seven M5 tracks apart), and the five
+common pins sit at the centre.
+
+The top is 484 by 220 um (2.2:1) and routes to M7. Its width is set by the
+SRAM row. The SRAMs stand along the north in nine groups of two, west to east
+VL0, VL1, VL2, VL3, replay, VL4, VL5, VL6 and VL7, which puts the replay group
+under the clock root. A fakeram_256x128 is 16.72 by 84.0 um with its 267
+signal pins on M4 along its left edge. In a group the west SRAM is placed MY
+and the east SRAM R0, and both pin edges face a 14 um logic channel between
+them. Neighbouring groups stand back to back with a 2 um gap, which is the
+1 um halo on each back edge.
+
+==========================================  ==================  =========
+Width                                       Arithmetic          um
+==========================================  ==================  =========
+group                                       16.72 + 14 + 16.72  47.44
+nine groups                                 9 x 47.44           426.96
+gaps between groups                         8 x 2               16.00
+margins, west and east                      2 x 20.52           41.04
+die width                                                       484.00
+==========================================  ==================  =========
+
+=====  ========  ==============  ==============
+Group  Contents  West edge (um)  East edge (um)
+=====  ========  ==============  ==============
+0      VL0       20.52           67.96
+1      VL1       69.96           117.40
+2      VL2       119.40          166.84
+3      VL3       168.84          216.28
+4      replay    218.28          265.72
+5      VL4       267.72          315.16
+6      VL5       317.16          364.60
+7      VL6       366.60          414.04
+8      VL7       416.04          463.48
+=====  ========  ==============  ==============
+
+The height follows from the 2.2:1 ratio, 484 / 2.2 = 220 um, and the bands
+fill it as below.
+
+=================================  =======  ================
+Band, south to north               Height   y (um)
+=================================  =======  ================
+south strip                        6 um     0 to 6
+partitions                         90 um    6 to 96
+logic band                         26 um    96 to 122
+SRAM halo                          2 um     122 to 124
+SRAM row                           84 um    124 to 208
+SRAM halo                          2 um     208 to 210
+north band                         10 um    210 to 220
+=================================  =======  ================
+
+The partitions stand in a row of 4 x 56 + 3 x 12 = 260 um centred on the die,
+with 12 um channels between them. Centring the row gives the lane trunks and
+the tx_clk tree mirrored lengths.
+
+==========  =========  =========
+Instance    x from     x to
+==========  =========  =========
+u_lane0     112        168
+u_lane1     180        236
+u_lane2     248        304
+u_lane3     316        372
+==========  =========  =========
+
+With a deskew depth of 28 the partition grows to about 57.2 by 91.6 um. The
+row then becomes 265 um wide, and the extra 1.6 um of height is taken from the
+logic band, which keeps 24.4 um.
+
+The south strip carries the tx_clk tree, tx_rst_n, and the short SerDes
+connections from the top's pins straight up to the partitions' south edges.
+The logic band holds the RX restripe and parser west of centre and the framer
+and TX restripe east of centre. Lanes 2 and 3 send their head blocks west and
+the TX restripe sends blocks to lanes 0 and 1, so about 264 data wires cross
+the centre of the band. The band offers about 540 M4 and 400 M6 tracks over
+its height. The top's ring node sits in the open area west of u_lane0, beside
+the ring pins.
+
+Each logic channel (14 by 84 um, 1,176 um2) holds its group's address, write
+data, read data and skid registers, about 530 flops and 200 um2 (est.). The
+north band holds the m_axis flops and the last stages of the read select west
+of centre, the s_axis input stage east of centre, and the root, the six gates
+and the link controller at the centre. The read select's buses run on M6 over
+the SRAM row, where the macros leave M5 to M7 free. Its longest hop, from
+VL7's channel to the m_axis flops, is about 250 um and is one pipeline stage.
+
+=====  ==========================================================  =====  =========================
+Edge   Ports                                                       Count  Placement
+=====  ==========================================================  =====  =========================
+south  serdes_rx0_data to serdes_rx3_data, serdes_tx0_data to      538    each lane's 134 pins
+       serdes_tx3_data, rx_clk0 to rx_clk3, rx_rst0_n to                  below its partition at
+       rx_rst3_n, tx_clk, tx_rst_n                                        0.384 um, tx_clk and
+                                                                          tx_rst_n at x = 242 um
+north  m_axis_* (135), s_axis_* (134), core_clk, core_rst_n        271    m_axis west and s_axis
+                                                                          east of the centre at
+                                                                          0.768 um, about 104 um
+                                                                          each
+west   ring_in_data[15:0], ring_in_valid, ring_clk, ring_rst_n,    29     beside the top's ring
+       scan_in[7:0], scan_en, test_mode                                   node
+east   ring_out_data[15:0], ring_out_valid, scan_out[7:0]          25     at the height of the
+                                                                          partitions
+total                                                              863
+=====  ==========================================================  =====  =========================
+
+The top's cells take about 3,000 um2 (est.) of the 106,480 um2 die, beside
+20,160 um2 of partitions and 25,281 um2 of SRAMs. The outline is set by the
+SRAM row and the aspect ratio rather than by the top's logic, and the top's
+cell density is low. The free space takes the buffering of the restripe and
+read-select buses, which span the top at full rate.
+
+Power grid and IR budget
+------------------------
+
+The partition has M1 and M2 follow-pin rails on every row, M5 vertical straps
+(0.12 um wide at a 2.16 um pitch) and M6 horizontal straps (0.288 um wide at a
+4.32 um pitch). The M6 straps are its supply pins.
+
+The top uses the same rails and M5 and M6 straps in its cell areas and over
+the SRAM row, where the M5 straps connect to the macros' M4 supply pins. M7
+vertical straps (0.288 um wide at an 8.64 um pitch) cover the whole die, cross
+the M6 pins of all four partitions and are the top's supply pins. These
+pitches are first settings, to be tightened if the first analysis exceeds a
+share.
+
+The static IR-drop limit of 3% per rail is divided between the levels.
+
+===============================  =======  ===============  ========================
+Level                            Share    At 0.70 V        Measured from
+===============================  =======  ===============  ========================
+top                              2%       14 mV            the top's M7 supply pins
+partition                        1%       7 mV             the partition's M6 pins
+cell inside a partition          3%       21 mV            sum of the two
+===============================  =======  ===============  ========================
+
+The two shares add because each level is analysed against ideal supply pins.
+The partition's 1% is counted from its M6 pins, which the top's analysis finds
+up to 2% below the supply. A cell in a partition sees both drops. The top
+carries the 18 SRAMs at 2.0 mW each, 36 mW (51 mA at 0.70 V), all along the
+SRAM row, and each partition at the power of its own run.
 
 Shared modules
 --------------
