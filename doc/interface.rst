@@ -193,8 +193,10 @@ lanes with block lock, masked by LINK_CONTROL.lane_allow.
 2. The receiver pops every lane on its own during training, reads each TRAIN
    with a good CRC-8, and discards blocks until every lane of the proposed
    mask holds ALIGN at its head. It then pops that row and is aligned.
-3. When a received TRAIN proposes the same mask as the own proposal, and that
-   mask is not 0, the side sends one ALIGN row on the mask's lanes. Lanes
+3. When a received TRAIN proposes the same mask as the own proposal, that
+   mask is not 0, and the own proposal has not changed for the last 16 core
+   cycles, the side sends one ALIGN row on the mask's lanes. Until then it
+   keeps sending TRAIN rows. Lanes
    outside the mask send SKIP from then on.
 4. The link is up once the ALIGN row is sent and the receiver is aligned. If
    either side's reset flag was set in the last TRAIN sent or received, both

@@ -248,7 +248,9 @@ Signals from the link controller
 Signal          Kind     Meaning
 ==============  =======  ========================================================
 rx_hunt         level    training: the receiver pops each lane on its own, reports
-                         TRAIN blocks and looks for an ALIGN row on active_mask
+                         TRAIN blocks and looks for an ALIGN row on active_mask.
+                         Falls when rx_aligned is taken, rises again if
+                         active_mask changes.
 active_mask     level    during training the own proposal (0 before any partner
                          TRAIN), while up the active lanes. Changes only in training.
 link_up         level    from link_start to link_cut
@@ -270,9 +272,13 @@ tx_train        level    the transmitter sends TRAIN rows on all four lanes with
 send_align      pulse    the transmitter sends one ALIGN row on active_mask
 tx_wake         pulse    first cycle of the transmit region after a stop. An ALIGN
                          row goes ahead of the next row written, if there is one.
+                         Not given after a wake caused only by rx_pending or by a
+                         retrain.
 frames_allowed  level    link up and a valid CREDIT received since link_start
 tready_hold     level    ungated flop: s_axis_tready is forced low
-enable_*        level    regional gate enables, registered beside the gates
+enable_*        level    regional gate enables, registered beside the gates. A
+                         lane leaving active_mask gets one more edge, so its core
+                         side sees lane_enable low before its gate stops.
 lane_enable     level    to each lane: 1 for all lanes in training, the active lanes
                          when up
 ==============  =======  ========================================================
@@ -282,7 +288,8 @@ Signals to the link controller
 ===============  =======  =======================================================
 Signal           Kind     Meaning
 ===============  =======  =======================================================
-rx_aligned       pulse    the ALIGN row on active_mask was popped in training
+rx_aligned       pulse    the ALIGN row on active_mask was popped in training,
+                          ignored while active_mask is 0
 train_valid      pulse    a TRAIN with a good CRC-8 arrived, fields in train_map,
                           train_flag and train_mask
 align_error      pulse    while up, a popped row held ALIGN on some but not all
