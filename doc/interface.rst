@@ -13,43 +13,43 @@ Ports of lnk_top
 All ports are synchronous to the clock named in the table. Resets are
 asynchronous, active low, and are synchronized inside the design.
 
-==========================  ======  ===================================================================
-Port               Dir    Clock      Use
-=================  =========  =====  =========  ==========================================
-core_clk           in     \-         core clock, 941 ps
-core_rst_n         in     async      core reset
-rx_clk0 .. rx_clk  3          in     \-         recovered clock of lane N, 2.56 ns
-rx_rst0_n .. rx_r  st3_n      in     async      reset of lane N's receive front end
-tx_clk             in     \-         SerDes transmit clock, 2.56 ns
-tx_rst_n           in     async      reset of the four transmit back ends
-ring_clk           in     \-         register ring clock, 10 ns
-ring_rst_n         in     async      register ring reset
-serdes_rx0_data[6  5:0] ..    in     rx_clkN    one 66-bit word per cycle, bit 0 first
-serdes_rx3_data[6  5:0]
-serdes_tx0_data[6  5:0] ..    out    tx_clk     one 66-bit word per cycle, bit 0 first
-serdes_tx3_data[6  5:0]
-s_axis_tdata[127:  0]         in     core_clk   host transmit data
-s_axis_tdest[2:0]  in     core_clk   virtual lane of the frame
-s_axis_tlast       in     core_clk   last beat of a frame
-s_axis_tvalid      in     core_clk
-s_axis_tready      out    core_clk
-m_axis_tdata[127:  0]         out    core_clk   host receive data
-m_axis_tdest[2:0]  out    core_clk   virtual lane of the frame
-m_axis_tlast       out    core_clk   last beat of a frame
-m_axis_tuser[0:0]  out    core_clk   1 on a closing beat of a failed frame
-m_axis_tvalid      out    core_clk
-m_axis_tready      in     core_clk
-ring_in_data[15:0  ]          in     ring_clk   ring words from the ring master
-ring_in_valid      in     ring_clk
-ring_out_data[15:  0]         out    ring_clk   ring words back to the ring master
-ring_out_valid     out    ring_clk
-scan_en            in     \-         scan shift enable, 0 in the functional mode
-test_mode          in     \-         opens every clock gate, 0 in the functional mode
-scan_in[7:0]       in     chain's    scan chain inputs
-scan_out[7:0]      out    chain's    scan chain outputs
-=================  =========  =====  =========  ==========================================
+==========================  =====  =========  ==========================================
+Port                        Dir    Clock      Use
+==========================  =====  =========  ==========================================
+core_clk                    in     \-         core clock, 941 ps
+core_rst_n                  in     async      core reset
+rx_clk0 .. rx_clk3          in     \-         recovered clock of lane N, 2.56 ns
+rx_rst0_n .. rx_rst3_n      in     async      reset of lane N's receive front end
+tx_clk                      in     \-         SerDes transmit clock, 2.56 ns
+tx_rst_n                    in     async      reset of the four transmit back ends
+ring_clk                    in     \-         register ring clock, 10 ns
+ring_rst_n                  in     async      register ring reset
+serdes_rx0_data[65:0] ..    in     rx_clkN    one 66-bit word per cycle, bit 0 first
+serdes_rx3_data[65:0]
+serdes_tx0_data[65:0] ..    out    tx_clk     one 66-bit word per cycle, bit 0 first
+serdes_tx3_data[65:0]
+s_axis_tdata[127:0]         in     core_clk   host transmit data
+s_axis_tdest[2:0]           in     core_clk   virtual lane of the frame
+s_axis_tlast                in     core_clk   last beat of a frame
+s_axis_tvalid               in     core_clk
+s_axis_tready               out    core_clk
+m_axis_tdata[127:0]         out    core_clk   host receive data
+m_axis_tdest[2:0]           out    core_clk   virtual lane of the frame
+m_axis_tlast                out    core_clk   last beat of a frame
+m_axis_tuser[0:0]           out    core_clk   1 on a closing beat of a failed frame
+m_axis_tvalid               out    core_clk
+m_axis_tready               in     core_clk
+ring_in_data[15:0]          in     ring_clk   ring words from the ring master
+ring_in_valid               in     ring_clk
+ring_out_data[15:0]         out    ring_clk   ring words back to the ring master
+ring_out_valid              out    ring_clk
+scan_en                     in     \-         scan shift enable, 0 in the functional mode
+test_mode                   in     \-         opens every clock gate, 0 in the functional mode
+scan_in[7:0]                in     chain's    scan chain inputs
+scan_out[7:0]               out    chain's    scan chain outputs
+==========================  =====  =========  ==========================================
 
-The eight scan ch  ains each stay in one clock domain.
+The eight scan chains each stay in one clock domain.
 
 =====  ==========  =====================================================
 Chain  Clock       Flops
@@ -61,62 +61,62 @@ Chain  Clock       Flops
 7      core_clk    the VL buffer region and the replay and transmit region
 =====  ==========  =====================================================
 
-Ports of lnk_lane  
------------------  
+Ports of lnk_lane
+-----------------
 
-The partition's c  ore side runs on the regional clock that the top gives it on
-``core_clk``. Eve  ry output is driven by a flop.
+The partition's core side runs on the regional clock that the top gives it on
+``core_clk``. Every output is driven by a flop.
 
-=================  =====  =====  =========  ==============================================
-Port               Dir    Clock      Use
-=================  =====  =====  =========  ==============================================
-core_clk, core_rs  t_n    in     \-         gated core clock and the core reset
-rx_clk, rx_rst_n   in     \-         recovered clock and its reset
-tx_clk, tx_rst_n   in     \-         transmit clock and its reset
-ring_clk, ring_rs  t_n    in     \-         ring clock and its reset
-serdes_rx_data[65  :0]    in     rx_clk     SerDes receive word
-serdes_tx_data[65  :0]    out    tx_clk     SerDes transmit word
-lane_enable        in     core_clk   1 while the lane is used or trained
-rx_head_block[65:  0]     out    core_clk   block at the head of the deskew buffer
-rx_head_count[1:0  ]      out    core_clk   blocks available, head included, at most 3
-rx_pop             in     core_clk   removes the head block
-tx_block[65:0]     in     core_clk   block for the transmit FIFO
-tx_write           in     core_clk   writes tx_block
-tx_space[3:0]      out    core_clk   free transmit FIFO entries, 0 to 8
-rx_locked          out    rx_clk     block lock held
-rx_pending         out    rx_clk     deskew buffer not empty and lane_enable set
-ring_in_data[15:0  ]      in     ring_clk
-ring_in_valid      in     ring_clk
-ring_out_data[15:  0]     out    ring_clk
-ring_out_valid     out    ring_clk
-scan_en, test_mod  e      in     \-
-scan_in[3:0]       in     chain's    chains: 0 rx_clk, 1 tx_clk, 2 core_clk, 3 ring_clk
-scan_out[3:0]      out    chain's
-=================  =====  =====  =========  ==============================================
+======================  =====  =========  ==============================================
+Port                    Dir    Clock      Use
+======================  =====  =========  ==============================================
+core_clk, core_rst_n    in     \-         gated core clock and the core reset
+rx_clk, rx_rst_n        in     \-         recovered clock and its reset
+tx_clk, tx_rst_n        in     \-         transmit clock and its reset
+ring_clk, ring_rst_n    in     \-         ring clock and its reset
+serdes_rx_data[65:0]    in     rx_clk     SerDes receive word
+serdes_tx_data[65:0]    out    tx_clk     SerDes transmit word
+lane_enable             in     core_clk   1 while the lane is used or trained
+rx_head_block[65:0]     out    core_clk   block at the head of the deskew buffer
+rx_head_count[1:0]      out    core_clk   blocks available, head included, at most 3
+rx_pop                  in     core_clk   removes the head block
+tx_block[65:0]          in     core_clk   block for the transmit FIFO
+tx_write                in     core_clk   writes tx_block
+tx_space[3:0]           out    core_clk   free transmit FIFO entries, 0 to 8
+rx_locked               out    rx_clk     block lock held
+rx_pending              out    rx_clk     deskew buffer not empty and lane_enable set
+ring_in_data[15:0]      in     ring_clk
+ring_in_valid           in     ring_clk
+ring_out_data[15:0]     out    ring_clk
+ring_out_valid          out    ring_clk
+scan_en, test_mode      in     \-
+scan_in[3:0]            in     chain's    chains: 0 rx_clk, 1 tx_clk, 2 core_clk, 3 ring_clk
+scan_out[3:0]           out    chain's
+======================  =====  =========  ==============================================
 
-``rx_pop`` high i  n a cycle takes the ``rx_head_block`` of that cycle. From the
-next cycle ``rx_h  ead_block`` and ``rx_head_count`` show the state after the
-pop, so a reader   that pops in cycle t may pop again in cycle t+1 only if
-``rx_head_count``  was at least 2 in cycle t. ``tx_write`` high in a cycle writes
-``tx_block`` into  the FIFO, and ``tx_space`` counts that write from the next
-cycle. The writer  may write in cycle t+1 only if ``tx_space`` in cycle t, less
-the write of cycl  e t, is at least 1.
+``rx_pop`` high in a cycle takes the ``rx_head_block`` of that cycle. From the
+next cycle ``rx_head_block`` and ``rx_head_count`` show the state after the
+pop, so a reader that pops in cycle t may pop again in cycle t+1 only if
+``rx_head_count`` was at least 2 in cycle t. ``tx_write`` high in a cycle writes
+``tx_block`` into the FIFO, and ``tx_space`` counts that write from the next
+cycle. The writer may write in cycle t+1 only if ``tx_space`` in cycle t, less
+the write of cycle t, is at least 1.
 
-Blocks        
-------        
+Blocks
+------
 
-A block is 66 bit  s. Bits [1:0] are the sync header and bits [65:2] the payload
-P[63:0], with P[i  ] on bit i+2. Bit 0 is sent first. A header of ``2'b01`` marks a
-data block and ``  2'b10`` a control block. The other two values are invalid.
+A block is 66 bits. Bits [1:0] are the sync header and bits [65:2] the payload
+P[63:0], with P[i] on bit i+2. Bit 0 is sent first. A header of ``2'b01`` marks a
+data block and ``2'b10`` a control block. The other two values are invalid.
 
-The payload is sc  rambled on the line by the self-synchronous scrambler
-x^58 + x^39 + 1,   which takes P[0] first: each sent bit is the payload bit XOR
-the sent bits 39   and 58 places earlier. The transmitter's state is all ones
-after its reset.   The header is not scrambled.
+The payload is scrambled on the line by the self-synchronous scrambler
+x^58 + x^39 + 1, which takes P[0] first: each sent bit is the payload bit XOR
+the sent bits 39 and 58 places earlier. The transmitter's state is all ones
+after its reset. The header is not scrambled.
 
-In a control bloc  k P[7:0] is the type. Every control block but SKIP and ERROR
-carries a CRC-8 i  n P[63:56] over P[55:0]. Field bits not named below are sent as
-0 and ignored, an  d the CRC covers them.
+In a control block P[7:0] is the type. Every control block but SKIP and ERROR
+carries a CRC-8 in P[63:56] over P[55:0]. Field bits not named below are sent as
+0 and ignored, and the CRC covers them.
 
 =========  ======  ===================================================================
 Type       P[7:0]  Fields
