@@ -102,6 +102,19 @@ pop, so a reader that pops in cycle t may pop again in cycle t+1 only if
 cycle. The writer may write in cycle t+1 only if ``tx_space`` in cycle t, less
 the write of cycle t, is at least 1.
 
+===========================================  =====================================
+Path                                         Latency
+===========================================  =====================================
+word at serdes_rx_data to deskew buffer      written at the rx_clk edge after the
+                                             one that samples the word holding
+                                             the block's last bit
+deskew write to rx_head_count                visible after the 4th core_clk edge
+tx_write to serdes_tx_data, FIFO empty       block written at core_clk edge T is
+                                             on serdes_tx_data just after the 3rd
+                                             rising tx_clk edge after T
+FIFO read to tx_space                        counted after the 4th core_clk edge
+===========================================  =====================================
+
 Blocks
 ------
 
@@ -165,18 +178,19 @@ Block lock
 
 The receiving lane searches the 66 bit positions across two SerDes words.
 Block lock is gained after 64 consecutive valid headers at one position. While
-unlocked, an invalid header moves the search one bit on. While locked, a window
-of 64 headers with 16 invalid ones loses lock, and an invalid header is written
-to the deskew buffer as an ERROR block. Blocks are written only while locked
+unlocked, an invalid header moves the search one bit on. While locked, headers
+are counted in consecutive windows of 64, the 16th invalid header within one
+window loses lock, and an invalid header is written to the deskew buffer as an
+ERROR block. Blocks are written only while locked
 and ``lane_enable`` is set, and SKIP is not written. A block that arrives while
 the deskew buffer is full is dropped.
 
 Deskew
 ------
 
-The deskew buffer holds ``DESKEW_DEPTH`` blocks (24). Pointer synchronization
+The deskew buffer holds ``DESKEW_DEPTH`` blocks (28). Pointer synchronization
 and the row pop take about three entries, so the lanes may differ in arrival by
-(24 - 3) x 2.56 ns = 53.8 ns. The testbench uses 50 ns.
+(28 - 3) x 2.56 ns = 64 ns.
 
 Training and link-up
 --------------------
@@ -333,15 +347,16 @@ Lane registers (nodes 1 to 4)
 =======  ====================  ====  =====================================================
 Address  Name                  Kind  Bits
 =======  ====================  ====  =====================================================
-0x000    LANE_STATUS           RO    [0] block lock, [1] PRBS checker in step
+0x000    LANE_STATUS           RO    [0] block lock, [1] PRBS check on and the last word as predicted
 0x001    LANE_CONTROL          RW    [0] send PRBS31, [1] check PRBS31 (reset 0)
 0x002    HEADER_ERROR_COUNT    RO    invalid headers while locked, wraps
 0x003    LOCK_LOSS_COUNT       RO    losses of lock, wraps
-0x004    SKIP_COUNT            RO    SKIP blocks deleted, wraps
+0x004    SKIP_COUNT            RO    SKIP blocks received while locked, wraps
 0x005    PRBS_ERROR_COUNT      RO    received words with a PRBS31 error, wraps
 =======  ====================  ====  =====================================================
 
-Reads of other addresses return 0 and writes to them are ignored. Read-only
+The lane counters are cleared by that lane's receive reset. Reads of other
+addresses return 0 and writes to them are ignored. Read-only
 values are copies taken in the ring clock domain and may lag the logic by a
 few microseconds.
 
@@ -366,11 +381,16 @@ core_rst_n    Opens every regional clock gate, clears the link controller, the V
               state, and flushes both sides of every deskew and transmit FIFO. It
               sets the reset flag, so the next link-up rebases both sides. Frames
               held in either buffer are lost.
-rx_rstN_n     Clears lane N's block lock, descrambler and deskew buffer on both
-              sides. Lane N loses lock, so an active lane starts a retrain.
+rx_rstN_n     Clears lane N's block lock, descrambler and counters, and empties
+              its deskew buffer on both sides. If the lane's core clock is
+              stopped, the buffer is emptied when it next runs, and the lane
+              writes no block before then. Lane N loses lock, so an active lane
+              starts a retrain.
 tx_rst_n      Clears every lane's transmit back end and flushes both sides of its
               FIFO. The blocks in the FIFOs are lost, so the partner sees a gap
-              or a failed frame and retry resends it.
+              or a failed frame and retry resends it. While the reset is applied
+              ``serdes_txN_data`` carries the SKIP block scrambled from the
+              all-ones state, so the partner keeps block lock.
 ring_rst_n    Clears the ring nodes and the registers to their reset values. A
               lane_allow change reaches training at the next retrain.
 ============  ===================================================================

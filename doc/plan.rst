@@ -148,7 +148,7 @@ slip shifter over two words and the 64-bit parallel descrambler. A second
 stage deletes SKIP blocks and writes the deskew buffer. The front end is
 therefore two rx_clk cycles.
 
-The deskew buffer holds ``DESKEW_DEPTH`` entries (24) of 66-bit blocks in
+The deskew buffer holds ``DESKEW_DEPTH`` entries (28) of 66-bit blocks in
 flops, written in rx_clk and read in the lane's gated core clock. The core
 side registers the head block and a count of available blocks for the top, and
 registers the top's pop, so no combinational path crosses the partition edge.
@@ -160,20 +160,19 @@ The early lane's entry is freed only after the late lane's write pointer has
 crossed the synchronizer and the row has been popped, about 4.7 ns. Three
 entries (7.7 ns) are reserved for this, which also covers the phase between
 the clocks. The deskew tolerance is therefore (DESKEW_DEPTH - 3) x 2.56 ns.
-One entry is 66 scan flops with a write-enable multiplexer and a share of the
-read multiplexer for each bit, about 36 um2 (est.).
 
-=============  ===================  =================  ========================
-DESKEW_DEPTH   Tolerance            Cells (est.)       Utilization in 56 x 90 um
-=============  ===================  =================  ========================
-16             13 x 2.56 = 33.3 ns  2,710 um2          53.8%
-24 (planned)   21 x 2.56 = 53.8 ns  3,000 um2          59.5%
-28             25 x 2.56 = 64.0 ns  3,140 um2          62.3%
-=============  ===================  =================  ========================
+The depth was set from the partition's first synthesis (Yosys to ASAP7 RVT
+cells at the slow corner, before scan). Every depth in the accepted range
+falls short of the planned 18,000 cells, and 28 comes nearest, so 28 is used.
+Nothing was added to the partition to reach the planned size.
 
-A depth of 28 breaks the 60% utilization in the planned outline. The outline
-would then grow to about 57.2 by 91.6 um, which the top still holds (see
-Floorplan).
+=============  ===================  ========  =======  ===========
+DESKEW_DEPTH   Tolerance            Cells     Flops    Area (um2)
+=============  ===================  ========  =======  ===========
+16             13 x 2.56 = 33.3 ns  11,018    2,484    1,558
+24             21 x 2.56 = 53.8 ns  12,994    3,041    1,873
+28 (used)      25 x 2.56 = 64.0 ns  13,984    3,313    2,032
+=============  ===================  ========  =======  ===========
 
 The transmit side has an 8-entry FIFO, written in core_clk and read in tx_clk.
 The back end reads one block a cycle, sends SKIP when the FIFO is empty,
