@@ -1,0 +1,326 @@
+Link protocol models
+====================
+
+The ordering, replay and credit rules of the link protocol are checked with
+two Murphi models, run by Rumur (Debian package ``rumur``). ``model/link.m``
+models the messages between two ports, and ``model/pipeline.m`` models the
+sender's replay buffer and the receiver's VL buffer cycle by cycle. Both are
+written from the specification (Chaffinch-LNK interface, sections Training and
+link-up, Frames, sequence numbers and retry, and Credits) and from the
+Chaffinch-LNK plan (section Top-level units). ``make model`` builds and runs
+both and fails on any error or on a run longer than five minutes. ``make
+model-negative`` runs every deliberately broken rule and fails if one of them
+is not caught.
+
+Message model
+-------------
+
+Port 0 sends frames and port 1 receives them, so only port 0 holds a replay
+buffer and only port 1 holds VL buffers. Both ports train, send ALIGN rows
+and CREDIT, and keep a reset flag. A frame (START to TERMINATE) is one
+message. Each direction is a FIFO channel from which the head message can be
+lost at any time, which stands for a block that fails its CRC-8 and is
+dropped. A frame can also arrive with a bad CRC-32.
+
+The model contains training with lane maps and proposals (x4 and x2 only),
+the ALIGN row, link-up with and without rebase, the ALIGN check while up,
+and these disturbances, of which one is applied in a run:
+
+- a lane lost on either side, which narrows the own map and retrains the link,
+- a retrain by a write to LINK_CONTROL.retrain,
+- a core reset of either side.
+
+The replay timer, the training timeout, the CREDIT refresh and the periodic
+ALIGN row fire when no message is on the line, because each of them waits
+thousands of cycles.
+
+A message that the receiving state does not expect stops the run with an
+error. The model checks:
+
+==============================  ==============================================================
+Property                        Check
+==============================  ==============================================================
+ownership                       a frame is accepted only into free lines of its VL buffer
+data and order                  each accepted frame is the next one the host gave for its VL,
+                                except frames that a reset loses (below)
+replay once                     after a link-up, with no line error, timer rewind or retrain
+                                since, no frame is sent twice
+credit                          while both sides are up, CREDIT has arrived and no frame of
+                                the VL is in the replay buffer or on the line, the grant less
+                                the debit equals the free lines, and so does the credit when
+                                the last grant received is the current one
+deadlock                        some rule changes the state in every reachable state
+==============================  ==============================================================
+
+Frame identity is a ghost number per VL, kept modulo 5 and rotated so that the
+next expected frame is number 0.
+
+Pipeline model
+--------------
+
+One rule firing is one core cycle. In each cycle the host may offer a line,
+the host reader may take a line, the sender puts one block (START, one line or
+TERMINATE) on the line and the receiver sends one of ACK, NAK and CREDIT
+back, ACK first, then NAK, then CREDIT. One fault may be applied in a cycle:
+a bad CRC-32 on a TERMINATE, a lost ACK, NAK or CREDIT, a retrain (once per
+run), the replay timer, or the CREDIT refresh timer.
+
+The sender holds the replay lines with a busy bit and a data tag each, a
+descriptor queue written when a frame's last line is in the buffer, the ACK
+pointer (oldest unacknowledged frame), the read pointer, the end of the
+window (one past the last frame sent at least once), a resent bit per
+descriptor, the rewind request, a copy of the descriptor on the line, and the
+debit and last grant per VL. The receiver holds the expected sequence number,
+the sent-NAK flag, the ACK and NAK queues, and per VL the line tags, write
+point, read point, unread count, grant and CREDIT request. It also holds the
+open frame (VL, sequence number, lines written, lines already read) and the
+reader's state (VL, inside a frame, closing beat due).
+
+Only the stalls and bypasses stated in the specification are modelled:
+``s_axis_tready`` low with no credit, no free replay line or no free
+descriptor, START only with the frame's last line in the buffer, rewind and
+skip at frame boundaries only, and the frame on the line keeping its lines
+after an ACK releases it. Every value that one unit writes is seen by the
+other one cycle later.
+
+The checks are the same as in the message model, with two more for ownership
+and data: a line sent from the replay buffer must still hold the frame's own
+data, and the host must receive the lines of each VL in order, a partial
+frame closed by a ``m_axis_tuser[0]`` beat being dropped by the host.
+
+Sizes and results
+-----------------
+
+Both models were cut until they finish in five minutes on two threads. The
+sizes are the smallest at which frames, ACKs and NAKs of one sequence number
+window can overtake each other.
+
+=========================  ==============  ==============
+Parameter                  Message model   Pipeline model
+=========================  ==============  ==============
+VLs                        1               1
+lines per VL buffer        2               2
+replay buffer lines        2               3
+descriptors                \-              2
+frame length, lines        1               1 or 2
+sequence numbers           modulo 4        modulo 8
+duplicate window           2 behind        4 behind
+grant and debit            modulo 4        modulo 8
+messages on the line       1 each way      1 block each way
+rewinds before retrain     2               \-
+disturbances per run       1               1 retrain
+=========================  ==============  ==============
+
+=========================  ============  ============  ========  =========  ==========
+Model                      States        Rules fired   Time      Memory     Result
+=========================  ============  ============  ========  =========  ==========
+message model              26,009,174    79,925,093    252 s     1.8 GB     no error
+pipeline model             2,054,712     22,267,926    59 s      0.13 GB    no error
+=========================  ============  ============  ========  =========  ==========
+
+Both runs used Rumur 2025.02.02 with two threads, the verifier compiled with
+``-O2 -mcx16``. The message model uses 252 s of its 300 s limit, so a busy
+machine can push it over.
+
+Negative checks
+---------------
+
+Each model has a constant ``BREAK`` that selects a wrong rule, set with
+``make model MODEL_BREAK=N``. Every one of them gives a counterexample. The
+state count is the number explored before the error, and it changes from run
+to run because two threads share the search.
+
+========  =====  ======================================================  ==============================================  ==========
+Model     BREAK  Wrong rule                                              Caught by                                       States
+========  =====  ======================================================  ==============================================  ==========
+message   1      rebase sets the debit to 0, ignoring the replay buffer  credit equality                                 182,754
+message   2      queued ACK and NAK survive a rebase                     credit equality (a new frame is released        1,663,447
+                                                                         by an old ACK)
+message   3      a NAK rewinds although its frame was already resent     replay once                                     261,030
+message   4      ALIGN before a TRAIN with the own proposal went out     replay once (one side up alone)                 104,906
+message   5      reset flag clears only on CREDIT, as first written      frame delivered twice                           144,747
+pipeline  1      a line read before its frame's TERMINATE is granted     credit equality                                 10,199
+pipeline  2      an ACK frees the lines of the frame on the line         replay line reused while its frame is sent      495
+pipeline  3      no skip when an ACK has passed the read pointer         frame sent from a released descriptor           2,402
+========  =====  ======================================================  ==============================================  ==========
+
+Decisions the specification leaves open
+---------------------------------------
+
+The models take the following rules. The RTL must follow them, and they are
+proposed as text for the specification below.
+
+1. A side that is aligned but not yet up discards frames, ACK, NAK and CREDIT.
+   The partner can be up while this side trains again after a timeout, and
+   this side's TRAIN rows then retrain the partner.
+2. At the start of every training round a side forgets the partner's map,
+   proposal and reset flag, so its proposal is 0 until a TRAIN of the new
+   round arrives and an ALIGN row from an earlier round cannot align it.
+3. A side sends its ALIGN row only after at least one TRAIN row with its
+   current proposal has been sent. A side that agreed at once on hearing the
+   partner's proposal would otherwise send ALIGN before the partner has seen
+   a TRAIN that proposes the same mask (BREAK 4).
+4. A CREDIT carries the grant at the moment it is sent.
+5. Rewinds at link-up do not count towards the eight rewinds that start a
+   retrain, and the count clears at a retrain.
+6. A NAK whose frame has already been resent since the last rewind still acts
+   as an ACK for the number before it.
+7. The host reader holds the last written line of a frame that has not ended,
+   so that ``m_axis_tlast`` can be given with the frame's last beat.
+8. A core reset lasts longer than the partner's transmit FIFO, the line and
+   the own deskew buffer take to drain (8 + 24 blocks of 2.56 ns against
+   100 ns), so every block in flight towards the reset side is discarded.
+
+Counterexamples
+---------------
+
+Each case below was found by a model and is written as a test for the
+testbench. Port A sends and port B receives, at x4 unless stated.
+
+CE1, a NAK overtaken by the ACK of the same frame (message model)
+
+1. Link up. A sends frame 0.
+2. Frame 0 reaches B with a bad CRC-32. B queues NAK 0.
+3. A's replay timer expires. A sends frame 0 again. B accepts it and queues
+   ACK 0 while NAK 0 is still queued.
+4. B sends ACK 0 before NAK 0, which the specification allows. A releases
+   frame 0.
+5. NAK 0 arrives at A and names a frame that is no longer in the window.
+
+Under the rule as written, NAK 0 acts as ACK -1 (dropped) and rewinds to a
+released frame. With sequence numbers that wrap, a NAK that stays queued can
+also name a later frame and release it unsent. The fix is change 1 below.
+
+CE2, a queued ACK from before a rebase (message model, BREAK 2)
+
+1. Link up. A sends frame 0.
+2. A's core reset is applied. A's replay buffer is emptied.
+3. B, still up, accepts frame 0 and queues ACK 0.
+4. A's TRAIN retrains B. A's reset flag is set, so both sides rebase.
+5. A takes a new frame from the host, numbers it 0 and sends it. It is lost
+   on the line.
+6. B sends the ACK 0 queued in step 3. A releases the new frame 0, which B
+   never received, and A's credit now exceeds B's free space.
+
+The fix is change 2 below.
+
+CE3, reset flag cleared only by CREDIT (message model, BREAK 5)
+
+1. Both sides leave reset with the reset flag set, train and come up with a
+   rebase.
+2. B's CREDIT reaches A. A clears its flag and sends frame 0. B accepts it.
+3. A's CREDIT to B is lost, so B's flag stays set. B's ACK 0 is lost too.
+4. A's replay timer rewinds eight times without ACK progress and the link
+   retrains.
+5. B's TRAIN carries its reset flag, so both sides rebase. A renumbers frame 0
+   as 0 and sends it, and B, expecting 0, accepts it a second time.
+
+The fix is change 3 below.
+
+CE4, CREDIT before link-up (message model)
+
+1. A and B train. B sends TRAIN and ALIGN and its training times out just
+   after, so B starts again.
+2. A aligns on B's ALIGN row, sends its own ALIGN row and is up. A sends
+   CREDIT.
+3. B receives A's TRAIN and ALIGN, is aligned but has not sent ALIGN, and
+   then receives A's CREDIT.
+
+The specification does not say what B does with it. Decision 1 above covers
+it, and the test checks that B's next TRAIN retrains A and that the link then
+comes up on both sides.
+
+CE5, lost NAK at zero credit (pipeline model)
+
+1. VL 0 has a credit of 2. The host sends a one-line frame (frame 0) and the
+   first line of a two-line frame on VL 0, leaving a credit of 0.
+2. Frame 0 arrives with a bad CRC-32. B queues a NAK, and the NAK is lost.
+3. No later frame is sent, because frame 1 cannot finish without credit, so
+   B never sees a gap and sends no second NAK.
+
+Only the replay timer recovers the link, after 4,250 cycles. The test checks
+that frame 0 is delivered once after the timer and frame 1 after it.
+
+CE6, lost CREDIT at zero credit (pipeline model)
+
+1. As CE5 step 1. Frame 0 is delivered and read by the host, and B's grant
+   goes up by one.
+2. The CREDIT that carries it is lost.
+
+A cannot finish frame 1 until the CREDIT refresh, 1,024 cycles later. The
+test checks that the refresh resends the grant while no line is in flight.
+
+CE7, a core reset that overlaps a training round (message model, open)
+
+1. A and B train. A sends its ALIGN row and B aligns on it. A's training times
+   out before B's ALIGN row arrives, and A starts a new round.
+2. B sends its ALIGN row and comes up on the first round. A aligns on it in
+   its second round and comes up. The two sides are up on different rounds,
+   and A's TRAIN of the second round is still on its way to B.
+3. A's core reset is applied. B, before it sees A's new TRAIN, sends a TRAIN
+   and an ALIGN row of its own round and a CREDIT.
+4. A aligns on them, comes up with a rebase and takes the CREDIT, which counts
+   a frame that B accepted from A before the reset as free. A clears its
+   reset flag on that CREDIT.
+5. At the next retrain neither flag is set, so the sides do not rebase,
+   although A's sequence numbers restarted at 0.
+
+No rule of the specification tells a TRAIN or ALIGN of one round from one of
+another. The fix proposed is change 6 below, and it is not yet modelled. The
+model applies a core reset only while both sides are up with no TRAIN or
+ALIGN on the line, so this case is left out of its runs.
+
+Changes to the specification
+----------------------------
+
+1. Frames, sequence numbers and retry, the NAK rules: add "A queued NAK is
+   withdrawn when the frame it names is accepted." and replace "An ACK outside
+   it is dropped." by "An ACK outside it is dropped, and so is a NAK for a
+   number that is neither in the window nor the one after it."
+2. Training and link-up, step 4: after "sequence numbers start again at 0, and
+   credits restart as described below", add "A rebase clears the queued ACK
+   and NAK on both sides."
+3. Training and link-up, first paragraph: replace "cleared when it receives a
+   valid CREDIT after a link-up" by "cleared when it receives, after a
+   link-up, a control block other than TRAIN and ALIGN with a good CRC-8,
+   START included". Item 5 and the last paragraph of Credits stay as they are.
+4. Training and link-up, step 2: add "A side that is aligned but not up
+   discards every block other than TRAIN and ALIGN." Step 1: add "The
+   partner's map, proposal and reset flag are forgotten whenever training
+   starts." Step 3: replace "When a received TRAIN proposes" by "When at least
+   one TRAIN row with the own current proposal has been sent and a received
+   TRAIN proposes".
+5. Resets, core_rst_n: replace "Frames held in either buffer are lost." by
+   "After a reset of the sending side, the frames in its replay buffer that
+   the partner has not accepted are lost. After a reset of the receiving
+   side, the frames in its VL buffers are lost, and the partner sends again
+   every frame it has not seen acknowledged, so the host can receive again
+   frames that it had already read before the reset."
+6. Training and link-up (open): give TRAIN a training round number in P[15:13]
+   that a side increments at each start of training, and an echo of the
+   partner's last round in P[25:23]. A side sends ALIGN only after a TRAIN
+   that echoes its own current round, and the ALIGN row carries the round.
+   This needs a model run before it is adopted.
+
+What the models leave out
+-------------------------
+
+- Frames flow one way in the message model. The reverse direction's frames,
+  ACK and NAK are the same rules with the ports swapped.
+- One VL in both models, so the round robin of the reader and the sharing of
+  the replay buffer between VLs are not checked. Frames are one line long in
+  the message model.
+- The message model carries one message each way at a time. The deeper
+  channel (two messages each way) ran past 87 million states without an
+  error and did not finish.
+- Line errors are applied only while both sides are up, so training is
+  checked on an error-free line apart from the timeout.
+- A core reset is applied only outside a training round (CE7).
+- Neither model checks progress under fair channels. Both contain the
+  property ("liveness", enabled by the constant ``PROGRESS``), but its proof
+  took far more than five minutes. The stuck-state check (every reachable
+  state has a rule that changes it) is on, and it found CE5 and CE6.
+- The pipeline model has no training and no reset, and a retrain is applied
+  as an instant cut and link-up.
+- Block-level effects (rows, FILL, SKIP, lane skew, the CRC values) are in
+  the testbench, not in the models.

@@ -1,0 +1,42 @@
+MODEL_BUILD ?= build/model
+MODEL_THREADS ?= 2
+MODEL_TIME_LIMIT ?= 300
+MODEL_BREAK ?= 0
+MODEL_CFLAGS ?= -std=gnu11 -O2 -mcx16
+
+MODEL_NAMES := link pipeline
+MODEL_NEGATIVE := link:1 link:2 link:3 link:4 link:5 pipeline:1 pipeline:2 pipeline:3
+
+.PHONY: model model-negative
+
+# MODEL_BREAK=N builds both models with a deliberately wrong rule, see the
+# BREAK constant at the top of each model
+model: $(foreach name,$(MODEL_NAMES),$(MODEL_BUILD)/$(name).$(MODEL_BREAK).log)
+
+$(MODEL_BUILD)/%.$(MODEL_BREAK).log: model/%.m model/model.mk
+	@mkdir -p $(MODEL_BUILD)
+	sed 's/^  BREAK: 0;/  BREAK: $(MODEL_BREAK);/' $< > $(MODEL_BUILD)/$*.$(MODEL_BREAK).m
+	rumur --quiet --threads $(MODEL_THREADS) --value-type int32_t \
+	  --output $(MODEL_BUILD)/$*.$(MODEL_BREAK).c $(MODEL_BUILD)/$*.$(MODEL_BREAK).m
+	cc $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$*.$(MODEL_BREAK) $(MODEL_BUILD)/$*.$(MODEL_BREAK).c -lpthread
+	timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/$*.$(MODEL_BREAK) > $@.part 2>&1; \
+	  status=$$?; \
+	  grep -A3 '^Status' $@.part; grep -A2 'error trace for' $@.part; \
+	  if [ $$status -eq 124 ]; then echo "$*: over $(MODEL_TIME_LIMIT) s"; exit 1; fi; \
+	  if [ $$status -ne 0 ] || ! grep -q 'No error found' $@.part; then echo "$*: FAILED"; exit 1; fi
+	mv $@.part $@
+
+# every broken rule must be caught
+model-negative:
+	@failed=0; \
+	for item in $(MODEL_NEGATIVE); do \
+	  name=$${item%%:*}; number=$${item##*:}; \
+	  if $(MAKE) --no-print-directory MODEL_BREAK=$$number $(MODEL_BUILD)/$$name.$$number.log > /dev/null 2>&1; then \
+	    echo "$$name BREAK=$$number: not caught"; failed=1; \
+	  elif grep -q 'error trace for' $(MODEL_BUILD)/$$name.$$number.log.part; then \
+	    echo "$$name BREAK=$$number: caught, $$(grep -A2 'error trace for' $(MODEL_BUILD)/$$name.$$number.log.part | tail -1 | sed 's/^[[:space:]]*//')"; \
+	  else \
+	    echo "$$name BREAK=$$number: no counterexample"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
