@@ -196,26 +196,31 @@ Training and link-up
 --------------------
 
 Each side keeps a reset flag, set by its own core reset and cleared when it
-receives a valid CREDIT after a link-up. The own lane-good map is the set of
+receives, after a link-up, a control block other than TRAIN and ALIGN with a
+good CRC-8 (START included). The own lane-good map is the set of
 lanes with block lock, masked by LINK_CONTROL.lane_allow.
 
 1. While training, a side sends TRAIN rows on all four lanes. A TRAIN block
    carries the own map, the reset flag and the proposed mask. The proposed
    mask is the widest of x4, x2 on lanes 0-1, x2 on lanes 2-3 and x1 on the
    lowest lane that both the own map and the partner's last map allow, or 0
-   before a partner TRAIN has been received.
+   before a partner TRAIN has been received. The partner's map, proposal and
+   reset flag are forgotten whenever training starts.
 2. The receiver pops every lane on its own during training, reads each TRAIN
    with a good CRC-8, and discards blocks until every lane of the proposed
-   mask holds ALIGN at its head. It then pops that row and is aligned.
-3. When a received TRAIN proposes the same mask as the own proposal, that
-   mask is not 0, and the own proposal has not changed for the last 16 core
-   cycles, the side sends one ALIGN row on the mask's lanes. Until then it
-   keeps sending TRAIN rows. Lanes
-   outside the mask send SKIP from then on.
+   mask holds ALIGN at its head. It then pops that row and is aligned. A side
+   that is aligned but not yet up discards every block other than TRAIN and
+   ALIGN.
+3. When TRAIN rows with the own current proposal have been sent, a received
+   TRAIN proposes the same mask, that mask is not 0, and the own proposal has
+   not changed for the last 16 core cycles, the side sends one ALIGN row on
+   the mask's lanes. Until then it keeps sending TRAIN rows. Lanes outside
+   the mask send SKIP from then on.
 4. The link is up once the ALIGN row is sent and the receiver is aligned. If
    either side's reset flag was set in the last TRAIN sent or received, both
-   sides rebase: sequence numbers start again at 0, and credits restart as
-   described below. Each side then sends a CREDIT for every VL.
+   sides rebase: sequence numbers start again at 0, credits restart as
+   described below, and the queued ACK and NAK are cleared. Each side then
+   sends a CREDIT for every VL.
 5. After every link-up, a side sends no frame until it has received a valid
    CREDIT.
 
@@ -255,7 +260,9 @@ number:
 
 The sender's outstanding window runs from the oldest unacknowledged frame to
 the last frame sent at least once. An ACK inside the window releases every
-frame up to the one it names. An ACK outside it is dropped. A NAK for number e
+frame up to the one it names. An ACK outside it is dropped, and so is a NAK
+for a number that is neither in the window nor the one after it. A queued NAK
+is withdrawn when the frame it names is accepted. A NAK for number e
 first acts as an ACK for e - 1, then rewinds to e, unless frame e has already
 been sent again since the last rewind. A rewind, whether from a NAK, from 4,250
 core cycles (4 us) without ACK progress while frames are outstanding, or from a
@@ -379,8 +386,12 @@ Reset         Effect
 core_rst_n    Opens every regional clock gate, clears the link controller, the VL
               buffers' pointers, the replay buffer and all credit and sequence
               state, and flushes both sides of every deskew and transmit FIFO. It
-              sets the reset flag, so the next link-up rebases both sides. Frames
-              held in either buffer are lost.
+              sets the reset flag, so the next link-up rebases both sides. After a reset of
+              the sending side, the frames in its replay buffer that the
+              partner has not accepted are lost. After a reset of the receiving
+              side, the frames in its VL buffers are lost, and the partner sends
+              again every frame it has not seen acknowledged, so the host can
+              receive again frames that it had already read before the reset.
 rx_rstN_n     Clears lane N's block lock, descrambler and counters, and empties
               its deskew buffer on both sides. If the lane's core clock is
               stopped, the buffer is emptied when it next runs, and the lane

@@ -257,7 +257,8 @@ link_start      pulse    the link comes up. The transmitter rewinds to the oldes
                          unacknowledged frame at the next frame boundary and queues a
                          CREDIT for every VL.
 rebase          pulse    with link_start when either reset flag was set. The receiver
-                         sets its expected sequence number to 0, forgets a sent NAK and
+                         sets its expected sequence number to 0, forgets a sent NAK, clears
+                         its queued ACK and NAK, and
                          sets every grant to the VL's free lines. The transmitter
                          renumbers the oldest unacknowledged frame 0, sets each debit
                          to the VL's lines in the replay buffer, and sets each last
@@ -265,7 +266,8 @@ rebase          pulse    with link_start when either reset flag was set. The rec
                          arrives.
 link_cut        pulse    a retrain starts. The receiver cuts the frame in progress
                          without a NAK. The transmitter stops the frame being sent,
-                         empties its row queue and keeps queued ACK, NAK and CREDIT.
+                         empties its row queue and keeps queued ACK, NAK and CREDIT,
+                         except that a rebase clears the queued ACK and NAK.
 tx_train        level    the transmitter sends TRAIN rows on all four lanes with
                          train_own_map, train_own_flag and active_mask
 send_align      pulse    the transmitter sends one ALIGN row on active_mask
