@@ -1,0 +1,203 @@
+module lnk_rx_restripe (
+  input          clk,
+  input          rst_n,
+
+  input  [263:0] rx_head_block,
+  input  [7:0]   rx_head_count,
+  output [3:0]   rx_pop,
+
+  input          rx_hunt,
+  input  [3:0]   active_mask,
+  input          link_up,
+  output         rx_aligned,
+  output         align_error,
+  output         row_timeout,
+  output         lanes_busy,
+  output         fifo_busy,
+
+  output [65:0]  head_block0,
+  output [65:0]  head_block1,
+  output         take0,
+  output         take1
+);
+
+  localparam DEPTH = 6;
+
+  reg [3:0]  pop_q;
+  reg        row_pop_q;
+  reg        aligned_q;
+  reg        align_error_q;
+  reg        row_timeout_q;
+  reg [9:0]  incomplete_cycles;
+  reg        lanes_busy_q;
+  reg [2:0]  occupancy;
+  reg [65:0] entry_block [0:DEPTH-1];
+  reg        entry_special [0:DEPTH-1];
+
+  // lane heads
+  wire [65:0] lane_block [0:3];
+  wire [1:0]  lane_count [0:3];
+  wire [3:0]  lane_nonempty;
+  wire [3:0]  lane_avail;
+  wire [3:0]  lane_align;
+  wire [3:0]  lane_special;
+
+  genvar lane;
+  generate
+    for (lane = 0; lane < 4; lane = lane + 1) begin : gen_lane
+      assign lane_block[lane] = rx_head_block[66*lane +: 66];
+      assign lane_count[lane] = rx_head_count[2*lane +: 2];
+      assign lane_nonempty[lane] = lane_count[lane] != 2'd0;
+      // a lane popped in this cycle shows its next head only from the next cycle
+      assign lane_avail[lane] = lane_count[lane][1] | (lane_count[lane][0] & ~pop_q[lane]);
+      assign lane_align[lane] = lane_block[lane][1:0] == 2'b10 && lane_block[lane][9:2] == 8'h2D;
+      lnk_rx_special u_special (
+        .block   (lane_block[lane][9:0]),
+        .special (lane_special[lane])
+      );
+    end
+  endgenerate
+
+  // pair taken from the buffer head, at most one event block in it
+  wire       head_valid0;
+  wire       head_valid1;
+  wire       take_pair;
+  wire [1:0] take_count;
+
+  assign head_valid0 = occupancy != 3'd0;
+  assign head_valid1 = occupancy > 3'd1;
+  assign take_pair = head_valid1 & ~(entry_special[0] & entry_special[1]);
+  assign take_count = take_pair ? 2'd2 : {1'b0, head_valid0};
+
+  // occupancy after this cycle's take and the write of the row popped now
+  wire [2:0] pop_size;
+  wire [2:0] kept;
+  wire [3:0] used;
+  wire [3:0] room;
+  wire [2:0] row_size;
+
+  assign pop_size = {2'b00, pop_q[0]} + {2'b00, pop_q[1]} + {2'b00, pop_q[2]} + {2'b00, pop_q[3]};
+  assign kept = occupancy - take_count;
+  assign used = kept + pop_size;
+  assign room = DEPTH - used;
+  assign row_size = {2'b00, active_mask[0]} + {2'b00, active_mask[1]} + {2'b00, active_mask[2]} + {2'b00, active_mask[3]};
+
+  // pop decision for the next cycle
+  wire       hunting;
+  wire       row_ready;
+  wire       align_row;
+  wire [3:0] hunt_pop;
+  reg  [3:0] pop_next;
+  reg        aligned_next;
+  reg        row_pop_next;
+
+  assign hunting = rx_hunt & ~aligned_q;
+  assign row_ready = active_mask != 4'b0000 && (lane_avail & active_mask) == active_mask;
+  assign align_row = active_mask != 4'b0000 && (lane_nonempty & ~pop_q & lane_align & active_mask) == active_mask;
+  assign hunt_pop = lane_nonempty & ~pop_q & ~(lane_align & active_mask);
+
+  always @(*) begin
+    pop_next = 4'b0000;
+    aligned_next = 1'b0;
+    row_pop_next = 1'b0;
+    if (hunting) begin
+      if (room >= 4'd4) begin
+        if (align_row) begin
+          pop_next = active_mask;
+          aligned_next = 1'b1;
+        end else begin
+          pop_next = hunt_pop;
+        end
+      end
+    end else if (row_ready && room >= {1'b0, row_size}) begin
+      pop_next = active_mask;
+      row_pop_next = 1'b1;
+    end
+  end
+
+  // row checks
+  wire [3:0] row_align;
+  wire       row_incomplete;
+
+  assign row_align = lane_align & active_mask;
+  assign row_incomplete = (lane_nonempty & active_mask) != 4'b0000 && (lane_nonempty & active_mask) != active_mask;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      pop_q <= 4'b0000;
+      row_pop_q <= 1'b0;
+      aligned_q <= 1'b0;
+      align_error_q <= 1'b0;
+      row_timeout_q <= 1'b0;
+      incomplete_cycles <= 10'd0;
+      lanes_busy_q <= 1'b0;
+    end else begin
+      pop_q <= pop_next;
+      row_pop_q <= row_pop_next;
+      aligned_q <= aligned_next;
+      align_error_q <= link_up && row_pop_q && row_align != 4'b0000 && row_align != active_mask;
+      lanes_busy_q <= (lane_nonempty & active_mask) != 4'b0000;
+      row_timeout_q <= 1'b0;
+      if (!link_up || hunting || !row_incomplete) begin
+        incomplete_cycles <= 10'd0;
+      end else if (incomplete_cycles == 10'd1023) begin
+        incomplete_cycles <= 10'd0;
+        row_timeout_q <= 1'b1;
+      end else begin
+        incomplete_cycles <= incomplete_cycles + 10'd1;
+      end
+    end
+  end
+
+  // row buffer: the head pair leaves, the rest moves down and the popped
+  // blocks are appended in lane order
+  reg [2:0] lane_slot [0:3];
+  reg [2:0] rank;
+  integer   slot_lane;
+  integer   index;
+  integer   source;
+
+  always @(*) begin
+    rank = kept;
+    for (slot_lane = 0; slot_lane < 4; slot_lane = slot_lane + 1) begin
+      lane_slot[slot_lane] = rank;
+      rank = rank + {2'b00, pop_q[slot_lane]};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      occupancy <= 3'd0;
+      for (index = 0; index < DEPTH; index = index + 1) begin
+        entry_block[index] <= 66'd0;
+        entry_special[index] <= 1'b0;
+      end
+    end else begin
+      occupancy <= used[2:0];
+      for (index = 0; index < DEPTH; index = index + 1) begin
+        if (index + {30'd0, take_count} < DEPTH) begin
+          entry_block[index] <= entry_block[index + {30'd0, take_count}];
+          entry_special[index] <= entry_special[index + {30'd0, take_count}];
+        end
+        for (source = 0; source < 4; source = source + 1) begin
+          if (pop_q[source] && lane_slot[source] == index[2:0]) begin
+            entry_block[index] <= lane_block[source];
+            entry_special[index] <= lane_special[source];
+          end
+        end
+      end
+    end
+  end
+
+  assign rx_pop = pop_q;
+  assign rx_aligned = aligned_q;
+  assign align_error = align_error_q;
+  assign row_timeout = row_timeout_q;
+  assign lanes_busy = lanes_busy_q;
+  assign fifo_busy = head_valid0;
+  assign head_block0 = entry_block[0];
+  assign head_block1 = entry_block[1];
+  assign take0 = head_valid0;
+  assign take1 = take_pair;
+
+endmodule
