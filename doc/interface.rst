@@ -251,12 +251,15 @@ number:
 - START with an earlier number (within 2,048 behind): a duplicate, dropped, and
   an ACK for the expected number less one is queued.
 - Any other number: a gap, dropped. A NAK with the expected number is queued
-  unless one has been sent since the last accepted frame.
+  unless one has been sent since the expected number last advanced.
 - TERMINATE with a good CRC-32: the frame is complete, the expected number
   advances and an ACK is queued.
 - TERMINATE with a bad CRC-32, START or more than 256 data blocks inside an
   accepted frame, an ERROR block inside it, or no free line in its VL buffer:
-  the frame fails, and a NAK is queued as for a gap.
+  the frame fails, and a NAK is queued as for a gap. A START that fails a
+  frame in this way is itself dropped. A TERMINATE after an odd number of
+  data blocks, or after none, also fails the frame, and is not counted in
+  CRC_ERROR_COUNT.
 
 The sender's outstanding window runs from the oldest unacknowledged frame to
 the last frame sent at least once. An ACK inside the window releases every
@@ -272,11 +275,11 @@ passed the next frame by then, the sender skips to the oldest unacknowledged
 frame. The lines of the frame being sent are not reused before it ends. Eight
 rewinds without ACK progress start a retrain.
 
-A failed or cut frame moves its VL's write point back to the later of the
-frame's first line and the host's read point. If the host has already been
-given part of it, the reader closes it with one beat that carries
-``m_axis_tlast`` and ``m_axis_tuser[0]`` and zero data. Otherwise the host sees
-nothing of it.
+A failed or cut frame moves its VL's write point back to the frame's first
+line. If the host has already been given part of it, the read point moves
+back to that line too, and the reader closes the frame with one beat that
+carries ``m_axis_tlast`` and ``m_axis_tuser[0]`` and zero data. Otherwise the
+host sees nothing of it. Either way the frame holds no line afterwards.
 
 Credits
 -------

@@ -286,25 +286,27 @@ lane_enable     level    to each lane: 1 for all lanes in training, the active l
 
 Signals to the link controller
 
-===============  =======  =======================================================
-Signal           Kind     Meaning
-===============  =======  =======================================================
-rx_aligned       pulse    the ALIGN row on active_mask was popped in training,
-                          ignored while active_mask is 0
-train_valid      pulse    a TRAIN with a good CRC-8 arrived, fields in train_map,
-                          train_flag and train_mask
-align_error      pulse    while up, a popped row held ALIGN on some but not all
-                          active lanes
-row_timeout      pulse    while up, a row stayed incomplete for 1,024 cycles
-rx_busy          level    a frame is being received, a VL buffer holds unread
-                          lines, the reader is inside a frame, or a lane holds blocks
-received_credit  pulse    a valid CREDIT arrived (also to u_tx with its fields)
-align_sent       pulse    the ALIGN row asked for by send_align was written
-tx_busy          level    a row, control block, ACK, NAK or CREDIT is queued, a
-                          frame is unacknowledged or unsent, or the input stage
-                          holds a beat
-retrain_request  pulse    the eighth rewind without ACK progress
-===============  =======  =======================================================
+================  =======  =======================================================
+Signal            Kind     Meaning
+================  =======  =======================================================
+rx_aligned        pulse    the ALIGN row on active_mask was popped in training,
+                           ignored while active_mask is 0
+train_valid       pulse    a TRAIN with a good CRC-8 arrived, fields in train_map,
+                           train_flag and train_mask
+align_error       pulse    while up, a popped row held ALIGN on some but not all
+                           active lanes
+row_timeout       pulse    while up, a row stayed incomplete for 1,024 cycles
+rx_busy           level    a frame is being received, a VL buffer holds unread
+                           lines, the reader is inside a frame, or a lane holds blocks
+received_credit   pulse    a valid CREDIT arrived (also to u_tx with its fields)
+received_control  pulse    while up, a START, TERMINATE, ACK, NAK or CREDIT with a good
+                           CRC-8 arrived. It clears the reset flag.
+align_sent        pulse    the ALIGN row asked for by send_align was written
+tx_busy           level    a row, control block, ACK, NAK or CREDIT is queued, a
+                           frame is unacknowledged or unsent, or the input stage
+                           holds a beat
+retrain_request   pulse    the eighth rewind without ACK progress
+================  =======  =======================================================
 
 Signals from the receiver to the transmitter
 

@@ -46,6 +46,7 @@ module lnk_link_ctrl (
   input         row_timeout,
   input         rx_busy,
   input         received_credit,
+  input         received_control,
   input  [15:0] crc_error_count,
   input  [15:0] nak_count,
 
@@ -122,6 +123,7 @@ module lnk_link_ctrl (
   wire align_error_new;
   wire row_timeout_new;
   wire credit_new;
+  wire control_new;
   wire align_sent_new;
   wire retrain_request_new;
 
@@ -130,6 +132,7 @@ module lnk_link_ctrl (
   assign align_error_new = align_error & region_clocked;
   assign row_timeout_new = row_timeout & region_clocked;
   assign credit_new = received_credit & region_clocked;
+  assign control_new = received_control & region_clocked;
   assign align_sent_new = align_sent & region_clocked;
   assign retrain_request_new = retrain_request & region_clocked;
 
@@ -268,7 +271,7 @@ module lnk_link_ctrl (
         end
       end
 
-      if (link_up_reg && credit_new) begin
+      if (link_up_reg && control_new) begin
         own_flag <= 1'b0;
       end
 

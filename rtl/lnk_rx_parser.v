@@ -53,6 +53,7 @@ module lnk_rx_parser (
   output reg         received_credit,
   output reg [2:0]   received_credit_vl,
   output reg [11:0]  received_credit_grant,
+  output reg         received_control,
   output reg         train_valid,
   output reg [3:0]   train_map,
   output reg         train_flag,
@@ -326,6 +327,7 @@ module lnk_rx_parser (
       received_credit <= 1'b0;
       received_credit_vl <= 3'd0;
       received_credit_grant <= 12'd0;
+      received_control <= 1'b0;
       train_valid <= 1'b0;
       train_map <= 4'd0;
       train_flag <= 1'b0;
@@ -344,6 +346,7 @@ module lnk_rx_parser (
       received_credit <= is_credit & link_up;
       received_credit_vl <= field[2:0];
       received_credit_grant <= field[19:8];
+      received_control <= (is_start | is_terminate | is_ack | is_nak | is_credit) & link_up;
       train_valid <= is_train;
       train_map <= field[3:0];
       train_flag <= field[4];

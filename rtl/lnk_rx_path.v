@@ -34,6 +34,7 @@ module lnk_rx_path (
   output         received_credit,
   output [2:0]   received_credit_vl,
   output [11:0]  received_credit_grant,
+  output         received_control,
 
   output [127:0] m_axis_tdata,
   output [2:0]   m_axis_tdest,
@@ -192,6 +193,7 @@ module lnk_rx_path (
     .received_credit       (received_credit),
     .received_credit_vl    (received_credit_vl),
     .received_credit_grant (received_credit_grant),
+    .received_control      (received_control),
     .train_valid           (train_valid),
     .train_map             (train_map),
     .train_flag            (train_flag),

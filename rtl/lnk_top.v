@@ -310,6 +310,7 @@ module lnk_top (
   wire        received_credit;
   wire [2:0]  received_credit_vl;
   wire [11:0] received_credit_grant;
+  wire        received_control;
 
   wire [3:0]  ring_lane_allow;
   wire        ring_retrain_toggle;
@@ -365,6 +366,7 @@ module lnk_top (
     .row_timeout          (row_timeout),
     .rx_busy              (rx_busy),
     .received_credit      (received_credit),
+    .received_control     (received_control),
     .crc_error_count      (crc_error_count),
     .nak_count            (nak_count),
     .align_sent           (align_sent),
@@ -407,6 +409,7 @@ module lnk_top (
     .received_credit       (received_credit),
     .received_credit_vl    (received_credit_vl),
     .received_credit_grant (received_credit_grant),
+    .received_control      (received_control),
     .m_axis_tdata          (m_axis_tdata),
     .m_axis_tdest          (m_axis_tdest),
     .m_axis_tlast          (m_axis_tlast),

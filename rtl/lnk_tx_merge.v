@@ -1,0 +1,165 @@
+module lnk_tx_merge (
+  input         clk,
+  input         rst_n,
+  input         link_up,
+  input         link_start,
+  input         rebase,
+
+  input         ack_request,
+  input  [11:0] ack_request_seq,
+  input         nak_request,
+  input  [11:0] nak_request_seq,
+  input  [95:0] grant,
+
+  output        control_valid,
+  output [1:0]  control_kind,
+  output [2:0]  control_vl,
+  output [11:0] control_value,
+  input         control_take,
+  output        busy
+);
+
+  localparam [1:0] KIND_ACK = 2'd0;
+  localparam [1:0] KIND_NAK = 2'd1;
+  localparam [1:0] KIND_CREDIT = 2'd2;
+
+  reg        ack_pending;
+  reg [11:0] ack_seq;
+  reg        nak_pending;
+  reg [11:0] nak_seq;
+  reg [7:0]  credit_force;
+  reg [11:0] sent_grant [0:7];
+  reg [9:0]  refresh;
+
+  reg        held;
+  reg [1:0]  held_kind;
+  reg [2:0]  held_vl;
+  reg [11:0] held_value;
+  reg        busy_flag;
+
+  // a VL needs a CREDIT when its grant moved since the last one sent
+  wire [7:0] credit_need;
+
+  genvar v;
+  generate
+    for (v = 0; v < 8; v = v + 1) begin : g_need
+      assign credit_need[v] = credit_force[v] | (grant[12 * v +: 12] != sent_grant[v]);
+    end
+  endgenerate
+
+  // round robin from the VL after the last CREDIT sent
+  reg  [2:0] last_vl;
+  wire [7:0] above = {8{1'b1}} << last_vl << 1;
+  wire [7:0] need_above = credit_need & above;
+
+  reg [2:0] first_above;
+  reg [2:0] first_any;
+  integer   index;
+
+  always @(*) begin
+    first_above = 3'd0;
+    first_any = 3'd0;
+    for (index = 7; index >= 0; index = index - 1) begin
+      if (need_above[index])
+        first_above = index[2:0];
+      if (credit_need[index])
+        first_any = index[2:0];
+    end
+  end
+
+  wire [2:0] credit_vl = (need_above != 8'd0) ? first_above : first_any;
+  wire [11:0] credit_grant = grant[12 * credit_vl +: 12];
+  wire        load = (~held | control_take) & ~rebase;
+  wire        load_nak = load & nak_pending;
+  wire        load_ack = load & ~nak_pending & ack_pending;
+  wire        load_credit = load & ~nak_pending & ~ack_pending & (credit_need != 8'd0);
+  wire        refresh_due = link_up & (refresh == 10'd1023);
+  wire        force_all = link_start | refresh_due;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ack_pending <= 1'b0;
+      ack_seq <= 12'd0;
+      nak_pending <= 1'b0;
+      nak_seq <= 12'd0;
+      refresh <= 10'd0;
+      held <= 1'b0;
+      held_kind <= KIND_ACK;
+      held_vl <= 3'd0;
+      held_value <= 12'd0;
+      last_vl <= 3'd7;
+      busy_flag <= 1'b0;
+    end else begin
+      if (ack_request) begin
+        ack_pending <= 1'b1;
+        ack_seq <= ack_request_seq;
+      end else if (load_ack | rebase) begin
+        ack_pending <= 1'b0;
+      end
+
+      if (nak_request) begin
+        nak_pending <= 1'b1;
+        nak_seq <= nak_request_seq;
+      end else if (load_nak | rebase) begin
+        nak_pending <= 1'b0;
+      end
+
+      if (~link_up | link_start)
+        refresh <= 10'd0;
+      else
+        refresh <= refresh + 10'd1;
+
+      // an ACK or NAK numbered before a rebase is dropped
+      if (rebase) begin
+        if (control_take | (held_kind != KIND_CREDIT))
+          held <= 1'b0;
+      end else if (load_nak) begin
+        held <= 1'b1;
+        held_kind <= KIND_NAK;
+        held_value <= nak_seq;
+      end else if (load_ack) begin
+        held <= 1'b1;
+        held_kind <= KIND_ACK;
+        held_value <= ack_seq;
+      end else if (load_credit) begin
+        held <= 1'b1;
+        held_kind <= KIND_CREDIT;
+        held_vl <= credit_vl;
+        held_value <= credit_grant;
+      end else if (control_take) begin
+        held <= 1'b0;
+      end
+
+      if (load_credit)
+        last_vl <= credit_vl;
+
+      busy_flag <= held | ack_pending | nak_pending | (credit_need != 8'd0);
+    end
+  end
+
+  generate
+    for (v = 0; v < 8; v = v + 1) begin : g_sent
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          sent_grant[v] <= 12'd0;
+          credit_force[v] <= 1'b0;
+        end else begin
+          if (load_credit & (credit_vl == v))
+            sent_grant[v] <= credit_grant;
+
+          if (force_all)
+            credit_force[v] <= 1'b1;
+          else if (load_credit & (credit_vl == v))
+            credit_force[v] <= 1'b0;
+        end
+      end
+    end
+  endgenerate
+
+  assign control_valid = held;
+  assign control_kind = held_kind;
+  assign control_vl = held_vl;
+  assign control_value = held_value;
+  assign busy = busy_flag;
+
+endmodule
