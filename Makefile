@@ -1,0 +1,147 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.SECONDEXPANSION:
+.SECONDARY:
+.DELETE_ON_ERROR:
+
+include flow/asap7.mk
+include flow/lnk_lane.mk
+include flow/lnk_top.mk
+
+# written alongside the flow; absent until their owners add them
+-include tb/bench.mk
+-include model/model.mk
+
+YOSYS ?= yosys
+OPENROAD ?= openroad -no_init -no_splash -exit
+PYTHON ?= python3
+
+# abc hangs on a long TMPDIR when TERM is unset
+export TMPDIR := /tmp
+
+.PHONY: lane-synth lane-place lane-abstract lane-image top-synth top-place top-image ci-place ci-place-faults FORCE
+
+lane-synth: build/lnk_lane/1_synth.v
+lane-place: build/lnk_lane/7_detail_place.odb
+lane-abstract: build/lnk_lane/lnk_lane.lef build/lnk_lane/lnk_lane_slow.lib build/lnk_lane/lnk_lane_typical.lib build/lnk_lane/lnk_lane_fast.lib
+lane-image: runs/lnk_lane_placed.png
+top-synth: build/lnk_top/1_synth.v
+top-place: build/lnk_top/7_detail_place.odb
+top-image: runs/lnk_top_placed.png
+
+# pictures of the placed levels
+runs/%_placed.png: build/%/7_detail_place.odb scripts/placement_boxes.tcl scripts/layout_image.py
+	@ODB=$< BOXES=build/$*/placed.boxes $(OPENROAD) scripts/placement_boxes.tcl > build/$*/logs/placement_boxes.log 2>&1
+	@klayout -b -r scripts/layout_image.py -rd boxes=build/$*/placed.boxes -rd image=$@ \
+	  -rd width=$(if $(filter lnk_top,$*),1540,700) -rd height=$(if $(filter lnk_top,$*),700,1100)
+
+# the partition through global placement, held to its constraints and grid
+ci-place: build/lnk_lane/6_global_place.odb
+	@for mode in func shift; do \
+	  $(call tool_env,lnk_lane) ODB=$< SDC=constraints/lnk_lane.$$mode.sdc $(OPENROAD) scripts/check_place.tcl \
+	    > build/lnk_lane/logs/check_place.$$mode.log 2>&1 || { grep check_place: build/lnk_lane/logs/check_place.$$mode.log; exit 1; }; \
+	  grep "check_place: clean" build/lnk_lane/logs/check_place.$$mode.log; \
+	done
+
+# each planted fault must make that check fail
+ci-place-faults: build/lnk_lane/6_global_place.odb
+	@for fault in sdc_name endpoint macro supply; do \
+	  if $(call tool_env,lnk_lane) ODB=$< SDC=$(lnk_lane_SDC_FUNC) CHECK_FAULT=$$fault $(OPENROAD) scripts/check_place.tcl \
+	       > build/lnk_lane/logs/check_place.$$fault.log 2>&1; then \
+	    echo "fault $$fault: not caught"; exit 1; \
+	  fi; \
+	  echo "fault $$fault: $$(grep -m1 check_place: build/lnk_lane/logs/check_place.$$fault.log)"; \
+	done
+
+# settings that every tool of a level sees
+tool_env = LEVEL=$(1) TOP=$($(1)_TOP) BUILD_DIR=build/$(1) FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) \
+  TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$($(1)_MACRO_LEFS)' \
+  LIB_SLOW='$(LIB_SLOW)' LIB_FAST='$(LIB_FAST)' LIB_TYPICAL='$(LIB_TYPICAL)' \
+  MACRO_LIBS_SLOW='$($(1)_MACRO_LIBS_SLOW)' MACRO_LIBS_FAST='$($(1)_MACRO_LIBS_FAST)' \
+  DONT_USE='$(filter-out SDF*,$(DONT_USE))' TAP_CELL=$(TAP_CELL) \
+  SDC_FUNC=$($(1)_SDC_FUNC) SDC_SHIFT=$($(1)_SDC_SHIFT) \
+  UTILIZATION=$($(1)_UTILIZATION) ASPECT_RATIO=$($(1)_ASPECT_RATIO) CORE_MARGIN=$($(1)_CORE_MARGIN) \
+  CORE_WIDTH=$($(1)_CORE_WIDTH) CORE_HEIGHT=$($(1)_CORE_HEIGHT) \
+  PLACE_DENSITY=$($(1)_PLACE_DENSITY) TOP_LAYER=$($(1)_TOP_LAYER) \
+  SCAN_CHAINS='$($(1)_SCAN_CHAINS)' SCAN_STRIP_UM=$($(1)_SCAN_STRIP_UM)
+
+# the inputs of each stage, by content; a stamp is rewritten only when they change
+stamp = @$(PYTHON) scripts/stamp.py $@ '$(strip $(1))' $(filter-out FORCE,$^)
+
+# synthesis
+build/%/synth.stamp: $$($$*_RTL) $$($$*_BLACKBOX) $$($$*_SYNTH_LIBS) flow/synth.tcl FORCE
+	$(call stamp,$($*_TOP) $($*_CLOCK_PERIOD) $($*_SYNTH_DONT_USE) $(LIB_SLOW) $($*_SYNTH_LIBS) $(DFF_LIB) $(DONT_USE) $(TIE_HI) $(TIE_LO) $(MIN_BUFFER))
+
+build/%/1_synth.v: build/%/synth.stamp
+	@mkdir -p build/$*/logs
+	@echo "$* 1_synth"
+	@TOP=$($*_TOP) BUILD_DIR=build/$* FLOW_HOME=$(FLOW_HOME) RTL_FILES='$($*_RTL)' BLACKBOX_FILES='$($*_BLACKBOX)' \
+	  LIB_SLOW='$(LIB_SLOW)' MACRO_LIBS='$($*_SYNTH_LIBS)' DFF_LIB=$(DFF_LIB) DONT_USE='$(DONT_USE)' \
+	  SYNTH_DONT_USE='$($*_SYNTH_DONT_USE)' CLOCK_PERIOD=$($*_CLOCK_PERIOD) \
+	  TIE_HI='$(TIE_HI)' TIE_LO='$(TIE_LO)' MIN_BUFFER='$(MIN_BUFFER)' \
+	  $(YOSYS) -q -l build/$*/logs/1_synth.log -c flow/synth.tcl > /dev/null
+	@grep -E "cells$$|Chip area" build/$*/synth_stat.txt | tail -2
+
+# scan flops
+build/%/scan.stamp: build/%/1_synth.v flow/scan.tcl flow/common.tcl $$($$*_MACRO_LEFS) $$($$*_MACRO_LIBS_SLOW) $$($$*_MACRO_LIBS_FAST) FORCE
+	$(call stamp,$(TECH_LEF) $(CELL_LEFS) $(LIB_SLOW) $(LIB_FAST))
+
+# floorplan
+build/%/floorplan.stamp: build/%/2_scan.odb flow/floorplan.tcl flow/common.tcl FORCE
+	$(call stamp,$($*_UTILIZATION) $($*_ASPECT_RATIO) $($*_CORE_WIDTH) $($*_CORE_HEIGHT) $($*_CORE_MARGIN))
+
+# macro and pin placement, taps
+build/%/macros.stamp: build/%/3_floorplan.odb flow/%.macros.tcl flow/common.tcl FORCE
+	$(call stamp,$(TAP_CELL))
+
+# power grid
+build/%/pdn.stamp: build/%/4_macros.odb flow/%.pdn.tcl flow/common.tcl FORCE
+	$(call stamp,)
+
+# global placement and scan stitching
+build/%/global_place.stamp: build/%/5_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl flow/common.tcl \
+    $$($$*_SDC_FILES) $$($$*_MACRO_LIBS_SLOW) $$($$*_MACRO_LIBS_FAST) FORCE
+	$(call stamp,$($*_PLACE_DENSITY) $($*_TOP_LAYER) $($*_SCAN_CHAINS) $($*_SCAN_STRIP_UM) $(DONT_USE))
+
+# detailed placement
+build/%/detail_place.stamp: build/%/6_global_place.odb flow/detail_place.tcl flow/common.tcl \
+    $$($$*_SDC_FILES) $$($$*_MACRO_LIBS_SLOW) $$($$*_MACRO_LIBS_FAST) FORCE
+	$(call stamp,$(DONT_USE))
+
+# every openroad stage: the stamp of its inputs, then the script
+run_stage = @mkdir -p build/$*/logs; \
+	echo "$* $(1)"; \
+	$(call tool_env,$*) $(OPENROAD) $(2) > build/$*/logs/$(1).log 2>&1 \
+	  || { tail -20 build/$*/logs/$(1).log; exit 1; }
+
+build/%/2_scan.odb: build/%/scan.stamp
+	$(call run_stage,2_scan,flow/scan.tcl)
+
+build/%/3_floorplan.odb: build/%/floorplan.stamp
+	$(call run_stage,3_floorplan,flow/floorplan.tcl)
+
+build/%/4_macros.odb: build/%/macros.stamp
+	$(call run_stage,4_macros,flow/$*.macros.tcl)
+
+build/%/5_pdn.odb: build/%/pdn.stamp
+	$(call run_stage,5_pdn,flow/$*.pdn.tcl)
+
+build/%/6_global_place.odb: build/%/global_place.stamp
+	$(call run_stage,6_global_place,flow/global_place.tcl)
+
+build/%/7_detail_place.odb: build/%/detail_place.stamp
+	$(call run_stage,7_detail_place,flow/detail_place.tcl)
+
+# partition views for the top, one corner a session
+build/lnk_lane/abstract.stamp: build/lnk_lane/7_detail_place.odb flow/abstract.tcl flow/common.tcl $(lnk_lane_SDC_FILES) FORCE
+	$(call stamp,)
+
+build/lnk_lane/lnk_lane.lef: build/lnk_lane/abstract.stamp
+	@mkdir -p build/lnk_lane/logs
+	@$(call tool_env,lnk_lane) VIEW=lef $(OPENROAD) flow/abstract.tcl > build/lnk_lane/logs/abstract_lef.log 2>&1
+
+build/lnk_lane/lnk_lane_%.lib: build/lnk_lane/abstract.stamp
+	@mkdir -p build/lnk_lane/logs
+	@$(call tool_env,lnk_lane) VIEW=$* $(OPENROAD) flow/abstract.tcl > build/lnk_lane/logs/abstract_$*.log 2>&1
+
+FORCE:

@@ -1,0 +1,33 @@
+lnk_lane_TOP := lnk_lane
+lnk_lane_RTL := rtl/lnk_lane.v rtl/lnk_lane_rx_front.v rtl/lnk_lane_prbs_check.v \
+  rtl/lnk_lane_deskew.v rtl/lnk_lane_event_counter.v rtl/lnk_lane_tx_fifo.v \
+  rtl/lnk_lane_tx_back.v rtl/lnk_lane_ring_node.v rtl/lnk_ring_stage.v \
+  rtl/lnk_sync.v rtl/lnk_reset_sync.v
+lnk_lane_BLACKBOX :=
+lnk_lane_MACRO_LEFS :=
+lnk_lane_MACRO_LIBS_SLOW :=
+lnk_lane_MACRO_LIBS_FAST :=
+
+# synthesis
+lnk_lane_CLOCK_PERIOD := 941
+lnk_lane_SYNTH_DONT_USE := *_ASAP7_75t_SL
+lnk_lane_SYNTH_LIBS :=
+
+# floorplan: 1:1.6, derived at 60% of the first scan netlist's 2,604 um2 of cells
+lnk_lane_UTILIZATION := 0.60
+lnk_lane_ASPECT_RATIO := 1.6
+lnk_lane_CORE_WIDTH := 52.110
+lnk_lane_CORE_HEIGHT := 83.430
+lnk_lane_CORE_MARGIN := 1.08
+
+# placement and routing
+lnk_lane_PLACE_DENSITY := 0.68
+lnk_lane_TOP_LAYER := M6
+
+# scan chains: chain number and clock domain
+lnk_lane_SCAN_CHAINS := 0 rx_clk 1 tx_clk 2 core_clk 3 ring_clk
+lnk_lane_SCAN_STRIP_UM := 5
+
+lnk_lane_SDC_FUNC := constraints/lnk_lane.func.sdc
+lnk_lane_SDC_SHIFT := constraints/lnk_lane.shift.sdc
+lnk_lane_SDC_FILES := $(lnk_lane_SDC_FUNC) $(lnk_lane_SDC_SHIFT) constraints/lnk_lane.common.sdc

@@ -1,0 +1,121 @@
+source flow/common.tcl
+
+load_stage $build_dir/3_floorplan.odb
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / 1000.0}]
+set die_height [expr {[$die yMax] / 1000.0}]
+set center [expr {$die_width / 2}]
+
+# legal positions: whole sites across, whole rows up
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  return [list [expr {[$master getWidth] / 1000.0}] [expr {[$master getHeight] / 1000.0}]]
+}
+
+# partitions: west to east along the south edge, above the strip that
+# carries tx_clk, tx_rst_n and the serdes wires to their south pins
+set strip 6.0
+set channel 12.0
+lassign [master_size lnk_lane] lane_width lane_height
+set row_width [expr {4 * $lane_width + 3 * $channel}]
+set lane_x0 [snap [expr {$center - $row_width / 2}] 0.054]
+set lane_y [snap $strip 0.27]
+for {set lane 0} {$lane < 4} {incr lane} {
+  set x [snap [expr {$lane_x0 + $lane * ($lane_width + $channel)}] 0.054]
+  place_macro -macro_name u_lane$lane -location [list $x $lane_y] -orientation R0
+  dict set lane_span $lane [list $x [expr {$x + $lane_width}]]
+}
+set lane_top [expr {$lane_y + $lane_height}]
+
+# SRAMs: nine groups along the north, beats A and B of each buffer facing a
+# logic channel that holds their address, write data and read data registers.
+# The replay buffer sits in the middle, beside the framer and the clock root.
+set group_order {0 1 2 3 replay 4 5 6 7}
+set groups {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
+    continue
+  }
+  set name [$inst getName]
+  if {[string match *replay* $name]} {
+    dict lappend groups replay $name
+  } elseif {[regexp {vl\D*(\d+)} $name -> vl]} {
+    dict lappend groups $vl $name
+  } else {
+    utl::error FLW 103 "SRAM $name belongs to no VL buffer and not to the replay buffer"
+  }
+}
+lassign [master_size fakeram_256x128] sram_width sram_height
+set sram_channel 14.0
+# place_macro snaps to the tracks, so abutting groups keep a few sites apart
+set back_to_back 0.27
+set group_width [expr {2 * $sram_width + $sram_channel + $back_to_back}]
+set north_band 10.0
+set sram_y [snap [expr {$die_height - $north_band - $sram_height}] 0.27]
+set group_x0 [expr {$center - [llength $group_order] * $group_width / 2}]
+set index 0
+foreach group $group_order {
+  if {![dict exists $groups $group] || [llength [dict get $groups $group]] != 2} {
+    utl::error FLW 104 "SRAM group $group needs two SRAMs"
+  }
+  lassign [lsort [dict get $groups $group]] west east
+  set x [expr {$group_x0 + $index * $group_width}]
+  # the kit's SRAM has its pins on the west edge, so the west one is mirrored
+  place_macro -macro_name $west -location [list [snap $x 0.054] $sram_y] -orientation MY
+  place_macro -macro_name $east -location [list [snap [expr {$x + $sram_width + $sram_channel}] 0.054] $sram_y] -orientation R0
+  incr index
+}
+puts [format "partitions %.2f x %.2f um from x %.2f, SRAMs from x %.2f y %.2f, logic band %.2f um" \
+  $lane_width $lane_height $lane_x0 $group_x0 $sram_y [expr {$sram_y - $lane_top}]]
+
+proc ports {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+      }
+    }
+  }
+  if {![llength $names]} {
+    utl::error FLW 105 "no port matches $patterns"
+  }
+  return $names
+}
+
+# south edge: each lane's serdes pins under its own south pins
+for {set lane 0} {$lane < 4} {incr lane} {
+  lassign [dict get $lane_span $lane] west east
+  set middle [expr {($west + $east) / 2}]
+  set_io_pin_constraint -group -order -region bottom:[expr {$west + 1}]-[expr {$middle - 1}] \
+    -pin_names [concat [ports "rx_clk$lane rx_rst${lane}_n"] [lsort -dictionary [ports serdes_rx${lane}_data*]]]
+  set_io_pin_constraint -group -order -region bottom:[expr {$middle + 1}]-[expr {$east - 1}] \
+    -pin_names [lsort -dictionary [ports serdes_tx${lane}_data*]]
+}
+lassign [dict get $lane_span 1] west1 east1
+lassign [dict get $lane_span 2] west2 east2
+set_io_pin_constraint -region bottom:[expr {$east1 + 1}]-[expr {$west2 - 1}] -pin_names [ports {tx_clk tx_rst_n}]
+
+# north edge: host receive west of the clock root, host transmit east of it
+set_io_pin_constraint -region top:[expr {$center - 4}]-[expr {$center + 4}] \
+  -pin_names [ports {core_clk core_rst_n scan_en test_mode}]
+set_io_pin_constraint -group -order -region top:[expr {$center - 150}]-[expr {$center - 5}] \
+  -pin_names [concat [lsort -dictionary [ports m_axis_tdata*]] [ports {m_axis_tdest* m_axis_tlast m_axis_tuser* m_axis_tvalid m_axis_tready}]]
+set_io_pin_constraint -group -order -region top:[expr {$center + 5}]-[expr {$center + 150}] \
+  -pin_names [concat [ports {s_axis_tready s_axis_tvalid s_axis_tlast s_axis_tdest*}] [lsort -dictionary [ports s_axis_tdata*]]]
+
+# the ring and the scan chains enter west and leave east
+set_io_pin_constraint -region left:* -pin_names [ports {ring_clk ring_rst_n ring_in_* scan_in*}]
+set_io_pin_constraint -region right:* -pin_names [ports {ring_out_* scan_out*}]
+
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+tapcell -distance 25 -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
+  -halo_width_x 2 -halo_width_y 2
+
+save_stage 4_macros

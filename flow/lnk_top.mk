@@ -1,0 +1,31 @@
+lnk_top_TOP := lnk_top
+lnk_top_RTL := $(filter-out rtl/lnk_lane%.v,$(wildcard rtl/*.v))
+lnk_top_BLACKBOX := rtl/lnk_lane.v
+lnk_top_MACRO_LEFS := $(SRAM_LEF) build/lnk_lane/lnk_lane.lef
+lnk_top_MACRO_LIBS_SLOW := $(SRAM_LIB) build/lnk_lane/lnk_lane_slow.lib
+lnk_top_MACRO_LIBS_FAST := $(SRAM_LIB) build/lnk_lane/lnk_lane_fast.lib
+
+# synthesis
+lnk_top_CLOCK_PERIOD := 941
+lnk_top_SYNTH_DONT_USE := *_ASAP7_75t_SL
+lnk_top_SYNTH_LIBS := $(SRAM_LIB)
+
+# floorplan: a 484 x 220 um die (2.2:1), set by the row of partitions along
+# the south edge and the nine SRAM groups along the north
+lnk_top_UTILIZATION := 0.60
+lnk_top_ASPECT_RATIO := 0.4545
+lnk_top_CORE_WIDTH := 481.84
+lnk_top_CORE_HEIGHT := 217.84
+lnk_top_CORE_MARGIN := 1.08
+
+# placement and routing
+lnk_top_PLACE_DENSITY := 0.60
+lnk_top_TOP_LAYER := M7
+
+# scan chains: chain number and clock domain; 0 to 4 lie inside the partitions only
+lnk_top_SCAN_CHAINS := 5 ring_clk 6 core_clk 7 gated:core_clk
+lnk_top_SCAN_STRIP_UM := 20
+
+lnk_top_SDC_FUNC := constraints/lnk_top.func.sdc
+lnk_top_SDC_SHIFT := constraints/lnk_top.shift.sdc
+lnk_top_SDC_FILES := $(lnk_top_SDC_FUNC) $(lnk_top_SDC_SHIFT) constraints/lnk_top.common.sdc
