@@ -113,7 +113,35 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "lnk_tb",
+    "files": [
+      "tb/lnk_tb_pkg.sv",
+      "tb/lnk_partner.sv",
+      "tb/lnk_tb_axis_source.sv",
+      "tb/lnk_tb_axis_sink.sv",
+      "tb/lnk_tb_ring_master.sv",
+      "tb/lnk_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=width_change",
+      "+test=line_errors",
+      "+test=retry",
+      "+test=credits",
+      "+test=wake",
+      "+test=training",
+      "+test=resets",
+      "+test=ring",
+      "+test=skew",
+      "+test=random +seed=1"
+    ],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/interface.rst",
   "model": null,
   "macros": [

@@ -58,7 +58,53 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "lnk_tb",
+    "files": [
+      "rtl/lnk_clock_gate.v",
+      "rtl/lnk_crc32_step.v",
+      "rtl/lnk_crc8.v",
+      "rtl/lnk_ctrl_snapshot.v",
+      "rtl/lnk_link_ctrl.v",
+      "rtl/lnk_reset_sync.v",
+      "rtl/lnk_ring_stage.v",
+      "rtl/lnk_ring_top.v",
+      "rtl/lnk_rx_decode.v",
+      "rtl/lnk_rx_flags.v",
+      "rtl/lnk_rx_out_queue.v",
+      "rtl/lnk_rx_parser.v",
+      "rtl/lnk_rx_path.v",
+      "rtl/lnk_rx_reader.v",
+      "rtl/lnk_rx_restripe.v",
+      "rtl/lnk_rx_special.v",
+      "rtl/lnk_rx_writer.v",
+      "rtl/lnk_sram_256x128.v",
+      "rtl/lnk_sync.v",
+      "rtl/lnk_tx_credit.v",
+      "rtl/lnk_tx_framer.v",
+      "rtl/lnk_tx_input.v",
+      "rtl/lnk_tx_merge.v",
+      "rtl/lnk_tx_path.v",
+      "rtl/lnk_tx_restripe.v",
+      "rtl/lnk_tx_retry.v",
+      "rtl/lnk_tx_writer.v",
+      "rtl/lnk_top.v",
+      "tb/lnk_tb_pkg.sv",
+      "tb/lnk_partner.sv",
+      "tb/lnk_tb_axis_source.sv",
+      "tb/lnk_tb_axis_sink.sv",
+      "tb/lnk_tb_ring_master.sv",
+      "tb/lnk_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/interface.rst",
   "model": null,
   "macros": [],

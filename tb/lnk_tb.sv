@@ -1,0 +1,1279 @@
+`timescale 1ns/1ps
+
+module lnk_tb;
+  import lnk_tb_pkg::*;
+
+  // clocks
+  real core_period = 0.941;
+  real tx_period = 2.56;
+  real ring_period = 10.0;
+  real rx_ppm[4] = '{0.0, 0.0, 0.0, 0.0};
+  bit clocks_running = 0;
+
+  logic core_clk = 1'b0;
+  logic [3:0] rx_clk = 4'h0;
+  logic tx_clk = 1'b0;
+  logic ring_clk = 1'b0;
+
+  initial begin
+    realtime next_edge;
+    wait (clocks_running);
+    next_edge = $realtime + 0.2;
+    forever begin
+      next_edge += core_period / 2.0;
+      #(next_edge - $realtime) core_clk = ~core_clk;
+    end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_rx_clock
+    initial begin
+      realtime next_edge;
+      real period;
+      wait (clocks_running);
+      period = tx_period * (1.0 + rx_ppm[lane] * 1.0e-6);
+      next_edge = $realtime + $urandom_range(2550) / 1000.0;
+      forever begin
+        next_edge += period / 2.0;
+        #(next_edge - $realtime) rx_clk[lane] = ~rx_clk[lane];
+      end
+    end
+  end
+
+  initial begin
+    realtime next_edge;
+    wait (clocks_running);
+    next_edge = $realtime + $urandom_range(2550) / 1000.0;
+    forever begin
+      next_edge += tx_period / 2.0;
+      #(next_edge - $realtime) tx_clk = ~tx_clk;
+    end
+  end
+
+  initial begin
+    realtime next_edge;
+    wait (clocks_running);
+    next_edge = $realtime + $urandom_range(9990) / 1000.0;
+    forever begin
+      next_edge += ring_period / 2.0;
+      #(next_edge - $realtime) ring_clk = ~ring_clk;
+    end
+  end
+
+  // core clock edges, for the credit-return figure
+  realtime core_edges[$];
+  longint core_cycle_count = 0;
+
+  always @(posedge core_clk) begin
+    core_cycle_count++;
+    core_edges.push_back($realtime);
+    if (core_edges.size() > 4096)
+      void'(core_edges.pop_front());
+  end
+
+  // resets
+  logic core_rst_n = 1'b0;
+  logic [3:0] rx_rst_n = 4'h0;
+  logic tx_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic partner_rst_n = 1'b0;
+  localparam real RESET_NS = 100.0;
+
+  // design
+  logic [3:0][65:0] serdes_rx;
+  logic [3:0][65:0] serdes_tx;
+  logic [127:0] s_axis_tdata;
+  logic [2:0] s_axis_tdest;
+  logic s_axis_tlast;
+  logic s_axis_tvalid;
+  logic s_axis_tready;
+  logic [127:0] m_axis_tdata;
+  logic [2:0] m_axis_tdest;
+  logic m_axis_tlast;
+  logic [0:0] m_axis_tuser;
+  logic m_axis_tvalid;
+  logic m_axis_tready;
+  logic [15:0] ring_in_data;
+  logic ring_in_valid;
+  logic [15:0] ring_out_data;
+  logic ring_out_valid;
+  logic [7:0] scan_out;
+
+  lnk_top dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .rx_clk0         (rx_clk[0]),
+    .rx_clk1         (rx_clk[1]),
+    .rx_clk2         (rx_clk[2]),
+    .rx_clk3         (rx_clk[3]),
+    .rx_rst0_n       (rx_rst_n[0]),
+    .rx_rst1_n       (rx_rst_n[1]),
+    .rx_rst2_n       (rx_rst_n[2]),
+    .rx_rst3_n       (rx_rst_n[3]),
+    .tx_clk          (tx_clk),
+    .tx_rst_n        (tx_rst_n),
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_rst_n),
+    .serdes_rx0_data (serdes_rx[0]),
+    .serdes_rx1_data (serdes_rx[1]),
+    .serdes_rx2_data (serdes_rx[2]),
+    .serdes_rx3_data (serdes_rx[3]),
+    .serdes_tx0_data (serdes_tx[0]),
+    .serdes_tx1_data (serdes_tx[1]),
+    .serdes_tx2_data (serdes_tx[2]),
+    .serdes_tx3_data (serdes_tx[3]),
+    .s_axis_tdata    (s_axis_tdata),
+    .s_axis_tdest    (s_axis_tdest),
+    .s_axis_tlast    (s_axis_tlast),
+    .s_axis_tvalid   (s_axis_tvalid),
+    .s_axis_tready   (s_axis_tready),
+    .m_axis_tdata    (m_axis_tdata),
+    .m_axis_tdest    (m_axis_tdest),
+    .m_axis_tlast    (m_axis_tlast),
+    .m_axis_tuser    (m_axis_tuser),
+    .m_axis_tvalid   (m_axis_tvalid),
+    .m_axis_tready   (m_axis_tready),
+    .ring_in_data    (ring_in_data),
+    .ring_in_valid   (ring_in_valid),
+    .ring_out_data   (ring_out_data),
+    .ring_out_valid  (ring_out_valid),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .scan_in         (8'h00),
+    .scan_out        (scan_out)
+  );
+
+  lnk_partner u_partner (
+    .rst_n       (partner_rst_n),
+    .tx_lane_clk (rx_clk),
+    .rx_lane_clk ({4{tx_clk}}),
+    .tx_data     (serdes_rx),
+    .rx_data     (serdes_tx)
+  );
+
+  lnk_tb_axis_source u_source (
+    .clk    (core_clk),
+    .rst_n  (core_rst_n),
+    .tdata  (s_axis_tdata),
+    .tdest  (s_axis_tdest),
+    .tlast  (s_axis_tlast),
+    .tvalid (s_axis_tvalid),
+    .tready (s_axis_tready)
+  );
+
+  lnk_tb_axis_sink u_sink (
+    .clk    (core_clk),
+    .rst_n  (core_rst_n),
+    .tdata  (m_axis_tdata),
+    .tdest  (m_axis_tdest),
+    .tlast  (m_axis_tlast),
+    .tuser  (m_axis_tuser),
+    .tvalid (m_axis_tvalid),
+    .tready (m_axis_tready)
+  );
+
+  lnk_tb_ring_master u_ring (
+    .clk       (ring_clk),
+    .in_data   (ring_in_data),
+    .in_valid  (ring_in_valid),
+    .out_data  (ring_out_data),
+    .out_valid (ring_out_valid)
+  );
+
+  // registers
+  localparam logic [11:0] LINK_STATUS = 12'h000;
+  localparam logic [11:0] LINK_CONTROL = 12'h001;
+  localparam logic [11:0] RETRAIN_COUNT = 12'h002;
+  localparam logic [11:0] CRC_ERROR_COUNT = 12'h003;
+  localparam logic [11:0] NAK_COUNT = 12'h004;
+  localparam logic [11:0] REWIND_COUNT = 12'h005;
+  localparam logic [11:0] LANE_STATUS = 12'h000;
+  localparam logic [11:0] LANE_CONTROL = 12'h001;
+  localparam logic [11:0] HEADER_ERROR_COUNT = 12'h002;
+  localparam logic [11:0] LOCK_LOSS_COUNT = 12'h003;
+  localparam logic [11:0] SKIP_COUNT = 12'h004;
+  localparam logic [11:0] PRBS_ERROR_COUNT = 12'h005;
+
+  string test_name;
+  int seed;
+
+  task automatic note(string message);
+    $display("%t %s: %s", $realtime, test_name, message);
+  endtask
+
+  // a run that cannot go on ends at once, to keep the bench's time bounded
+  task automatic abort(string message);
+    fail(message);
+    if (!stopping) begin
+      stopping = 1;
+      $display("BENCH FAIL: %0d errors", error_count);
+      $finish;
+    end
+    wait (0);
+  endtask
+
+  task automatic wait_down(string what, real timeout_ns = 5000.0);
+    realtime start;
+    start = $realtime;
+    while (u_partner.up) begin
+      #10;
+      if ($realtime - start > timeout_ns)
+        abort($sformatf("%s: the link did not retrain", what));
+    end
+  endtask
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // background traffic
+  bit traffic_from_host = 0;
+  bit traffic_to_host = 0;
+  int traffic_min_beats = 1;
+  int traffic_max_beats = 128;
+  int traffic_vl_mask = 8'hFF;
+
+  function automatic int random_vl();
+    int vl;
+    do vl = $urandom_range(7); while (!traffic_vl_mask[vl]);
+    return vl;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (traffic_from_host && u_source.queued() < 4)
+      void'(u_source.queue_frame(random_vl(), $urandom_range(traffic_max_beats, traffic_min_beats)));
+    if (traffic_to_host && u_partner.host_queue.size() < 4)
+      void'(u_partner.queue_frame(random_vl(), $urandom_range(traffic_max_beats, traffic_min_beats)));
+  end
+
+  task automatic traffic(bit on);
+    traffic_from_host = on;
+    traffic_to_host = on;
+  endtask
+
+  task automatic queue_frames(int count, int min_beats, int max_beats);
+    for (int i = 0; i < count; i++) begin
+      void'(u_source.queue_frame(random_vl(), $urandom_range(max_beats, min_beats)));
+      void'(u_partner.queue_frame(random_vl(), $urandom_range(max_beats, min_beats)));
+    end
+  endtask
+
+  // link state as the partner sees it
+  task automatic wait_up(string after, real timeout_ns = 40000.0);
+    realtime start;
+    start = $realtime;
+    while (!(u_partner.up && u_partner.frames_allowed)) begin
+      #20;
+      if ($realtime - start > timeout_ns) begin
+        abort($sformatf("link not up %0.0f ns after %s (partner up %0d, frames allowed %0d, proposals %b/%b)",
+                        timeout_ns, after, u_partner.up, u_partner.frames_allowed,
+                        u_partner.proposal, u_partner.peer_mask));
+      end
+    end
+  endtask
+
+  function automatic bit quiet();
+    return host_to_partner.pending() == 0 && partner_to_host.pending() == 0 &&
+           u_partner.outstanding() == 0 && u_partner.lines_held() == 0 &&
+           u_source.queued() == 0 && u_sink.beats.size() == 0 && !s_axis_tvalid;
+  endfunction
+
+  function automatic int deliveries();
+    return host_to_partner.good_frames + host_to_partner.repeated_frames + host_to_partner.closed_frames +
+           partner_to_host.good_frames + partner_to_host.repeated_frames + partner_to_host.closed_frames;
+  endfunction
+
+  // Frames left over from a one-sided reset may still arrive late, so after
+  // a reset the state must hold for a while before it counts as quiet.
+  task automatic wait_quiet(string what, real timeout_ns = 50000.0);
+    realtime start;
+    int delivered;
+    start = $realtime;
+    forever begin
+      while (!quiet()) begin
+        #50;
+        if ($realtime - start > timeout_ns) begin
+          fail($sformatf("%s: traffic not done after %0.0f ns: %0d frames to the partner and %0d to the host outstanding, partner holds %0d frames and %0d lines, source %0d queued",
+                         what, timeout_ns, host_to_partner.pending(), partner_to_host.pending(),
+                         u_partner.outstanding(), u_partner.lines_held(), u_source.queued()));
+          for (int vl = 0; vl < 8; vl++)
+            if (host_to_partner.pending_vl(vl) != 0 || partner_to_host.pending_vl(vl) != 0)
+              $display("  VL %0d: to partner next %0d (%0d), to host next %0d (%0d), partner credit %0d, debit %0d",
+                       vl, host_to_partner.pending_vl(vl) ? host_to_partner.expect_q[vl][0] : -1,
+                       host_to_partner.pending_vl(vl), partner_to_host.pending_vl(vl) ? partner_to_host.expect_q[vl][0] : -1,
+                       partner_to_host.pending_vl(vl), u_partner.credit_of(vl), u_partner.debit[vl]);
+          abort("traffic stalled");
+        end
+      end
+      if (host_to_partner.lost_ok.size() == 0 && partner_to_host.lost_ok.size() == 0 &&
+          host_to_partner.repeat_ok.size() == 0 && partner_to_host.repeat_ok.size() == 0)
+        break;
+      delivered = deliveries();
+      #3000;
+      if (quiet() && deliveries() == delivered)
+        break;
+    end
+    host_to_partner.forget_lost();
+    partner_to_host.forget_lost();
+    host_to_partner.repeat_ok.delete();
+    partner_to_host.repeat_ok.delete();
+  endtask
+
+  // the partner's credit must equal the design's free space, which is all of
+  // it once every frame has been delivered
+  task automatic check_partner_credit(string what);
+    cycles(300);
+    for (int vl = 0; vl < 8; vl++)
+      if (u_partner.credit_of(vl) != VL_LINES)
+        fail($sformatf("%s: partner credit for VL %0d is %0d, the design's buffer has %0d free lines",
+                       what, vl, u_partner.credit_of(vl), VL_LINES));
+  endtask
+
+  // The design's credit is read from how much it sends: with the partner's
+  // readers stopped it must send exactly the partner's free lines per VL, and
+  // no line more.
+  task automatic probe_design_credit(string what);
+    realtime start;
+    u_partner.reader_hold = 8'hFF;
+    for (int round = 0; round < 4; round++)
+      for (int vl = 0; vl < 8; vl++)
+        void'(u_source.queue_frame(vl, 128));
+    start = $realtime;
+    while (u_source.queued() != 0 || u_partner.lines_held() != 8 * VL_LINES) begin
+      #100;
+      if ($realtime - start > 40000.0) begin
+        for (int vl = 0; vl < 8; vl++)
+          if (u_partner.vl_used[vl] != VL_LINES)
+            fail($sformatf("%s: the design stopped after %0d lines on VL %0d, the partner had %0d free",
+                           what, u_partner.vl_used[vl], vl, VL_LINES));
+        break;
+      end
+    end
+    for (int vl = 0; vl < 8; vl++) begin
+      void'(u_source.queue_frame(vl, 1));
+      cycles(400);
+      if (u_partner.vl_used[vl] > VL_LINES || u_partner.in_frame)
+        fail($sformatf("%s: the design sent on VL %0d without credit", what, vl));
+      u_partner.reader_hold[vl] = 1'b0;
+      start = $realtime;
+      while (u_source.queued() != 0) begin
+        #50;
+        if ($realtime - start > 10000.0) begin
+          fail($sformatf("%s: frame on VL %0d not sent after its credit returned", what, vl));
+          break;
+        end
+      end
+    end
+    u_partner.reader_hold = 8'h00;
+    wait_quiet({what, " credit probe"});
+  endtask
+
+  task automatic check_credits(string what, bit probe = 1);
+    wait_quiet(what);
+    check_partner_credit(what);
+    if (probe)
+      probe_design_credit(what);
+  endtask
+
+  // resets
+  task automatic pulse_resets(logic core, logic [3:0] rx, logic tx, logic ring, logic partner,
+                              real length_ns = RESET_NS);
+    if (core) core_rst_n = 1'b0;
+    rx_rst_n = rx_rst_n & ~rx;
+    if (tx) tx_rst_n = 1'b0;
+    if (ring) ring_rst_n = 1'b0;
+    if (partner) partner_rst_n = 1'b0;
+    if (core || partner) begin
+      host_to_partner.uncertain();
+      partner_to_host.uncertain();
+    end
+    #(length_ns);
+    if (core) core_rst_n = 1'b1;
+    rx_rst_n = rx_rst_n | rx;
+    if (tx) tx_rst_n = 1'b1;
+    if (ring) ring_rst_n = 1'b1;
+    if (partner) partner_rst_n = 1'b1;
+  endtask
+
+  task automatic ring_read(int node, logic [11:0] address, output logic [15:0] value);
+    u_ring.read(node, address, value);
+  endtask
+
+  task automatic ring_write(int node, logic [11:0] address, logic [15:0] value);
+    u_ring.write(node, address, value);
+  endtask
+
+  task automatic retrain_by_ring(logic [3:0] lane_allow);
+    ring_write(0, LINK_CONTROL, {11'h0, 1'b1, lane_allow});
+  endtask
+
+  task automatic expect_width(logic [3:0] mask, string what);
+    if (u_partner.active_mask != mask)
+      fail($sformatf("%s: link came up on lanes %b, expected %b", what, u_partner.active_mask, mask));
+  endtask
+
+  // each frame at most twice on the line from the design
+  task automatic check_appearances(string what, int limit);
+    int worst = 0;
+    int repeated = 0;
+    foreach (u_partner.appear[id]) begin
+      if (u_partner.appear[id] > worst) worst = u_partner.appear[id];
+      if (u_partner.appear[id] > 1) repeated++;
+      if (u_partner.appear[id] > limit)
+        fail($sformatf("%s: frame %0d was sent %0d times", what, id, u_partner.appear[id]));
+    end
+    note($sformatf("%s: %0d frames seen on the line, %0d of them more than once, at most %0d times",
+                   what, u_partner.appear.size(), repeated, worst));
+  endtask
+
+  // line throughput over a window
+  int window_rx_blocks;
+  int window_tx_blocks;
+  int window_host_rx;
+  int window_host_tx;
+  realtime window_start;
+
+  function automatic int sum4(int values[4]);
+    return values[0] + values[1] + values[2] + values[3];
+  endfunction
+
+  task automatic window_open();
+    window_start = $realtime;
+    window_rx_blocks = sum4(u_partner.tx_carried);
+    window_tx_blocks = sum4(u_partner.rx_carried);
+    window_host_rx = u_sink.beats_taken;
+    window_host_tx = u_source.beats_taken;
+  endtask
+
+  task automatic window_close();
+    real window_cycles;
+    real rx_blocks;
+    real tx_blocks;
+    window_cycles = ($realtime - window_start) / core_period;
+    rx_blocks = sum4(u_partner.tx_carried) - window_rx_blocks;
+    tx_blocks = sum4(u_partner.rx_carried) - window_tx_blocks;
+    $display("FIGURE workload_start_ns %0.1f", window_start);
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    $display("FIGURE rx_cycles_per_beat %0.2f", rx_blocks > 0 ? window_cycles / (rx_blocks / 2.0) : 0.0);
+    $display("FIGURE tx_cycles_per_beat %0.2f", tx_blocks > 0 ? window_cycles / (tx_blocks / 2.0) : 0.0);
+    $display("FIGURE rx_host_cycles_per_beat %0.2f",
+             u_sink.beats_taken > window_host_rx ? window_cycles / (u_sink.beats_taken - window_host_rx) : 0.0);
+    $display("FIGURE tx_host_cycles_per_beat %0.2f",
+             u_source.beats_taken > window_host_tx ? window_cycles / (u_source.beats_taken - window_host_tx) : 0.0);
+  endtask
+
+  // Credit return: from the rx_clk edge that samples the TERMINATE to the
+  // latest core edge that can have written the CREDIT. The CREDIT is taken to
+  // leave the transmit back end just after the third tx_clk edge after that
+  // core edge.
+  task automatic measure_credit_return(output int worst);
+    worst = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      int vl;
+      int id;
+      int count;
+      realtime first_edge;
+      realtime latest_write;
+      realtime start;
+      wait_quiet("credit return");
+      #600;
+      vl = lane;
+      u_partner.watch_vl = vl;
+      u_partner.watch_grant = 12'(u_partner.last_grant[vl] + 1);
+      u_partner.watch_credit = 1;
+      u_partner.watch_lane = -1;
+      u_partner.fill_before_start = (lane + 1) % 4;
+      u_partner.refresh_timer = 0;
+      id = u_partner.queue_frame(vl, 1);
+      u_partner.watch_id = id;
+      start = $realtime;
+      while (u_partner.watch_credit && $realtime - start < 5000.0) #5;
+      if (u_partner.watch_credit) begin
+        fail($sformatf("no CREDIT for the frame ending on lane %0d", lane));
+        u_partner.watch_credit = 0;
+        continue;
+      end
+      if (u_partner.watch_lane != lane)
+        fail($sformatf("credit return: TERMINATE went out on lane %0d, meant for lane %0d", u_partner.watch_lane, lane));
+      first_edge = u_partner.watch_credit_edge - 2.0 * tx_period;
+      latest_write = 0;
+      foreach (core_edges[i])
+        if (core_edges[i] < first_edge - 0.0005) latest_write = core_edges[i];
+      count = 0;
+      foreach (core_edges[i])
+        if (core_edges[i] > u_partner.watch_terminate_sample + 0.0005 && core_edges[i] <= latest_write + 0.0005)
+          count++;
+      note($sformatf("credit return with TERMINATE on lane %0d: sampled %t, CREDIT out after %t, %0d core cycles",
+                     lane, u_partner.watch_terminate_sample, u_partner.watch_credit_edge, count));
+      if (count > worst) worst = count;
+    end
+  endtask
+
+  // tests
+  task automatic test_workload();
+    int credit_cycles;
+    traffic_min_beats = 128;
+    traffic_max_beats = 128;
+    traffic(1);
+    #4000;
+    window_open();
+    #20000;
+    window_close();
+    traffic(0);
+    check_credits("workload", 0);
+    measure_credit_return(credit_cycles);
+    $display("FIGURE credit_return_cycles %0d", credit_cycles);
+    check_partner_credit("workload end");
+  endtask
+
+  task automatic test_idle();
+    int carried_before;
+    int carried_after;
+    int ready_cycles;
+    logic [15:0] status;
+    queue_frames(8, 1, 16);
+    wait_quiet("idle");
+    #2000;
+    carried_before = sum4(u_partner.rx_carried);
+    $display("FIGURE idle_start_ns %0.1f", $realtime);
+    ready_cycles = 0;
+    repeat (int'(20000.0 / core_period)) begin
+      @(posedge core_clk);
+      if (s_axis_tready) ready_cycles++;
+    end
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    carried_after = sum4(u_partner.rx_carried);
+    if (carried_after != carried_before)
+      fail($sformatf("idle: the design sent %0d blocks other than SKIP", carried_after - carried_before));
+    if (ready_cycles != 0)
+      fail($sformatf("idle: s_axis_tready was high in %0d cycles, so the transmit region was clocked", ready_cycles));
+    ring_read(0, LINK_STATUS, status);
+    if (!status[9] || !status[8] || status[7:4] != 4'hF)
+      fail($sformatf("idle: LINK_STATUS %h, expected up, idle and x4", status));
+  endtask
+
+  task automatic test_width_change();
+    traffic_min_beats = 1;
+    traffic_max_beats = 64;
+    traffic(1);
+    #5000;
+
+    // x4 to x2: a lane dies with frames outstanding and the host held back
+    u_sink.hold = 1;
+    u_partner.hold_acks = 1;
+    #1500;
+    u_partner.tx_lane_dead[3] = 1;
+    wait_down("retrain");
+    u_partner.hold_acks = 0;
+    wait_up("lane 3 loss");
+    expect_width(4'b0011, "lane 3 loss");
+    #3000;
+    u_sink.hold = 0;
+    #12000;
+
+    // x2 to x1 from the ring
+    u_partner.hold_acks = 1;
+    #1000;
+    retrain_by_ring(4'b0001);
+    wait_down("retrain");
+    u_partner.hold_acks = 0;
+    wait_up("lane_allow 0001");
+    expect_width(4'b0001, "lane_allow 0001");
+    #15000;
+
+    // back to x4
+    u_partner.tx_lane_dead[3] = 0;
+    u_partner.hold_acks = 1;
+    #1000;
+    retrain_by_ring(4'b1111);
+    wait_down("retrain");
+    u_partner.hold_acks = 0;
+    wait_up("lane_allow 1111");
+    expect_width(4'b1111, "lane_allow 1111");
+    #5000;
+    traffic(0);
+    check_credits("width change");
+    check_appearances("width change", 2);
+  endtask
+
+  task automatic inject_partner(int lane, int match, int bit_index, bit header = 0);
+    realtime start;
+    u_partner.tx_inject_match[lane] = match;
+    u_partner.tx_inject_bit[lane] = bit_index;
+    u_partner.tx_inject_header[lane] = header;
+    u_partner.tx_inject_armed[lane] = 1;
+    start = $realtime;
+    while (u_partner.tx_inject_armed[lane] && $realtime - start < 20000.0) #10;
+    if (u_partner.tx_inject_armed[lane]) begin
+      note($sformatf("no %0h block went out on lane %0d to corrupt", match, lane));
+      u_partner.tx_inject_armed[lane] = 0;
+    end
+  endtask
+
+  task automatic test_line_errors();
+    int control_types[8] = '{TYPE_START, TYPE_TERMINATE, TYPE_ACK, TYPE_NAK, TYPE_CREDIT,
+                             TYPE_FILL, TYPE_ALIGN, TYPE_TRAIN};
+    traffic_min_beats = 1;
+    traffic_max_beats = 32;
+    traffic_from_host = 1;
+    #3000;
+
+    // a bad header in a SKIP of one lane, with light traffic to the design
+    u_partner.align_interval_rows = 2048;
+    for (int i = 0; i < 20; i++)
+      void'(u_partner.queue_frame(random_vl(), $urandom_range(8, 1)));
+    inject_partner(2, TYPE_SKIP, 0, 1);
+    for (int i = 0; i < 40; i++)
+      void'(u_partner.queue_frame(random_vl(), $urandom_range(8, 1)));
+    traffic(0);
+    wait_quiet("bad SKIP header");
+    u_partner.align_interval_rows = 16384;
+    traffic(1);
+
+    // a bit error in each control block type
+    for (int i = 0; i < 8; i++) begin
+      int lane;
+      lane = $urandom_range(3);
+      if (control_types[i] == TYPE_NAK) begin
+        u_partner.rx_inject_match[0] = MATCH_DATA;
+        u_partner.rx_inject_bit[0] = $urandom_range(63);
+        u_partner.rx_inject_armed[0] = 1;
+        for (int j = 0; j < 4; j++) begin
+          u_partner.tx_inject_match[j] = TYPE_NAK;
+          u_partner.tx_inject_bit[j] = $urandom_range(63);
+          u_partner.tx_inject_header[j] = 0;
+          u_partner.tx_inject_armed[j] = 1;
+        end
+        #10000;
+        for (int j = 0; j < 4; j++) u_partner.tx_inject_armed[j] = 0;
+      end else if (control_types[i] == TYPE_TRAIN) begin
+        u_partner.retrain_request = 1;
+        inject_partner(lane, TYPE_TRAIN, $urandom_range(63));
+        wait_up("TRAIN bit error");
+      end else if (control_types[i] == TYPE_ALIGN) begin
+        u_partner.align_interval_rows = 256;
+        inject_partner(lane, TYPE_ALIGN, $urandom_range(63));
+        u_partner.align_interval_rows = 16384;
+        wait_up("ALIGN bit error");
+      end else if (control_types[i] == TYPE_FILL) begin
+        traffic_min_beats = 1;
+        traffic_max_beats = 1;
+        inject_partner(lane, TYPE_FILL, $urandom_range(63));
+        traffic_max_beats = 32;
+      end else begin
+        inject_partner(lane, control_types[i], $urandom_range(63));
+      end
+      #3000;
+    end
+    traffic(0);
+    check_credits("line errors");
+  endtask
+
+  task automatic test_retry();
+    int first;
+    int naks;
+    int rewinds;
+    int big_id;
+    realtime start;
+
+    // one CRC error on a stream of short frames, both ways
+    queue_frames(10, 1, 4);
+    wait_quiet("retry warm-up");
+    u_partner.appear.delete();
+    naks = u_partner.naks_received;
+    rewinds = u_partner.rewinds;
+    u_partner.corrupt_frame_id = u_partner.next_frame_id + 30;
+    for (int i = 0; i < 150; i++) begin
+      void'(u_source.queue_frame(random_vl(), $urandom_range(2, 1)));
+      void'(u_partner.queue_frame(random_vl(), $urandom_range(2, 1)));
+    end
+    #150;
+    u_partner.rx_inject_match[1] = MATCH_DATA;
+    u_partner.rx_inject_bit[1] = 17;
+    u_partner.rx_inject_armed[1] = 1;
+    wait_quiet("one CRC error");
+    check_appearances("one CRC error", 2);
+    if (u_partner.naks_received - naks != 1)
+      fail($sformatf("one CRC error: the design sent %0d NAKs", u_partner.naks_received - naks));
+    if (u_partner.rewinds - rewinds != 1)
+      fail($sformatf("one CRC error: the partner rewound %0d times", u_partner.rewinds - rewinds));
+
+    // a CRC error with the VL full and the host held back
+    u_sink.hold = 1;
+    first = u_partner.next_frame_id;
+    for (int i = 0; i < 4; i++)
+      void'(u_partner.queue_frame(0, 128));
+    u_partner.corrupt_frame_id = first + 1;
+    start = $realtime;
+    while (u_partner.credit_of(0) != 0 && $realtime - start < 20000.0) #50;
+    if (u_partner.credit_of(0) != 0)
+      fail($sformatf("VL 0 full: partner credit stays at %0d", u_partner.credit_of(0)));
+    #3000;
+    u_sink.hold = 0;
+    check_credits("CRC error with the VL full", 0);
+
+    // an ACK that passes the replay read pointer
+    u_partner.appear.delete();
+    u_partner.hold_acks = 1;
+    for (int i = 0; i < 200; i++)
+      void'(u_source.queue_frame(random_vl(), 1));
+    start = $realtime;
+    while (u_partner.duplicates == 0 && $realtime - start < 20000.0) #1;
+    u_partner.hold_acks = 0;
+    wait_quiet("ACK past the replay pointer");
+    check_appearances("ACK past the replay pointer", 2);
+
+    // a frame larger than the free replay space
+    u_partner.hold_acks = 1;
+    for (int i = 0; i < 7; i++)
+      void'(u_source.queue_frame(i, 64));
+    big_id = u_source.queue_frame(7, 128);
+    #2500;
+    if (u_partner.appear.exists(big_id))
+      fail("a frame was sent before its last beat could be in the replay buffer");
+    u_partner.hold_acks = 0;
+    check_credits("frame larger than the replay space");
+  endtask
+
+  task automatic test_credits();
+    realtime drained;
+    realtime start;
+    logic [11:0] full;
+
+    // drain from zero credit
+    u_sink.hold = 1;
+    for (int i = 0; i < 4; i++)
+      void'(u_partner.queue_frame(3, 128));
+    for (int i = 0; i < 4; i++)
+      void'(u_partner.queue_frame(3, 16));
+    start = $realtime;
+    while (u_partner.credit_of(3) != 0 && $realtime - start < 20000.0) #50;
+    if (u_partner.credit_of(3) != 0)
+      fail($sformatf("drain: partner credit for VL 3 stays at %0d", u_partner.credit_of(3)));
+    #2000;
+    u_sink.hold = 0;
+    start = $realtime;
+    while (u_partner.host_queue.size() != 0 && $realtime - start < 20000.0) #5;
+    if (u_partner.host_queue.size() != 0)
+      fail("drain: the partner got no credit back while the host drained VL 3");
+    wait_quiet("drain");
+    drained = u_sink.last_beat_time;
+    start = $realtime;
+    while (u_partner.credit_of(3) != VL_LINES && $realtime - start < 5000.0) #1;
+    note($sformatf("drain: full credit back %0.1f ns after the last beat on m_axis", $realtime - drained));
+    if (u_partner.credit_of(3) != VL_LINES)
+      fail($sformatf("drain: partner credit for VL 3 is %0d after the drain", u_partner.credit_of(3)));
+    else if ($realtime - drained > 60 * core_period)
+      fail($sformatf("drain: the last CREDIT came %0.1f ns after the last beat", $realtime - drained));
+
+    // a partner reset with lines in the design's replay buffer
+    u_partner.hold_acks = 1;
+    for (int i = 0; i < 24; i++)
+      void'(u_source.queue_frame(random_vl(), $urandom_range(16, 1)));
+    #1500;
+    pulse_resets(0, 4'h0, 0, 0, 1);
+    u_partner.hold_acks = 0;
+    wait_up("partner reset");
+    check_credits("partner reset with a full replay buffer");
+
+    // a design reset with lines in the partner's replay buffer
+    for (int i = 0; i < 40; i++)
+      void'(u_partner.queue_frame(random_vl(), $urandom_range(16, 1)));
+    #300;
+    pulse_resets(1, 4'h0, 0, 0, 0);
+    wait_up("design core reset");
+    check_credits("design reset with a full replay buffer");
+  endtask
+
+  task automatic test_wake();
+    int carried;
+    int ready_cycles;
+
+    // tvalid raised in each cycle after the last activity
+    for (int offset = 0; offset < 48; offset++) begin
+      realtime last;
+      wait_quiet("idle entry");
+      u_source.hold = 1;
+      void'(u_source.queue_frame(random_vl(), $urandom_range(3, 1)));
+      last = u_partner.last_rx_activity + 3.0 * tx_period;
+      if (last > $realtime)
+        #(last - $realtime);
+      cycles(offset);
+      u_source.hold = 0;
+    end
+
+    // tvalid raised in each cycle of a wake caused by the partner
+    for (int offset = 0; offset < 32; offset++) begin
+      wait_quiet("wake");
+      #300;
+      u_source.hold = 1;
+      void'(u_source.queue_frame(random_vl(), 1));
+      void'(u_partner.queue_frame(random_vl(), 1));
+      cycles(offset);
+      u_source.hold = 0;
+    end
+    wait_quiet("wake");
+
+    // two idle ports stay idle
+    #2000;
+    carried = sum4(u_partner.rx_carried) + sum4(u_partner.tx_carried);
+    ready_cycles = 0;
+    repeat (int'(15000.0 / core_period)) begin
+      @(posedge core_clk);
+      if (s_axis_tready) ready_cycles++;
+    end
+    if (sum4(u_partner.rx_carried) + sum4(u_partner.tx_carried) != carried)
+      fail("two idle ports woke each other");
+    if (ready_cycles != 0)
+      fail($sformatf("idle at x4: s_axis_tready high in %0d cycles", ready_cycles));
+
+    // idle after a downgrade, with a stray block left on a lane outside the mask
+    u_partner.lane_allow = 4'b0011;
+    u_partner.stray_after_align = 1;
+    u_partner.retrain_request = 1;
+    wait_down("retrain");
+    wait_up("downgrade to x2");
+    expect_width(4'b0011, "downgrade to x2");
+    u_partner.stray_after_align = 0;
+    queue_frames(8, 1, 16);
+    wait_quiet("x2 traffic");
+    #3000;
+    ready_cycles = 0;
+    repeat (int'(5000.0 / core_period)) begin
+      @(posedge core_clk);
+      if (s_axis_tready) ready_cycles++;
+    end
+    if (ready_cycles != 0)
+      fail($sformatf("idle at x2: s_axis_tready high in %0d cycles, the link does not idle", ready_cycles));
+    u_partner.lane_allow = 4'b1111;
+    u_partner.retrain_request = 1;
+    wait_down("retrain");
+    wait_up("back to x4");
+    check_credits("wake");
+  endtask
+
+  task automatic kill_lane_at(int phase, bit partner_receive);
+    u_partner.retrain_request = 1;
+    wait_down("retrain");
+    case (phase)
+      0: ;
+      1: wait (u_partner.peer_seen);
+      2: wait (u_partner.align_sent);
+      default: wait (u_partner.up);
+    endcase
+    if (partner_receive)
+      u_partner.rx_lane_ignore[3] = 1;
+    else
+      u_partner.tx_lane_dead[3] = 1;
+    #200;
+    wait_up($sformatf("lane 3 killed in training phase %0d", phase), 60000.0);
+    expect_width(4'b0011, $sformatf("lane 3 killed in training phase %0d", phase));
+    queue_frames(4, 1, 16);
+    wait_quiet("after a lane loss in training");
+    u_partner.rx_lane_ignore[3] = 0;
+    u_partner.tx_lane_dead[3] = 0;
+    #500;
+    retrain_by_ring(4'hF);
+    wait_up("lane 3 back");
+    expect_width(4'b1111, "lane 3 back");
+  endtask
+
+  task automatic test_training();
+    realtime start;
+    realtime align_time;
+    int trains;
+    int starts;
+
+    for (int phase = 0; phase < 4; phase++)
+      kill_lane_at(phase, phase % 2);
+
+    // ALIGN lost after a design reset: the reset flag must stay set
+    u_partner.tx_inject_match[1] = TYPE_ALIGN;
+    u_partner.tx_inject_bit[1] = 40;
+    u_partner.tx_inject_header[1] = 0;
+    u_partner.tx_inject_armed[1] = 1;
+    pulse_resets(1, 4'h0, 0, 0, 0);
+    wait (!u_partner.tx_inject_armed[1]);
+    trains = u_partner.train_flag_count;
+    wait_up("lost ALIGN", 40000.0);
+    if (u_partner.train_flag_count == trains)
+      fail("lost ALIGN: the design's next TRAIN rows did not carry the reset flag");
+
+    // no frame before a CREDIT, and the reset flag kept while nothing arrives
+    u_partner.drop_credits = 8;
+    void'(u_source.queue_frame(2, 4));
+    starts = u_partner.appear.size();
+    pulse_resets(1, 4'h0, 0, 0, 0);
+    wait (u_partner.up);
+    #1500;
+    if (u_partner.appear.size() != starts)
+      fail("the design sent a frame before it received a CREDIT");
+    trains = u_partner.train_flag_count;
+    u_partner.retrain_request = 1;
+    wait_down("retrain");
+    wait_up("retrain before a CREDIT");
+    if (u_partner.train_flag_count == trains)
+      fail("the design cleared its reset flag before any control block reached it after link-up");
+    wait_quiet("reset flag");
+
+    // training timeout: the partner never sends its ALIGN row
+    u_partner.withhold_align = 1;
+    u_partner.retrain_request = 1;
+    wait_down("retrain");
+    trains = u_partner.train_received;
+    wait (u_partner.train_received > trains);
+    start = $realtime;
+    wait (u_partner.aligned);
+    align_time = $realtime;
+    trains = u_partner.train_received;
+    while (u_partner.train_received == trains && $realtime - start < 20000.0) #10;
+    if (u_partner.train_received == trains)
+      fail("training timeout: the design never trained again");
+    else if ($realtime - start < 0.9 * 8192 * core_period || $realtime - start > 8192 * core_period + 1500.0)
+      fail($sformatf("training timeout: the design trained again %0.0f ns after training began", $realtime - start));
+    else
+      note($sformatf("training timeout after %0.0f ns", $realtime - start));
+    u_partner.withhold_align = 0;
+    wait_up("training timeout");
+    queue_frames(8, 1, 32);
+    check_credits("training", 0);
+  endtask
+
+  task automatic reset_recovery(string what, bit lossless);
+    int lost;
+    lost = host_to_partner.lost_frames + partner_to_host.lost_frames;
+    wait_up(what);
+    #3000;
+    if (lossless && host_to_partner.lost_frames + partner_to_host.lost_frames != lost)
+      fail($sformatf("%s lost frames", what));
+  endtask
+
+  task automatic settle();
+    traffic(0);
+    wait_quiet("after a reset");
+    traffic(1);
+  endtask
+
+  task automatic test_resets();
+    logic [15:0] value;
+    bit answered;
+    traffic_min_beats = 1;
+    traffic_max_beats = 64;
+    traffic(1);
+    #3000;
+
+    // core reset alone, the host ready to send in the first cycle after it
+    pulse_resets(1, 4'h0, 0, 0, 0);
+    reset_recovery("core reset", 0);
+    settle();
+
+    for (int lane = 0; lane < 4; lane++) begin
+      pulse_resets(0, 4'(1 << lane), 0, 0, 0);
+      reset_recovery($sformatf("rx_rst%0d_n", lane), 1);
+    end
+    pulse_resets(0, 4'h0, 1, 0, 0);
+    reset_recovery("tx reset", 1);
+
+    // ring reset: registers back to their reset values, traffic untouched
+    ring_write(0, LINK_CONTROL, 16'h0007);
+    begin
+      int ups;
+      ups = u_partner.link_ups;
+      pulse_resets(0, 4'h0, 0, 1, 0);
+      u_ring.access(0, 0, LINK_STATUS, 16'h0, value, answered, 0);
+      if (answered && value[8] != 1'b1)
+        fail($sformatf("ring read in the first cycle after the ring reset gave %h", value));
+      ring_read(0, LINK_CONTROL, value);
+      if (value != 16'h000F)
+        fail($sformatf("LINK_CONTROL reads %h after the ring reset", value));
+      #2000;
+      if (u_partner.link_ups != ups)
+        fail("the ring reset disturbed the link");
+    end
+
+    // all resets together at the minimum length
+    pulse_resets(1, 4'hF, 1, 1, 0);
+    reset_recovery("all resets", 0);
+    settle();
+
+    // resets at each phase of a crossing
+    for (int step = 0; step < 8; step++) begin
+      int carried;
+      carried = sum4(u_partner.rx_carried);
+      while (sum4(u_partner.rx_carried) == carried) #1;
+      #(step * core_period + $urandom_range(900) / 1000.0);
+      case (step % 4)
+        0: pulse_resets(0, 4'h0, 1, 0, 0);
+        1: pulse_resets(0, 4'(1 << (step / 2 % 4)), 0, 0, 0);
+        2: pulse_resets(1, 4'h0, 0, 0, 0);
+        default: pulse_resets(0, 4'h0, 1, 0, 0);
+      endcase
+      reset_recovery($sformatf("reset at step %0d", step), step % 4 != 2);
+      if (step % 4 == 2) settle();
+    end
+    for (int step = 0; step < 6; step++) begin
+      fork
+        u_ring.access(0, 0, RETRAIN_COUNT, 16'h0, value, answered, 0);
+        begin
+          repeat (step) @(posedge ring_clk);
+          pulse_resets(0, 4'h0, 0, 1, 0);
+        end
+      join
+      ring_read(step % 5, 12'h000, value);
+    end
+    traffic(0);
+    check_credits("resets");
+  endtask
+
+  task automatic test_ring();
+    logic [15:0] value;
+    logic [15:0] retrains;
+    int ups;
+    traffic_min_beats = 1;
+    traffic_max_beats = 64;
+    traffic(1);
+    #3000;
+    ups = u_partner.link_ups;
+
+    ring_read(0, LINK_STATUS, value);
+    if (value[3:0] != 4'hF || value[7:4] != 4'hF || !value[8] || value[9] || value[10])
+      fail($sformatf("LINK_STATUS %h during x4 traffic", value));
+    ring_read(0, LINK_CONTROL, value);
+    if (value != 16'h000F)
+      fail($sformatf("LINK_CONTROL reads %h after reset", value));
+    ring_read(0, RETRAIN_COUNT, retrains);
+    ring_read(0, CRC_ERROR_COUNT, value);
+    if (value != 0) fail($sformatf("CRC_ERROR_COUNT %0d on a clean link", value));
+    ring_read(0, NAK_COUNT, value);
+    if (value != 0) fail($sformatf("NAK_COUNT %0d on a clean link", value));
+    ring_read(0, 12'h006, value);
+    if (value != 0) fail($sformatf("top address 006 reads %h", value));
+    ring_write(0, LINK_STATUS, 16'hFFFF);
+    ring_write(0, 12'h0F0, 16'h1234);
+    ring_read(0, 12'h0F0, value);
+    if (value != 0) fail($sformatf("top address 0F0 reads %h after a write", value));
+    for (int node = 1; node <= 4; node++) begin
+      ring_read(node, LANE_STATUS, value);
+      if (value[0] != 1'b1)
+        fail($sformatf("lane %0d LANE_STATUS %h, no lock during traffic", node - 1, value));
+      ring_read(node, LANE_CONTROL, value);
+      if (value != 0) fail($sformatf("lane %0d LANE_CONTROL %h after reset", node - 1, value));
+      ring_write(node, LANE_CONTROL, 16'h0002);
+      ring_read(node, LANE_CONTROL, value);
+      if (value != 16'h0002) fail($sformatf("lane %0d LANE_CONTROL reads %h after writing 2", node - 1, value));
+      ring_write(node, LANE_CONTROL, 16'h0000);
+      ring_read(node, HEADER_ERROR_COUNT, value);
+      if (value != 0) fail($sformatf("lane %0d HEADER_ERROR_COUNT %0d on a clean link", node - 1, value));
+      ring_read(node, 12'h007, value);
+      if (value != 0) fail($sformatf("lane %0d address 007 reads %h", node - 1, value));
+    end
+    ring_read(4, SKIP_COUNT, value);
+    #2000;
+    if (u_partner.link_ups != ups)
+      fail("register accesses disturbed the link");
+
+    // retrain from the ring
+    retrain_by_ring(4'hF);
+    wait_down("retrain");
+    wait_up("ring retrain");
+    #6000;
+    ring_read(0, RETRAIN_COUNT, value);
+    if (16'(value - retrains) != 1)
+      fail($sformatf("RETRAIN_COUNT went from %0d to %0d over one retrain", retrains, value));
+
+    // lane_allow
+    retrain_by_ring(4'b1100);
+    wait_down("retrain");
+    wait_up("lane_allow 1100");
+    expect_width(4'b1100, "lane_allow 1100");
+    #3000;
+    ring_read(0, LINK_STATUS, value);
+    if (value[7:4] != 4'b1100)
+      fail($sformatf("LINK_STATUS %h at x2 on lanes 2 and 3", value));
+
+    // PRBS31 loop on lane 1, outside the active lanes
+    ring_write(2, LANE_CONTROL, 16'h0003);
+    u_partner.prbs_check[1] = 1;
+    #200;
+    u_partner.prbs_loop[1] = 1;
+    #4000;
+    if (u_partner.prbs_words[1] < 1000 || u_partner.prbs_errors[1] != 0)
+      fail($sformatf("PRBS31 from lane 1: %0d words, %0d with errors", u_partner.prbs_words[1], u_partner.prbs_errors[1]));
+    ring_read(2, LANE_STATUS, value);
+    if (value[1] != 1'b1)
+      fail($sformatf("lane 1 PRBS checker not in step, LANE_STATUS %h", value));
+    ring_read(2, PRBS_ERROR_COUNT, retrains);
+    u_partner.loop_flip_bit[1] = 20;
+    u_partner.loop_flip_armed[1] = 1;
+    #6000;
+    ring_read(2, PRBS_ERROR_COUNT, value);
+    if (16'(value - retrains) != 1)
+      fail($sformatf("one PRBS bit error counted as %0d word errors", 16'(value - retrains)));
+    ring_write(2, LANE_CONTROL, 16'h0000);
+    u_partner.prbs_loop[1] = 0;
+    u_partner.prbs_check[1] = 0;
+    #2000;
+    retrain_by_ring(4'hF);
+    wait_down("retrain");
+    wait_up("lane_allow 1111");
+    expect_width(4'b1111, "lane_allow 1111");
+    #2000;
+    traffic(0);
+    check_credits("ring", 0);
+  endtask
+
+  task automatic test_skew();
+    int ups;
+    realtime earliest;
+    realtime latest;
+    traffic_min_beats = 1;
+    traffic_max_beats = 128;
+    ups = u_partner.link_ups;
+    earliest = u_partner.align_drive_time[0];
+    latest = earliest;
+    for (int lane = 1; lane < 4; lane++) begin
+      if (u_partner.align_drive_time[lane] < earliest) earliest = u_partner.align_drive_time[lane];
+      if (u_partner.align_drive_time[lane] > latest) latest = u_partner.align_drive_time[lane];
+    end
+    note($sformatf("lane skew of the ALIGN row %0.1f ns", latest - earliest));
+    traffic(1);
+    #30000;
+    traffic(0);
+    wait_quiet("skew");
+    if (u_partner.link_ups != ups || u_partner.retrains != 0)
+      fail("the link retrained under lane skew");
+    check_partner_credit("skew");
+  endtask
+
+  task automatic test_random();
+    realtime stop;
+    traffic_min_beats = 1;
+    traffic_max_beats = 128;
+    u_source.valid_percent = 70;
+    u_sink.ready_percent = 60;
+    u_partner.reader_stall_percent = 20;
+    traffic(1);
+    stop = $realtime + 40000.0;
+    while ($realtime < stop) begin
+      int lane;
+      #($urandom_range(3000, 500));
+      lane = $urandom_range(3);
+      case ($urandom_range(5))
+        0: begin
+          u_partner.rx_inject_match[lane] = MATCH_DATA;
+          u_partner.rx_inject_bit[lane] = $urandom_range(63);
+          u_partner.rx_inject_armed[lane] = 1;
+        end
+        1: begin
+          u_partner.tx_inject_match[lane] = MATCH_DATA;
+          u_partner.tx_inject_bit[lane] = $urandom_range(63);
+          u_partner.tx_inject_header[lane] = 0;
+          u_partner.tx_inject_armed[lane] = 1;
+        end
+        2: u_partner.drop_acks = $urandom_range(3, 1);
+        3: begin
+          u_sink.hold = 1;
+          #($urandom_range(2000, 200));
+          u_sink.hold = 0;
+        end
+        4: begin
+          u_partner.tx_inject_match[lane] = $urandom_range(1) ? TYPE_CREDIT : TYPE_ACK;
+          u_partner.tx_inject_bit[lane] = $urandom_range(63);
+          u_partner.tx_inject_header[lane] = 0;
+          u_partner.tx_inject_armed[lane] = 1;
+        end
+        default: begin
+          u_source.valid_percent = $urandom_range(100, 20);
+          u_sink.ready_percent = $urandom_range(100, 20);
+        end
+      endcase
+    end
+    traffic(0);
+    for (int lane = 0; lane < 4; lane++) begin
+      u_partner.tx_inject_armed[lane] = 0;
+      u_partner.rx_inject_armed[lane] = 0;
+    end
+    u_source.valid_percent = 100;
+    u_sink.ready_percent = 100;
+    u_partner.reader_stall_percent = 0;
+    wait_up("random errors");
+    check_credits("random");
+  endtask
+
+  // run
+  initial begin
+    real period_ns;
+    $timeformat(-9, 2, " ns", 12);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if ($value$plusargs("period_ns=%f", period_ns)) core_period = period_ns;
+    void'($urandom(seed));
+    host_to_partner = new("host to partner", MAGIC_HOST);
+    partner_to_host = new("partner to host", MAGIC_PARTNER);
+    u_partner.quiet_log = !$test$plusargs("verbose");
+    if ($test$plusargs("blocks")) u_partner.log_blocks_until = 1.0e9;
+    u_partner.sb_send = partner_to_host;
+    u_partner.sb_receive = host_to_partner;
+
+    case (test_name)
+      "skew": begin
+        rx_ppm = '{100.0, -100.0, 50.0, -50.0};
+        u_partner.skew_words = '{0, 22, 9, 15};
+        for (int lane = 0; lane < 4; lane++) u_partner.bit_offset[lane] = $urandom_range(65);
+      end
+      "ring": rx_ppm = '{60.0, 0.0, -60.0, 30.0};
+      "workload", "idle": rx_ppm = '{0.0, 0.0, 0.0, 0.0};
+      default: begin
+        for (int lane = 0; lane < 4; lane++) begin
+          rx_ppm[lane] = real'($urandom_range(200)) - 100.0;
+          if (test_name == "training" || test_name == "random")
+            u_partner.bit_offset[lane] = $urandom_range(65);
+        end
+      end
+    endcase
+
+    clocks_running = 1;
+    #(RESET_NS);
+    core_rst_n = 1'b1;
+    rx_rst_n = 4'hF;
+    tx_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    partner_rst_n = 1'b1;
+    wait_up("reset", 20000.0);
+    note("link up");
+
+    case (test_name)
+      "workload": test_workload();
+      "idle": test_idle();
+      "width_change": test_width_change();
+      "line_errors": test_line_errors();
+      "retry": test_retry();
+      "credits": test_credits();
+      "wake": test_wake();
+      "training": test_training();
+      "resets": test_resets();
+      "ring": test_ring();
+      "skew": test_skew();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("FIGURE cycles %0d", core_cycle_count);
+    note($sformatf("%0d frames to the host, %0d to the partner, %0d closed as failed, %0d lost and %0d repeated around resets",
+                   partner_to_host.good_frames, host_to_partner.good_frames, partner_to_host.closed_frames,
+                   partner_to_host.lost_frames + host_to_partner.lost_frames,
+                   partner_to_host.repeated_frames + host_to_partner.repeated_frames));
+    if (partner_to_host.good_frames == 0 || host_to_partner.good_frames == 0)
+      fail("no frame was delivered in one of the directions");
+    if (error_count != 0)
+      $display("BENCH FAIL: %0d errors", error_count);
+    else
+      $display("BENCH PASS");
+    $finish;
+  end
+
+  initial begin
+    #400us;
+    abort("watchdog: the run did not finish in 400 us");
+  end
+
+endmodule

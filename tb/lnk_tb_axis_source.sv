@@ -1,0 +1,97 @@
+`timescale 1ns/1ps
+
+module lnk_tb_axis_source
+  import lnk_tb_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  output logic [127:0] tdata,
+  output logic [2:0]   tdest,
+  output logic         tlast,
+  output logic         tvalid,
+  input  logic         tready
+);
+
+  typedef struct {
+    int id;
+    int vl;
+    int beats;
+  } host_frame;
+
+  host_frame frame_queue[$];
+  int valid_percent = 100;
+  bit hold = 0;
+  int next_id = 1;
+  int beat_index = 0;
+  int beats_taken = 0;
+  int frames_taken = 0;
+  int frames_cut = 0;
+  int reset_cycles = 0;
+  bit check_ready = 1;
+
+  initial begin
+    tdata = '0;
+    tdest = '0;
+    tlast = 1'b0;
+    tvalid = 1'b0;
+  end
+
+  function automatic int queue_frame(int vl, int beats);
+    host_frame frame;
+    frame.id = next_id++;
+    frame.vl = vl;
+    frame.beats = beats;
+    frame_queue.push_back(frame);
+    return frame.id;
+  endfunction
+
+  function automatic int queued();
+    return frame_queue.size();
+  endfunction
+
+  always @(posedge clk) begin
+    host_frame frame;
+    bit present;
+
+    if (!rst_n) begin
+      // the first edge under reset still sees the tready of the cycle before
+      if (reset_cycles >= 1 && check_ready && tready)
+        fail("s_axis_tready is high while the core reset is applied");
+      reset_cycles++;
+      if (beat_index != 0) begin
+        void'(frame_queue.pop_front());
+        frames_cut++;
+        beat_index = 0;
+      end
+      tvalid <= 1'b0;
+    end else begin
+      reset_cycles = 0;
+      present = tvalid;
+      if (tvalid && tready) begin
+        frame = frame_queue[0];
+        beats_taken++;
+        beat_index++;
+        present = 0;
+        // a frame is the design's to deliver once its last beat is taken
+        if (beat_index == frame.beats) begin
+          if (host_to_partner != null)
+            host_to_partner.sent(frame.vl, frame.id);
+          void'(frame_queue.pop_front());
+          frames_taken++;
+          beat_index = 0;
+        end
+      end
+      if (!present && frame_queue.size() != 0 && !hold &&
+          (valid_percent >= 100 || $urandom_range(99) < valid_percent)) begin
+        frame = frame_queue[0];
+        tdata <= frame_beat(MAGIC_HOST, frame.id, frame.vl, frame.beats, beat_index);
+        tdest <= 3'(frame.vl);
+        tlast <= (beat_index == frame.beats - 1);
+        tvalid <= 1'b1;
+      end else if (!present) begin
+        tvalid <= 1'b0;
+      end
+    end
+  end
+
+endmodule
