@@ -46,8 +46,9 @@ ci-place: build/lnk_lane/6_global_place.odb
 # each planted fault must make that check fail
 ci-place-faults: build/lnk_lane/6_global_place.odb
 	@for fault in sdc_name endpoint macro supply; do \
-	  if $(call tool_env,lnk_lane) ODB=$< SDC=$(lnk_lane_SDC_FUNC) CHECK_FAULT=$$fault $(OPENROAD) scripts/check_place.tcl \
-	       > build/lnk_lane/logs/check_place.$$fault.log 2>&1; then \
+	  $(call tool_env,lnk_lane) ODB=$< SDC=$(lnk_lane_SDC_FUNC) CHECK_FAULT=$$fault $(OPENROAD) scripts/check_place.tcl \
+	    > build/lnk_lane/logs/check_place.$$fault.log 2>&1 || true; \
+	  if ! grep -q "check_place: .* problems in" build/lnk_lane/logs/check_place.$$fault.log; then \
 	    echo "fault $$fault: not caught"; exit 1; \
 	  fi; \
 	  echo "fault $$fault: $$(grep -m1 check_place: build/lnk_lane/logs/check_place.$$fault.log)"; \
@@ -62,7 +63,7 @@ tool_env = LEVEL=$(1) TOP=$($(1)_TOP) BUILD_DIR=build/$(1) FLOW_HOME=$(FLOW_HOME
   SDC_FUNC=$($(1)_SDC_FUNC) SDC_SHIFT=$($(1)_SDC_SHIFT) \
   UTILIZATION=$($(1)_UTILIZATION) ASPECT_RATIO=$($(1)_ASPECT_RATIO) CORE_MARGIN=$($(1)_CORE_MARGIN) \
   CORE_WIDTH=$($(1)_CORE_WIDTH) CORE_HEIGHT=$($(1)_CORE_HEIGHT) \
-  PLACE_DENSITY=$($(1)_PLACE_DENSITY) TOP_LAYER=$($(1)_TOP_LAYER) \
+  PLACE_DENSITY=$($(1)_PLACE_DENSITY) TOP_LAYER=$($(1)_TOP_LAYER) REPAIR_ARGS='$($(1)_REPAIR_ARGS)' \
   SCAN_CHAINS='$($(1)_SCAN_CHAINS)' SCAN_STRIP_UM=$($(1)_SCAN_STRIP_UM)
 
 # the inputs of each stage, by content; a stamp is rewritten only when they change
@@ -106,7 +107,7 @@ build/%/global_place.stamp: build/%/5_pdn.odb flow/global_place.tcl flow/scan_st
 # detailed placement
 build/%/detail_place.stamp: build/%/6_global_place.odb flow/detail_place.tcl flow/common.tcl \
     $$($$*_SDC_FILES) $$($$*_MACRO_LIBS_SLOW) $$($$*_MACRO_LIBS_FAST) FORCE
-	$(call stamp,$(DONT_USE))
+	$(call stamp,$(DONT_USE) $($*_REPAIR_ARGS))
 
 # every openroad stage: the stamp of its inputs, then the script
 run_stage = @mkdir -p build/$*/logs; \

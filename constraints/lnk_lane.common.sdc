@@ -46,9 +46,9 @@ set_output_delay {*}$core_outside -min 0 [get_ports {rx_head_block[*] rx_head_co
 # controller at the north center, and 300 ps inside the partition.
 set_input_delay {*}$core_outside -max 641 [get_ports lane_enable]
 set_input_delay {*}$core_outside -min 0 [get_ports lane_enable]
-set rx_outside [at_mean_arrival rx_clk]
 set_output_delay {*}$rx_outside -max 0 [get_ports {rx_locked rx_pending}]
 set_output_delay {*}$rx_outside -min 0 [get_ports {rx_locked rx_pending}]
+# the partition's 300 ps share of the crossing bound, with no hold check
 set_max_delay -ignore_clock_latency 300 -to [get_ports {rx_locked rx_pending}]
 set_false_path -hold -to [get_ports {rx_locked rx_pending}]
 

@@ -17,7 +17,7 @@ report_stage "legalized"
 
 # setup repair on the slow corner with ideal clocks, then legalize again
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -sequence unbuffer,sizeup,swap,buffer,vt_swap -verbose
+repair_timing -setup -setup_margin 0 -sequence unbuffer,sizeup,swap,buffer,vt_swap -verbose {*}$::env(REPAIR_ARGS)
 detailed_placement
 check_placement -verbose
 

@@ -21,6 +21,7 @@ lnk_lane_CORE_HEIGHT := 83.430
 lnk_lane_CORE_MARGIN := 1.08
 
 # placement and routing
+lnk_lane_REPAIR_ARGS :=
 lnk_lane_PLACE_DENSITY := 0.68
 lnk_lane_TOP_LAYER := M6
 

@@ -19,6 +19,9 @@ lnk_top_CORE_HEIGHT := 217.84
 lnk_top_CORE_MARGIN := 1.08
 
 # placement and routing
+# setup repair is bounded: the worst core_clk paths are logic depth that
+# only the RTL can remove
+lnk_top_REPAIR_ARGS := -repair_tns 0 -max_iterations 300
 lnk_top_PLACE_DENSITY := 0.60
 lnk_top_TOP_LAYER := M7
 
