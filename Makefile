@@ -146,3 +146,8 @@ build/lnk_lane/lnk_lane_%.lib: build/lnk_lane/abstract.stamp
 	@$(call tool_env,lnk_lane) VIEW=$* $(OPENROAD) flow/abstract.tcl > build/lnk_lane/logs/abstract_$*.log 2>&1
 
 FORCE:
+
+# checks of every landing
+.PHONY: ci
+ci:
+	bash .ci/checks.sh

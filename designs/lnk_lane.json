@@ -80,6 +80,8 @@
       "rtl/lnk_rx_writer.v",
       "rtl/lnk_sram_256x128.v",
       "rtl/lnk_sync.v",
+      "rtl/lnk_top.v",
+      "rtl/lnk_tx_crc32.v",
       "rtl/lnk_tx_credit.v",
       "rtl/lnk_tx_framer.v",
       "rtl/lnk_tx_input.v",
@@ -88,7 +90,6 @@
       "rtl/lnk_tx_restripe.v",
       "rtl/lnk_tx_retry.v",
       "rtl/lnk_tx_writer.v",
-      "rtl/lnk_top.v",
       "tb/lnk_tb_pkg.sv",
       "tb/lnk_partner.sv",
       "tb/lnk_tb_axis_source.sv",

@@ -24,6 +24,7 @@ module lnk_rx_restripe (
   localparam DEPTH = 6;
 
   reg [3:0]  pop_q;
+  reg        hunt_q;
   reg        row_pop_q;
   reg        aligned_q;
   reg        align_error_q;
@@ -33,6 +34,11 @@ module lnk_rx_restripe (
   reg [2:0]  occupancy;
   reg [65:0] entry_block [0:DEPTH-1];
   reg        entry_special [0:DEPTH-1];
+  reg [3:0]  parked;
+  reg [3:0]  mask_q;
+  reg        drain_wait;
+  reg [2:0]  drain_left;
+  reg        drain_s1;
 
   // lane heads
   wire [65:0] lane_block [0:3];
@@ -69,51 +75,87 @@ module lnk_rx_restripe (
   assign take_pair = head_valid1 & ~(entry_special[0] & entry_special[1]);
   assign take_count = take_pair ? 2'd2 : {1'b0, head_valid0};
 
-  // occupancy after this cycle's take and the write of the row popped now
-  wire [2:0] pop_size;
+  // blocks written now: a row pop writes all; a hunt pop writes only event
+  // blocks, in lane order while they fit, and drops the rest
   wire [2:0] kept;
+  wire [3:0] write_cand;
+  reg  [3:0] write_now;
+  reg  [2:0] fill;
+  integer    cand_lane;
+
+  assign kept = occupancy - take_count;
+  assign write_cand = hunt_q ? (pop_q & lane_special) : (row_pop_q ? pop_q : 4'b0000);
+
+  always @(*) begin
+    fill = kept;
+    write_now = 4'b0000;
+    for (cand_lane = 0; cand_lane < 4; cand_lane = cand_lane + 1) begin
+      if (write_cand[cand_lane] && fill < DEPTH) begin
+        write_now[cand_lane] = 1'b1;
+        fill = fill + 3'd1;
+      end
+    end
+  end
+
+  // occupancy after this cycle's take and the write of the row popped now
   wire [3:0] used;
   wire [3:0] room;
   wire [2:0] row_size;
 
-  assign pop_size = {2'b00, pop_q[0]} + {2'b00, pop_q[1]} + {2'b00, pop_q[2]} + {2'b00, pop_q[3]};
-  assign kept = occupancy - take_count;
-  assign used = kept + pop_size;
+  assign used = {1'b0, fill};
   assign room = DEPTH - used;
   assign row_size = {2'b00, active_mask[0]} + {2'b00, active_mask[1]} + {2'b00, active_mask[2]} + {2'b00, active_mask[3]};
 
-  // pop decision for the next cycle
+  // pop decision for the next cycle. while hunting a lane is popped every
+  // cycle it holds a block; a lane of the mask stops at ALIGN, either seen
+  // at its head or popped blind (parked)
   wire       hunting;
+  wire       mask_same;
   wire       row_ready;
+  wire [3:0] head_align;
+  wire [3:0] popping_align;
+  wire [3:0] lane_done;
   wire       align_row;
   wire [3:0] hunt_pop;
   reg  [3:0] pop_next;
+  reg        hunt_next;
   reg        aligned_next;
   reg        row_pop_next;
 
-  assign hunting = rx_hunt & ~aligned_q;
+  assign hunting = rx_hunt & ~drain_wait & ~drain_s1 & ~aligned_q;
+  assign mask_same = active_mask == mask_q;
   assign row_ready = active_mask != 4'b0000 && (lane_avail & active_mask) == active_mask;
-  assign align_row = active_mask != 4'b0000 && (lane_nonempty & ~pop_q & lane_align & active_mask) == active_mask;
-  assign hunt_pop = lane_nonempty & ~pop_q & ~(lane_align & active_mask);
+  assign head_align = lane_nonempty & ~pop_q & lane_align & active_mask;
+  assign popping_align = pop_q & {4{hunt_q}} & lane_align & active_mask;
+  assign lane_done = (parked & {4{mask_same}}) | head_align;
+  assign align_row = active_mask != 4'b0000 && (lane_done & active_mask) == active_mask;
+  assign hunt_pop = lane_avail & ~(lane_done & active_mask) & ~popping_align;
 
   always @(*) begin
     pop_next = 4'b0000;
+    hunt_next = 1'b0;
     aligned_next = 1'b0;
     row_pop_next = 1'b0;
     if (hunting) begin
-      if (room >= 4'd4) begin
-        if (align_row) begin
-          pop_next = active_mask;
-          aligned_next = 1'b1;
-        end else begin
-          pop_next = hunt_pop;
-        end
+      if (align_row) begin
+        // the ALIGN blocks at the heads are popped and dropped
+        pop_next = head_align & ~(parked & {4{mask_same}});
+        aligned_next = 1'b1;
+      end else begin
+        pop_next = hunt_pop;
+        hunt_next = 1'b1;
       end
     end else if (row_ready && room >= {1'b0, row_size}) begin
       pop_next = active_mask;
       row_pop_next = 1'b1;
     end
   end
+
+  // rx_aligned comes out with the parser's events of the last block taken
+  // before the ALIGN row: decode and parser add two cycles after the take
+  wire drain_done;
+
+  assign drain_done = drain_wait && drain_left <= {1'b0, take_count};
 
   // row checks
   wire [3:0] row_align;
@@ -125,16 +167,39 @@ module lnk_rx_restripe (
   always @(posedge clk) begin
     if (!rst_n) begin
       pop_q <= 4'b0000;
+      hunt_q <= 1'b0;
       row_pop_q <= 1'b0;
       aligned_q <= 1'b0;
       align_error_q <= 1'b0;
       row_timeout_q <= 1'b0;
       incomplete_cycles <= 10'd0;
       lanes_busy_q <= 1'b0;
+      parked <= 4'b0000;
+      mask_q <= 4'b0000;
+      drain_wait <= 1'b0;
+      drain_left <= 3'd0;
+      drain_s1 <= 1'b0;
     end else begin
       pop_q <= pop_next;
+      hunt_q <= hunt_next;
       row_pop_q <= row_pop_next;
-      aligned_q <= aligned_next;
+      mask_q <= active_mask;
+      if (!hunting || align_row) begin
+        parked <= 4'b0000;
+      end else begin
+        parked <= (parked & {4{mask_same}}) | popping_align;
+      end
+      if (aligned_next) begin
+        drain_wait <= 1'b1;
+        drain_left <= used[2:0];
+      end else if (drain_done || !rx_hunt) begin
+        drain_wait <= 1'b0;
+        drain_left <= 3'd0;
+      end else if (drain_wait) begin
+        drain_left <= drain_left - {1'b0, take_count};
+      end
+      drain_s1 <= drain_done & rx_hunt;
+      aligned_q <= drain_s1 & rx_hunt;
       align_error_q <= link_up && row_pop_q && row_align != 4'b0000 && row_align != active_mask;
       lanes_busy_q <= (lane_nonempty & active_mask) != 4'b0000;
       row_timeout_q <= 1'b0;
@@ -161,7 +226,7 @@ module lnk_rx_restripe (
     rank = kept;
     for (slot_lane = 0; slot_lane < 4; slot_lane = slot_lane + 1) begin
       lane_slot[slot_lane] = rank;
-      rank = rank + {2'b00, pop_q[slot_lane]};
+      rank = rank + {2'b00, write_now[slot_lane]};
     end
   end
 
@@ -180,7 +245,7 @@ module lnk_rx_restripe (
           entry_special[index] <= entry_special[index + {30'd0, take_count}];
         end
         for (source = 0; source < 4; source = source + 1) begin
-          if (pop_q[source] && lane_slot[source] == index[2:0]) begin
+          if (write_now[source] && lane_slot[source] == index[2:0]) begin
             entry_block[index] <= lane_block[source];
             entry_special[index] <= lane_special[source];
           end

@@ -8,9 +8,9 @@ module lnk_tx_crc32 #(
 
   localparam INPUTS = 32 + 64 * BLOCKS;
 
-  // The shared step is a deep XOR chain, which misses the clock when two are chained.
-  // Its columns are taken here from instances with unit inputs, which fold to constants,
-  // and each output bit becomes one balanced XOR over the inputs that its row selects.
+  // two chained lnk_crc32_step trees are about 16 XOR levels, too many for one cycle.
+  // the columns of the chain are taken from instances with unit inputs, which fold to
+  // constants, so each output bit becomes one balanced XOR over the inputs its row selects
   wire [INPUTS-1:0] inputs = {data, state};
   wire [31:0]       column [0:INPUTS-1];
 

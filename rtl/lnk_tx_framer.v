@@ -74,7 +74,7 @@ module lnk_tx_framer (
   wire [7:0]  next_start_crc;
   reg  [7:0]  start_crc;
 
-  lnk_tx_crc8 u_start_crc (
+  lnk_crc8 u_start_crc (
     .data (next_start_payload),
     .crc  (next_start_crc)
   );
@@ -83,9 +83,7 @@ module lnk_tx_framer (
   wire [63:0] start_block = {start_crc, start_payload};
   wire [31:0] start_state;
 
-  lnk_tx_crc32 #(
-    .BLOCKS (1)
-  ) u_start_step (
+  lnk_crc32_step u_start_step (
     .state      (32'hFFFFFFFF),
     .data       (start_block),
     .next_state (start_state)
@@ -95,9 +93,7 @@ module lnk_tx_framer (
   wire [127:0] beat = queue_data[queue_read];
   wire [31:0]  beat_state;
 
-  lnk_tx_crc32 #(
-    .BLOCKS (2)
-  ) u_beat_step (
+  lnk_tx_crc32 u_beat_step (
     .state      (crc),
     .data       (beat),
     .next_state (beat_state)
@@ -107,7 +103,7 @@ module lnk_tx_framer (
   wire [55:0] terminate_payload = {16'd0, ~crc, 8'h55};
   wire [7:0]  terminate_crc;
 
-  lnk_tx_crc8 u_terminate_crc (
+  lnk_crc8 u_terminate_crc (
     .data (terminate_payload),
     .crc  (terminate_crc)
   );

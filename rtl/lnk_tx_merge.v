@@ -69,8 +69,13 @@ module lnk_tx_merge (
 
   wire [2:0] credit_vl = (need_above != 8'd0) ? first_above : first_any;
   wire [11:0] credit_grant = grant[12 * credit_vl +: 12];
+
+  // a queued NAK is withdrawn once the frame it names is accepted
+  wire        nak_withdrawn = ack_request & (ack_request_seq == nak_seq);
+  wire        held_withdrawn = ack_request & (held_kind == KIND_NAK) & (ack_request_seq == held_value) & ~control_take;
+
   wire        load = (~held | control_take) & ~rebase;
-  wire        load_nak = load & nak_pending;
+  wire        load_nak = load & nak_pending & ~nak_withdrawn;
   wire        load_ack = load & ~nak_pending & ack_pending;
   wire        load_credit = load & ~nak_pending & ~ack_pending & (credit_need != 8'd0);
   wire        refresh_due = link_up & (refresh == 10'd1023);
@@ -100,7 +105,7 @@ module lnk_tx_merge (
       if (nak_request) begin
         nak_pending <= 1'b1;
         nak_seq <= nak_request_seq;
-      end else if (load_nak | rebase) begin
+      end else if (load_nak | rebase | nak_withdrawn) begin
         nak_pending <= 1'b0;
       end
 
@@ -126,7 +131,7 @@ module lnk_tx_merge (
         held_kind <= KIND_CREDIT;
         held_vl <= credit_vl;
         held_value <= credit_grant;
-      end else if (control_take) begin
+      end else if (control_take | held_withdrawn) begin
         held <= 1'b0;
       end
 
@@ -156,7 +161,8 @@ module lnk_tx_merge (
     end
   endgenerate
 
-  assign control_valid = held;
+  // an ACK or NAK held at a rebase is not offered in that cycle either
+  assign control_valid = held & ~(rebase & (held_kind != KIND_CREDIT));
   assign control_kind = held_kind;
   assign control_vl = held_vl;
   assign control_value = held_value;

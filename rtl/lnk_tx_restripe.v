@@ -50,7 +50,7 @@ module lnk_tx_restripe (
                                 {36'd0, control_value, (control_kind == KIND_NAK) ? 8'h78 : 8'h66};
   wire [7:0]  control_crc;
 
-  lnk_tx_crc8 u_control_crc (
+  lnk_crc8 u_control_crc (
     .data (control_payload),
     .crc  (control_crc)
   );
@@ -83,7 +83,7 @@ module lnk_tx_restripe (
       wire [55:0] train_payload = {34'd0, LANE, active_mask, 3'd0, train_own_flag, train_own_map, 8'h33};
       wire [7:0]  train_crc;
 
-      lnk_tx_crc8 u_train_crc (
+      lnk_crc8 u_train_crc (
         .data (train_payload),
         .crc  (train_crc)
       );

@@ -254,7 +254,7 @@ module lnk_tx_retry (
         timer <= timer + 13'd1;
 
       retrain_pulse <= 1'b0;
-      if (progress) begin
+      if (progress | link_cut) begin
         stall_count <= 3'd0;
       end else if (count_rewind) begin
         stall_count <= stall_count + 3'd1;
