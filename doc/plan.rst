@@ -578,9 +578,14 @@ u_lane2     248        304
 u_lane3     316        372
 ==========  =========  =========
 
-With a deskew depth of 28 the partition grows to about 57.2 by 91.6 um. The
-row then becomes 265 um wide, and the extra 1.6 um of height is taken from the
-logic band, which keeps 24.4 um.
+The first synthesis replaced these estimates. The partition's scan netlist
+holds 2,604 um2 of cells, which at 60% and 1:1.6 gives a core of 52.11 by
+83.43 um and, with a 1.08 um margin, a die of 54.27 by 85.59 um. The floorplan
+script places the four partitions from x = 115.45 um at y = 5.94 um with 12 um
+channels, and the SRAM groups at y = 126.09 um, which leaves a logic band of
+34.56 um and a north band of 9.9 um. The top's core is 481.84 by 217.84 um
+inside the 484 by 220 um die. These figures are from the placement records of
+2026-12-24 in runs/.
 
 The south strip carries the tx_clk tree, tx_rst_n, and the short SerDes
 connections from the top's pins straight up to the partitions' south edges.

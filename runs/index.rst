@@ -1,0 +1,18 @@
+Runs
+====
+
+One row for each run that decided something. Timing is setup at the slow
+corner with ideal clocks, from placement parasitics. No run has reached
+global routing, so overflow and DRC counts do not exist yet.
+
+==========  ========  ======================  ============  ============  ===========  ========  ===  ============  ===================================
+Date        Level     Stage reached           WNS (ps)      TNS (ps)      Hold (ps)    Overflow  DRC  Area (um2)    Record
+==========  ========  ======================  ============  ============  ===========  ========  ===  ============  ===================================
+2026-12-24  lnk_lane  synthesis               \-            \-            \-           \-        \-   2,199         2026-12-24-lnk_lane-synth.rst
+2026-12-24  lnk_lane  global place, early     \-            \-            \-           \-        \-   \-            2026-12-24-lnk_lane-early.rst
+2026-12-24  lnk_lane  detailed placement      +117.4 core   0             +0.48 func,  \-        \-   2,545 cells   2026-12-24-lnk_lane-place.rst
+                                                                          -7.8 shift
+2026-12-24  lnk_top   synthesis, early        \-            \-            \-           \-        \-   34,631        2026-12-24-lnk_top-early.rst
+2026-12-24  lnk_top   detailed placement      -835.6 core   -453,350      -309 (est.)  \-        \-   55,400 with   2026-12-24-lnk_top-place.rst
+                                                                                                      macros
+==========  ========  ======================  ============  ============  ===========  ========  ===  ============  ===================================
