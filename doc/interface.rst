@@ -272,7 +272,10 @@ core cycles (4 us) without ACK progress while frames are outstanding, or from a
 link-up, takes effect at the next frame boundary, and every frame from the
 oldest unacknowledged one is sent again, once and in order. If an ACK has
 passed the next frame by then, the sender skips to the oldest unacknowledged
-frame. The lines of the frame being sent are not reused before it ends. Eight
+frame. The lines of the frame being sent are not reused before it ends. The
+frame after the current one is chosen when at most four of its beats remain
+to be read, so a rewind or skip asked for later takes effect one frame later.
+Link-up rewinds are not counted among the eight. Eight
 rewinds without ACK progress start a retrain.
 
 A failed or cut frame moves its VL's write point back to the frame's first
@@ -349,7 +352,7 @@ Address  Name              Kind  Bits
 0x002    RETRAIN_COUNT     RO    retrains since reset, wraps
 0x003    CRC_ERROR_COUNT   RO    received frames that failed CRC-32, wraps
 0x004    NAK_COUNT         RO    NAKs sent, wraps
-0x005    REWIND_COUNT      RO    rewinds of the replay buffer, wraps
+0x005    REWIND_COUNT      RO    rewinds after a NAK or the replay timer, wraps
 =======  ================  ====  ===========================================================
 
 Lane registers (nodes 1 to 4)

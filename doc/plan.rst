@@ -269,7 +269,8 @@ link_cut        pulse    a retrain starts. The receiver cuts the frame in progre
                          empties its row queue and keeps queued ACK, NAK and CREDIT,
                          except that a rebase clears the queued ACK and NAK.
 tx_train        level    the transmitter sends TRAIN rows on all four lanes with
-                         train_own_map, train_own_flag and active_mask
+                         train_own_map, train_own_flag and active_mask. Low from
+                         send_align on.
 send_align      pulse    the transmitter sends one ALIGN row on active_mask
 tx_wake         pulse    first cycle of the transmit region after a stop. An ALIGN
                          row goes ahead of the next row written, if there is one.
