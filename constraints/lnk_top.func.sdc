@@ -13,6 +13,13 @@ set serdes_load 2
 
 source constraints/lnk_top.common.sdc
 
-# the chains are only loaded and observed in the shift mode, where their ports are timed
-set_false_path -from [get_ports {scan_in[*]}]
+# the chains are only loaded and observed in the shift mode, where their ports
+# are timed. The top's own chain 7 is stitched after global placement, so the
+# synthesized netlist has no path from scan_in yet and the cut waits for it.
+set chain_loads [get_pins -quiet -of_objects [get_nets -quiet {scan_in[7]}]]
+if {[llength $chain_loads] > 0} {
+  # scan_in feeds only scan inputs, which the functional mode never loads
+  set_false_path -from [get_ports {scan_in[*]}]
+}
+# scan_out is observed only in the shift mode
 set_false_path -to [get_ports {scan_out[*]}]

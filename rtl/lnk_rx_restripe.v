@@ -21,7 +21,7 @@ module lnk_rx_restripe (
   output         take1
 );
 
-  localparam DEPTH = 6;
+  localparam DEPTH = 8;
 
   reg [3:0]  pop_q;
   reg        hunt_q;
@@ -31,13 +31,13 @@ module lnk_rx_restripe (
   reg        row_timeout_q;
   reg [9:0]  incomplete_cycles;
   reg        lanes_busy_q;
-  reg [2:0]  occupancy;
+  reg [3:0]  occupancy;
   reg [65:0] entry_block [0:DEPTH-1];
   reg        entry_special [0:DEPTH-1];
   reg [3:0]  parked;
   reg [3:0]  mask_q;
   reg        drain_wait;
-  reg [2:0]  drain_left;
+  reg [3:0]  drain_left;
   reg        drain_s1;
 
   // lane heads
@@ -56,7 +56,13 @@ module lnk_rx_restripe (
       assign lane_nonempty[lane] = lane_count[lane] != 2'd0;
       // a lane popped in this cycle shows its next head only from the next cycle
       assign lane_avail[lane] = lane_count[lane][1] | (lane_count[lane][0] & ~pop_q[lane]);
-      assign lane_align[lane] = lane_block[lane][1:0] == 2'b10 && lane_block[lane][9:2] == 8'h2D;
+      // an ALIGN with a bad CRC-8 does not count
+      wire [7:0] align_crc;
+      lnk_crc8 u_align_crc (
+        .data (lane_block[lane][57:2]),
+        .crc  (align_crc)
+      );
+      assign lane_align[lane] = lane_block[lane][1:0] == 2'b10 && lane_block[lane][9:2] == 8'h2D && lane_block[lane][65:58] == align_crc;
       lnk_rx_special u_special (
         .block   (lane_block[lane][9:0]),
         .special (lane_special[lane])
@@ -70,20 +76,29 @@ module lnk_rx_restripe (
   wire       take_pair;
   wire [1:0] take_count;
 
-  assign head_valid0 = occupancy != 3'd0;
-  assign head_valid1 = occupancy > 3'd1;
-  assign take_pair = head_valid1 & ~(entry_special[0] & entry_special[1]);
-  assign take_count = take_pair ? 2'd2 : {1'b0, head_valid0};
+  // blocks behind the ALIGN row wait until rx_aligned is out, so that the
+  // parser sees them with link_up
+  wire       hold_all;
+  wire       take_ok0;
+  wire       take_ok1;
+
+  assign hold_all = drain_s1 | (drain_wait & drain_left == 4'd0);
+  assign head_valid0 = occupancy != 4'd0;
+  assign head_valid1 = occupancy > 4'd1;
+  assign take_ok0 = head_valid0 & ~hold_all;
+  assign take_ok1 = head_valid1 & ~hold_all & ~(drain_wait & drain_left == 4'd1);
+  assign take_pair = take_ok1 & ~(entry_special[0] & entry_special[1]);
+  assign take_count = take_pair ? 2'd2 : {1'b0, take_ok0};
 
   // blocks written now: a row pop writes all; a hunt pop writes only event
   // blocks, in lane order while they fit, and drops the rest
-  wire [2:0] kept;
+  wire [3:0] kept;
   wire [3:0] write_cand;
   reg  [3:0] write_now;
-  reg  [2:0] fill;
+  reg  [3:0] fill;
   integer    cand_lane;
 
-  assign kept = occupancy - take_count;
+  assign kept = occupancy - {2'b00, take_count};
   assign write_cand = hunt_q ? (pop_q & lane_special) : (row_pop_q ? pop_q : 4'b0000);
 
   always @(*) begin
@@ -92,7 +107,7 @@ module lnk_rx_restripe (
     for (cand_lane = 0; cand_lane < 4; cand_lane = cand_lane + 1) begin
       if (write_cand[cand_lane] && fill < DEPTH) begin
         write_now[cand_lane] = 1'b1;
-        fill = fill + 3'd1;
+        fill = fill + 4'd1;
       end
     end
   end
@@ -102,7 +117,7 @@ module lnk_rx_restripe (
   wire [3:0] room;
   wire [2:0] row_size;
 
-  assign used = {1'b0, fill};
+  assign used = fill;
   assign room = DEPTH - used;
   assign row_size = {2'b00, active_mask[0]} + {2'b00, active_mask[1]} + {2'b00, active_mask[2]} + {2'b00, active_mask[3]};
 
@@ -127,9 +142,9 @@ module lnk_rx_restripe (
   assign row_ready = active_mask != 4'b0000 && (lane_avail & active_mask) == active_mask;
   assign head_align = lane_nonempty & ~pop_q & lane_align & active_mask;
   assign popping_align = pop_q & {4{hunt_q}} & lane_align & active_mask;
-  assign lane_done = (parked & {4{mask_same}}) | head_align;
+  assign lane_done = (parked & {4{mask_same}}) | head_align | popping_align;
   assign align_row = active_mask != 4'b0000 && (lane_done & active_mask) == active_mask;
-  assign hunt_pop = lane_avail & ~(lane_done & active_mask) & ~popping_align;
+  assign hunt_pop = lane_avail & ~(lane_done & active_mask);
 
   always @(*) begin
     pop_next = 4'b0000;
@@ -155,7 +170,7 @@ module lnk_rx_restripe (
   // before the ALIGN row: decode and parser add two cycles after the take
   wire drain_done;
 
-  assign drain_done = drain_wait && drain_left <= {1'b0, take_count};
+  assign drain_done = drain_wait && drain_left <= {2'b00, take_count};
 
   // row checks
   wire [3:0] row_align;
@@ -177,7 +192,7 @@ module lnk_rx_restripe (
       parked <= 4'b0000;
       mask_q <= 4'b0000;
       drain_wait <= 1'b0;
-      drain_left <= 3'd0;
+      drain_left <= 4'd0;
       drain_s1 <= 1'b0;
     end else begin
       pop_q <= pop_next;
@@ -191,12 +206,12 @@ module lnk_rx_restripe (
       end
       if (aligned_next) begin
         drain_wait <= 1'b1;
-        drain_left <= used[2:0];
+        drain_left <= used;
       end else if (drain_done || !rx_hunt) begin
         drain_wait <= 1'b0;
-        drain_left <= 3'd0;
+        drain_left <= 4'd0;
       end else if (drain_wait) begin
-        drain_left <= drain_left - {1'b0, take_count};
+        drain_left <= drain_left - {2'b00, take_count};
       end
       drain_s1 <= drain_done & rx_hunt;
       aligned_q <= drain_s1 & rx_hunt;
@@ -216,8 +231,8 @@ module lnk_rx_restripe (
 
   // row buffer: the head pair leaves, the rest moves down and the popped
   // blocks are appended in lane order
-  reg [2:0] lane_slot [0:3];
-  reg [2:0] rank;
+  reg [3:0] lane_slot [0:3];
+  reg [3:0] rank;
   integer   slot_lane;
   integer   index;
   integer   source;
@@ -226,26 +241,26 @@ module lnk_rx_restripe (
     rank = kept;
     for (slot_lane = 0; slot_lane < 4; slot_lane = slot_lane + 1) begin
       lane_slot[slot_lane] = rank;
-      rank = rank + {2'b00, write_now[slot_lane]};
+      rank = rank + {3'b000, write_now[slot_lane]};
     end
   end
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      occupancy <= 3'd0;
+      occupancy <= 4'd0;
       for (index = 0; index < DEPTH; index = index + 1) begin
         entry_block[index] <= 66'd0;
         entry_special[index] <= 1'b0;
       end
     end else begin
-      occupancy <= used[2:0];
+      occupancy <= used;
       for (index = 0; index < DEPTH; index = index + 1) begin
         if (index + {30'd0, take_count} < DEPTH) begin
           entry_block[index] <= entry_block[index + {30'd0, take_count}];
           entry_special[index] <= entry_special[index + {30'd0, take_count}];
         end
         for (source = 0; source < 4; source = source + 1) begin
-          if (write_now[source] && lane_slot[source] == index[2:0]) begin
+          if (write_now[source] && lane_slot[source] == index[3:0]) begin
             entry_block[index] <= lane_block[source];
             entry_special[index] <= lane_special[source];
           end
@@ -262,7 +277,7 @@ module lnk_rx_restripe (
   assign fifo_busy = head_valid0;
   assign head_block0 = entry_block[0];
   assign head_block1 = entry_block[1];
-  assign take0 = head_valid0;
+  assign take0 = take_ok0;
   assign take1 = take_pair;
 
 endmodule
