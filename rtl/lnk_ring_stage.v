@@ -16,6 +16,7 @@ module lnk_ring_stage (
   reg data_phase;
   reg serve;
   reg write_access;
+  reg discard;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -27,6 +28,13 @@ module lnk_ring_stage (
       data_phase <= 1'b0;
       serve <= 1'b0;
       write_access <= 1'b0;
+      discard <= in_valid;
+    end else if (discard) begin
+      // rest of an access that began during reset, dropped whole
+      out_valid <= 1'b0;
+      out_data <= 16'h0000;
+      write_strobe <= 1'b0;
+      discard <= in_valid;
     end else begin
       out_valid <= in_valid;
       write_strobe <= 1'b0;

@@ -6,6 +6,10 @@ synth = "build/lnk_lane/1_synth.v"
 odb = "build/lnk_lane/final.odb"
 gds = "build/lnk_lane/final.gds"
 
+# the bench runs the partition inside the whole top, whose VL buffers need the SRAM's model
+[[macro]]
+name = "fakeram_256x128"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lnk_lane.func.sdc"]
