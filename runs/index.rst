@@ -15,4 +15,6 @@ Date        Level     Stage reached           WNS (ps)      TNS (ps)      Hold (
 2026-12-24  lnk_top   synthesis, early        \-            \-            \-           \-        \-   34,631        2026-12-24-lnk_top-early.rst
 2026-12-24  lnk_top   detailed placement      -835.6 core   -453,350      -309 (est.)  \-        \-   55,400 with   2026-12-24-lnk_top-place.rst
                                                                                                       macros
+2026-12-24  lnk_top   detailed placement      -32.8 core    -3,831        -323 (est.)  \-        \-   54,681 with   2026-12-24-lnk_top-place-2.rst
+                                                                                                      macros
 ==========  ========  ======================  ============  ============  ===========  ========  ===  ============  ===================================
