@@ -23,7 +23,7 @@ export TMPDIR := /tmp
 
 lane-synth: build/lnk_lane/1_synth.v
 lane-place: build/lnk_lane/7_detail_place.odb
-lane-abstract: build/lnk_lane/lnk_lane.lef build/lnk_lane/lnk_lane_slow.lib build/lnk_lane/lnk_lane_typical.lib build/lnk_lane/lnk_lane_fast.lib
+lane-abstract: $(addprefix build/lnk_lane/place_views/,lnk_lane.lef lnk_lane_slow.lib lnk_lane_typical.lib lnk_lane_fast.lib)
 lane-image: runs/lnk_lane_placed.png
 top-synth: build/lnk_top/1_synth.v
 top-place: build/lnk_top/7_detail_place.odb
@@ -55,7 +55,7 @@ ci-place-faults: build/lnk_lane/6_global_place.odb
 	done
 
 # settings that every tool of a level sees
-tool_env = LEVEL=$(1) TOP=$($(1)_TOP) BUILD_DIR=build/$(1) FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) \
+tool_env = LEVEL=$(1) TOP=$($(1)_TOP) THREADS=$($(1)_THREADS) BUILD_DIR=build/$(1) FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) \
   TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$($(1)_MACRO_LEFS)' \
   LIB_SLOW='$(LIB_SLOW)' LIB_FAST='$(LIB_FAST)' LIB_TYPICAL='$(LIB_TYPICAL)' \
   MACRO_LIBS_SLOW='$($(1)_MACRO_LIBS_SLOW)' MACRO_LIBS_FAST='$($(1)_MACRO_LIBS_FAST)' \
@@ -102,12 +102,12 @@ build/%/pdn.stamp: build/%/4_macros.odb flow/%.pdn.tcl flow/common.tcl FORCE
 # global placement and scan stitching
 build/%/global_place.stamp: build/%/5_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl flow/common.tcl \
     $$($$*_SDC_FILES) $$($$*_MACRO_LIBS_SLOW) $$($$*_MACRO_LIBS_FAST) FORCE
-	$(call stamp,$($*_PLACE_DENSITY) $($*_TOP_LAYER) $($*_SCAN_CHAINS) $($*_SCAN_STRIP_UM) $(DONT_USE))
+	$(call stamp,$($*_THREADS) $($*_PLACE_DENSITY) $($*_TOP_LAYER) $($*_SCAN_CHAINS) $($*_SCAN_STRIP_UM) $(DONT_USE))
 
 # detailed placement
 build/%/detail_place.stamp: build/%/6_global_place.odb flow/detail_place.tcl flow/common.tcl \
     $$($$*_SDC_FILES) $$($$*_MACRO_LIBS_SLOW) $$($$*_MACRO_LIBS_FAST) FORCE
-	$(call stamp,$(DONT_USE) $($*_REPAIR_ARGS))
+	$(call stamp,$($*_THREADS) $(DONT_USE) $($*_REPAIR_ARGS))
 
 # every openroad stage: the stamp of its inputs, then the script
 run_stage = @mkdir -p build/$*/logs; \
@@ -133,17 +133,18 @@ build/%/6_global_place.odb: build/%/global_place.stamp
 build/%/7_detail_place.odb: build/%/detail_place.stamp
 	$(call run_stage,7_detail_place,flow/detail_place.tcl)
 
-# partition views for the top, one corner a session
-build/lnk_lane/abstract.stamp: build/lnk_lane/7_detail_place.odb flow/abstract.tcl flow/common.tcl $(lnk_lane_SDC_FILES) FORCE
+# partition views for the top, one corner a session; the placement views
+# come from the detailed placement, the final ones from the routed block
+build/lnk_lane/place_views/abstract.stamp: build/lnk_lane/7_detail_place.odb flow/abstract.tcl flow/common.tcl $(lnk_lane_SDC_FILES) FORCE
 	$(call stamp,)
 
-build/lnk_lane/lnk_lane.lef: build/lnk_lane/abstract.stamp
+build/lnk_lane/place_views/lnk_lane.lef: build/lnk_lane/place_views/abstract.stamp
 	@mkdir -p build/lnk_lane/logs
-	@$(call tool_env,lnk_lane) VIEW=lef $(OPENROAD) flow/abstract.tcl > build/lnk_lane/logs/abstract_lef.log 2>&1
+	@$(call tool_env,lnk_lane) VIEW=lef VIEW_SOURCE=7_detail_place VIEW_DIR=$(@D) $(OPENROAD) flow/abstract.tcl > build/lnk_lane/logs/place_views_lef.log 2>&1
 
-build/lnk_lane/lnk_lane_%.lib: build/lnk_lane/abstract.stamp
+build/lnk_lane/place_views/lnk_lane_%.lib: build/lnk_lane/place_views/abstract.stamp
 	@mkdir -p build/lnk_lane/logs
-	@$(call tool_env,lnk_lane) VIEW=$* $(OPENROAD) flow/abstract.tcl > build/lnk_lane/logs/abstract_$*.log 2>&1
+	@$(call tool_env,lnk_lane) VIEW=$* VIEW_SOURCE=7_detail_place VIEW_DIR=$(@D) $(OPENROAD) flow/abstract.tcl > build/lnk_lane/logs/place_views_$*.log 2>&1
 
 FORCE:
 

@@ -386,6 +386,16 @@ which covers two stages of every synchronizer at the slowest clock, the enable
 flop and its gate. The state after each reset alone is below. No port accepts
 a transfer while the logic behind it is in reset.
 
+Each reset is released by a two-stage synchronizer in every clock domain that
+uses it, so the logic of a domain leaves reset at the second rising edge of its
+clock after the reset input rises, or at the third when the rise falls inside
+the first stage's setup or hold window. The reset of that domain ends at this
+edge, and its ports are served from the next edge on. For the ring, a command
+word taken at the third rising ring_clk edge after ring_rst_n rises, or later,
+starts an access that is served. Ring words that arrive earlier are dropped,
+and an access whose command word was dropped is dropped whole, its data word
+included, so it never reaches the later nodes and no answer returns.
+
 ============  ===================================================================
 Reset         Effect
 ============  ===================================================================

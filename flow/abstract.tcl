@@ -1,9 +1,12 @@
 source flow/common.tcl
 
+set source $build_dir/$::env(VIEW_SOURCE).odb
+set view_dir $::env(VIEW_DIR)
+
 # one corner a session: with both loaded, the fast view takes the slow clock-to-output
 if {$::env(VIEW) eq "lef"} {
-  read_db $build_dir/7_detail_place.odb
-  write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
+  read_db $source
+  write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
   exit
 }
 
@@ -12,9 +15,9 @@ set corner $::env(VIEW)
 foreach lib $::env([dict get {slow LIB_SLOW typical LIB_TYPICAL fast LIB_FAST} $corner]) {
   read_liberty $lib
 }
-read_db $build_dir/7_detail_place.odb
+read_db $source
 read_sdc $::env(SDC_FUNC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-write_timing_model -library_name ${level}_$corner $build_dir/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner $view_dir/${level}_$corner.lib

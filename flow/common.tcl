@@ -1,4 +1,4 @@
-set_thread_count 4
+set_thread_count $::env(THREADS)
 
 set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)

@@ -32,3 +32,6 @@ lnk_lane_SCAN_STRIP_UM := 5
 lnk_lane_SDC_FUNC := constraints/lnk_lane.func.sdc
 lnk_lane_SDC_SHIFT := constraints/lnk_lane.shift.sdc
 lnk_lane_SDC_FILES := $(lnk_lane_SDC_FUNC) $(lnk_lane_SDC_SHIFT) constraints/lnk_lane.common.sdc
+
+# threads, pinned so that runs repeat
+lnk_lane_THREADS := 4

@@ -1,9 +1,15 @@
 lnk_top_TOP := lnk_top
 lnk_top_RTL := $(filter-out rtl/lnk_lane%.v,$(wildcard rtl/*.v))
 lnk_top_BLACKBOX := rtl/lnk_lane.v
-lnk_top_MACRO_LEFS := $(SRAM_LEF) build/lnk_lane/lnk_lane.lef
-lnk_top_MACRO_LIBS_SLOW := $(SRAM_LIB) build/lnk_lane/lnk_lane_slow.lib
-lnk_top_MACRO_LIBS_FAST := $(SRAM_LIB) build/lnk_lane/lnk_lane_fast.lib
+# the partition's views from its detailed placement serve up to the top's
+# placement, so the top can start before the partition is routed; the clock
+# tree and everything after it use the views of the routed partition
+lnk_top_MACRO_LEFS := $(SRAM_LEF) build/lnk_lane/place_views/lnk_lane.lef
+lnk_top_MACRO_LIBS_SLOW := $(SRAM_LIB) build/lnk_lane/place_views/lnk_lane_slow.lib
+lnk_top_MACRO_LIBS_FAST := $(SRAM_LIB) build/lnk_lane/place_views/lnk_lane_fast.lib
+lnk_top_FINAL_MACRO_LEFS := $(SRAM_LEF) build/lnk_lane/lnk_lane.lef
+lnk_top_FINAL_MACRO_LIBS_SLOW := $(SRAM_LIB) build/lnk_lane/lnk_lane_slow.lib
+lnk_top_FINAL_MACRO_LIBS_FAST := $(SRAM_LIB) build/lnk_lane/lnk_lane_fast.lib
 
 # synthesis
 lnk_top_CLOCK_PERIOD := 941
@@ -32,3 +38,6 @@ lnk_top_SCAN_STRIP_UM := 20
 lnk_top_SDC_FUNC := constraints/lnk_top.func.sdc
 lnk_top_SDC_SHIFT := constraints/lnk_top.shift.sdc
 lnk_top_SDC_FILES := $(lnk_top_SDC_FUNC) $(lnk_top_SDC_SHIFT) constraints/lnk_top.common.sdc
+
+# threads, pinned so that runs repeat
+lnk_top_THREADS := 8
