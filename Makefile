@@ -19,13 +19,22 @@ PYTHON ?= python3
 # abc hangs on a long TMPDIR when TERM is unset
 export TMPDIR := /tmp
 
-.PHONY: lane-synth lane-place lane-abstract lane-image top-synth top-place top-image ci-place ci-place-faults FORCE
+.PHONY: lane-synth lane-place lane-abstract lane-image lane-cts lane-route lane-final lane-views top-synth top-place top-image top-cts top-route top-final ci-place ci-place-faults FORCE
 
 lane-synth: build/lnk_lane/1_synth.v
 lane-place: build/lnk_lane/7_detail_place.odb
 lane-abstract: $(addprefix build/lnk_lane/place_views/,lnk_lane.lef lnk_lane_slow.lib lnk_lane_typical.lib lnk_lane_fast.lib)
 lane-image: runs/lnk_lane_placed.png
 top-synth: build/lnk_top/1_synth.v
+lane-cts: build/lnk_lane/8_cts.odb
+lane-groute: build/lnk_lane/9_global_route.odb
+lane-route: build/lnk_lane/10_route.odb
+lane-final: build/lnk_lane/final.gds
+lane-views: build/lnk_lane/lnk_lane.lef build/lnk_lane/lnk_lane_slow.lib build/lnk_lane/lnk_lane_typical.lib build/lnk_lane/lnk_lane_fast.lib
+top-cts: build/lnk_top/8_cts.odb
+top-groute: build/lnk_top/9_global_route.odb
+top-route: build/lnk_top/10_route.odb
+top-final: build/lnk_top/final.gds
 top-place: build/lnk_top/7_detail_place.odb
 top-image: runs/lnk_top_placed.png
 
@@ -133,6 +142,67 @@ build/%/6_global_place.odb: build/%/global_place.stamp
 build/%/7_detail_place.odb: build/%/detail_place.stamp
 	$(call run_stage,7_detail_place,flow/detail_place.tcl)
 
+# clock trees, routing and the finished block read the partition's final views
+late_views = $(if $($(1)_FINAL_MACRO_LEFS),MACRO_LEFS='$($(1)_FINAL_MACRO_LEFS)' \
+  MACRO_LIBS_SLOW='$($(1)_FINAL_MACRO_LIBS_SLOW)' MACRO_LIBS_FAST='$($(1)_FINAL_MACRO_LIBS_FAST)')
+late_inputs = $(or $($(1)_FINAL_MACRO_LEFS),$($(1)_MACRO_LEFS)) \
+  $(or $($(1)_FINAL_MACRO_LIBS_SLOW),$($(1)_MACRO_LIBS_SLOW)) $(or $($(1)_FINAL_MACRO_LIBS_FAST),$($(1)_MACRO_LIBS_FAST))
+
+run_late_stage = @mkdir -p build/$*/logs build/$*/reports; \
+	echo "$* $(1)"; \
+	$(call tool_env,$*) $(call late_views,$*) CTS_ARGS='$($*_CTS_ARGS)' HOLD_MARGIN=$($*_HOLD_MARGIN) \
+	  $(OPENROAD) $(2) > build/$*/logs/$(1).log 2>&1 || { tail -20 build/$*/logs/$(1).log; exit 1; }
+
+late_settings = $($*_THREADS) $(DONT_USE) $($*_REPAIR_ARGS) $($*_CTS_ARGS) $($*_HOLD_MARGIN) $($*_TOP_LAYER)
+
+build/%/cts.stamp: build/%/7_detail_place.odb flow/cts.tcl flow/common.tcl $$(wildcard flow/$$*.trunk.tcl) \
+    $$($$*_SDC_FILES) $$(call late_inputs,$$*) FORCE
+	$(call stamp,$(late_settings))
+
+build/%/global_route.stamp: build/%/8_cts.odb flow/global_route.tcl flow/common.tcl $$($$*_SDC_FILES) $$(call late_inputs,$$*) FORCE
+	$(call stamp,$(late_settings))
+
+build/%/detail_route.stamp: build/%/9_global_route.odb flow/detail_route.tcl flow/common.tcl $$($$*_SDC_FILES) $$(call late_inputs,$$*) FORCE
+	$(call stamp,$(late_settings))
+
+build/%/finish.stamp: build/%/10_route.odb flow/finish.tcl flow/common.tcl $$($$*_SDC_FILES) $$(call late_inputs,$$*) FORCE
+	$(call stamp,$(late_settings))
+
+build/%/8_cts.odb: build/%/cts.stamp
+	$(call run_late_stage,8_cts,flow/cts.tcl)
+
+build/%/9_global_route.odb: build/%/global_route.stamp
+	$(call run_late_stage,9_global_route,flow/global_route.tcl)
+
+build/%/10_route.odb: build/%/detail_route.stamp
+	$(call run_late_stage,10_route,flow/detail_route.tcl)
+
+build/%/final.odb: build/%/finish.stamp
+	$(call run_late_stage,11_finish,flow/finish.tcl)
+
+build/%/final.def build/%/final.v build/%/final.spef: build/%/final.odb ;
+
+# the layout, cells from the kit's GDS and partitions from their own
+build/%/final.gds: build/%/final.odb scripts/write_gds.py $$($$*_GDS_IN)
+	@echo "$* final.gds"
+	@klayout -b -r scripts/write_gds.py -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=build/$*/final.def \
+	  -rd top=$($*_TOP) -rd lefs='$(TECH_LEF) $(CELL_LEFS) $(call late_macro_lefs,$*)' \
+	  -rd gds_in='$(CELL_GDS) $($*_GDS_IN)' -rd empty='fakeram_.*' -rd out=$@ > build/$*/logs/12_gds.log 2>&1 \
+	  || { tail -20 build/$*/logs/12_gds.log; rm -f $@; exit 1; }
+	@tail -1 build/$*/logs/12_gds.log
+
+late_macro_lefs = $(or $($(1)_FINAL_MACRO_LEFS),$($(1)_MACRO_LEFS))
+
+# the partition's final views, one corner a session, from its extracted parasitics and an SDC without driving cells
+build/lnk_lane/views.stamp: build/lnk_lane/final.odb flow/abstract.tcl flow/common.tcl $(lnk_lane_SDC_FILES) FORCE
+	$(call stamp,)
+
+build/lnk_lane/lnk_lane.lef: build/lnk_lane/views.stamp
+	@$(call tool_env,lnk_lane) VIEW=lef VIEW_SOURCE=final VIEW_DIR=$(@D) $(OPENROAD) flow/abstract.tcl > build/lnk_lane/logs/views_lef.log 2>&1
+
+build/lnk_lane/lnk_lane_%.lib: build/lnk_lane/views.stamp
+	@$(call tool_env,lnk_lane) VIEW=$* VIEW_SOURCE=final VIEW_DIR=$(@D) SDC_NO_DRIVER=1 $(OPENROAD) flow/abstract.tcl > build/lnk_lane/logs/views_$*.log 2>&1
+
 # partition views for the top, one corner a session; the placement views
 # come from the detailed placement, the final ones from the routed block
 build/lnk_lane/place_views/abstract.stamp: build/lnk_lane/7_detail_place.odb flow/abstract.tcl flow/common.tcl $(lnk_lane_SDC_FILES) FORCE
@@ -152,3 +222,24 @@ FORCE:
 .PHONY: ci
 ci:
 	bash .ci/checks.sh
+
+# every level to GDS, then the sign-off command and the project's own checks;
+# each step runs even when an earlier one fails, and the target fails at the end
+.PHONY: signoff
+SIGNOFF_CHECKS := phys-checks sim-checks power-checks
+SIGNOFF_STEPS := signoff-lane signoff-top $(SIGNOFF_CHECKS)
+signoff:
+	@status=0; for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || { echo "signoff step $$step: FAIL"; status=1; }; \
+	done; exit $$status
+
+.PHONY: signoff-lane signoff-top
+signoff-lane: build/lnk_lane/final.gds lane-views
+	signoff run signoff/lnk_lane.toml
+
+signoff-top: build/lnk_top/final.gds
+	signoff run signoff/lnk_top.toml
+
+# the environment of a level's tools, for a session by hand: eval "$(make -s env-lnk_top)"
+env-%:
+	@echo export $(call tool_env,$*) $(call late_views,$*) CTS_ARGS='$($*_CTS_ARGS)' HOLD_MARGIN=$($*_HOLD_MARGIN)

@@ -11,7 +11,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# the partition's timing views are written without it, since
+# write_timing_model would count the driver into every arc
+if {![info exists ::env(SDC_NO_DRIVER)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 set_load 2 [get_ports {serdes_tx_data[*]}]
 

@@ -15,7 +15,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# the partition's timing views are written without it, since
+# write_timing_model would count the driver into every arc
+if {![info exists ::env(SDC_NO_DRIVER)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 set_load $serdes_load [get_ports {serdes_tx*_data[*]}]
 set_load 6 [get_ports {s_axis_tready m_axis_*}]

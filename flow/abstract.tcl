@@ -16,8 +16,17 @@ foreach lib $::env([dict get {slow LIB_SLOW typical LIB_TYPICAL fast LIB_FAST} $
   read_liberty $lib
 }
 read_db $source
-read_sdc $::env(SDC_FUNC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+
+# the routed block carries its extracted parasitics and built trees
+if {$::env(VIEW_SOURCE) eq "final"} {
+  set ::clock_tree_built 1
+  read_spef $build_dir/final.spef
+  read_sdc $::env(SDC_FUNC)
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc $::env(SDC_FUNC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${level}_$corner $view_dir/${level}_$corner.lib

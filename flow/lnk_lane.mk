@@ -35,3 +35,8 @@ lnk_lane_SDC_FILES := $(lnk_lane_SDC_FUNC) $(lnk_lane_SDC_SHIFT) constraints/lnk
 
 # threads, pinned so that runs repeat
 lnk_lane_THREADS := 4
+
+# clock trees and routing
+lnk_lane_CTS_ARGS :=
+lnk_lane_HOLD_MARGIN := 15
+lnk_lane_GDS_IN :=

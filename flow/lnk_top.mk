@@ -41,3 +41,8 @@ lnk_top_SDC_FILES := $(lnk_top_SDC_FUNC) $(lnk_top_SDC_SHIFT) constraints/lnk_to
 
 # threads, pinned so that runs repeat
 lnk_top_THREADS := 8
+
+# clock trees and routing
+lnk_top_CTS_ARGS :=
+lnk_top_HOLD_MARGIN := 15
+lnk_top_GDS_IN := build/lnk_lane/final.gds

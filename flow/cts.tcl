@@ -1,0 +1,46 @@
+source flow/common.tcl
+
+load_stage $build_dir/7_detail_place.odb
+
+# the top lays its core_clk trunk and regional gates first
+if {[file exists flow/$level.trunk.tcl]} {
+  source flow/$level.trunk.tcl
+}
+
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -balance_levels {*}$::env(CTS_ARGS)
+if {[info procs after_clock_tree] ne ""} {
+  after_clock_tree
+}
+repair_clock_nets
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
+# port budgets follow the built tree
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+read_sdc $::env(SDC_FUNC)
+estimate_parasitics -placement
+report_stage "clock tree"
+report_clock_skew
+report_clock_min_period
+
+# setup, then hold at both corners; scan_en and test_mode are freed so that
+# the shift paths through the scan muxes get their hold repair too
+repair_timing -setup -setup_margin 0 -sequence unbuffer,sizeup,swap,buffer,vt_swap {*}$::env(REPAIR_ARGS)
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage "clock tree, repaired"
+report_checks -path_delay max -corner slow -group_path_count 1 -format full_clock_expanded
+report_checks -path_delay min -corner fast -group_path_count 1 -format full_clock_expanded
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+global_connect
+save_stage 8_cts

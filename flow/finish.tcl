@@ -1,0 +1,31 @@
+source flow/common.tcl
+
+set ::clock_tree_built 1
+load_stage $build_dir/10_route.odb
+set_propagated_clock [all_clocks]
+
+# filler in every free site; no decap after routing, where it could break spacing to wires
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+
+# the database and DEF before extraction, which drops the router's patches
+save_stage final
+write_def $build_dir/final.def
+write_verilog -remove_cells {FILLER* TAPCELL* DECAP*} $build_dir/final.v
+
+# ASAP7 has one set of extraction rules, so every corner reads the same parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build_dir/final.spef
+foreach corner {slow typical fast} {
+  file copy -force $build_dir/final.spef $build_dir/final_$corner.spef
+}
+
+read_spef -corner slow $build_dir/final.spef
+read_spef -corner fast $build_dir/final.spef
+read_sdc $::env(SDC_FUNC)
+report_stage "final"
+report_checks -path_delay max -corner slow -group_path_count 1 -format full_clock_expanded
+report_checks -path_delay min -corner fast -group_path_count 1 -format full_clock_expanded
+report_check_types -max_slew -max_capacitance -max_fanout -violators

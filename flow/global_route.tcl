@@ -1,0 +1,32 @@
+source flow/common.tcl
+
+set ::clock_tree_built 1
+load_stage $build_dir/8_cts.odb
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $build_dir/reports/congestion.rpt
+
+estimate_parasitics -global_routing
+read_sdc $::env(SDC_FUNC)
+estimate_parasitics -global_routing
+report_stage "global route"
+
+# repairs against the routed estimate, rerouted incrementally
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -sequence unbuffer,sizeup,swap,buffer,vt_swap {*}$::env(REPAIR_ARGS)
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+report_stage "global route, repaired"
+report_checks -path_delay max -corner slow -group_path_count 1 -format full_clock_expanded
+report_checks -path_delay min -corner fast -group_path_count 1 -format full_clock_expanded
+save_stage 9_global_route
