@@ -193,6 +193,12 @@ module lnk_tb;
   localparam logic [11:0] SKIP_COUNT = 12'h004;
   localparam logic [11:0] PRBS_ERROR_COUNT = 12'h005;
 
+  localparam int RING_NODES = 5;
+
+  // a command word taken at this rising ring_clk edge after ring_rst_n rises
+  // or later is served
+  localparam int RING_FIRST_SERVED_EDGE = 3;
+
   string test_name;
   int seed;
 
@@ -392,6 +398,43 @@ module lnk_tb;
     if (tx) tx_rst_n = 1'b1;
     if (ring) ring_rst_n = 1'b1;
     if (partner) partner_rst_n = 1'b1;
+  endtask
+
+  // ring_clk cycle numbers of the last edge before each change of ring_rst_n
+  int ring_rise_cycle;
+  int ring_fall_cycle;
+
+  always @(posedge ring_rst_n) ring_rise_cycle = u_ring.cycle;
+  always @(negedge ring_rst_n) ring_fall_cycle = u_ring.cycle;
+
+  // Moves to the middle of a ring_clk cycle, so that a reset pulse of whole
+  // cycles rises well clear of the synchronizer's sampling edge.
+  task automatic ring_mid_period();
+    @(posedge ring_clk);
+    #(ring_period * (0.2 + $urandom_range(600) / 1000.0));
+  endtask
+
+  // Pulses ring_rst_n, with other resets if asked, from mid-cycle. The
+  // access is issued so that its command word is taken at the given rising
+  // ring_clk edge after the rise. It is served from RING_FIRST_SERVED_EDGE
+  // on and dropped whole before that.
+  task automatic ring_reset_with_access(int command_edge, bit write, int node, logic [11:0] address,
+                                        logic [15:0] data, output logic [15:0] value,
+                                        input logic core = 0, logic [3:0] rx = 4'h0, logic tx = 0,
+                                        real length_ns = RESET_NS);
+    int lead_edges;
+    lead_edges = int'(length_ns / ring_period) + command_edge - 2;
+    fork
+      pulse_resets(core, rx, tx, 1, 0, length_ns);
+      begin
+        repeat (lead_edges) @(posedge ring_clk);
+        u_ring.access(write, node, address, data, value,
+                      command_edge >= RING_FIRST_SERVED_EDGE ? RING_SERVED : RING_DROPPED);
+      end
+    join
+    if (u_ring.command_cycle - ring_rise_cycle != command_edge)
+      abort($sformatf("ring command meant for edge %0d after the ring reset was taken at edge %0d",
+                      command_edge, u_ring.command_cycle - ring_rise_cycle));
   endtask
 
   task automatic ring_read(int node, logic [11:0] address, output logic [15:0] value);
@@ -955,7 +998,8 @@ module lnk_tb;
 
   task automatic test_resets();
     logic [15:0] value;
-    bit answered;
+    logic [15:0] after;
+    int ups;
     traffic_min_beats = 1;
     traffic_max_beats = 64;
     traffic(1);
@@ -974,24 +1018,49 @@ module lnk_tb;
     reset_recovery("tx reset", 1);
 
     // ring reset: registers back to their reset values, traffic untouched
+    ups = u_partner.link_ups;
     ring_write(0, LINK_CONTROL, 16'h0007);
-    begin
-      int ups;
-      ups = u_partner.link_ups;
-      pulse_resets(0, 4'h0, 0, 1, 0);
-      u_ring.access(0, 0, LINK_STATUS, 16'h0, value, answered, 0);
-      if (answered && value[8] != 1'b1)
-        fail($sformatf("ring read in the first cycle after the ring reset gave %h", value));
-      ring_read(0, LINK_CONTROL, value);
-      if (value != 16'h000F)
-        fail($sformatf("LINK_CONTROL reads %h after the ring reset", value));
-      #2000;
-      if (u_partner.link_ups != ups)
-        fail("the ring reset disturbed the link");
+    ring_write(2, LANE_CONTROL, 16'h0002);
+    ring_mid_period();
+    ring_reset_with_access(RING_FIRST_SERVED_EDGE, 0, 0, LINK_CONTROL, 16'h0000, value);
+    if (value != 16'h000F)
+      fail($sformatf("LINK_CONTROL reads %h in the first access after the ring reset", value));
+    ring_read(2, LANE_CONTROL, value);
+    if (value != 16'h0000)
+      fail($sformatf("lane 1 LANE_CONTROL reads %h after the ring reset", value));
+
+    // commands taken before that edge are dropped with their data words
+    for (int early = 0; early < RING_FIRST_SERVED_EDGE; early++)
+      for (int node = 0; node <= 4; node += 4) begin
+        ring_mid_period();
+        ring_reset_with_access(early, 1, node, node == 0 ? LINK_CONTROL : LANE_CONTROL,
+                               node == 0 ? 16'h0005 : 16'h0002, value);
+        ring_read(node, node == 0 ? LINK_CONTROL : LANE_CONTROL, value);
+        if (value != (node == 0 ? 16'h000F : 16'h0000))
+          fail($sformatf("a write taken at ring_clk edge %0d after the ring reset reached node %0d, which reads %h",
+                         early, node, value));
+      end
+
+    // writes in the first served cycle take effect
+    for (int node = 0; node <= 4; node += 4) begin
+      ring_mid_period();
+      ring_reset_with_access(RING_FIRST_SERVED_EDGE, 1, node, node == 0 ? LINK_CONTROL : LANE_CONTROL,
+                             node == 0 ? 16'h0005 : 16'h0002, value);
+      ring_read(node, node == 0 ? LINK_CONTROL : LANE_CONTROL, value);
+      if (value != (node == 0 ? 16'h0005 : 16'h0002))
+        fail($sformatf("a write in the first served cycle after the ring reset left node %0d reading %h", node, value));
     end
+    ring_write(0, LINK_CONTROL, 16'h000F);
+    ring_write(4, LANE_CONTROL, 16'h0000);
+    #2000;
+    if (u_partner.link_ups != ups)
+      fail("the ring reset disturbed the link");
 
     // all resets together at the minimum length
-    pulse_resets(1, 4'hF, 1, 1, 0);
+    ring_mid_period();
+    ring_reset_with_access(RING_FIRST_SERVED_EDGE, 0, 0, LINK_CONTROL, 16'h0000, value, 1, 4'hF, 1);
+    if (value != 16'h000F)
+      fail($sformatf("LINK_CONTROL reads %h in the first access after all resets", value));
     reset_recovery("all resets", 0);
     settle();
 
@@ -1010,15 +1079,42 @@ module lnk_tb;
       reset_recovery($sformatf("reset at step %0d", step), step % 4 != 2);
       if (step % 4 == 2) settle();
     end
-    for (int step = 0; step < 6; step++) begin
+
+    // Ring reset asserted in each cycle of an access. Words still inside the
+    // ring are lost, and an access on its way back may lose its data word
+    // alone. The reset is held longer here so that the access ends before
+    // the first served edge.
+    for (int phase = 0; phase < 8; phase++) begin
+      int node;
+      int command_cycle;
+      ring_outcome outcome;
+      node = phase % RING_NODES;
+      if (phase <= RING_NODES - 1)
+        outcome = RING_DROPPED;
+      else if (phase <= RING_NODES + 1)
+        outcome = RING_CUT;
+      else
+        outcome = RING_SERVED;
+      @(posedge ring_clk);
       fork
-        u_ring.access(0, 0, RETRAIN_COUNT, 16'h0, value, answered, 0);
         begin
-          repeat (step) @(posedge ring_clk);
-          pulse_resets(0, 4'h0, 0, 1, 0);
+          u_ring.access(0, node, 12'h001, 16'h0000, value, outcome);
+          command_cycle = u_ring.command_cycle;
+        end
+        begin
+          repeat (phase) @(posedge ring_clk);
+          ring_mid_period();
+          ring_reset_with_access(RING_FIRST_SERVED_EDGE, 0, node, 12'h001, 16'h0000, after, 0, 4'h0, 0,
+                                 RESET_NS + 5.0 * ring_period);
         end
       join
-      ring_read(step % 5, 12'h000, value);
+      if (command_cycle + phase - 1 != ring_fall_cycle)
+        abort($sformatf("ring reset meant for cycle %0d of an access came in cycle %0d",
+                        phase, ring_fall_cycle - command_cycle + 1));
+      if (outcome == RING_SERVED && value != (node == 0 ? 16'h000F : 16'h0000))
+        fail($sformatf("ring access cut by a reset in cycle %0d read %h", phase, value));
+      if (after != (node == 0 ? 16'h000F : 16'h0000))
+        fail($sformatf("first access after a ring reset in cycle %0d of an access read %h", phase, after));
     end
     traffic(0);
     check_credits("resets");

@@ -19,6 +19,7 @@ module lnk_tb_axis_sink
   int frames_taken = 0;
   int frames_closed = 0;
   int reset_cycles = 0;
+  int edges_after_reset = 2;
   realtime last_beat_time;
   logic [127:0] beats[$];
   int frame_vl = -1;
@@ -30,9 +31,15 @@ module lnk_tb_axis_sink
       if (reset_cycles >= 1 && tvalid)
         fail("m_axis_tvalid is high while the core reset is applied");
       reset_cycles++;
+      edges_after_reset = 0;
       beats.delete();
       frame_vl = -1;
     end else begin
+      if (edges_after_reset < 2) begin
+        edges_after_reset++;
+        if (tvalid)
+          fail($sformatf("m_axis_tvalid is high at core_clk edge %0d after the core reset rose", edges_after_reset));
+      end
       reset_cycles = 0;
       if (tvalid && tready) begin
         beats_taken++;

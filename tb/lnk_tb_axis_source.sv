@@ -27,6 +27,7 @@ module lnk_tb_axis_source
   int frames_taken = 0;
   int frames_cut = 0;
   int reset_cycles = 0;
+  int edges_after_reset = 2;
   bit check_ready = 1;
 
   initial begin
@@ -58,6 +59,7 @@ module lnk_tb_axis_source
       if (reset_cycles >= 1 && check_ready && tready)
         fail("s_axis_tready is high while the core reset is applied");
       reset_cycles++;
+      edges_after_reset = 0;
       if (beat_index != 0) begin
         void'(frame_queue.pop_front());
         frames_cut++;
@@ -65,6 +67,12 @@ module lnk_tb_axis_source
       end
       tvalid <= 1'b0;
     end else begin
+      // the design leaves reset at the second edge after the rise
+      if (edges_after_reset < 2) begin
+        edges_after_reset++;
+        if (check_ready && tready)
+          fail($sformatf("s_axis_tready is high at core_clk edge %0d after the core reset rose", edges_after_reset));
+      end
       reset_cycles = 0;
       present = tvalid;
       if (tvalid && tready) begin

@@ -17,6 +17,9 @@ package lnk_tb_pkg;
   // match value for a data block in the injection knobs
   localparam int MATCH_DATA = 256;
 
+  // what a ring access must get back around a ring reset
+  typedef enum {RING_SERVED, RING_DROPPED, RING_CUT} ring_outcome;
+
   localparam logic [1:0] HEADER_DATA    = 2'b01;
   localparam logic [1:0] HEADER_CONTROL = 2'b10;
 
