@@ -5,7 +5,8 @@ load_stage $build_dir/10_route.odb
 set_propagated_clock [all_clocks]
 
 # filler in every free site; no decap after routing, where it could break spacing to wires
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+# every threshold flavour has its own implant, so each gets fillers of its own
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 

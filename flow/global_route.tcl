@@ -5,7 +5,12 @@ load_stage $build_dir/8_cts.odb
 set_propagated_clock [all_clocks]
 
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
-set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
+# the first global route of the partition loaded M2 and M3 to half their
+# tracks and left M4 to M6 nearly empty, and detailed routing spent its time
+# on M2 and M3 violations, so the low layers are kept freer
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-$::env(TOP_LAYER) 0.15
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $build_dir/reports/congestion.rpt
 
