@@ -242,4 +242,4 @@ signoff-top: build/lnk_top/final.gds
 
 # the environment of a level's tools, for a session by hand: eval "$(make -s env-lnk_top)"
 env-%:
-	@echo export $(call tool_env,$*) $(call late_views,$*) CTS_ARGS='$($*_CTS_ARGS)' HOLD_MARGIN=$($*_HOLD_MARGIN)
+	@$(call tool_env,$*) $(call late_views,$*) CTS_ARGS='$($*_CTS_ARGS)' HOLD_MARGIN=$($*_HOLD_MARGIN) bash -c 'export -p'

@@ -27,12 +27,15 @@ report_stage "clock tree"
 report_clock_skew
 report_clock_min_period
 
-# setup, then hold at both corners; scan_en and test_mode are freed so that
-# the shift paths through the scan muxes get their hold repair too
+# setup, then hold at both corners; scan_en and test_mode are freed and the
+# scan ports timed, so that the shift paths through the scan muxes and from
+# scan_in get their hold repair too, and the functional SDC is read again after
 repair_timing -setup -setup_margin 0 -sequence unbuffer,sizeup,swap,buffer,vt_swap {*}$::env(REPAIR_ARGS)
 unset_case_analysis [get_ports {scan_en test_mode}]
+unset_path_exceptions -from [get_ports scan_in*]
+unset_path_exceptions -to [get_ports scan_out*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+read_sdc $::env(SDC_FUNC)
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -41,6 +44,5 @@ estimate_parasitics -placement
 report_stage "clock tree, repaired"
 report_checks -path_delay max -corner slow -group_path_count 1 -format full_clock_expanded
 report_checks -path_delay min -corner fast -group_path_count 1 -format full_clock_expanded
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 global_connect
 save_stage 8_cts

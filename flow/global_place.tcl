@@ -2,6 +2,12 @@ source flow/common.tcl
 
 load_stage $build_dir/5_pdn.odb
 
+# a buffer at every port, so that no port meets logic directly; the scan
+# controls are freed first, since buffer_ports skips ports under case analysis
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
 

@@ -24,8 +24,10 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -sequence unbuffer,sizeup,swap,buffer,vt_swap {*}$::env(REPAIR_ARGS)
 unset_case_analysis [get_ports {scan_en test_mode}]
+unset_path_exceptions -from [get_ports scan_in*]
+unset_path_exceptions -to [get_ports scan_out*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+read_sdc $::env(SDC_FUNC)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt

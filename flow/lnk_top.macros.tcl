@@ -22,11 +22,16 @@ proc master_size {name} {
 set strip 6.0
 set channel 12.0
 lassign [master_size lnk_lane] lane_width lane_height
-set row_width [expr {4 * $lane_width + 3 * $channel}]
-set lane_x0 [snap [expr {$center - $row_width / 2}] 0.054]
+# place_macro moves a block onto the routing grid, so the pitch of the row is
+# a whole number of 0.864 um steps (sites and tracks alike) that leaves each
+# channel at most 12 um wide
+set grid 0.864
+set pitch [expr {floor(($lane_width + $channel) / $grid) * $grid}]
+set row_width [expr {3 * $pitch + $lane_width}]
+set lane_x0 [snap [expr {$center - $row_width / 2}] $grid]
 set lane_y [snap $strip 0.27]
 for {set lane 0} {$lane < 4} {incr lane} {
-  set x [snap [expr {$lane_x0 + $lane * ($lane_width + $channel)}] 0.054]
+  set x [expr {$lane_x0 + $lane * $pitch}]
   place_macro -macro_name u_lane$lane -location [list $x $lane_y] -orientation R0
   dict set lane_span $lane [list $x [expr {$x + $lane_width}]]
 }

@@ -1,6 +1,7 @@
 # regional gates and their enable flops in a cluster beside the core_clk
 # root at the north centre, so that every gate's clock pin is a short hop
 # from the root and its enable settles within the cycle
+set db [ord::get_db]
 set block [ord::get_db_block]
 set root [[$block findBTerm core_clk] getBBox]
 set root_x [expr {([$root xMin] + [$root xMax]) / 2}]

@@ -78,6 +78,10 @@ foreach {chain domain} $::env(SCAN_CHAINS) {
     $out_port disconnect
     set out_net [odb::dbNet_create $block "scan_out_$chain"]
     $out_port connect $out_net
+  } elseif {[$out_net getName] ne [$out_port getName]} {
+    # the last port left on a shared tie net would keep another port's name,
+    # which the netlist writer then takes for that port
+    $out_net rename "scan_out_$chain"
   }
   set in_port [$block findBTerm "scan_in\[$chain\]"]
 

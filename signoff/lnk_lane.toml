@@ -35,6 +35,46 @@ scheme = "synchroniser"
 from = ["lane_enable"]
 reason = "lane_enable comes from the top's core_clk register and is sampled only by an rx_clk lnk_sync"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["header_error_gray", "lock_loss_gray", "prbs_error_gray", "skip_gray", "prbs_in_step", "rx_locked"]
+reason = "the lane's rx_clk counters cross to the ring node in Gray code, and its lock and PRBS status as levels, each through an lnk_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["lane_control[1]", "u_tx_control.d[0]"]
+reason = "LANE_CONTROL bits are static levels from the ring node, synchronized into rx_clk and tx_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_deskew.read_gray", "u_deskew.u_write_pointer_core.d", "u_deskew.u_discard_ack_rx.d[0]", "u_deskew.u_discard_request_core.d[0]"]
+reason = "deskew buffer pointers in Gray code and the discard request and acknowledge levels, each through an lnk_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tx_fifo.read_gray", "u_tx_fifo.u_write_pointer_tx.d"]
+reason = "transmit FIFO pointers in Gray code, each through an lnk_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_deskew.u_core_reset_rx.d[0]", "u_tx_fifo.u_core_reset_echo.d[0]", "u_tx_fifo.u_tx_reset_core.d[0]"]
+reason = "a domain's reset level, carried into the other domain of a FIFO through an lnk_sync to flush that side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_deskew.storage"]
+reason = "deskew entries are read in core_clk only behind the synchronized Gray write pointer, so a word is stable before it is read"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx_fifo.storage"]
+reason = "transmit FIFO words are read in tx_clk only behind the synchronized Gray write pointer, so a word is stable before it is read"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no clock gate of its own; test_mode is a port so that the top's chains and modes are uniform, and its gates sit in the top"
+
 # port budgets of the partition, derived in its constraints from the top's
 [[timing.port]]
 name = "serdes_rx_data*"
