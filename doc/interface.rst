@@ -108,7 +108,8 @@ Path                                         Latency
 word at serdes_rx_data to deskew buffer      written at the rx_clk edge after the
                                              one that samples the word holding
                                              the block's last bit
-deskew write to rx_head_count                visible after the 4th core_clk edge
+deskew write to rx_head_count                visible after the 3rd core_clk edge
+deskew write to rx_pending                   set by the edge that writes the block
 tx_write to serdes_tx_data, FIFO empty       block written at core_clk edge T is
                                              on serdes_tx_data just after the 3rd
                                              rising tx_clk edge after T

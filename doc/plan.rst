@@ -157,7 +157,7 @@ The ±100 ppm offset of rx_clk therefore cannot fill the buffer, and needs no
 compensation beyond SKIP deletion.
 
 The early lane's entry is freed only after the late lane's write pointer has
-crossed the synchronizer and the row has been popped, about 4.7 ns. Three
+crossed the synchronizer and the row has been popped, about 3.8 ns. Three
 entries (7.7 ns) are reserved for this, which also covers the phase between
 the clocks. The deskew tolerance is therefore (DESKEW_DEPTH - 3) x 2.56 ns.
 
@@ -329,22 +329,43 @@ The bound runs from the rx_clk edge that samples a TERMINATE at
 ``serdes_rxN_data`` to the core_clk edge that writes the CREDIT for its last
 line into a transmit FIFO. Each unit keeps to its share.
 
-=========================================  ===============
-Stage                                      Core cycles
-=========================================  ===============
-input register, lock and descramble,       6 at worst phase
+==============================================  ================
+Stage                                           Core cycles
+==============================================  ================
+input register, lock and descramble,            6 at worst phase
 deskew write (2 rx_clk cycles)
-write pointer synchronization              3
-head register and registered pop           2
-RX restripe                                2
-parser and CRC-32 check                    1
-VL write register and SRAM write           2
-read issue of the last beat                2
-grant update                               1
-control merge                              1
-TX restripe and FIFO write                 2
-total                                      22 of 24
-=========================================  ===============
+write pointer synchronization                   2
+head register and registered pop                2
+RX restripe row buffer and pair take            2
+block decode                                    1
+parser and CRC-32 check                         1
+reader limit update, frame select and read      3 at worst phase
+issue of the last beat
+freed line register and grant update            2
+control merge                                   1
+TX restripe and FIFO write                      2
+total                                           22 of 24
+==============================================  ================
+
+The lane compares the synchronized write pointer with its read positions in
+Gray code, so the pointer needs no binary register before the head count.
+The reader issues beat 0 only in a cycle in which it will own the other SRAM,
+which costs one cycle at the worse phase.
+
+On an idle link every gated region is woken by ``rx_pending``, which rises at
+the rx_clk edge that writes the first block into the deskew buffer. From that
+write the wake takes four core edges (two synchronizer edges, the enable flop
+and the gate's first edge), and the pointer synchronization starts at that
+first edge. The wake is hidden when a lane ahead of the others or an earlier
+row of the frame wakes the link. It adds up to three cycles when the
+TERMINATE's own row is the first to arrive.
+
+The workload run measures the bound with a one-beat frame ending on each lane
+of an idle link. Its worst case (TERMINATE on lane 3) is 23 cycles. There the
+TERMINATE's word took one rx_clk cycle (3 core edges), its row waited two
+cycles for a block of a skewed lane, the wake was hidden, and the testbench
+adds up to two edges because it dates the FIFO write from the CREDIT seen on
+``serdes_tx``.
 
 Core clock trunk
 ----------------

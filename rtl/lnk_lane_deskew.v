@@ -132,7 +132,7 @@ module lnk_lane_deskew #(
       if (discard_ack_rx) begin
         discard_request <= 1'b0;
       end
-      rx_pending <= lane_enable && !empty;
+      rx_pending <= lane_enable && (write_allowed || !empty);
     end
   end
 
@@ -141,7 +141,6 @@ module lnk_lane_deskew #(
   wire [POINTER_WIDTH-1:0] write_gray_core;
   wire                     discard_request_core;
 
-  reg  [POINTER_WIDTH-1:0] write_position_core;
   reg  [POINTER_WIDTH-1:0] read_position;
   reg  [POINTER_WIDTH-1:0] read_position_1;
   reg  [POINTER_WIDTH-1:0] read_position_2;
@@ -166,10 +165,12 @@ module lnk_lane_deskew #(
   );
 
   // available blocks, up to three
-  wire at_0 = (write_position_core == read_position);
-  wire at_1 = (write_position_core == read_position_1);
-  wire at_2 = (write_position_core == read_position_2);
-  wire at_3 = (write_position_core == read_position_3);
+  // The synchronized Gray pointer is compared with the read positions in Gray
+  // code, which saves the register of a binary conversion on the credit path.
+  wire at_0 = (write_gray_core == to_gray(read_position));
+  wire at_1 = (write_gray_core == to_gray(read_position_1));
+  wire at_2 = (write_gray_core == to_gray(read_position_2));
+  wire at_3 = (write_gray_core == to_gray(read_position_3));
 
   wire       pop_taken = discard_active ? head_valid : (pop && (head_count != 2'd0));
   wire       fetch = (head_valid ? !at_1 : !at_0) && (!head_valid || pop_taken);
@@ -186,7 +187,6 @@ module lnk_lane_deskew #(
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
-      write_position_core <= OFFSET;
       read_position <= OFFSET;
       read_position_1 <= OFFSET + 1;
       read_position_2 <= OFFSET + 2;
@@ -197,7 +197,6 @@ module lnk_lane_deskew #(
       head_block <= 66'd0;
       head_count <= 2'd0;
     end else begin
-      write_position_core <= to_binary(write_gray_core);
       if (pop_taken) begin
         read_position <= read_position_1;
         read_position_1 <= read_position_2;
