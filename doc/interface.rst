@@ -205,8 +205,12 @@ lanes with block lock, masked by LINK_CONTROL.lane_allow.
    carries the own map, the reset flag and the proposed mask. The proposed
    mask is the widest of x4, x2 on lanes 0-1, x2 on lanes 2-3 and x1 on the
    lowest lane that both the own map and the partner's last map allow, or 0
-   before a partner TRAIN has been received. The partner's map, proposal and
-   reset flag are forgotten whenever training starts.
+   before a partner TRAIN has been received. While a lane of
+   LINK_CONTROL.lane_allow is missing from either map, the proposal stays 0
+   until both maps have been unchanged for 1,024 core cycles, so lanes that
+   are still locking cannot lead to a narrow mask that the partner leaves
+   later. The partner's map, proposal and reset flag are forgotten whenever
+   training starts.
 2. The receiver pops every lane on its own during training, reads each TRAIN
    with a good CRC-8, and discards blocks until every lane of the proposed
    mask holds ALIGN at its head. It then pops that row and is aligned. A side

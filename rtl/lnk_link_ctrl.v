@@ -98,6 +98,7 @@ module lnk_link_ctrl (
   reg [3:0]  active_mask_reg;
   reg [3:0]  proposal_age;
   reg [12:0] train_timer;
+  reg [9:0]  map_age;
   reg [3:0]  own_map_reg;
   reg [3:0]  partner_map;
   reg        partner_flag;
@@ -140,7 +141,11 @@ module lnk_link_ctrl (
   wire [3:0] own_map;
   wire [3:0] partner_map_next;
   wire [3:0] common_map;
-  reg  [3:0] proposal;
+  wire       maps_full;
+  wire       maps_moved;
+  wire       maps_settled;
+  reg  [3:0] widest;
+  wire [3:0] proposal;
 
   assign own_map = locked & lane_allow;
   assign partner_map_next = (tx_train_reg && train_new) ? train_map : partner_map;
@@ -148,23 +153,32 @@ module lnk_link_ctrl (
 
   always @(*) begin
     if (common_map == 4'b1111) begin
-      proposal = 4'b1111;
+      widest = 4'b1111;
     end else if (common_map[1:0] == 2'b11) begin
-      proposal = 4'b0011;
+      widest = 4'b0011;
     end else if (common_map[3:2] == 2'b11) begin
-      proposal = 4'b1100;
+      widest = 4'b1100;
     end else if (common_map[0]) begin
-      proposal = 4'b0001;
+      widest = 4'b0001;
     end else if (common_map[1]) begin
-      proposal = 4'b0010;
+      widest = 4'b0010;
     end else if (common_map[2]) begin
-      proposal = 4'b0100;
+      widest = 4'b0100;
     end else if (common_map[3]) begin
-      proposal = 4'b1000;
+      widest = 4'b1000;
     end else begin
-      proposal = 4'b0000;
+      widest = 4'b0000;
     end
   end
+
+  // A mask that leaves out an allowed lane is proposed only once both maps
+  // have held for 1,024 cycles. Lanes lock at different times on both sides,
+  // and the partner leaves a narrow mask agreed while they lock, after which
+  // this side waits for the training timeout.
+  assign maps_full = common_map == lane_allow;
+  assign maps_moved = own_map != own_map_reg || partner_map_next != partner_map;
+  assign maps_settled = map_age == 10'd1023 && !maps_moved;
+  assign proposal = (maps_full || maps_settled) ? widest : 4'b0000;
 
   // training
   wire proposal_settled;
@@ -217,6 +231,7 @@ module lnk_link_ctrl (
       active_mask_reg <= 4'b0000;
       proposal_age <= 4'd0;
       train_timer <= 13'd0;
+      map_age <= 10'd0;
       own_map_reg <= 4'b0000;
       partner_map <= 4'b0000;
       partner_flag <= 1'b0;
@@ -243,6 +258,12 @@ module lnk_link_ctrl (
         proposal_age <= 4'd0;
       end else if (proposal_age != 4'd15) begin
         proposal_age <= proposal_age + 4'd1;
+      end
+
+      if (restart || maps_moved) begin
+        map_age <= 10'd0;
+      end else if (map_age != 10'd1023) begin
+        map_age <= map_age + 10'd1;
       end
 
       if (link_up_next || restart) begin
