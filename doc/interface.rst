@@ -407,6 +407,7 @@ Reset         Effect
 core_rst_n    Opens every regional clock gate, clears the link controller, the VL
               buffers' pointers, the replay buffer and all credit and sequence
               state, and flushes both sides of every deskew and transmit FIFO. It
+              also clears the top ring node's retrain and access requests. It
               sets the reset flag, so the next link-up rebases both sides. After a reset of
               the sending side, the frames in its replay buffer that the
               partner has not accepted are lost. After a reset of the receiving
@@ -424,7 +425,9 @@ tx_rst_n      Clears every lane's transmit back end and flushes both sides of it
               ``serdes_txN_data`` carries the SKIP block scrambled from the
               all-ones state, so the partner keeps block lock.
 ring_rst_n    Clears the ring nodes and the registers to their reset values. A
-              lane_allow change reaches training at the next retrain.
+              lane_allow change reaches training at the next retrain. A ring
+              reset alone never starts a retrain or wakes the link, whatever
+              was written to LINK_CONTROL.retrain before it.
 ============  ===================================================================
 
 Order at shared resources

@@ -92,7 +92,8 @@ rx_pending, rx_locked        rx_clkN to core_clk    ``lnk_sync`` in the ungated
                                                     link controller
 lane_enable                  core_clk to rx_clkN    ``lnk_sync``
 ring commands                ring_clk to core_clk   toggles through ``lnk_sync``,
-                                                    values held
+                                                    values held, toggles cleared
+                                                    by the core reset only
 register copies              core_clk to ring_clk   request and acknowledge,
                                                     data held under them
 ===========================  =====================  ============================
@@ -108,7 +109,11 @@ The longest sequence that a reset must cover is the core reset reaching a
 stopped region: two synchronizer edges, one edge to set the enable flop, one
 for the gate to pass, and one synchronous reset edge. These five edges take
 4.7 ns in the functional mode and 50 ns at the 100 MHz shift clock. The ring
-reset needs three edges of ring_clk, 30 ns. With one period of phase added,
+reset needs three edges of ring_clk, 30 ns. The retrain and access toggles of
+the top's ring node are cleared by the core reset through a ring_clk
+synchronizer, also in three ring_clk edges, and the ring reset leaves them
+alone. Clearing only the ring end would make the controller see a toggle after
+an odd number of requests. With one period of phase added,
 every case stays within 60 ns, well inside the specification's minimum of
 100 ns.
 

@@ -1,6 +1,7 @@
 module lnk_ring_top (
   input         clk,
   input         rst_n,
+  input         core_rst_n,
 
   input  [15:0] ring_in_data,
   input         ring_in_valid,
@@ -80,8 +81,6 @@ module lnk_ring_top (
   always @(posedge clk) begin
     if (!rst_n) begin
       lane_allow_reg <= 4'hf;
-      retrain_toggle_reg <= 1'b0;
-      access_toggle_reg <= 1'b0;
       out_valid_last <= 1'b0;
       snap_request_reg <= 1'b0;
       link_status <= 16'h0000;
@@ -94,13 +93,6 @@ module lnk_ring_top (
 
       if (write_strobe && address == 12'h001) begin
         lane_allow_reg <= write_data[3:0];
-        if (write_data[4]) begin
-          retrain_toggle_reg <= ~retrain_toggle_reg;
-        end
-      end
-
-      if (served) begin
-        access_toggle_reg <= ~access_toggle_reg;
       end
 
       // snapshot handshake, restarted as soon as each copy is taken
@@ -111,6 +103,24 @@ module lnk_ring_top (
         crc_error_count <= snap_crc_error_count;
         nak_count <= snap_nak_count;
         rewind_count <= snap_rewind_count;
+      end
+    end
+  end
+
+  // toggles toward the link controller
+  // The core reset clears both ends of each toggle, and the ring reset leaves
+  // them alone. A ring reset that cleared only this end would turn the last
+  // retrain write into a new one.
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      retrain_toggle_reg <= 1'b0;
+      access_toggle_reg <= 1'b0;
+    end else begin
+      if (write_strobe && address == 12'h001 && write_data[4]) begin
+        retrain_toggle_reg <= ~retrain_toggle_reg;
+      end
+      if (served) begin
+        access_toggle_reg <= ~access_toggle_reg;
       end
     end
   end

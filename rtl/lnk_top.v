@@ -50,6 +50,7 @@ module lnk_top (
   // reset synchronizers
   wire core_rst_n_sync;
   wire ring_rst_n_sync;
+  wire core_rst_n_ring;
 
   lnk_reset_sync u_core_reset (
     .clk        (core_clk),
@@ -61,6 +62,12 @@ module lnk_top (
     .clk        (ring_clk),
     .rst_n      (ring_rst_n),
     .rst_n_sync (ring_rst_n_sync)
+  );
+
+  lnk_reset_sync u_core_reset_ring (
+    .clk        (ring_clk),
+    .rst_n      (core_rst_n),
+    .rst_n_sync (core_rst_n_ring)
   );
 
   // regional clock gates
@@ -464,6 +471,7 @@ module lnk_top (
   lnk_ring_top u_ring (
     .clk                  (ring_clk),
     .rst_n                (ring_rst_n_sync),
+    .core_rst_n           (core_rst_n_ring),
     .ring_in_data         (ring_in_data),
     .ring_in_valid        (ring_in_valid),
     .ring_out_data        (ring_lane_data[0]),
