@@ -12,6 +12,7 @@ Date        Level     Stage reached           WNS (ps)      TNS (ps)      Hold (
 2026-12-24  lnk_lane  global place, early     \-            \-            \-           \-        \-   \-            2026-12-24-lnk_lane-early.rst
 2026-12-24  lnk_lane  detailed placement      +117.4 core   0             +0.48 func,  \-        \-   2,545 cells   2026-12-24-lnk_lane-place.rst
                                                                           -7.8 shift
+2026-12-25  lnk_lane  detailed placement      +83.2 core    0             +0.45 func   \-        \-   2,651 cells   2026-12-25-lnk_lane-place-credit.rst
 2026-12-24  lnk_top   synthesis, early        \-            \-            \-           \-        \-   34,631        2026-12-24-lnk_top-early.rst
 2026-12-24  lnk_top   detailed placement      -835.6 core   -453,350      -309 (est.)  \-        \-   55,400 with   2026-12-24-lnk_top-place.rst
                                                                                                       macros
