@@ -108,7 +108,8 @@ Path                                         Latency
 word at serdes_rx_data to deskew buffer      written at the rx_clk edge after the
                                              one that samples the word holding
                                              the block's last bit
-deskew write to rx_head_count                visible after the 4th core_clk edge
+deskew write to rx_head_count                visible after the 3rd core_clk edge
+deskew write to rx_pending                   set by the edge that writes the block
 tx_write to serdes_tx_data, FIFO empty       block written at core_clk edge T is
                                              on serdes_tx_data just after the 3rd
                                              rising tx_clk edge after T
@@ -204,8 +205,12 @@ lanes with block lock, masked by LINK_CONTROL.lane_allow.
    carries the own map, the reset flag and the proposed mask. The proposed
    mask is the widest of x4, x2 on lanes 0-1, x2 on lanes 2-3 and x1 on the
    lowest lane that both the own map and the partner's last map allow, or 0
-   before a partner TRAIN has been received. The partner's map, proposal and
-   reset flag are forgotten whenever training starts.
+   before a partner TRAIN has been received. While a lane of
+   LINK_CONTROL.lane_allow is missing from either map, the proposal stays 0
+   until both maps have been unchanged for 1,024 core cycles, so lanes that
+   are still locking cannot lead to a narrow mask that the partner leaves
+   later. The partner's map, proposal and reset flag are forgotten whenever
+   training starts.
 2. The receiver pops every lane on its own during training, reads each TRAIN
    with a good CRC-8, and discards blocks until every lane of the proposed
    mask holds ALIGN at its head. It then pops that row and is aligned. A side
@@ -402,6 +407,7 @@ Reset         Effect
 core_rst_n    Opens every regional clock gate, clears the link controller, the VL
               buffers' pointers, the replay buffer and all credit and sequence
               state, and flushes both sides of every deskew and transmit FIFO. It
+              also clears the top ring node's retrain and access requests. It
               sets the reset flag, so the next link-up rebases both sides. After a reset of
               the sending side, the frames in its replay buffer that the
               partner has not accepted are lost. After a reset of the receiving
@@ -419,7 +425,9 @@ tx_rst_n      Clears every lane's transmit back end and flushes both sides of it
               ``serdes_txN_data`` carries the SKIP block scrambled from the
               all-ones state, so the partner keeps block lock.
 ring_rst_n    Clears the ring nodes and the registers to their reset values. A
-              lane_allow change reaches training at the next retrain.
+              lane_allow change reaches training at the next retrain. A ring
+              reset alone never starts a retrain or wakes the link, whatever
+              was written to LINK_CONTROL.retrain before it.
 ============  ===================================================================
 
 Order at shared resources
