@@ -2,8 +2,9 @@ Runs
 ====
 
 One row for each run that decided something. Timing is setup at the slow
-corner with ideal clocks, from placement parasitics. No run has reached
-global routing, so overflow and DRC counts do not exist yet.
+corner. Placement rows have ideal clocks and placement parasitics, routed rows
+give the sign-off command's figures from its own extraction with propagated
+clocks. Overflow is global routing's, DRC the detailed router's final count.
 
 ==========  ========  ======================  ============  ============  ===========  ========  ===  ============  ===================================
 Date        Level     Stage reached           WNS (ps)      TNS (ps)      Hold (ps)    Overflow  DRC  Area (um2)    Record
@@ -13,6 +14,7 @@ Date        Level     Stage reached           WNS (ps)      TNS (ps)      Hold (
 2026-12-24  lnk_lane  detailed placement      +117.4 core   0             +0.48 func,  \-        \-   2,545 cells   2026-12-24-lnk_lane-place.rst
                                                                           -7.8 shift
 2026-12-25  lnk_lane  detailed placement      +83.2 core    0             +0.45 func   \-        \-   2,651 cells   2026-12-25-lnk_lane-place-credit.rst
+2026-12-25  lnk_lane  routed, signed off      +76.2 core    0             -34.9 shift  0         0    2,743         2026-12-25-lnk_lane-route.rst
 2026-12-24  lnk_top   synthesis, early        \-            \-            \-           \-        \-   34,631        2026-12-24-lnk_top-early.rst
 2026-12-24  lnk_top   detailed placement      -835.6 core   -453,350      -309 (est.)  \-        \-   55,400 with   2026-12-24-lnk_top-place.rst
                                                                                                       macros
