@@ -100,7 +100,10 @@ close_raw
 proc latency {pin pin_edge parity clock} {
   set source_edge [expr {$parity ? ($pin_edge eq "rise" ? "fall" : "rise") : $pin_edge}]
   set arrival [get_property $pin arrival_max_$pin_edge]
-  return [expr {$arrival - [sta::time_sta_ui [$clock time $source_edge]]}]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+    return unreached
+  }
+  return [format %.1f [expr {$arrival - [sta::time_sta_ui [$clock time $source_edge]]}]]
 }
 
 open_raw $out_dir/clocks.tsv
@@ -125,10 +128,10 @@ foreach clock [all_clocks] {
         sink {
           set level [pin_level $pin]
           raw sink $name $level [expr {$region eq "" ? "ungated" : $region}] \
-            [format %.1f [latency $pin $edge $parity $clock]] $pin_name
+            [latency $pin $edge $parity $clock] $pin_name
         }
         gate {
-          raw gate $name $region [format %.1f [latency $pin rise $parity $clock]] $pin_name
+          raw gate $name $region [latency $pin rise $parity $clock] $pin_name
         }
         data {
           raw data $name $pin_name

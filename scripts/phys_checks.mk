@@ -116,6 +116,32 @@ phys-checks:
 	if [ -n "$$failed" ]; then echo "phys-checks: FAIL ($$failed )"; exit 1; fi; \
 	echo "phys-checks: PASS"
 
+# early figures from the detailed placement, with estimated parasitics and
+# ideal trees; the placed top reads the partition's placement views
+phys_placed := build/checks/placed
+phys_placed_inputs := PHYS_OUT=$(phys_placed) \
+  PHYS_TOP_ODB=build/lnk_top/7_detail_place.odb PHYS_PARTITION_ODB=build/lnk_lane/7_detail_place.odb \
+  PHYS_TOP_NETLIST=$(phys_placed)/lnk_top.v PHYS_PARTITION_NETLIST=$(phys_placed)/lnk_lane.v \
+  PHYS_TOP_SPEF_slow=$(phys_placed)/lnk_top_slow.spef PHYS_TOP_SPEF_fast=$(phys_placed)/lnk_top_fast.spef \
+  PHYS_PARTITION_SPEF_slow=$(phys_placed)/lnk_lane_slow.spef PHYS_PARTITION_SPEF_fast=$(phys_placed)/lnk_lane_fast.spef
+
+$(phys_placed)/lnk_lane.v: build/lnk_lane/7_detail_place.odb scripts/placed_views.tcl
+	@mkdir -p $(@D)
+	@LEVEL=lnk_lane ODB=$< OUT_DIR=$(@D) THREADS=$(PHYS_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) LIBS='$(LIB_SLOW)' \
+	  $(OPENROAD) scripts/placed_views.tcl > $(@D)/lnk_lane.log 2>&1
+
+$(phys_placed)/lnk_top.v: build/lnk_top/7_detail_place.odb build/lnk_lane/place_views/lnk_lane_slow.lib scripts/placed_views.tcl
+	@mkdir -p $(@D)
+	@LEVEL=lnk_top ODB=$< OUT_DIR=$(@D) THREADS=$(PHYS_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LIBS='$(LIB_SLOW) $(SRAM_LIB) build/lnk_lane/place_views/lnk_lane_slow.lib' \
+	  $(OPENROAD) scripts/placed_views.tcl > $(@D)/lnk_top.log 2>&1
+
+$(phys_placed)/%_slow.spef $(phys_placed)/%_fast.spef: $(phys_placed)/%.v ;
+
+.PHONY: phys-checks-placed
+phys-checks-placed: $(phys_placed)/lnk_lane.v $(phys_placed)/lnk_top.v
+	@$(MAKE) --no-print-directory phys-checks $(phys_placed_inputs)
+
 # each check on a small bad case, which it must fail on the item named
 phys_case := tests/cases/phys
 phys_case_inputs := PHYS_OUT=build/checks/selftest \

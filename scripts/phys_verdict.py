@@ -82,8 +82,11 @@ def read_clocks(directory):
     sinks = {}
     gates = {}
     data = []
+    unreached = []
     for row in read_raw(Path(directory) / "clocks.tsv"):
-        if row[0] == "sink":
+        if row[0] in ("sink", "gate") and row[-2] == "unreached":
+            unreached.append((row[1], row[-1]))
+        elif row[0] == "sink":
             _, clock, level, region, latency, pin = row
             sinks.setdefault(clock, []).append((level, region, float(latency), pin))
         elif row[0] == "gate":
@@ -93,7 +96,7 @@ def read_clocks(directory):
             data.append((row[1], row[2]))
         else:
             raise Incomplete(f"{directory}/clocks.tsv: unknown row {row}")
-    return sinks, gates, data
+    return sinks, gates, data, unreached
 
 
 def spread(latencies):
@@ -112,7 +115,7 @@ def clock_report(check, args):
         except Incomplete as error:
             check.fail(str(error))
             return
-    judged_sinks, judged_gates, judged_data = measured[0]
+    judged_sinks, judged_gates, judged_data, unreached = measured[0]
     if not judged_sinks:
         check.fail(f"no clock sink reached at the {corners[0]} corner")
 
@@ -136,7 +139,7 @@ def clock_report(check, args):
 
         for label, member in groups.items():
             figures = [spread([sink[2] for sink in sinks.get(clock, []) if member(sink)])
-                       for sinks, _, _ in measured]
+                       for sinks, _, _, _ in measured]
             if figures[0] is None:
                 continue
             count = sum(1 for sink in judged_sinks[clock] if member(sink))
@@ -151,11 +154,15 @@ def clock_report(check, args):
         if gate not in judged_gates:
             check.fail(f"{gate}: clock pin not found on any clock tree")
             continue
-        values = columns(f"{gates[gate]:.1f}" if gate in gates else "-" for _, gates, _ in measured)
+        values = columns(f"{gates[gate]:.1f}" if gate in gates else "-" for _, gates, _, _ in measured)
         check.item(judged_gates[gate] <= args.gate_limit,
                    f"{gate} clock pin from the root: {values} ps (limit {args.gate_limit:g})")
     for clock, pin in judged_data:
         check.note(f"{clock} reaches {pin}, which has no arc from it")
+    for clock, pin in unreached[:args.list]:
+        check.fail(f"{clock} has no arrival at {pin}")
+    if len(unreached) > args.list:
+        check.fail(f"{len(unreached) - args.list} more clock pins have no arrival")
 
 
 def clock_slew(check, args):
@@ -303,6 +310,7 @@ def main():
     command.add_argument("--targets", nargs="+", required=True)
     command.add_argument("--gates", nargs="+", required=True)
     command.add_argument("--gate-limit", type=float, required=True)
+    command.add_argument("--list", type=int, default=10)
     command.add_argument("sessions", nargs="+")
     command.set_defaults(run=clock_report)
 
