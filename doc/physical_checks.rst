@@ -75,6 +75,10 @@ port budgets take the mean arrival of the built tree. The top's SPEF is read
 again after the SDC, because a load set after the parasitics is timed
 wrongly until they are read again. All clocks are propagated.
 
+A sink or gate on a clock tree that gets no arrival of its clock fails the
+check, because nothing it clocks is timed. ``clock-slew`` fails on such pins
+too, because their clock slew cannot be measured.
+
 The SRAM has only a typical model. It is loaded at both corners, and the
 SDC gives its cells 10% derates instead of 5%, so every figure on an SRAM
 path is an estimate.

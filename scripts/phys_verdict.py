@@ -55,6 +55,21 @@ def session_name(directory):
     return Path(directory).name.replace("_", "/")
 
 
+def unclocked_pins(check, directory, session):
+    try:
+        _, _, _, unreached = read_clocks(directory)
+    except Incomplete as error:
+        check.fail(f"{session}: {error}")
+        return []
+    counts = {}
+    for clock, pin in unreached:
+        counts.setdefault(clock, []).append(pin)
+    for clock, pins in sorted(counts.items()):
+        check.fail(f"{session} {clock}: {len(pins)} clock pins of the tree get no clock, "
+                   f"so nothing they clock is timed (first {pins[0]})")
+    return unreached
+
+
 def flat_timing(check, args):
     for directory in args.sessions:
         session = session_name(directory)
@@ -69,6 +84,7 @@ def flat_timing(check, args):
             check.item(float(worst) >= 0,
                        f"{kind} {session} {clock}: WNS {float(worst):.1f} ps, TNS {float(total):.1f} ps, "
                        f"{failing} of {endpoints} endpoints negative (limit: no negative slack)")
+        unclocked_pins(check, directory, session)
 
 
 def clock_targets(words):
@@ -185,6 +201,7 @@ def clock_slew(check, args):
         if not limits:
             check.note(f"{session}: the SDC of this mode sets no clock-path slew limit, so nothing was measured")
             continue
+        unclocked_pins(check, directory, session)
         for clock in sorted(pins):
             if not any(key[0] == clock for key in limits):
                 check.note(f"{session} {clock}: the SDC sets no clock-path slew limit for this clock")
