@@ -50,7 +50,10 @@ phys_corner = $(word 2,$(subst _, ,$(1)))
 phys_flat := $(PHYS_OUT)/flat-timing
 phys_sessions := $(foreach mode,$(phys_modes),$(foreach corner,$(phys_corners),$(mode)_$(corner)))
 
-$(phys_flat)/%/session.done: $(PHYS_PARTITION_NETLIST) $(PHYS_TOP_NETLIST) \
+# static patterns, so that make names a missing input
+phys_session_files := $(foreach session,$(phys_sessions),$(phys_flat)/$(session)/session.done)
+
+$(phys_session_files): $(phys_flat)/%/session.done: $(PHYS_PARTITION_NETLIST) $(PHYS_TOP_NETLIST) \
     $$(PHYS_TOP_SPEF_$$(call phys_corner,$$*)) $$(PHYS_PARTITION_SPEF_$$(call phys_corner,$$*)) \
     $$(PHYS_SDC_$$(call phys_mode,$$*)) scripts/flat_session.tcl scripts/phys_common.tcl
 	@mkdir -p $(@D)
@@ -63,7 +66,7 @@ $(phys_flat)/%/session.done: $(PHYS_PARTITION_NETLIST) $(PHYS_TOP_NETLIST) \
 	  || { grep -E "^Error|missing" $(@D)/session.log | tail -5; echo "flat session $*: FAIL, see $(@D)/session.log"; exit 1; }
 	@touch $@
 
-flat-timing: $(foreach session,$(phys_sessions),$(phys_flat)/$(session)/session.done)
+flat-timing: $(phys_session_files)
 	@$(phys_verdict) flat-timing $(addprefix $(phys_flat)/,$(phys_sessions)) | tee $(phys_flat)/report.txt
 
 # judged at the slow corner, the fast one printed beside it
@@ -73,23 +76,23 @@ clock-report: $(phys_flat)/func_slow/session.done $(phys_flat)/func_fast/session
 	  --gate-limit $(regional_gate_clock_pin_ps) $(phys_flat)/func_slow $(phys_flat)/func_fast \
 	  | tee $(PHYS_OUT)/$@/report.txt
 
-clock-slew: $(foreach session,$(phys_sessions),$(phys_flat)/$(session)/session.done)
+clock-slew: $(phys_session_files)
 	@mkdir -p $(PHYS_OUT)/$@
 	@$(phys_verdict) clock-slew $(addprefix $(phys_flat)/,$(phys_sessions)) | tee $(PHYS_OUT)/$@/report.txt
 
 # counts from each level's layout
-$(PHYS_OUT)/gated-share/%.tsv: $$(PHYS_$$(call phys_level,$$*)_ODB) scripts/gated_share.tcl scripts/phys_common.tcl
+$(addprefix $(PHYS_OUT)/gated-share/,lnk_lane.tsv lnk_top.tsv): $(PHYS_OUT)/gated-share/%.tsv: $$(PHYS_$$(call phys_level,$$*)_ODB) scripts/gated_share.tcl scripts/phys_common.tcl
 	@mkdir -p $(@D)
 	@$(phys_env) LIBS='$(phys_libs_slow)' LAYOUT=$< TOP=$* CLOCK=core_clk OUT=$@ \
 	  $(OPENROAD) scripts/gated_share.tcl > $(@D)/$*.log 2>&1 \
 	  || { grep -E "^Error|missing" $(@D)/$*.log | tail -5; echo "gated-share: FAIL, see $(@D)/$*.log"; exit 1; }
 
-$(PHYS_OUT)/slvt-share/%.tsv: $$(PHYS_$$(call phys_level,$$*)_ODB) scripts/cell_share.tcl scripts/phys_common.tcl
+$(addprefix $(PHYS_OUT)/slvt-share/,lnk_lane.tsv lnk_top.tsv): $(PHYS_OUT)/slvt-share/%.tsv: $$(PHYS_$$(call phys_level,$$*)_ODB) scripts/cell_share.tcl scripts/phys_common.tcl
 	@mkdir -p $(@D)
 	@$(phys_env) LAYOUT=$< TOP=$* OUT=$@ $(OPENROAD) scripts/cell_share.tcl > $(@D)/$*.log 2>&1 \
 	  || { grep -E "^Error|missing" $(@D)/$*.log | tail -5; echo "slvt-share: FAIL, see $(@D)/$*.log"; exit 1; }
 
-$(PHYS_OUT)/floorplan-figures/%.tsv: $$(PHYS_$$(call phys_level,$$*)_ODB) scripts/floorplan_figures.tcl scripts/phys_common.tcl
+$(addprefix $(PHYS_OUT)/floorplan-figures/,lnk_lane.tsv lnk_top.tsv): $(PHYS_OUT)/floorplan-figures/%.tsv: $$(PHYS_$$(call phys_level,$$*)_ODB) scripts/floorplan_figures.tcl scripts/phys_common.tcl
 	@mkdir -p $(@D)
 	@$(phys_env) LAYOUT=$< TOP=$* OUT=$@ $(OPENROAD) scripts/floorplan_figures.tcl > $(@D)/$*.log 2>&1 \
 	  || { grep -E "^Error|missing" $(@D)/$*.log | tail -5; echo "floorplan-figures: FAIL, see $(@D)/$*.log"; exit 1; }
@@ -175,6 +178,13 @@ slvt-share-selftest:
 floorplan-figures-selftest:
 	$(call phys_selftest,floorplan-figures,(partition utilization|channel u_lane0 to u_lane1))
 
-phys-checks-selftest: $(addsuffix -selftest,$(phys_checks))
+# one after another, because three of them share the flat sessions
+phys-checks-selftest:
+	@failed=""; \
+	for check in $(phys_checks); do \
+	  $(MAKE) --no-print-directory $$check-selftest || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "phys-checks-selftest: FAIL ($$failed )"; exit 1; fi; \
+	echo "phys-checks-selftest: PASS"
 
 .DEFAULT_GOAL := $(phys_default_goal)
