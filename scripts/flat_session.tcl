@@ -52,6 +52,11 @@ proc set_max_transition {args} {
 # the SDC's port budgets follow the built tree
 set ::clock_tree_built 1
 read_sdc [need_file [need_env SDC]]
+
+# bounds of the crossings inside the partitions, which the top's own constraints leave out
+if {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne ""} {
+  read_sdc [need_file $::env(FLAT_SDC)]
+}
 rename set_max_transition {}
 rename sdc_set_max_transition set_max_transition
 set_propagated_clock [all_clocks]

@@ -31,6 +31,7 @@ PHYS_PARTITION_SPEF_slow ?= build/lnk_lane/final_slow.spef
 PHYS_PARTITION_SPEF_fast ?= build/lnk_lane/final_fast.spef
 PHYS_SDC_func ?= constraints/lnk_top.func.sdc
 PHYS_SDC_shift ?= constraints/lnk_top.shift.sdc
+PHYS_FLAT_SDC ?= constraints/lnk_top.flat.sdc
 PHYS_MACRO_LEFS ?= $(SRAM_LEF) build/lnk_lane/lnk_lane.lef
 PHYS_THREADS ?= 2
 
@@ -55,11 +56,11 @@ phys_session_files := $(foreach session,$(phys_sessions),$(phys_flat)/$(session)
 
 $(phys_session_files): $(phys_flat)/%/session.done: $(PHYS_PARTITION_NETLIST) $(PHYS_TOP_NETLIST) \
     $$(PHYS_TOP_SPEF_$$(call phys_corner,$$*)) $$(PHYS_PARTITION_SPEF_$$(call phys_corner,$$*)) \
-    $$(PHYS_SDC_$$(call phys_mode,$$*)) scripts/flat_session.tcl scripts/phys_common.tcl
+    $$(PHYS_SDC_$$(call phys_mode,$$*)) $$(PHYS_FLAT_SDC) scripts/flat_session.tcl scripts/phys_common.tcl
 	@mkdir -p $(@D)
 	@echo "flat session $*"
 	@$(phys_env) MODE=$(call phys_mode,$*) CORNER=$(call phys_corner,$*) OUT_DIR=$(@D) \
-	  LIBS='$(phys_libs_$(call phys_corner,$*))' SDC=$(PHYS_SDC_$(call phys_mode,$*)) \
+	  LIBS='$(phys_libs_$(call phys_corner,$*))' SDC=$(PHYS_SDC_$(call phys_mode,$*)) FLAT_SDC=$(PHYS_FLAT_SDC) \
 	  PARTITION_NETLIST=$(PHYS_PARTITION_NETLIST) TOP_NETLIST=$(PHYS_TOP_NETLIST) \
 	  PARTITION_SPEF=$(PHYS_PARTITION_SPEF_$(call phys_corner,$*)) TOP_SPEF=$(PHYS_TOP_SPEF_$(call phys_corner,$*)) \
 	  $(PHYS_STA) scripts/flat_session.tcl > $(@D)/session.log 2>&1 \
@@ -152,7 +153,7 @@ phys_case_inputs := PHYS_OUT=build/checks/selftest \
   PHYS_TOP_NETLIST=$(phys_case)/lnk_top.v PHYS_PARTITION_NETLIST=$(phys_case)/lnk_lane.v \
   PHYS_TOP_SPEF_slow=$(phys_case)/lnk_top.spef PHYS_TOP_SPEF_fast=$(phys_case)/lnk_top.spef \
   PHYS_PARTITION_SPEF_slow=$(phys_case)/lnk_lane.spef PHYS_PARTITION_SPEF_fast=$(phys_case)/lnk_lane.spef \
-  PHYS_SDC_func=$(phys_case)/lnk_top.sdc PHYS_SDC_shift=$(phys_case)/lnk_top.sdc \
+  PHYS_SDC_func=$(phys_case)/lnk_top.sdc PHYS_SDC_shift=$(phys_case)/lnk_top.sdc PHYS_FLAT_SDC= \
   PHYS_MACRO_LEFS=$(phys_case)/lnk_lane.lef
 
 phys_selftest = @mkdir -p build/checks/selftest; \
