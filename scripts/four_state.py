@@ -42,8 +42,12 @@ def run(command, log, seconds):
         except subprocess.TimeoutExpired:
             raise CheckError(f"{command[0]} ran past {seconds} s")
     if result.returncode != 0:
+        errors = []
         with open(log) as handle:
-            errors = [line for line in handle.read().splitlines() if "error" in line.lower()]
+            for line in handle:
+                place = line.split(" error:")[0]
+                if " error:" in line and place not in [error.split(" error:")[0] for error in errors]:
+                    errors.append(line.strip())
         raise CheckError(f"{command[0]} exited with {result.returncode}: " + " | ".join(errors[:6]))
 
 

@@ -128,6 +128,8 @@ module four_state_tb;
   always @(posedge ring_clk) if (ring_rst_n === 1'b1 && released > 0) ring_edges = ring_edges + 1;
 
   localparam OUTPUTS = 9;
+  reg [8*24-1:0] names [0:OUTPUTS-1];
+  reg [8*10-1:0] clocks [0:OUTPUTS-1];
   integer unknown [0:OUTPUTS-1];
   integer samples [0:OUTPUTS-1];
   integer index;
@@ -146,7 +148,7 @@ module four_state_tb;
       samples[slot] = samples[slot] + 1;
       if (value_unknown) begin
         if (unknown[slot] == 0)
-          $display("first unknown sample of output %0d at %0t", slot, $realtime);
+          $display("first unknown sample of %0s at %0.3f ns", names[slot], $realtime / 1000.0);
         unknown[slot] = unknown[slot] + 1;
       end
     end
@@ -175,8 +177,6 @@ module four_state_tb;
     end
   end
 
-  reg [8*24-1:0] names [0:OUTPUTS-1];
-  reg [8*10-1:0] clocks [0:OUTPUTS-1];
   integer failed;
 
   initial begin

@@ -264,7 +264,7 @@ def flop_wrappers(flop_models, models, output):
 def testbench(design, top, chains, clocks, cycles, pattern_file, log_file, output):
     lines = ["`timescale 1ps/1ps", "module scan_shift_tb;"]
     connections = []
-    width = len(chains)
+    width = len(design.top.bits("scan_in"))
     for port in design.top.ports:
         direction = design.top.directions[port]
         bits = len(design.top.bits(port))
@@ -319,16 +319,29 @@ def testbench(design, top, chains, clocks, cycles, pattern_file, log_file, outpu
         handle.write("\n".join(lines) + "\n")
 
 
-# the edge count and polarity at which scan_out repeats scan_in
+# runs of 1 to longest equal bits in random order, so every flop sees both
+# transitions and the logic behind the chains toggles less than under
+# random bits, which is what bounds the simulation time of the top
+def runs(generator, length, longest):
+    bits = []
+    value = generator.randint(0, 1)
+    while len(bits) < length:
+        bits.extend([value] * generator.randint(1, longest))
+        value ^= 1
+    return bits[:length]
+
+
+# every edge count and polarity at which scan_out repeats scan_in
 def measure(driven, observed):
     flipped = driven.translate(str.maketrans("01", "10"))
+    matches = []
     for delay in range(len(observed) - 64):
         tail = observed[delay:]
         if tail == driven[:len(tail)]:
-            return delay, 0
+            matches.append((delay, 0))
         if tail == flipped[:len(tail)]:
-            return delay, 1
-    return None, None
+            matches.append((delay, 1))
+    return matches
 
 
 def run(command, log):
@@ -349,6 +362,7 @@ def main():
     parser.add_argument("--clock", action="append", default=[], help="chain=port, the chain's expected clock")
     parser.add_argument("--out", required=True)
     parser.add_argument("--extra-cycles", type=int, default=200)
+    parser.add_argument("--longest-run", type=int, default=16)
     args = parser.parse_args()
     label = f"scan-shift {args.top}"
 
@@ -415,7 +429,8 @@ def main():
         longest = max(len(chain["flops"]) for chain in chains.values())
         cycles = longest + args.extra_cycles
         generator = random.Random(1)
-        patterns = [[generator.randint(0, 1) for _ in range(count)] for _ in range(cycles)]
+        columns = [runs(generator, cycles, args.longest_run) for _ in range(count)]
+        patterns = [[column[edge] for column in columns] for edge in range(cycles)]
         pattern_file = os.path.join(args.out, "pattern.mem")
         with open(pattern_file, "w") as handle:
             for row in patterns:
@@ -445,14 +460,17 @@ def main():
             seen = "".join(observed[number].get(edge, "?") for edge in range(1, cycles + 1))
             if len(observed[number]) < cycles:
                 problems.append(f"chain {number}: {len(observed[number])} samples of {cycles}")
-            delay, inverted = measure(driven, seen)
+            matches = measure(driven, seen)
             length = len(chain["flops"])
-            shifted = "no match" if delay is None else f"{delay + 1} edges"
             polarity = "inverted" if chain["inverted"] else "non-inverting"
+            if len(matches) == 1:
+                delay, inverted = matches[0]
+                shifted = f"{delay + 1} edges {'inverted' if inverted else 'non-inverting'}"
+            else:
+                shifted = "no match" if not matches else f"{len(matches)} matches, the pattern repeats"
             print(f"{label} chain {number} ({chain['clock']}{', gated' if chain['gated'] else ''}): "
-                  f"{length} flops traced, {polarity}, out after {shifted}"
-                  f"{'' if delay is None else (' inverted' if inverted else ' non-inverting')}, limit {length} edges {polarity}")
-            if delay is None or delay + 1 != length or inverted != chain["inverted"]:
+                  f"{length} flops traced, out after {shifted}, limit {length} edges {polarity}")
+            if matches != [(length - 1, chain["inverted"])]:
                 problems.append(f"chain {number}: expected {length} edges {polarity}, got {shifted}")
                 unknown = [position for position, value in enumerate(states[number]) if value not in "01"]
                 if unknown:
