@@ -383,6 +383,8 @@ def main():
         if "scan_in" not in design.top.ranges:
             raise CheckError(f"{args.top} has no scan_in bus")
         count = len(design.top.bits("scan_in"))
+        if any(int(number) >= count for number in expected_clock):
+            raise CheckError(f"{args.top} has {count} chains, fewer than the clocks given")
         chains = {}
         problems = []
         for number in range(count):
@@ -391,6 +393,10 @@ def main():
             except CheckError as error:
                 problems.append(str(error))
                 print(f"{label} chain {number}: trace broken, {error}")
+                continue
+            if not chain["flops"]:
+                problems.append(f"chain {number} holds no flop")
+                print(f"{label} chain {number}: no flop between scan_in and {chain['out']}")
                 continue
             roots = set()
             for index in chain["flops"]:
@@ -476,7 +482,7 @@ def main():
                 if unknown:
                     problems.append(f"chain {number}: after the shift, flop {unknown[0]} of {length} is unknown "
                                     f"({design.cells[chain['flops'][unknown[0]]][0]})")
-    except (CheckError, NetlistError, OSError) as error:
+    except (CheckError, NetlistError, OSError, ValueError, KeyError, IndexError) as error:
         print(f"{label}: cannot run, {error}")
         print(f"{label}: FAIL")
         return 1
