@@ -108,6 +108,7 @@ The shift simulation has no cell or wire delays, so it proves connection,
 order, polarity and clocking of the chains, but not their hold timing, which
 is left to static timing in the shift mode. Capture and the functional data
 path of the flops are not exercised. The four-state check drives idle inputs
-only. Icarus spends several minutes of elaboration on the constant functions
+only. Icarus spends about 6 minutes of elaboration on the constant functions
 that build the CRC-32 masks, so the four-state check and its failing case
-each take that long to compile.
+each take that long. The top's shift simulation takes about 35 minutes of
+CPU time, which is set by the 10,945 flops of chain 7.

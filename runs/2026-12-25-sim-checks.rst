@@ -45,13 +45,21 @@ first use in a copy of the file, the check passes.
 Results
 -------
 
-==============================  ===============================  ======================================
+==============================  ===============================  ==============================================
 Run                             As written                       With the fix in a copy
-==============================  ===============================  ======================================
+==============================  ===============================  ==============================================
 scan shift, lnk_lane            FAIL, chains 0 and 3 not traced  PASS, 2258, 174, 704 and 170 flops
-scan shift, lnk_top             not run                          see below
+scan shift, lnk_top             not run                          PASS, 2258 on each rx chain, 696, 803, 2996
+                                                                 and 10945 flops
 four-state, lnk_top RTL         FAIL, no elaboration             PASS, 0 unknown samples on 9 outputs
-==============================  ===============================  ======================================
+==============================  ===============================  ==============================================
+
+Every chain came out non-inverting, on the clock that the interface
+specification gives it, and chains 6 and 7 behind the regional gates shifted
+with ``test_mode`` high. The top run took 35 minutes of CPU time (50 minutes
+on a shared core), the partition 54 s and the four-state check 6 minutes,
+nearly all of it elaboration. Chain 7 holds 10,945 flops, 3.7 times chain 6,
+so it sets the shift time of the top at 109 us a load at 100 MHz.
 
 Both fixes belong to other files (the scan stitch and the reader), so the
 checks stay failing in ``signoff/pending`` until they are made.
