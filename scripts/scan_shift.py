@@ -7,6 +7,7 @@ import subprocess
 import sys
 from collections import defaultdict
 
+sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from netlist import NetlistError, read_model_ports, read_netlist  # noqa: E402
 
