@@ -67,7 +67,8 @@ checks stay failing in ``signoff/pending`` until they are made.
 Each failing case was seen to fail for its own reason. The four-state case
 (the output queue's count without its reset) was run with the reader's
 declarations moved, and gave 2,123 unknown samples of ``m_axis_tvalid`` out
-of 2,123.
+of 2,123. Until the reader is fixed, ``make four-state-selftest`` stops at the
+same elaboration error and reports that the case failed for another reason.
 
 Not checked
 -----------
