@@ -51,6 +51,10 @@ module lnk_rx_reader (
   wire [7:0] avail;
   wire [7:0] event_here_current;
 
+  // declared ahead of their first use, which Icarus requires
+  reg [2:0]  current_vl;
+  reg [7:0]  freed;
+
   genvar g;
   generate
     for (g = 0; g < 8; g = g + 1) begin : gen_state
@@ -68,7 +72,6 @@ module lnk_rx_reader (
   reg        closing;
   reg        next_beat;
   reg        resolve;
-  reg [2:0]  current_vl;
   reg [8:0]  current_line;
   reg [8:0]  frame_start;
   reg        moved;
@@ -158,7 +161,6 @@ module lnk_rx_reader (
 
   // A freed line moves the VL's read line and is counted in the next
   // cycle. No VL is selected in that cycle, so every read line is current.
-  reg [7:0] freed;
   reg       freed_counted;
   reg [8:0] freed_next_line;
 
