@@ -11,11 +11,8 @@ include flow/lnk_top.mk
 # written alongside the flow; absent until their owners add them
 -include tb/bench.mk
 -include model/model.mk
-<<<<<<< HEAD
 -include scripts/phys_checks.mk
-=======
 -include scripts/sim_checks.mk
->>>>>>> sim
 
 YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -no_splash -exit
