@@ -11,6 +11,7 @@ include flow/lnk_top.mk
 # written alongside the flow; absent until their owners add them
 -include tb/bench.mk
 -include model/model.mk
+-include scripts/power_checks.mk
 
 YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -no_splash -exit
