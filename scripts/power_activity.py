@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 
-
 import argparse
 import re
 import sys
