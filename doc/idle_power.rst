@@ -115,6 +115,29 @@ stops it with an error.
 enables forced high (``tests/cases/power_gates_open.sv``) and passes only if
 the check then fails on the idle ratio.
 
+Results
+-------
+
+The check has been run on the detailed placement of both levels, before
+the clock tree, with parasitics estimated from placement. The figures are
+estimates.
+
+==========================  ==========  ========  ========  ========
+core_clk power (mW)         clock tree  flops     logic     total
+==========================  ==========  ========  ========  ========
+full x4 load                0.2125      8.2171    66.1959   74.6254
+idle at x4                  0.0024      0.2848    0.0538    0.3410
+==========================  ==========  ========  ========  ========
+
+Every gate passed no core_clk edge in the idle window and every edge in the
+workload window. Of the 11,127 core_clk flops of the top 11,113 were
+annotated, and all 706 of each partition (99.90% in all). The idle ratio is
+0.46% against the 20% limit. The placed databases have no clock buffers, so
+the ungated branch's tree power is missing from the idle figure, and the
+logic figure rests on propagated rates through the CRC trees. With the
+clock tree and flops alone the ratio would be 0.29 / 8.43 = 3.4%. The routed
+databases with extracted parasitics have not been analysed yet.
+
 Limitations
 -----------
 
