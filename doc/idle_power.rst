@@ -113,7 +113,8 @@ stops it with an error.
 
 ``make power-checks-selftest`` repeats the idle run with the six gate
 enables forced high (``tests/cases/power_gates_open.sv``) and passes only if
-the check then fails on the idle ratio.
+the check then fails on the idle ratio. The design then leaves idle and the
+bench fails, so the dump uses the window of the passing idle run.
 
 Results
 -------

@@ -63,16 +63,15 @@ $(POWER_DIR)/run/%.window: $(POWER_DIR)/run/obj/Vlnk_power_dump
 $(POWER_DIR)/run/%.saif: $(POWER_DIR)/run/%.window
 	$(call power_dump,taskset -c 11-14 $(POWER_DIR)/run/obj/Vlnk_power_dump,$*)
 
-$(POWER_DIR)/selftest/idle.window: $(POWER_DIR)/selftest/obj/Vlnk_power_gates_open
-	$(call power_window,taskset -c 11-14 $<,idle)
-
-$(POWER_DIR)/selftest/idle.saif: $(POWER_DIR)/selftest/idle.window
+# With the gates held open the design leaves idle and the bench fails, so the
+# window is the one of the passing idle run.
+$(POWER_DIR)/selftest/idle.saif: $(POWER_DIR)/run/idle.window $(POWER_DIR)/selftest/obj/Vlnk_power_gates_open
 	$(call power_dump,taskset -c 11-14 $(POWER_DIR)/selftest/obj/Vlnk_power_gates_open,idle)
 
 # power of each level, at the typical corner
-power_level = mkdir -p $(2) && WINDOW_IDLE=$(3).window WINDOW_WORKLOAD=$(4).window LEVEL=$(1) OUT_DIR=$(2) THREADS=$(POWER_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) PYTHON=$(PYTHON) \
+power_level = mkdir -p $(2) && WINDOW_IDLE=$(3) WINDOW_WORKLOAD=$(POWER_DIR)/run/workload.window LEVEL=$(1) OUT_DIR=$(2) THREADS=$(POWER_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) PYTHON=$(PYTHON) \
   ODB=$($(1)_POWER_ODB) SPEF='$($(1)_POWER_SPEF)' SDC=$($(1)_SDC_FUNC) LIBS='$($(1)_POWER_LIBS)' \
-  SAIF_IDLE=$(3).saif SAIF_WORKLOAD=$(4).saif SAIF_PREFIX=$(5) SCOPES='$($(1)_POWER_SCOPES)' \
+  SAIF_IDLE=$(4) SAIF_WORKLOAD=$(POWER_DIR)/run/workload.saif SAIF_PREFIX=$(5) SCOPES='$($(1)_POWER_SCOPES)' \
   taskset -c 11-14 $(OPENROAD) -threads $(POWER_THREADS) scripts/power_level.tcl > $(2)/$(1).log 2>&1 \
   || { grep -e power_level -e ERROR $(2)/$(1).log | tail -5; exit 1; }
 
@@ -89,11 +88,11 @@ POWER_SCRIPTS := scripts/power_level.tcl scripts/power_activity.py
 POWER_RUN := $(addprefix $(POWER_DIR)/run/,idle.window workload.window idle.saif workload.saif)
 
 $(POWER_DIR)/run/%.power: $$($$*_POWER_ODB) $$($$*_POWER_SPEF) $$($$*_POWER_LIBS) $(POWER_RUN) $(POWER_SCRIPTS)
-	@$(call power_level,$*,$(@D),$(POWER_DIR)/run/idle,$(POWER_DIR)/run/workload,lnk_power_dump.bench.dut)
+	@$(call power_level,$*,$(@D),$(POWER_DIR)/run/idle.window,$(POWER_DIR)/run/idle.saif,lnk_power_dump.bench.dut)
 
 $(POWER_DIR)/selftest/%.power: $$($$*_POWER_ODB) $$($$*_POWER_SPEF) $$($$*_POWER_LIBS) $(POWER_RUN) $(POWER_SCRIPTS) \
     $(POWER_DIR)/selftest/idle.saif
-	@$(call power_level,$*,$(@D),$(POWER_DIR)/selftest/idle,$(POWER_DIR)/run/workload,lnk_power_gates_open.dump.bench.dut)
+	@$(call power_level,$*,$(@D),$(POWER_DIR)/run/idle.window,$(POWER_DIR)/selftest/idle.saif,lnk_power_gates_open.dump.bench.dut)
 
 power_summary = $(PYTHON) scripts/power_summary.py --top $(1)/lnk_top.power --lane $(1)/lnk_lane.power --lanes 4 \
   --ratio-max-pct $(IDLE_RATIO_MAX_PCT) --annotated-min-pct $(ANNOTATED_FLOPS_MIN_PCT)
