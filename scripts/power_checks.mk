@@ -1,7 +1,7 @@
 POWER_DIR := build/checks/power_checks
 
-# the signed-off databases unless others are given on the command line; an
-# empty SPEF means a placed database, with parasitics estimated from placement
+# the signed-off databases unless others are given on the command line; with
+# an empty SPEF the parasitics are estimated from placement
 POWER_TOP_ODB ?= build/lnk_top/final.odb
 POWER_TOP_SPEF ?= build/lnk_top/final_typical.spef
 POWER_LANE_ODB ?= build/lnk_lane/final.odb
@@ -11,6 +11,9 @@ POWER_THREADS ?= 2
 
 # core_clk standard-cell power with the link up at x4 and idle, in percent of full x4 load
 IDLE_RATIO_MAX_PCT := 20
+
+# core_clk flops behind a regional gate, in percent
+GATED_FLOPS_MIN_PCT := 95
 
 # A flop that the bench's names do not reach takes a propagated guess of its
 # data rate. Below 95% the guessed flops could move the full-load figure by
@@ -71,7 +74,7 @@ $(POWER_DIR)/selftest/idle.saif: $(POWER_DIR)/run/idle.window $(POWER_DIR)/selft
 # power of each level, at the typical corner
 power_level = mkdir -p $(2) && WINDOW_IDLE=$(3) WINDOW_WORKLOAD=$(POWER_DIR)/run/workload.window LEVEL=$(1) OUT_DIR=$(2) THREADS=$(POWER_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) PYTHON=$(PYTHON) \
   ODB=$($(1)_POWER_ODB) SPEF='$($(1)_POWER_SPEF)' SDC=$($(1)_SDC_FUNC) LIBS='$($(1)_POWER_LIBS)' \
-  SAIF_IDLE=$(4) SAIF_WORKLOAD=$(POWER_DIR)/run/workload.saif SAIF_PREFIX=$(5) SCOPES='$($(1)_POWER_SCOPES)' \
+  SAIF_IDLE=$(4) SAIF_WORKLOAD=$(POWER_DIR)/run/workload.saif SAIF_PREFIX_IDLE=$(5) SAIF_PREFIX_WORKLOAD=lnk_power_dump.bench.dut SCOPES='$($(1)_POWER_SCOPES)' \
   taskset -c 11-14 $(OPENROAD) -threads $(POWER_THREADS) scripts/power_level.tcl > $(2)/$(1).log 2>&1 \
   || { grep -e power_level -e ERROR $(2)/$(1).log | tail -5; exit 1; }
 
@@ -95,7 +98,8 @@ $(POWER_DIR)/selftest/%.power: $$($$*_POWER_ODB) $$($$*_POWER_SPEF) $$($$*_POWER
 	@$(call power_level,$*,$(@D),$(POWER_DIR)/run/idle.window,$(POWER_DIR)/selftest/idle.saif,lnk_power_gates_open.dump.bench.dut)
 
 power_summary = $(PYTHON) scripts/power_summary.py --top $(1)/lnk_top.power --lane $(1)/lnk_lane.power --lanes 4 \
-  --ratio-max-pct $(IDLE_RATIO_MAX_PCT) --annotated-min-pct $(ANNOTATED_FLOPS_MIN_PCT)
+  --ratio-max-pct $(IDLE_RATIO_MAX_PCT) --annotated-min-pct $(ANNOTATED_FLOPS_MIN_PCT) \
+  --gated-min-pct $(GATED_FLOPS_MIN_PCT)
 
 power-checks: $(POWER_DIR)/run/lnk_top.power $(POWER_DIR)/run/lnk_lane.power scripts/power_summary.py
 	@$(call power_summary,$(POWER_DIR)/run) | tee $(POWER_DIR)/power_checks.txt

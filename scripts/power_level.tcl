@@ -20,11 +20,8 @@ read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
-# Before the clock tree the clocks stay ideal, because one driver on a
-# thousand clock pins would give slews that no built tree has.
 if {$::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
-  set_propagated_clock [all_clocks]
   set parasitics extracted
 } else {
   estimate_parasitics -placement
@@ -104,7 +101,10 @@ set ends [concat [all_registers -clock core_clk -data_pins] [all_outputs]]
 set tree_nets [dict create [get_full_name $root] 1]
 foreach inst $tree {
   foreach pin [output_pins $inst] {
-    dict set tree_nets [get_full_name [get_nets -of_objects $pin]] 1
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && $net ne "NULL"} {
+      dict set tree_nets [get_full_name $net] 1
+    }
   }
 }
 foreach inst [get_cells -hierarchical *] {
@@ -163,10 +163,13 @@ puts [format "power_level: %s core_clk cells: %d clock tree (%d gates), %d flops
 # The core clock is removed once the cells are sorted, because the power
 # engine gives every pin of a defined clock the clock's full rate and would
 # ignore the gates. Its root and gate outputs then take the bench's toggle
-# rate, which reaches the flops through the tree. Before the clock tree the
-# nets are made ideal, to keep a single driver's slew off the flops.
+# rate, which reaches the flops through the tree. Before the clock tree is
+# built the nets are made ideal, to keep a single driver's slew off the flops.
 delete_clock [get_clocks core_clk]
-if {$parasitics eq "placement"} {
+if {[llength $tree] > [llength $gates]} {
+  set clock_nets built
+} else {
+  set clock_nets ideal
   set_ideal_network [concat [list $root] $gate_pins]
 }
 
@@ -215,7 +218,7 @@ close $stream
 set scopes $::env(SCOPES)
 foreach mode {idle workload} {
   set command [list $::env(PYTHON) scripts/power_activity.py --saif $::env(SAIF_[string toupper $mode]) \
-    --window $::env(WINDOW_[string toupper $mode]) --prefix $::env(SAIF_PREFIX) --names $names_file --root core_clk]
+    --window $::env(WINDOW_[string toupper $mode]) --prefix $::env(SAIF_PREFIX_[string toupper $mode]) --names $names_file --root core_clk]
   foreach scope $scopes {
     lappend command --scope $scope --out $out_dir/$level.[string map {. top} $scope].$mode.activity
   }
@@ -276,6 +279,8 @@ proc group_power {insts} {
 
 set report [open $out_dir/$level.power w]
 puts $report "parasitics $parasitics"
+puts $report "clock_nets $clock_nets"
+puts $report "gated $gated_flops [llength $flops]"
 foreach scope $scopes {
   foreach mode {idle workload} {
     set file $out_dir/$level.[string map {. top} $scope].$mode.activity

@@ -5,7 +5,7 @@ import sys
 
 
 def read_report(path):
-    report = {"power": {}, "annotated": {}, "gates": [], "hits": [], "parasitics": None}
+    report = {"power": {}, "annotated": {}, "gates": [], "hits": [], "parasitics": None, "clock_nets": None, "gated": None}
     try:
         stream = open(path)
     except OSError:
@@ -15,8 +15,10 @@ def read_report(path):
             words = line.split()
             if not words:
                 continue
-            if words[0] == "parasitics" and len(words) == 2:
-                report["parasitics"] = words[1]
+            if words[0] in ("parasitics", "clock_nets") and len(words) == 2:
+                report[words[0]] = words[1]
+            elif words[0] == "gated" and len(words) == 3:
+                report["gated"] = (int(words[1]), int(words[2]))
             elif words[0] == "power" and len(words) == 9:
                 groups = dict(zip(words[3::2], (float(value) for value in words[4::2])))
                 report["power"][(words[1], words[2])] = groups
@@ -28,7 +30,8 @@ def read_report(path):
                 report["hits"].append(words[1:])
             else:
                 sys.exit(f"power_checks: {path}: cannot parse '{line.strip()}'")
-    if report["parasitics"] is None or not report["power"]:
+    if report["parasitics"] is None or report["clock_nets"] is None or report["gated"] is None \
+            or not report["power"]:
         sys.exit(f"power_checks: {path} holds no power figures")
     return report
 
@@ -40,6 +43,7 @@ def main():
     parser.add_argument("--lanes", type=int, required=True)
     parser.add_argument("--ratio-max-pct", type=float, required=True)
     parser.add_argument("--annotated-min-pct", type=float, required=True)
+    parser.add_argument("--gated-min-pct", type=float, required=True)
     args = parser.parse_args()
 
     top = read_report(args.top)
@@ -70,9 +74,12 @@ def main():
         sys.exit("power_checks: full-load power is zero")
     ratio = 100.0 * idle / full
 
-    estimate = ""
+    reasons = []
     if "placement" in (top["parasitics"], lane["parasitics"]):
-        estimate = " (estimate: placement parasitics, ideal core_clk nets)"
+        reasons.append("placement parasitics")
+    if "ideal" in (top["clock_nets"], lane["clock_nets"]):
+        reasons.append("core_clk tree not built")
+    estimate = f" (estimate: {', '.join(reasons)})" if reasons else ""
 
     print(f"{'item':<34} {'clock tree':>11} {'flops':>11} {'logic':>11} {'total':>11}")
     for mode, title in (("workload", "full x4 load, mW"), ("idle", "idle at x4, mW")):
@@ -84,7 +91,14 @@ def main():
     for scope, mode, gate, fraction in lane["gates"]:
         print(f"partition {scope} core_clk passes {fraction * 100:.2f} % of core_clk edges in the {mode} window")
 
+    # every partition flop is behind its gate_laneN, which sits in the top
     failed = False
+    behind = top["gated"][0] + args.lanes * lane["gated"][0]
+    flops = top["gated"][1] + args.lanes * lane["gated"][1]
+    share = 100.0 * behind / flops if flops else 0.0
+    verdict = "ok" if share >= args.gated_min_pct else "FAIL"
+    failed |= verdict == "FAIL"
+    print(f"core_clk flops behind a regional gate: {share:.2f} % ({behind} of {flops}) (limit >= {args.gated_min_pct:g} %) {verdict}")
     for mode in ("idle", "workload"):
         share = annotated[mode]
         verdict = "ok" if share >= args.annotated_min_pct else "FAIL"
