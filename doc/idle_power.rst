@@ -1,12 +1,23 @@
 Idle power check
 ================
 
-The idle ratio of the plan (Idle power) is measured as the core_clk
-standard-cell power of the link up at x4 with idle blocks only, divided by
-the same power under sustained full x4 load. The limit is 20%. Both figures
-come from the testbench's own runs, ``+test=idle`` and ``+test=workload``,
-and from OpenROAD's power analysis of the top and of the partition at the
-typical corner.
+The idle ratio is measured as the core_clk standard-cell power of the link
+up at x4 with idle blocks only, divided by the same power under sustained
+full x4 load. Both figures come from the testbench's own runs,
+``+test=idle`` and ``+test=workload``, and from OpenROAD's power analysis
+of the top and of the partition at the typical corner.
+
+=======================================  ========  =====================================
+Item                                     Limit     Source
+=======================================  ========  =====================================
+idle ratio                               20%       the plan, Idle power
+core_clk flops behind a regional gate    95%       the plan, Idle power
+core_clk flops with bench activity       95%       this check (see Mapping to the
+                                                   netlist), for each run
+=======================================  ========  =====================================
+
+A partition's core_clk flops count as gated because its core_clk port is
+driven only by its gate_laneN in the top.
 
 Activity
 --------
@@ -42,8 +53,8 @@ input ports                            port of the level's instance
 partition core_clk port                ``u_laneN.core_clk``, after gate_laneN
 =====================================  ==============================================
 
-The share of core_clk flops whose output was annotated must be at least
-95%. A flop that is not reached keeps a propagated estimate of its data
+The share of core_clk flops whose output was annotated is held to the limit
+in the table above. A flop that is not reached keeps a propagated estimate of its data
 rate, and the share is held high enough that such estimates cannot move the
 full-load figure by more than a few percent.
 
@@ -85,8 +96,9 @@ it passed in each window.
 
 On a placed database the clock nets are not yet buffered, and one driver on
 several thousand clock pins gives slews far above those of a built tree.
-The engine also limits a propagated toggle rate by the slew. Before the
-clock tree the root and gate nets are therefore made ideal.
+The engine also limits a propagated toggle rate by the slew. While the core
+clock tree holds only the gates, the root and gate nets are therefore made
+ideal. A database with a built tree is analysed with its own buffers.
 
 Running
 -------
@@ -119,25 +131,37 @@ bench fails, so the dump uses the window of the passing idle run.
 Results
 -------
 
-The check has been run on the detailed placement of both levels, before
-the clock tree, with parasitics estimated from placement. The figures are
-estimates.
+The check has been run on the top's detailed placement and on the
+partition after its clock tree, both with parasitics estimated from
+placement. The top's core clock tree holds only the six gates there, so its
+nets were ideal. The figures are therefore estimates.
 
 ==========================  ==========  ========  ========  ========
 core_clk power (mW)         clock tree  flops     logic     total
 ==========================  ==========  ========  ========  ========
-full x4 load                0.2125      8.2171    66.1959   74.6254
-idle at x4                  0.0024      0.2848    0.0538    0.3410
+full x4 load                3.4445      8.4404    65.8269   77.7117
+idle at x4                  0.0050      0.2855    0.0608    0.3514
 ==========================  ==========  ========  ========  ========
 
+==========================================  ==================
+Item                                        Measured
+==========================================  ==================
+idle ratio                                  0.45%
+core_clk flops behind a regional gate       98.71% (13,905 of 14,087)
+core_clk flops with bench activity          99.90% in both runs
+==========================================  ==================
+
 Every gate passed no core_clk edge in the idle window and every edge in the
-workload window. Of the 11,127 core_clk flops of the top 11,113 were
-annotated, and all 706 of each partition (99.90% in all). The idle ratio is
-0.46% against the 20% limit. The placed databases have no clock buffers, so
-the ungated branch's tree power is missing from the idle figure, and the
-logic figure rests on propagated rates through the CRC trees. With the
-clock tree and flops alone the ratio would be 0.29 / 8.43 = 3.4%. The routed
-databases with extracted parasitics have not been analysed yet.
+workload window. The 14 flops of the top that are not reached are state
+registers that synthesis re-encoded (bits beyond the RTL width, such as
+``u_tx.u_merge.last_vl[7]``) or gave generated names.
+
+The top's placed database has no clock buffers, so the ungated branch's
+tree is missing from the idle figure. The logic figure rests on rates
+propagated through the CRC trees, which can exceed one toggle a cycle. Even
+with no logic power at full load the ratio would be 0.3514 / 11.8849 =
+2.96%. The routed databases with extracted parasitics have not been
+analysed yet.
 
 Limitations
 -----------
