@@ -100,6 +100,18 @@ The engine also limits a propagated toggle rate by the slew. While the core
 clock tree holds only the gates, the root and gate nets are therefore made
 ideal. A database with a built tree is analysed with its own buffers.
 
+Logic rates
+-----------
+
+The engine propagates toggle rates through the logic from the annotated
+flops, and it adds the input rates of an XOR. Over the flat CRC trees this
+gives dozens of toggles a cycle on a single net, which a cycle-based
+activity cannot have. Every logic output whose propagated rate exceeds one
+toggle a core_clk cycle is therefore held at that rate, and the propagation
+is repeated until no output is left above it. The number of outputs held is
+reported for each run. Glitches are not modelled, as in the bench's
+activity itself.
+
 Running
 -------
 
@@ -139,29 +151,41 @@ nets were ideal. The figures are therefore estimates.
 ==========================  ==========  ========  ========  ========
 core_clk power (mW)         clock tree  flops     logic     total
 ==========================  ==========  ========  ========  ========
-full x4 load                3.4445      8.4404    65.8269   77.7117
+full x4 load                3.4445      7.0749    18.8160   29.3354
 idle at x4                  0.0050      0.2855    0.0608    0.3514
 ==========================  ==========  ========  ========  ========
 
-==========================================  ==================
+==========================================  ==========================
 Item                                        Measured
-==========================================  ==================
-idle ratio                                  0.45%
+==========================================  ==========================
+idle ratio                                  1.20%
 core_clk flops behind a regional gate       98.71% (13,905 of 14,087)
 core_clk flops with bench activity          99.90% in both runs
-==========================================  ==================
+logic outputs held, workload run            5,651 (top 5,291)
+logic outputs held, idle run                0
+==========================================  ==========================
 
 Every gate passed no core_clk edge in the idle window and every edge in the
 workload window. The 14 flops of the top that are not reached are state
 registers that synthesis re-encoded (bits beyond the RTL width, such as
 ``u_tx.u_merge.last_vl[7]``) or gave generated names.
 
+The selftest, with every gate held open through the idle window, gives an
+idle figure of 8.4338 mW and a ratio of 28.75%, and the check fails as it
+must. Before the logic rates were held, the full-load logic came out at
+65.83 mW, and the selftest passed the limit.
+
+==========================  ===================  ==================
+Run                         Logic rates free     Logic rates held
+==========================  ===================  ==================
+full x4 load (mW)           77.7117              29.3354
+idle ratio                  0.45%                1.20%
+idle ratio, gates open      10.85% (not caught)  28.75% (caught)
+==========================  ===================  ==================
+
 The top's placed database has no clock buffers, so the ungated branch's
-tree is missing from the idle figure. The logic figure rests on rates
-propagated through the CRC trees, which can exceed one toggle a cycle. Even
-with no logic power at full load the ratio would be 0.3514 / 11.8849 =
-2.96%. The routed databases with extracted parasitics have not been
-analysed yet.
+tree is missing from the idle figure. The routed databases with extracted
+parasitics have not been analysed yet.
 
 Limitations
 -----------

@@ -165,6 +165,7 @@ puts [format "power_level: %s core_clk cells: %d clock tree (%d gates), %d flops
 # ignore the gates. Its root and gate outputs then take the bench's toggle
 # rate, which reaches the flops through the tree. Before the clock tree is
 # built the nets are made ideal, to keep a single driver's slew off the flops.
+set core_period [get_property [get_clocks core_clk] period]
 delete_clock [get_clocks core_clk]
 if {[llength $tree] > [llength $gates]} {
   set clock_nets built
@@ -268,6 +269,41 @@ proc clear_activity {objects} {
   }
 }
 
+# The bench's activity is cycle based, so no net of the logic changes more
+# than once a core_clk cycle. The engine sums the input rates of an XOR, which
+# over a CRC tree gives dozens of toggles a cycle, so every logic output above
+# one toggle a cycle is held there, level by level until none is left.
+proc hold_logic_rates {pins limit} {
+  set held {}
+  for {set pass 0} {$pass < 100} {incr pass} {
+    # read every rate before setting any, since each setting restarts the propagation
+    set over {}
+    foreach pin $pins {
+      lassign [get_property $pin activity] density duty origin
+      if {$origin eq "propagated" && $density > $limit} {
+        lappend over $pin $duty
+      }
+    }
+    if {$over eq ""} {
+      return $held
+    }
+    foreach {pin duty} $over {
+      sta::set_power_pin_activity $pin $limit $duty
+      lappend held $pin
+    }
+  }
+  puts "power_level: logic rates still above one toggle a cycle after $pass passes"
+  exit 1
+}
+
+set logic_outputs {}
+foreach inst [get_cells -hierarchical *] {
+  if {![is_register $inst] && ![is_macro $inst] && ![dict exists $tree_names [get_full_name $inst]]} {
+    lappend logic_outputs {*}[output_pins $inst]
+  }
+}
+set rate_limit [expr {1.0 / [sta::time_ui_sta $core_period]}]
+
 proc group_power {insts} {
   set scene [sta::cmd_scene]
   set total 0.0
@@ -285,6 +321,8 @@ foreach scope $scopes {
   foreach mode {idle workload} {
     set file $out_dir/$level.[string map {. top} $scope].$mode.activity
     lassign [apply_activity $file $objects] fractions hits
+    set held [hold_logic_rates $logic_outputs $rate_limit]
+    puts $report "held $scope $mode [llength $held]"
 
     puts $report [format "power %s %s tree %.6e flops %.6e logic %.6e" $scope $mode \
       [group_power $tree] [group_power $flops] [group_power $logic]]
@@ -307,6 +345,9 @@ foreach scope $scopes {
       puts $report "hits $scope $mode $kind [join $counts { }]"
     }
     clear_activity $objects
+    foreach pin $held {
+      sta::unset_power_pin_activity $pin
+    }
   }
 }
 close $report

@@ -5,7 +5,7 @@ import sys
 
 
 def read_report(path):
-    report = {"power": {}, "annotated": {}, "gates": [], "hits": [], "parasitics": None, "clock_nets": None, "gated": None}
+    report = {"power": {}, "annotated": {}, "gates": [], "hits": [], "parasitics": None, "clock_nets": None, "gated": None, "held": {}}
     try:
         stream = open(path)
     except OSError:
@@ -17,6 +17,8 @@ def read_report(path):
                 continue
             if words[0] in ("parasitics", "clock_nets") and len(words) == 2:
                 report[words[0]] = words[1]
+            elif words[0] == "held" and len(words) == 4:
+                report["held"][(words[1], words[2])] = int(words[3])
             elif words[0] == "gated" and len(words) == 3:
                 report["gated"] = (int(words[1]), int(words[2]))
             elif words[0] == "power" and len(words) == 9:
@@ -90,6 +92,11 @@ def main():
         print(f"gate {gate} passes {fraction * 100:.2f} % of core_clk edges in the {mode} window")
     for scope, mode, gate, fraction in lane["gates"]:
         print(f"partition {scope} core_clk passes {fraction * 100:.2f} % of core_clk edges in the {mode} window")
+
+    for mode in ("idle", "workload"):
+        held = sum(count for key, count in top["held"].items() if key[1] == mode)
+        held += sum(count for key, count in lane["held"].items() if key[1] == mode)
+        print(f"logic outputs held to one toggle a cycle, {mode} run: {held}")
 
     # every partition flop is behind its gate_laneN, which sits in the top
     failed = False
