@@ -90,11 +90,22 @@ lnk_lane_POWER_SCOPES := u_lane0 u_lane1 u_lane2 u_lane3
 POWER_SCRIPTS := scripts/power_level.tcl scripts/power_activity.py
 POWER_RUN := $(addprefix $(POWER_DIR)/run/,idle.window workload.window idle.saif workload.saif)
 
-$(POWER_DIR)/run/%.power: $$($$*_POWER_ODB) $$($$*_POWER_SPEF) $$($$*_POWER_LIBS) $(POWER_RUN) $(POWER_SCRIPTS)
+# the inputs of each level by content, so that other databases or a changed
+# bench give a new analysis
+POWER_LEVELS := lnk_top lnk_lane
+
+$(POWER_LEVELS:%=$(POWER_DIR)/run/%.stamp): $(POWER_DIR)/run/%.stamp: $$($$*_POWER_ODB) $$($$*_POWER_SPEF) \
+    $$($$*_POWER_LIBS) $$($$*_SDC_FUNC) $(POWER_RUN) $(POWER_SCRIPTS) FORCE
+	$(call stamp,$($*_POWER_ODB) $($*_POWER_SPEF) $(BENCH_PERIOD_NS))
+
+$(POWER_LEVELS:%=$(POWER_DIR)/run/%.power): $(POWER_DIR)/run/%.power: $(POWER_DIR)/run/%.stamp
 	@$(call power_level,$*,$(@D),$(POWER_DIR)/run/idle.window,$(POWER_DIR)/run/idle.saif,lnk_power_dump.bench.dut)
 
-$(POWER_DIR)/selftest/%.power: $$($$*_POWER_ODB) $$($$*_POWER_SPEF) $$($$*_POWER_LIBS) $(POWER_RUN) $(POWER_SCRIPTS) \
-    $(POWER_DIR)/selftest/idle.saif
+$(POWER_LEVELS:%=$(POWER_DIR)/selftest/%.stamp): $(POWER_DIR)/selftest/%.stamp: $$($$*_POWER_ODB) $$($$*_POWER_SPEF) \
+    $$($$*_POWER_LIBS) $$($$*_SDC_FUNC) $(POWER_RUN) $(POWER_SCRIPTS) $(POWER_DIR)/selftest/idle.saif FORCE
+	$(call stamp,$($*_POWER_ODB) $($*_POWER_SPEF) $(BENCH_PERIOD_NS))
+
+$(POWER_LEVELS:%=$(POWER_DIR)/selftest/%.power): $(POWER_DIR)/selftest/%.power: $(POWER_DIR)/selftest/%.stamp
 	@$(call power_level,$*,$(@D),$(POWER_DIR)/run/idle.window,$(POWER_DIR)/selftest/idle.saif,lnk_power_gates_open.dump.bench.dut)
 
 power_summary = $(PYTHON) scripts/power_summary.py --top $(1)/lnk_top.power --lane $(1)/lnk_lane.power --lanes 4 \
