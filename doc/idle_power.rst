@@ -53,10 +53,10 @@ input ports                            port of the level's instance
 partition core_clk port                ``u_laneN.core_clk``, after gate_laneN
 =====================================  ==============================================
 
-The share of core_clk flops whose output was annotated is held to the limit
-in the table above. A flop that is not reached keeps a propagated estimate of its data
-rate, and the share is held high enough that such estimates cannot move the
-full-load figure by more than a few percent.
+The share of core_clk flops whose output was annotated is held to the
+limit in the table above. A flop that is not reached keeps a propagated
+estimate of its data rate, and the share is held high enough that such
+estimates cannot move the full-load figure by more than a few percent.
 
 The core_clk domain
 -------------------
@@ -129,7 +129,8 @@ Variable               Default                                   Note
 =====================  ========================================  =========================
 
 With an empty SPEF the parasitics are estimated from placement and the
-result line is marked as an estimate. The check prints the power by group
+result line is marked as an estimate. A level is analysed again whenever the
+content of one of its inputs changes. The check prints the power by group
 for both runs, the gates' shares, the annotated share per run and the idle
 ratio, and ends with ``power_checks: PASS`` or ``power_checks: FAIL``.
 A missing input, a bench run that fails or a SAIF without the core_clk root
