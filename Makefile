@@ -13,6 +13,7 @@ include flow/lnk_top.mk
 -include model/model.mk
 -include scripts/phys_checks.mk
 -include scripts/sim_checks.mk
+-include scripts/power_checks.mk
 
 YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -no_splash -exit
