@@ -102,7 +102,12 @@
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ring",
+      "+test=resets",
+      "+test=line_errors",
+      "+test=skew",
+      "+test=width_change"
     ],
     "timescale": "1ns/1ps"
   },

@@ -79,6 +79,7 @@ module lnk_partner
 
   // observations
   int tx_carried[4] = '{0, 0, 0, 0};
+  int tx_skips[4] = '{0, 0, 0, 0};
   int rx_carried[4] = '{0, 0, 0, 0};
   int train_received = 0;
   logic [3:0] train_last_map;
@@ -383,6 +384,8 @@ module lnk_partner
 
         if (is_carried(block))
           tx_carried[lane]++;
+        else if (block_type(block) == TYPE_SKIP)
+          tx_skips[lane]++;
         if (is_control(block) && block_type(block) == TYPE_ALIGN)
           align_drive_time[lane] = $realtime + skew_words[lane] * 2.56;
 

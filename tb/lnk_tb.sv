@@ -1120,6 +1120,70 @@ module lnk_tb;
     check_credits("resets");
   endtask
 
+  // Each lane sends PRBS31, which the partner checks and loops back to the
+  // lane's own checker. One flipped bit on the way back is one word error.
+  task automatic prbs_loops(logic [3:0] lanes);
+    logic [15:0] value;
+    logic [15:0] errors[4];
+    int words[4];
+    for (int lane = 0; lane < 4; lane++)
+      if (lanes[lane]) begin
+        ring_write(lane + 1, LANE_CONTROL, 16'h0003);
+        u_partner.prbs_check[lane] = 1;
+        words[lane] = u_partner.prbs_words[lane];
+      end
+    #200;
+    for (int lane = 0; lane < 4; lane++)
+      if (lanes[lane]) u_partner.prbs_loop[lane] = 1;
+    #4000;
+    for (int lane = 0; lane < 4; lane++)
+      if (lanes[lane]) begin
+        if (u_partner.prbs_words[lane] - words[lane] < 1000 || u_partner.prbs_errors[lane] != 0)
+          fail($sformatf("PRBS31 from lane %0d: %0d words, %0d with errors", lane,
+                         u_partner.prbs_words[lane] - words[lane], u_partner.prbs_errors[lane]));
+        ring_read(lane + 1, LANE_STATUS, value);
+        if (value[1] != 1'b1)
+          fail($sformatf("lane %0d PRBS checker not in step, LANE_STATUS %h", lane, value));
+        ring_read(lane + 1, PRBS_ERROR_COUNT, errors[lane]);
+        u_partner.loop_flip_bit[lane] = 20;
+        u_partner.loop_flip_armed[lane] = 1;
+      end
+    #6000;
+    for (int lane = 0; lane < 4; lane++)
+      if (lanes[lane]) begin
+        ring_read(lane + 1, PRBS_ERROR_COUNT, value);
+        if (16'(value - errors[lane]) != 1)
+          fail($sformatf("one PRBS bit error on lane %0d counted as %0d word errors", lane, 16'(value - errors[lane])));
+        ring_write(lane + 1, LANE_CONTROL, 16'h0000);
+        u_partner.prbs_loop[lane] = 0;
+        u_partner.prbs_check[lane] = 0;
+      end
+    #2000;
+  endtask
+
+  // On an idle link every lane counts the SKIP blocks that the partner sends.
+  // Both reads lag the lane by about the same few ring cycles.
+  task automatic check_skip_counts();
+    logic [15:0] first[4];
+    logic [15:0] last;
+    int sent[4];
+    int counted;
+    for (int lane = 0; lane < 4; lane++) begin
+      ring_read(lane + 1, SKIP_COUNT, first[lane]);
+      sent[lane] = u_partner.tx_skips[lane];
+    end
+    #8000;
+    for (int lane = 0; lane < 4; lane++) begin
+      ring_read(lane + 1, SKIP_COUNT, last);
+      counted = int'(16'(last - first[lane]));
+      sent[lane] = u_partner.tx_skips[lane] - sent[lane];
+      if (counted < sent[lane] - 16 || counted > sent[lane] + 16)
+        fail($sformatf("lane %0d SKIP_COUNT rose by %0d while the partner sent %0d SKIP blocks", lane, counted, sent[lane]));
+    end
+  endtask
+
+  localparam int RING_RETRAINS = 33;
+
   task automatic test_ring();
     logic [15:0] value;
     logic [15:0] retrains;
@@ -1162,19 +1226,20 @@ module lnk_tb;
       ring_read(node, 12'h007, value);
       if (value != 0) fail($sformatf("lane %0d address 007 reads %h", node - 1, value));
     end
-    ring_read(4, SKIP_COUNT, value);
     #2000;
     if (u_partner.link_ups != ups)
       fail("register accesses disturbed the link");
 
-    // retrain from the ring
-    retrain_by_ring(4'hF);
-    wait_down("retrain");
-    wait_up("ring retrain");
+    // retrains from the ring, enough to carry RETRAIN_COUNT past 32
+    for (int i = 0; i < RING_RETRAINS; i++) begin
+      retrain_by_ring(4'hF);
+      wait_down("retrain");
+      wait_up("ring retrain");
+    end
     #6000;
     ring_read(0, RETRAIN_COUNT, value);
-    if (16'(value - retrains) != 1)
-      fail($sformatf("RETRAIN_COUNT went from %0d to %0d over one retrain", retrains, value));
+    if (16'(value - retrains) != RING_RETRAINS)
+      fail($sformatf("RETRAIN_COUNT went from %0d to %0d over %0d retrains", retrains, value, RING_RETRAINS));
 
     // lane_allow
     retrain_by_ring(4'b1100);
@@ -1186,27 +1251,13 @@ module lnk_tb;
     if (value[7:4] != 4'b1100)
       fail($sformatf("LINK_STATUS %h at x2 on lanes 2 and 3", value));
 
-    // PRBS31 loop on lane 1, outside the active lanes
-    ring_write(2, LANE_CONTROL, 16'h0003);
-    u_partner.prbs_check[1] = 1;
-    #200;
-    u_partner.prbs_loop[1] = 1;
-    #4000;
-    if (u_partner.prbs_words[1] < 1000 || u_partner.prbs_errors[1] != 0)
-      fail($sformatf("PRBS31 from lane 1: %0d words, %0d with errors", u_partner.prbs_words[1], u_partner.prbs_errors[1]));
-    ring_read(2, LANE_STATUS, value);
-    if (value[1] != 1'b1)
-      fail($sformatf("lane 1 PRBS checker not in step, LANE_STATUS %h", value));
-    ring_read(2, PRBS_ERROR_COUNT, retrains);
-    u_partner.loop_flip_bit[1] = 20;
-    u_partner.loop_flip_armed[1] = 1;
-    #6000;
-    ring_read(2, PRBS_ERROR_COUNT, value);
-    if (16'(value - retrains) != 1)
-      fail($sformatf("one PRBS bit error counted as %0d word errors", 16'(value - retrains)));
-    ring_write(2, LANE_CONTROL, 16'h0000);
-    u_partner.prbs_loop[1] = 0;
-    u_partner.prbs_check[1] = 0;
+    // PRBS31 loops on the lanes outside the active ones
+    prbs_loops(4'b0011);
+    retrain_by_ring(4'b0011);
+    wait_down("retrain");
+    wait_up("lane_allow 0011");
+    expect_width(4'b0011, "lane_allow 0011");
+    prbs_loops(4'b1100);
     #2000;
     retrain_by_ring(4'hF);
     wait_down("retrain");
@@ -1215,6 +1266,7 @@ module lnk_tb;
     #2000;
     traffic(0);
     check_credits("ring", 0);
+    check_skip_counts();
   endtask
 
   task automatic test_skew();
