@@ -595,6 +595,8 @@ module lnk_tb;
   endtask
 
   task automatic test_width_change();
+    logic [15:0] losses;
+    logic [15:0] value;
     traffic_min_beats = 1;
     traffic_max_beats = 64;
     traffic(1);
@@ -603,6 +605,7 @@ module lnk_tb;
     // x4 to x2: a lane dies with frames outstanding and the host held back
     u_sink.hold = 1;
     u_partner.hold_acks = 1;
+    ring_read(4, LOCK_LOSS_COUNT, losses);
     #1500;
     u_partner.tx_lane_dead[3] = 1;
     wait_down("retrain");
@@ -633,6 +636,9 @@ module lnk_tb;
     wait_up("lane_allow 1111");
     expect_width(4'b1111, "lane_allow 1111");
     #5000;
+    ring_read(4, LOCK_LOSS_COUNT, value);
+    if (16'(value - losses) != 1)
+      fail($sformatf("lane 3 LOCK_LOSS_COUNT rose by %0d while the lane was down once", 16'(value - losses)));
     traffic(0);
     check_credits("width change");
     check_appearances("width change", 2);
@@ -671,6 +677,18 @@ module lnk_tb;
     wait_quiet("bad SKIP header");
     u_partner.align_interval_rows = 16384;
     traffic(1);
+
+    // a bad header in a data block of each lane, counted once
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [15:0] count_before;
+      logic [15:0] count_after;
+      ring_read(lane + 1, HEADER_ERROR_COUNT, count_before);
+      inject_partner(lane, MATCH_DATA, 0, 1);
+      #3000;
+      ring_read(lane + 1, HEADER_ERROR_COUNT, count_after);
+      if (16'(count_after - count_before) != 1)
+        fail($sformatf("one bad header on lane %0d counted as %0d in HEADER_ERROR_COUNT", lane, 16'(count_after - count_before)));
+    end
 
     // a bit error in each control block type
     for (int i = 0; i < 8; i++) begin
@@ -712,6 +730,10 @@ module lnk_tb;
   endtask
 
   task automatic test_retry();
+    logic [15:0] value;
+    logic [15:0] crc_errors;
+    logic [15:0] nak_count;
+    logic [15:0] rewind_count;
     int first;
     int naks;
     int rewinds;
@@ -724,6 +746,9 @@ module lnk_tb;
     u_partner.appear.delete();
     naks = u_partner.naks_received;
     rewinds = u_partner.rewinds;
+    ring_read(0, CRC_ERROR_COUNT, crc_errors);
+    ring_read(0, NAK_COUNT, nak_count);
+    ring_read(0, REWIND_COUNT, rewind_count);
     u_partner.corrupt_frame_id = u_partner.next_frame_id + 30;
     for (int i = 0; i < 150; i++) begin
       void'(u_source.queue_frame(random_vl(), $urandom_range(2, 1)));
@@ -739,6 +764,16 @@ module lnk_tb;
       fail($sformatf("one CRC error: the design sent %0d NAKs", u_partner.naks_received - naks));
     if (u_partner.rewinds - rewinds != 1)
       fail($sformatf("one CRC error: the partner rewound %0d times", u_partner.rewinds - rewinds));
+    #3000;
+    ring_read(0, CRC_ERROR_COUNT, value);
+    if (16'(value - crc_errors) != 1)
+      fail($sformatf("one CRC error: CRC_ERROR_COUNT rose by %0d", 16'(value - crc_errors)));
+    ring_read(0, NAK_COUNT, value);
+    if (16'(value - nak_count) != 1)
+      fail($sformatf("one CRC error: NAK_COUNT rose by %0d", 16'(value - nak_count)));
+    ring_read(0, REWIND_COUNT, value);
+    if (16'(value - rewind_count) != 1)
+      fail($sformatf("one CRC error: REWIND_COUNT rose by %0d after one NAK from the partner", 16'(value - rewind_count)));
 
     // a CRC error with the VL full and the host held back
     u_sink.hold = 1;
