@@ -8,15 +8,19 @@ BENCH_PERIOD_NS := 0.941
 BENCH_RUNS := workload idle width_change line_errors retry credits wake training resets ring skew random
 BENCH_THREADS ?= 4
 VERILATOR ?= verilator
+BENCH_FLAGS = --binary --timing -j $(BENCH_THREADS) --build-jobs $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-ZERODLY -Wno-MULTIDRIVEN --top-module $(BENCH_TOP)
 
-.PHONY: bench bench-one bench-build
+# faults patched into a copy of the RTL, each with the run that must fail on it
+BENCH_CASES := ring_stage_no_discard:resets
+
+.PHONY: bench bench-one bench-build bench-cases
 
 bench-build: $(BENCH_DIR)/V$(BENCH_TOP)
 
 $(BENCH_DIR)/V$(BENCH_TOP): $(BENCH_SOURCES) $(BENCH_MODELS) $(BENCH_RTL)
 	@mkdir -p $(BENCH_DIR)
-	$(VERILATOR) --binary --timing -j $(BENCH_THREADS) --build-jobs $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
-	  -Wno-ZERODLY -Wno-MULTIDRIVEN --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj \
+	$(VERILATOR) $(BENCH_FLAGS) -Mdir $(BENCH_DIR)/obj \
 	  $(BENCH_SOURCES) $(BENCH_MODELS) $(BENCH_RTL) > $(BENCH_DIR)/build.log 2>&1 || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
 	cp $(BENCH_DIR)/obj/V$(BENCH_TOP) $@
 
@@ -32,3 +36,17 @@ bench: $(BENCH_DIR)/V$(BENCH_TOP)
 
 bench-one: $(BENCH_DIR)/V$(BENCH_TOP)
 	@status=0; $(call bench_run,$(TEST)); exit $$status
+
+# A case counts as caught only when its run reports BENCH FAIL. A case that
+# does not build, or whose run crashes, is a failure of this target.
+bench-cases:
+	@status=0; for entry in $(BENCH_CASES); do \
+	  name=$${entry%%:*}; run=$${entry##*:}; dir=$(BENCH_DIR)/cases/$$name; \
+	  rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
+	  if ! patch -s -p1 -d $$dir < tests/cases/$$name.diff; then echo "$$name: patch does not apply"; status=1; continue; fi; \
+	  if ! $(VERILATOR) $(BENCH_FLAGS) -Mdir $$dir/obj $(BENCH_SOURCES) $(BENCH_MODELS) $$dir/rtl/*.v > $$dir/build.log 2>&1; \
+	  then echo "$$name: bench does not build"; status=1; continue; fi; \
+	  $$dir/obj/V$(BENCH_TOP) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$dir/$$run.log 2>&1; \
+	  if grep -q 'BENCH FAIL' $$dir/$$run.log; then echo "$$name: caught by $$run"; grep -m 2 ERROR $$dir/$$run.log; \
+	  else echo "$$name: NOT caught by $$run"; status=1; fi; \
+	done; exit $$status
