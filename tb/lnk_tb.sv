@@ -551,6 +551,16 @@ module lnk_tb;
     end
   endtask
 
+  // with no error injected, no frame fails either way
+  task automatic check_clean_link(string what);
+    if (u_partner.frame_failures != 0 || u_partner.naks_sent != 0 || u_partner.gaps != 0)
+      fail($sformatf("%s: on a clean link the partner failed %0d frames, saw %0d gaps and sent %0d NAKs",
+                     what, u_partner.frame_failures, u_partner.gaps, u_partner.naks_sent));
+    if (u_partner.naks_received != 0 || u_partner.control_crc_drops != 0)
+      fail($sformatf("%s: on a clean link the design sent %0d NAKs and %0d control blocks with a bad CRC-8",
+                     what, u_partner.naks_received, u_partner.control_crc_drops));
+  endtask
+
   // tests
   task automatic test_workload();
     int credit_cycles;
@@ -566,6 +576,7 @@ module lnk_tb;
     measure_credit_return(credit_cycles);
     $display("FIGURE credit_return_cycles %0d", credit_cycles);
     check_partner_credit("workload end");
+    check_clean_link("workload");
   endtask
 
   task automatic test_idle();
@@ -1325,6 +1336,7 @@ module lnk_tb;
     if (u_partner.link_ups != ups || u_partner.retrains != 0)
       fail("the link retrained under lane skew");
     check_partner_credit("skew");
+    check_clean_link("skew");
   endtask
 
   task automatic test_random();
