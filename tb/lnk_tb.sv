@@ -551,6 +551,16 @@ module lnk_tb;
     end
   endtask
 
+  // with no error injected, no frame fails either way
+  task automatic check_clean_link(string what);
+    if (u_partner.frame_failures != 0 || u_partner.naks_sent != 0 || u_partner.gaps != 0)
+      fail($sformatf("%s: on a clean link the partner failed %0d frames, saw %0d gaps and sent %0d NAKs",
+                     what, u_partner.frame_failures, u_partner.gaps, u_partner.naks_sent));
+    if (u_partner.naks_received != 0 || u_partner.control_crc_drops != 0)
+      fail($sformatf("%s: on a clean link the design sent %0d NAKs and %0d control blocks with a bad CRC-8",
+                     what, u_partner.naks_received, u_partner.control_crc_drops));
+  endtask
+
   // tests
   task automatic test_workload();
     int credit_cycles;
@@ -566,6 +576,7 @@ module lnk_tb;
     measure_credit_return(credit_cycles);
     $display("FIGURE credit_return_cycles %0d", credit_cycles);
     check_partner_credit("workload end");
+    check_clean_link("workload");
   endtask
 
   task automatic test_idle();
@@ -595,6 +606,8 @@ module lnk_tb;
   endtask
 
   task automatic test_width_change();
+    logic [15:0] losses;
+    logic [15:0] value;
     traffic_min_beats = 1;
     traffic_max_beats = 64;
     traffic(1);
@@ -603,6 +616,7 @@ module lnk_tb;
     // x4 to x2: a lane dies with frames outstanding and the host held back
     u_sink.hold = 1;
     u_partner.hold_acks = 1;
+    ring_read(4, LOCK_LOSS_COUNT, losses);
     #1500;
     u_partner.tx_lane_dead[3] = 1;
     wait_down("retrain");
@@ -633,6 +647,9 @@ module lnk_tb;
     wait_up("lane_allow 1111");
     expect_width(4'b1111, "lane_allow 1111");
     #5000;
+    ring_read(4, LOCK_LOSS_COUNT, value);
+    if (16'(value - losses) != 1)
+      fail($sformatf("lane 3 LOCK_LOSS_COUNT rose by %0d while the lane was down once", 16'(value - losses)));
     traffic(0);
     check_credits("width change");
     check_appearances("width change", 2);
@@ -671,6 +688,18 @@ module lnk_tb;
     wait_quiet("bad SKIP header");
     u_partner.align_interval_rows = 16384;
     traffic(1);
+
+    // a bad header in a data block of each lane, counted once
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [15:0] count_before;
+      logic [15:0] count_after;
+      ring_read(lane + 1, HEADER_ERROR_COUNT, count_before);
+      inject_partner(lane, MATCH_DATA, 0, 1);
+      #3000;
+      ring_read(lane + 1, HEADER_ERROR_COUNT, count_after);
+      if (16'(count_after - count_before) != 1)
+        fail($sformatf("one bad header on lane %0d counted as %0d in HEADER_ERROR_COUNT", lane, 16'(count_after - count_before)));
+    end
 
     // a bit error in each control block type
     for (int i = 0; i < 8; i++) begin
@@ -712,6 +741,10 @@ module lnk_tb;
   endtask
 
   task automatic test_retry();
+    logic [15:0] value;
+    logic [15:0] crc_errors;
+    logic [15:0] nak_count;
+    logic [15:0] rewind_count;
     int first;
     int naks;
     int rewinds;
@@ -724,6 +757,9 @@ module lnk_tb;
     u_partner.appear.delete();
     naks = u_partner.naks_received;
     rewinds = u_partner.rewinds;
+    ring_read(0, CRC_ERROR_COUNT, crc_errors);
+    ring_read(0, NAK_COUNT, nak_count);
+    ring_read(0, REWIND_COUNT, rewind_count);
     u_partner.corrupt_frame_id = u_partner.next_frame_id + 30;
     for (int i = 0; i < 150; i++) begin
       void'(u_source.queue_frame(random_vl(), $urandom_range(2, 1)));
@@ -739,6 +775,16 @@ module lnk_tb;
       fail($sformatf("one CRC error: the design sent %0d NAKs", u_partner.naks_received - naks));
     if (u_partner.rewinds - rewinds != 1)
       fail($sformatf("one CRC error: the partner rewound %0d times", u_partner.rewinds - rewinds));
+    #3000;
+    ring_read(0, CRC_ERROR_COUNT, value);
+    if (16'(value - crc_errors) != 1)
+      fail($sformatf("one CRC error: CRC_ERROR_COUNT rose by %0d", 16'(value - crc_errors)));
+    ring_read(0, NAK_COUNT, value);
+    if (16'(value - nak_count) != 1)
+      fail($sformatf("one CRC error: NAK_COUNT rose by %0d", 16'(value - nak_count)));
+    ring_read(0, REWIND_COUNT, value);
+    if (16'(value - rewind_count) != 1)
+      fail($sformatf("one CRC error: REWIND_COUNT rose by %0d after one NAK from the partner", 16'(value - rewind_count)));
 
     // a CRC error with the VL full and the host held back
     u_sink.hold = 1;
@@ -1120,6 +1166,70 @@ module lnk_tb;
     check_credits("resets");
   endtask
 
+  // Each lane sends PRBS31, which the partner checks and loops back to the
+  // lane's own checker. One flipped bit on the way back is one word error.
+  task automatic prbs_loops(logic [3:0] lanes);
+    logic [15:0] value;
+    logic [15:0] errors[4];
+    int words[4];
+    for (int lane = 0; lane < 4; lane++)
+      if (lanes[lane]) begin
+        ring_write(lane + 1, LANE_CONTROL, 16'h0003);
+        u_partner.prbs_check[lane] = 1;
+        words[lane] = u_partner.prbs_words[lane];
+      end
+    #200;
+    for (int lane = 0; lane < 4; lane++)
+      if (lanes[lane]) u_partner.prbs_loop[lane] = 1;
+    #4000;
+    for (int lane = 0; lane < 4; lane++)
+      if (lanes[lane]) begin
+        if (u_partner.prbs_words[lane] - words[lane] < 1000 || u_partner.prbs_errors[lane] != 0)
+          fail($sformatf("PRBS31 from lane %0d: %0d words, %0d with errors", lane,
+                         u_partner.prbs_words[lane] - words[lane], u_partner.prbs_errors[lane]));
+        ring_read(lane + 1, LANE_STATUS, value);
+        if (value[1] != 1'b1)
+          fail($sformatf("lane %0d PRBS checker not in step, LANE_STATUS %h", lane, value));
+        ring_read(lane + 1, PRBS_ERROR_COUNT, errors[lane]);
+        u_partner.loop_flip_bit[lane] = 20;
+        u_partner.loop_flip_armed[lane] = 1;
+      end
+    #6000;
+    for (int lane = 0; lane < 4; lane++)
+      if (lanes[lane]) begin
+        ring_read(lane + 1, PRBS_ERROR_COUNT, value);
+        if (16'(value - errors[lane]) != 1)
+          fail($sformatf("one PRBS bit error on lane %0d counted as %0d word errors", lane, 16'(value - errors[lane])));
+        ring_write(lane + 1, LANE_CONTROL, 16'h0000);
+        u_partner.prbs_loop[lane] = 0;
+        u_partner.prbs_check[lane] = 0;
+      end
+    #2000;
+  endtask
+
+  // On an idle link every lane counts the SKIP blocks that the partner sends.
+  // Both reads lag the lane by about the same few ring cycles.
+  task automatic check_skip_counts();
+    logic [15:0] first[4];
+    logic [15:0] last;
+    int sent[4];
+    int counted;
+    for (int lane = 0; lane < 4; lane++) begin
+      ring_read(lane + 1, SKIP_COUNT, first[lane]);
+      sent[lane] = u_partner.tx_skips[lane];
+    end
+    #8000;
+    for (int lane = 0; lane < 4; lane++) begin
+      ring_read(lane + 1, SKIP_COUNT, last);
+      counted = int'(16'(last - first[lane]));
+      sent[lane] = u_partner.tx_skips[lane] - sent[lane];
+      if (counted < sent[lane] - 16 || counted > sent[lane] + 16)
+        fail($sformatf("lane %0d SKIP_COUNT rose by %0d while the partner sent %0d SKIP blocks", lane, counted, sent[lane]));
+    end
+  endtask
+
+  localparam int RING_RETRAINS = 33;
+
   task automatic test_ring();
     logic [15:0] value;
     logic [15:0] retrains;
@@ -1162,19 +1272,20 @@ module lnk_tb;
       ring_read(node, 12'h007, value);
       if (value != 0) fail($sformatf("lane %0d address 007 reads %h", node - 1, value));
     end
-    ring_read(4, SKIP_COUNT, value);
     #2000;
     if (u_partner.link_ups != ups)
       fail("register accesses disturbed the link");
 
-    // retrain from the ring
-    retrain_by_ring(4'hF);
-    wait_down("retrain");
-    wait_up("ring retrain");
+    // retrains from the ring, enough to carry RETRAIN_COUNT past 32
+    for (int i = 0; i < RING_RETRAINS; i++) begin
+      retrain_by_ring(4'hF);
+      wait_down("retrain");
+      wait_up("ring retrain");
+    end
     #6000;
     ring_read(0, RETRAIN_COUNT, value);
-    if (16'(value - retrains) != 1)
-      fail($sformatf("RETRAIN_COUNT went from %0d to %0d over one retrain", retrains, value));
+    if (16'(value - retrains) != RING_RETRAINS)
+      fail($sformatf("RETRAIN_COUNT went from %0d to %0d over %0d retrains", retrains, value, RING_RETRAINS));
 
     // lane_allow
     retrain_by_ring(4'b1100);
@@ -1186,27 +1297,13 @@ module lnk_tb;
     if (value[7:4] != 4'b1100)
       fail($sformatf("LINK_STATUS %h at x2 on lanes 2 and 3", value));
 
-    // PRBS31 loop on lane 1, outside the active lanes
-    ring_write(2, LANE_CONTROL, 16'h0003);
-    u_partner.prbs_check[1] = 1;
-    #200;
-    u_partner.prbs_loop[1] = 1;
-    #4000;
-    if (u_partner.prbs_words[1] < 1000 || u_partner.prbs_errors[1] != 0)
-      fail($sformatf("PRBS31 from lane 1: %0d words, %0d with errors", u_partner.prbs_words[1], u_partner.prbs_errors[1]));
-    ring_read(2, LANE_STATUS, value);
-    if (value[1] != 1'b1)
-      fail($sformatf("lane 1 PRBS checker not in step, LANE_STATUS %h", value));
-    ring_read(2, PRBS_ERROR_COUNT, retrains);
-    u_partner.loop_flip_bit[1] = 20;
-    u_partner.loop_flip_armed[1] = 1;
-    #6000;
-    ring_read(2, PRBS_ERROR_COUNT, value);
-    if (16'(value - retrains) != 1)
-      fail($sformatf("one PRBS bit error counted as %0d word errors", 16'(value - retrains)));
-    ring_write(2, LANE_CONTROL, 16'h0000);
-    u_partner.prbs_loop[1] = 0;
-    u_partner.prbs_check[1] = 0;
+    // PRBS31 loops on the lanes outside the active ones
+    prbs_loops(4'b0011);
+    retrain_by_ring(4'b0011);
+    wait_down("retrain");
+    wait_up("lane_allow 0011");
+    expect_width(4'b0011, "lane_allow 0011");
+    prbs_loops(4'b1100);
     #2000;
     retrain_by_ring(4'hF);
     wait_down("retrain");
@@ -1215,6 +1312,7 @@ module lnk_tb;
     #2000;
     traffic(0);
     check_credits("ring", 0);
+    check_skip_counts();
   endtask
 
   task automatic test_skew();
@@ -1238,6 +1336,7 @@ module lnk_tb;
     if (u_partner.link_ups != ups || u_partner.retrains != 0)
       fail("the link retrained under lane skew");
     check_partner_credit("skew");
+    check_clean_link("skew");
   endtask
 
   task automatic test_random();
