@@ -422,8 +422,9 @@ rx_rstN_n     Clears lane N's block lock, descrambler and counters, and empties
 tx_rst_n      Clears every lane's transmit back end and flushes both sides of its
               FIFO. The blocks in the FIFOs are lost, so the partner sees a gap
               or a failed frame and retry resends it. While the reset is applied
-              ``serdes_txN_data`` carries the SKIP block scrambled from the
-              all-ones state, so the partner keeps block lock.
+              ``serdes_txN_data`` carries an unscrambled SKIP block (sync
+              header 10, block type 0x1E, zero payload), so the partner keeps
+              block lock.
 ring_rst_n    Clears the ring nodes and the registers to their reset values. A
               lane_allow change reaches training at the next retrain. A ring
               reset alone never starts a retrain or wakes the link, whatever
