@@ -77,7 +77,8 @@ scan-shift-selftest:
 # the output queue's entry count left without its reset
 four-state-selftest:
 	@rm -rf $(SIM_DIR)/selftest/four_state; mkdir -p $(SIM_DIR)/selftest/four_state
-	@patch -s -o $(SIM_DIR)/selftest/four_state/lnk_rx_out_queue.v rtl/lnk_rx_out_queue.v tests/cases/four_state_count_reset.patch
+	@cp rtl/lnk_rx_out_queue.v $(SIM_DIR)/selftest/four_state/lnk_rx_out_queue.v
+	@patch -s $(SIM_DIR)/selftest/four_state/lnk_rx_out_queue.v tests/cases/four_state_count_reset.patch
 	@status=0; dir=$(SIM_DIR)/selftest/four_state; \
 	$(call expect_fail,$(call four_state,$$dir/run,--replace rtl/lnk_rx_out_queue.v=$$dir/lnk_rx_out_queue.v),$$dir/run,count_reset,m_axis_tvalid (core_clk): [1-9]); \
 	echo "four-state-selftest: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; exit $$status
