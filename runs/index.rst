@@ -20,4 +20,6 @@ Date        Level     Stage reached           WNS (ps)      TNS (ps)      Hold (
                                                                                                       macros
 2026-12-24  lnk_top   detailed placement      -32.8 core    -3,831        -323 (est.)  \-        \-   54,681 with   2026-12-24-lnk_top-place-2.rst
                                                                                                       macros
+2026-12-25  lnk_top   detailed placement      -85.5 core    -24,549       -303 (est.)  \-        \-   54,991 with   2026-12-25-lnk_top-place-3.rst
+                                                                                                      macros
 ==========  ========  ======================  ============  ============  ===========  ========  ===  ============  ===================================
