@@ -47,6 +47,11 @@ runs/%_placed.png: build/%/7_detail_place.odb scripts/placement_boxes.tcl script
 	@klayout -b -r scripts/layout_image.py -rd boxes=build/$*/placed.boxes -rd image=$@ \
 	  -rd width=$(if $(filter lnk_top,$*),1540,700) -rd height=$(if $(filter lnk_top,$*),700,1100)
 
+# pictures of the routed levels, from their GDS
+runs/%_routed.png: build/%/final.gds scripts/gds_image.py
+	@klayout -zz -r scripts/gds_image.py -rd gds=$< -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd image=$@ \
+	  -rd width=$(if $(filter lnk_top,$*),1540,700) -rd height=$(if $(filter lnk_top,$*),700,1100)
+
 # the partition through global placement, held to its constraints and grid
 ci-place: build/lnk_lane/6_global_place.odb
 	@for mode in func shift; do \
