@@ -1453,8 +1453,11 @@ module lnk_tb;
     endcase
 
     $display("FIGURE cycles %0d", core_cycle_count);
-    note($sformatf("%0d frames to the host, %0d to the partner, %0d closed as failed, %0d lost and %0d repeated around resets",
+    if (partner_to_host.unretried() != 0)
+      fail($sformatf("%0d frames closed as failed were never delivered again", partner_to_host.unretried()));
+    note($sformatf("%0d frames to the host, %0d to the partner, %0d closed as failed and %0d of them delivered again, %0d lost and %0d repeated around resets",
                    partner_to_host.good_frames, host_to_partner.good_frames, partner_to_host.closed_frames,
+                   partner_to_host.retried_frames,
                    partner_to_host.lost_frames + host_to_partner.lost_frames,
                    partner_to_host.repeated_frames + host_to_partner.repeated_frames));
     if (partner_to_host.good_frames == 0 || host_to_partner.good_frames == 0)

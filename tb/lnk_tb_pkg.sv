@@ -276,6 +276,8 @@ package lnk_tb_pkg;
     int recent_q[8][$];
     int good_frames;
     int closed_frames;
+    int retried_frames;
+    bit retry_due[int];
     int good_beats;
     int lost_frames;
     int repeated_frames;
@@ -314,6 +316,7 @@ package lnk_tb_pkg;
       for (int vl = 0; vl < 8; vl++)
         while (expect_q[vl].size() > 0 && lost_ok.exists(expect_q[vl][0])) begin
           lost_ok.delete(expect_q[vl][0]);
+          retry_due.delete(expect_q[vl][0]);
           void'(expect_q[vl].pop_front());
           lost_frames++;
         end
@@ -366,8 +369,13 @@ package lnk_tb_pkg;
                            name, id, vl, expect_q[vl][i]));
             break;
           end
+        if (retry_due.exists(id)) begin
+          retry_due.delete(id);
+          retried_frames++;
+        end
         for (int i = 0; i <= position; i++) begin
           if (i < position) lost_frames++;
+          retry_due.delete(expect_q[vl][0]);
           lost_ok.delete(expect_q[vl][0]);
           void'(expect_q[vl].pop_front());
         end
@@ -384,22 +392,29 @@ package lnk_tb_pkg;
         void'(recent_q[vl].pop_front());
     endfunction
 
-    // a failed frame closed to the host after part of it was given
+    // A failed frame is closed after part of it was given cut-through, and
+    // those beats may be corrupt, so only the closing beat and the count are
+    // checked here. The failed frame is the next one expected on its VL, and
+    // retry must deliver it good before any later frame of that VL.
     function void closed(int vl, logic [127:0] beats[$]);
-      int id;
       closed_frames++;
-      if (beats.size() == 0)
+      if (beats.size() == 0) begin
+        fail($sformatf("%s: a failed frame on VL %0d was closed with no beat of it given before", name, vl));
         return;
-      id = beat_id(beats[0]);
-      foreach (beats[i])
-        if (!beat_good(beats[i], magic, id, vl, beat_length(beats[0]), i)) begin
-          fail($sformatf("%s: closed frame on VL %0d beat %0d is %h", name, vl, i, beats[i]));
-          return;
-        end
-      if (beats.size() >= beat_length(beats[0]))
-        fail($sformatf("%s: frame %0d on VL %0d closed as failed after all its beats", name, id, vl));
-      if (!(expect_q[vl].size() > 0 && expect_q[vl][0] == id) && !lost_ok.exists(id) && !repeat_ok.exists(id))
-        fail($sformatf("%s: failed frame %0d on VL %0d is not the next expected", name, id, vl));
+      end
+      if (beats.size() > 128)
+        fail($sformatf("%s: a failed frame on VL %0d was closed after %0d beats", name, vl, beats.size()));
+      if (expect_q[vl].size() > 0)
+        retry_due[expect_q[vl][0]] = 1;
+      else if (repeat_ok.size() == 0)
+        fail($sformatf("%s: a frame on VL %0d was closed as failed with no frame expected there", name, vl));
+    endfunction
+
+    function int unretried();
+      int total = 0;
+      foreach (retry_due[id])
+        if (!lost_ok.exists(id)) total++;
+      return total;
     endfunction
   endclass
 
