@@ -173,6 +173,7 @@ module lnk_tb;
 
   lnk_tb_ring_master u_ring (
     .clk       (ring_clk),
+    .rst_n     (ring_rst_n),
     .in_data   (ring_in_data),
     .in_valid  (ring_in_valid),
     .out_data  (ring_out_data),

@@ -18,19 +18,28 @@ module lnk_tb_axis_sink
   int beats_taken = 0;
   int frames_taken = 0;
   int frames_closed = 0;
-  int reset_cycles = 0;
   int edges_after_reset = 2;
+  bit reset_synchronized = 0;
+  bit reset_acted = 0;
   realtime last_beat_time;
   logic [127:0] beats[$];
   int frame_vl = -1;
 
   initial tready = 1'b0;
 
+  // The synchronizer clears at once on a falling reset. A reset that is low
+  // from time zero has no such edge, so the synchronizer only clears at the
+  // first clock edge and the logic behind it one edge later.
+  always @(negedge rst_n)
+    if ($realtime > 0)
+      reset_synchronized = 1;
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      if (reset_cycles >= 1 && tvalid)
+      if (reset_acted && tvalid)
         fail("m_axis_tvalid is high while the core reset is applied");
-      reset_cycles++;
+      reset_acted = reset_synchronized;
+      reset_synchronized = 1;
       edges_after_reset = 0;
       beats.delete();
       frame_vl = -1;
@@ -40,7 +49,8 @@ module lnk_tb_axis_sink
         if (tvalid)
           fail($sformatf("m_axis_tvalid is high at core_clk edge %0d after the core reset rose", edges_after_reset));
       end
-      reset_cycles = 0;
+      reset_synchronized = 0;
+      reset_acted = 0;
       if (tvalid && tready) begin
         beats_taken++;
         last_beat_time = $realtime;

@@ -26,8 +26,9 @@ module lnk_tb_axis_source
   int beats_taken = 0;
   int frames_taken = 0;
   int frames_cut = 0;
-  int reset_cycles = 0;
   int edges_after_reset = 2;
+  bit reset_synchronized = 0;
+  bit reset_acted = 0;
   bit check_ready = 1;
 
   initial begin
@@ -50,15 +51,20 @@ module lnk_tb_axis_source
     return frame_queue.size();
   endfunction
 
+  // the reset has acted from the first edge at which its synchronizer was clear
+  always @(negedge rst_n)
+    if ($realtime > 0)
+      reset_synchronized = 1;
+
   always @(posedge clk) begin
     host_frame frame;
     bit present;
 
     if (!rst_n) begin
-      // the first edge under reset still sees the tready of the cycle before
-      if (reset_cycles >= 1 && check_ready && tready)
+      if (reset_acted && check_ready && tready)
         fail("s_axis_tready is high while the core reset is applied");
-      reset_cycles++;
+      reset_acted = reset_synchronized;
+      reset_synchronized = 1;
       edges_after_reset = 0;
       if (beat_index != 0) begin
         void'(frame_queue.pop_front());
@@ -73,7 +79,8 @@ module lnk_tb_axis_source
         if (check_ready && tready)
           fail($sformatf("s_axis_tready is high at core_clk edge %0d after the core reset rose", edges_after_reset));
       end
-      reset_cycles = 0;
+      reset_synchronized = 0;
+      reset_acted = 0;
       present = tvalid;
       if (tvalid && tready) begin
         frame = frame_queue[0];

@@ -4,6 +4,7 @@ module lnk_tb_ring_master
   import lnk_tb_pkg::*;
 (
   input  logic        clk,
+  input  logic        rst_n,
   output logic [15:0] in_data,
   output logic        in_valid,
   input  logic [15:0] out_data,
@@ -20,20 +21,25 @@ module lnk_tb_ring_master
   int command_cycle = 0;
   int words_back = 0;
   bit quiet_check = 1;
+  int reset_edges = 0;
 
   initial begin
     in_data = '0;
     in_valid = 1'b0;
   end
 
+  // Nothing is judged before the first ring reset has acted, which takes two
+  // edges when the reset is low from time zero.
   always @(posedge clk) begin
     cycle++;
-    if (out_valid) begin
+    if (out_valid && reset_edges >= 2) begin
       received.push_back(out_data);
       received_cycle.push_back(cycle);
       if (!busy && quiet_check)
         fail($sformatf("ring word %h came back with no access in flight", out_data));
     end
+    if (!rst_n && reset_edges < 2)
+      reset_edges++;
   end
 
   // The returned command must show the hop count that the served node and
