@@ -180,6 +180,32 @@ module lnk_tb;
     .out_valid (ring_out_valid)
   );
 
+  // transmit reset: every lane sends an unscrambled SKIP once the reset has acted
+  bit tx_reset_synchronized = 0;
+  bit tx_reset_acted = 0;
+  int tx_reset_words = 0;
+
+  always @(negedge tx_rst_n)
+    if ($realtime > 0)
+      tx_reset_synchronized = 1;
+
+  always @(posedge tx_clk) begin
+    if (!tx_rst_n) begin
+      if (tx_reset_acted)
+        for (int lane = 0; lane < 4; lane++) begin
+          tx_reset_words++;
+          if (serdes_tx[lane] != skip_block())
+            fail($sformatf("serdes_tx%0d_data is %h while tx_rst_n is applied, not an unscrambled SKIP",
+                           lane, serdes_tx[lane]));
+        end
+      tx_reset_acted = tx_reset_synchronized;
+      tx_reset_synchronized = 1;
+    end else begin
+      tx_reset_synchronized = 0;
+      tx_reset_acted = 0;
+    end
+  end
+
   // registers
   localparam logic [11:0] LINK_STATUS = 12'h000;
   localparam logic [11:0] LINK_CONTROL = 12'h001;
@@ -1165,6 +1191,8 @@ module lnk_tb;
     end
     traffic(0);
     check_credits("resets");
+    if (tx_reset_words == 0)
+      fail("serdes_txN_data was never checked during a transmit reset");
   endtask
 
   // Each lane sends PRBS31, which the partner checks and loops back to the
