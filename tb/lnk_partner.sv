@@ -347,6 +347,7 @@ module lnk_partner
     logic [66:0] delay_line[$];
     bit sample_pending = 0;
     logic [30:0] prbs_state = 31'h7FFF_FFFF;
+    bit loop_primed = 0;
 
     always @(posedge tx_lane_clk[lane]) begin
       logic [66:0] entry;
@@ -361,11 +362,18 @@ module lnk_partner
         sample_pending = 0;
       end
 
+      if (!prbs_loop[lane])
+        loop_primed = 0;
+      else if (loop_queue[lane].size() >= 4)
+        loop_primed = 1;
+
+      // The loop starts four words deep, so that the drift between tx_clk
+      // and this lane's clock takes far longer than a test to slip a word.
       if (prbs_loop[lane]) begin
         word = '0;
         if (loop_queue[lane].size() != 0)
           word = loop_queue[lane][0];
-        if (loop_queue[lane].size() > 1)
+        if (loop_primed && loop_queue[lane].size() > 1)
           void'(loop_queue[lane].pop_front());
         if (loop_flip_armed[lane]) begin
           word[loop_flip_bit[lane]] = ~word[loop_flip_bit[lane]];
