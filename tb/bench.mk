@@ -6,6 +6,8 @@ BENCH_MODELS := $(wildcard tb/models/*.v)
 BENCH_RTL := $(wildcard rtl/*.v)
 BENCH_PERIOD_NS := 0.941
 BENCH_RUNS := workload idle width_change line_errors retry credits wake training resets ring skew random
+# runs beyond the twelve that the sign-off command repeats
+BENCH_EXTRA_RUNS := skew_limit
 BENCH_THREADS ?= 4
 VERILATOR ?= verilator
 BENCH_FLAGS = --binary --timing -j $(BENCH_THREADS) --build-jobs $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
@@ -32,7 +34,7 @@ bench_run = $(BENCH_DIR)/V$(BENCH_TOP) $(call bench_plusargs,$(1)) > $(BENCH_DIR
   grep '^FIGURE' $(BENCH_DIR)/$(1).log || true
 
 bench: $(BENCH_DIR)/V$(BENCH_TOP)
-	@status=0; $(foreach run,$(BENCH_RUNS),$(call bench_run,$(run));) exit $$status
+	@status=0; $(foreach run,$(BENCH_RUNS) $(BENCH_EXTRA_RUNS),$(call bench_run,$(run));) exit $$status
 
 bench-one: $(BENCH_DIR)/V$(BENCH_TOP)
 	@status=0; $(call bench_run,$(TEST)); exit $$status

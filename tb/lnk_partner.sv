@@ -77,6 +77,15 @@ module lnk_partner
   bit loop_flip_armed[4] = '{0, 0, 0, 0};
   int loop_flip_bit[4];
 
+  // Invalid headers on a transmit lane, in rounds: a round is a number of bad
+  // headers at a given block spacing, and rounds are parted by a number of
+  // good blocks.
+  int header_rounds[4] = '{0, 0, 0, 0};
+  int header_round_bad[4];
+  int header_spacing[4];
+  int header_pause[4];
+  int header_bad_sent[4] = '{0, 0, 0, 0};
+
   // observations
   int tx_carried[4] = '{0, 0, 0, 0};
   int tx_skips[4] = '{0, 0, 0, 0};
@@ -348,6 +357,8 @@ module lnk_partner
     bit sample_pending = 0;
     logic [30:0] prbs_state = 31'h7FFF_FFFF;
     bit loop_primed = 0;
+    int header_wait = 0;
+    int header_in_round = 0;
 
     always @(posedge tx_lane_clk[lane]) begin
       logic [66:0] entry;
@@ -407,6 +418,23 @@ module lnk_partner
             block[tx_inject_bit[lane] + 2] = ~block[tx_inject_bit[lane] + 2];
           tx_inject_armed[lane] = 0;
           tx_inject_time[lane] = $realtime;
+        end
+
+        if (header_rounds[lane] == 0) begin
+          header_wait = 0;
+          header_in_round = 0;
+        end else if (header_wait > 0) begin
+          header_wait--;
+        end else begin
+          block[1:0] = 2'b11;
+          header_bad_sent[lane]++;
+          header_in_round++;
+          header_wait = header_spacing[lane] - 1;
+          if (header_in_round == header_round_bad[lane]) begin
+            header_in_round = 0;
+            header_wait = header_pause[lane];
+            header_rounds[lane]--;
+          end
         end
 
         {scrambler, scrambled} = scramble64(scrambler, block[65:2]);

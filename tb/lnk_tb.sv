@@ -8,6 +8,7 @@ module lnk_tb;
   real tx_period = 2.56;
   real ring_period = 10.0;
   real rx_ppm[4] = '{0.0, 0.0, 0.0, 0.0};
+  real rx_phase_ns[4] = '{-1.0, -1.0, -1.0, -1.0};
   bit clocks_running = 0;
 
   logic core_clk = 1'b0;
@@ -31,7 +32,9 @@ module lnk_tb;
       real period;
       wait (clocks_running);
       period = tx_period * (1.0 + rx_ppm[lane] * 1.0e-6);
-      next_edge = $realtime + $urandom_range(2550) / 1000.0;
+      if (rx_phase_ns[lane] < 0.0)
+        rx_phase_ns[lane] = $urandom_range(2550) / 1000.0;
+      next_edge = $realtime + rx_phase_ns[lane];
       forever begin
         next_edge += period / 2.0;
         #(next_edge - $realtime) rx_clk[lane] = ~rx_clk[lane];
@@ -696,6 +699,65 @@ module lnk_tb;
     end
   endtask
 
+  task automatic send_bad_headers(int lane, int rounds, int bad, int spacing, int pause);
+    realtime start;
+    u_partner.header_round_bad[lane] = bad;
+    u_partner.header_spacing[lane] = spacing;
+    u_partner.header_pause[lane] = pause;
+    u_partner.header_rounds[lane] = rounds;
+    start = $realtime;
+    while (u_partner.header_rounds[lane] != 0) begin
+      #10;
+      if ($realtime - start > 20000.0)
+        abort($sformatf("bad headers on lane %0d not sent", lane));
+    end
+  endtask
+
+  // Lane 0 is left out of the mask, so its bad headers reach no frame and
+  // start no retrain, and only its lock counters show them.
+  task automatic check_lock_window();
+    logic [15:0] headers_before;
+    logic [15:0] losses_before;
+    logic [15:0] headers;
+    logic [15:0] losses;
+    logic [15:0] status;
+    retrain_by_ring(4'b1100);
+    wait_down("retrain");
+    wait_up("lane_allow 1100");
+    expect_width(4'b1100, "lane_allow 1100");
+    #2000;
+
+    // one bad header in each window keeps lock
+    ring_read(1, HEADER_ERROR_COUNT, headers_before);
+    ring_read(1, LOCK_LOSS_COUNT, losses_before);
+    send_bad_headers(0, 20, 1, 1, 70);
+    #3000;
+    ring_read(1, HEADER_ERROR_COUNT, headers);
+    ring_read(1, LOCK_LOSS_COUNT, losses);
+    if (16'(headers - headers_before) != 20 || losses != losses_before)
+      fail($sformatf("20 bad headers 71 blocks apart on lane 0: HEADER_ERROR_COUNT rose by %0d and LOCK_LOSS_COUNT by %0d, expected 20 and 0",
+                     16'(headers - headers_before), 16'(losses - losses_before)));
+
+    // One in four loses lock at the 16th of a window. The rounds of ten that
+    // follow let the lane lock again in a gap, and must not lose it after.
+    send_bad_headers(0, 1, 40, 4, 0);
+    send_bad_headers(0, 30, 10, 2, 100);
+    #3000;
+    losses_before = losses;
+    ring_read(1, LOCK_LOSS_COUNT, losses);
+    ring_read(1, LANE_STATUS, status);
+    if (16'(losses - losses_before) != 1)
+      fail($sformatf("lane 0 lost lock %0d times over one burst of one bad header in four and rounds of ten",
+                     16'(losses - losses_before)));
+    if (!status[0])
+      fail($sformatf("lane 0 has no lock after rounds of ten bad headers 100 blocks apart, LANE_STATUS %h", status));
+
+    retrain_by_ring(4'hF);
+    wait_down("retrain");
+    wait_up("lane_allow 1111");
+    expect_width(4'b1111, "lane_allow 1111");
+  endtask
+
   task automatic test_line_errors();
     int control_types[8] = '{TYPE_START, TYPE_TERMINATE, TYPE_ACK, TYPE_NAK, TYPE_CREDIT,
                              TYPE_FILL, TYPE_ALIGN, TYPE_TRAIN};
@@ -765,6 +827,7 @@ module lnk_tb;
     end
     traffic(0);
     check_credits("line errors");
+    check_lock_window();
   endtask
 
   task automatic test_retry();
@@ -1236,8 +1299,9 @@ module lnk_tb;
     #2000;
   endtask
 
-  // On an idle link every lane counts the SKIP blocks that the partner sends.
-  // Both reads lag the lane by about the same few ring cycles.
+  // Every lane counts the SKIP blocks that the partner sends. Both reads lag
+  // the lane by about the same few ring cycles, and the partner counts a
+  // block before its lane's skew delay.
   task automatic check_skip_counts();
     logic [15:0] first[4];
     logic [15:0] last;
@@ -1252,12 +1316,19 @@ module lnk_tb;
       ring_read(lane + 1, SKIP_COUNT, last);
       counted = int'(16'(last - first[lane]));
       sent[lane] = u_partner.tx_skips[lane] - sent[lane];
-      if (counted < sent[lane] - 16 || counted > sent[lane] + 16)
+      note($sformatf("lane %0d SKIP_COUNT rose by %0d, the partner sent %0d SKIP blocks", lane, counted, sent[lane]));
+      if (counted < sent[lane] - 16 - u_partner.skew_words[lane] ||
+          counted > sent[lane] + 16 + u_partner.skew_words[lane])
         fail($sformatf("lane %0d SKIP_COUNT rose by %0d while the partner sent %0d SKIP blocks", lane, counted, sent[lane]));
     end
   endtask
 
   localparam int RING_RETRAINS = 33;
+
+  // lane skew of (DESKEW_DEPTH - 3) words, from the interface specification,
+  // Deskew, and the skew that the design was measured to hold
+  localparam int MAX_SKEW_WORDS = 25;
+  localparam int HELD_SKEW_WORDS = 22;
 
   task automatic test_ring();
     logic [15:0] value;
@@ -1359,7 +1430,11 @@ module lnk_tb;
     end
     note($sformatf("lane skew of the ALIGN row %0.1f ns", latest - earliest));
     traffic(1);
-    #30000;
+    #4000;
+
+    // SKIP_COUNT under load, where most blocks are not SKIP
+    check_skip_counts();
+    #18000;
     traffic(0);
     wait_quiet("skew");
     if (u_partner.link_ups != ups || u_partner.retrains != 0)
@@ -1439,12 +1514,25 @@ module lnk_tb;
     u_partner.sb_receive = host_to_partner;
 
     case (test_name)
+      // Lane 0 lags lane 1 by 22 words, the most that lane 1's deskew buffer
+      // holds at this depth, so one more word of latency in lane 0 overflows
+      // it. The lanes run without drift, which would move blocks between the
+      // partner's lane FIFOs and blur the lag by several words.
       "skew": begin
-        rx_ppm = '{100.0, -100.0, 50.0, -50.0};
-        u_partner.skew_words = '{0, 22, 9, 15};
-        for (int lane = 0; lane < 4; lane++) u_partner.bit_offset[lane] = $urandom_range(65);
+        rx_phase_ns = '{2.2, 1.0, 1.0, 1.0};
+        u_partner.skew_words = '{HELD_SKEW_WORDS, 0, 9, 15};
+        for (int lane = 2; lane < 4; lane++) u_partner.bit_offset[lane] = $urandom_range(65);
       end
-      "ring": rx_ppm = '{60.0, 0.0, -60.0, 30.0};
+      // the specification's tolerance, in phase
+      "skew_limit": begin
+        rx_phase_ns = '{1.0, 1.0, 1.0, 1.0};
+        u_partner.skew_words = '{MAX_SKEW_WORDS, 0, 9, 15};
+      end
+      // lane 0 at offset 5 has the first bits of each block in the older word
+      "ring": begin
+        rx_ppm = '{60.0, 0.0, -60.0, 30.0};
+        u_partner.bit_offset = '{5, 17, 44, 65};
+      end
       "workload", "idle": rx_ppm = '{0.0, 0.0, 0.0, 0.0};
       default: begin
         for (int lane = 0; lane < 4; lane++) begin
@@ -1476,7 +1564,7 @@ module lnk_tb;
       "training": test_training();
       "resets": test_resets();
       "ring": test_ring();
-      "skew": test_skew();
+      "skew", "skew_limit": test_skew();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
