@@ -183,30 +183,52 @@ module lnk_tb;
     .out_valid (ring_out_valid)
   );
 
-  // transmit reset: every lane sends an unscrambled SKIP once the reset has acted
+  // Transmit reset: every lane sends an unscrambled SKIP once the reset has
+  // acted, and until the domain leaves reset at the second tx_clk edge after
+  // the rise, so the word sampled at the third edge is still a SKIP. A rise
+  // that meets an edge in the same step may take one edge more.
   bit tx_reset_synchronized = 0;
   bit tx_reset_acted = 0;
   int tx_reset_words = 0;
+  int tx_release_edges = 3;
+  realtime tx_rise_time = -1.0;
+  realtime tx_edge_time = -1.0;
 
   always @(negedge tx_rst_n)
     if ($realtime > 0)
       tx_reset_synchronized = 1;
 
+  always @(posedge tx_rst_n)
+    tx_rise_time = $realtime;
+
+  task automatic check_tx_skip(string when);
+    for (int lane = 0; lane < 4; lane++) begin
+      tx_reset_words++;
+      if (serdes_tx[lane] != skip_block())
+        fail($sformatf("serdes_tx%0d_data is %h %s, not an unscrambled SKIP", lane, serdes_tx[lane], when));
+    end
+  endtask
+
   always @(posedge tx_clk) begin
     if (!tx_rst_n) begin
       if (tx_reset_acted)
-        for (int lane = 0; lane < 4; lane++) begin
-          tx_reset_words++;
-          if (serdes_tx[lane] != skip_block())
-            fail($sformatf("serdes_tx%0d_data is %h while tx_rst_n is applied, not an unscrambled SKIP",
-                           lane, serdes_tx[lane]));
-        end
+        check_tx_skip("while tx_rst_n is applied");
       tx_reset_acted = tx_reset_synchronized;
       tx_reset_synchronized = 1;
+      tx_release_edges = 0;
     end else begin
       tx_reset_synchronized = 0;
-      tx_reset_acted = 0;
+      if (tx_release_edges < 3) begin
+        tx_release_edges++;
+        if (tx_release_edges == 1 && (tx_rise_time == $realtime || tx_rise_time - tx_edge_time < 0.001))
+          tx_release_edges = 2;
+        if (tx_reset_acted)
+          check_tx_skip($sformatf("at tx_clk edge %0d after tx_rst_n rose", tx_release_edges));
+      end else begin
+        tx_reset_acted = 0;
+      end
     end
+    tx_edge_time = $realtime;
   end
 
   // registers

@@ -18,7 +18,7 @@ module lnk_tb_axis_sink
   int beats_taken = 0;
   int frames_taken = 0;
   int frames_closed = 0;
-  int edges_after_reset = 2;
+  int edges_after_reset = 3;
   bit reset_synchronized = 0;
   bit reset_acted = 0;
   realtime last_beat_time;
@@ -44,7 +44,7 @@ module lnk_tb_axis_sink
       beats.delete();
       frame_vl = -1;
     end else begin
-      if (edges_after_reset < 2) begin
+      if (edges_after_reset < 3) begin
         edges_after_reset++;
         if (tvalid)
           fail($sformatf("m_axis_tvalid is high at core_clk edge %0d after the core reset rose", edges_after_reset));

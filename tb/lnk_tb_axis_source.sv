@@ -26,7 +26,7 @@ module lnk_tb_axis_source
   int beats_taken = 0;
   int frames_taken = 0;
   int frames_cut = 0;
-  int edges_after_reset = 2;
+  int edges_after_reset = 3;
   bit reset_synchronized = 0;
   bit reset_acted = 0;
   bit check_ready = 1;
@@ -73,8 +73,9 @@ module lnk_tb_axis_source
       end
       tvalid <= 1'b0;
     end else begin
-      // the design leaves reset at the second edge after the rise
-      if (edges_after_reset < 2) begin
+      // the design leaves reset at the second edge after the rise, so tready
+      // is still low when sampled at the third
+      if (edges_after_reset < 3) begin
         edges_after_reset++;
         if (check_ready && tready)
           fail($sformatf("s_axis_tready is high at core_clk edge %0d after the core reset rose", edges_after_reset));
