@@ -41,7 +41,13 @@ also hold until the domain serves its ports, so their samples at the first
 three edges after the reset rises must still show the reset state. The same
 rule now covers
 ``serdes_txN_data``, which must be the unscrambled SKIP block while
-``tx_rst_n`` is applied and up to the third tx_clk edge after it rises.
+``tx_rst_n`` is applied and up to the third tx_clk edge after it rises. The
+case ``tests/cases/tx_back_scrambled_reset.diff``, which resets the output to
+a scrambled SKIP, is caught by the resets run (``make bench-cases``).
+
+.. code-block:: text
+
+   ERROR      7.23 ns: serdes_tx0_data is 1efffc2000000007a while tx_rst_n is applied, not an unscrambled SKIP
 
 The ring run also failed once on RTL, with one looped PRBS31 bit error counted
 as two word errors. The partner's loop ran one word deep, so the 60 ppm drift

@@ -14,7 +14,7 @@ BENCH_FLAGS = --binary --timing -j $(BENCH_THREADS) --build-jobs $(BENCH_THREADS
   -Wno-ZERODLY -Wno-MULTIDRIVEN --top-module $(BENCH_TOP)
 
 # faults patched into a copy of the RTL, each with the run that must fail on it
-BENCH_CASES := ring_stage_no_discard:resets
+BENCH_CASES := ring_stage_no_discard:resets tx_back_scrambled_reset:resets
 
 .PHONY: bench bench-one bench-build bench-cases
 
