@@ -8,6 +8,7 @@ module lnk_tb;
   real tx_period = 2.56;
   real ring_period = 10.0;
   real rx_ppm[4] = '{0.0, 0.0, 0.0, 0.0};
+  real rx_phase_ns[4] = '{-1.0, -1.0, -1.0, -1.0};
   bit clocks_running = 0;
 
   logic core_clk = 1'b0;
@@ -31,7 +32,9 @@ module lnk_tb;
       real period;
       wait (clocks_running);
       period = tx_period * (1.0 + rx_ppm[lane] * 1.0e-6);
-      next_edge = $realtime + $urandom_range(2550) / 1000.0;
+      if (rx_phase_ns[lane] < 0.0)
+        rx_phase_ns[lane] = $urandom_range(2550) / 1000.0;
+      next_edge = $realtime + rx_phase_ns[lane];
       forever begin
         next_edge += period / 2.0;
         #(next_edge - $realtime) rx_clk[lane] = ~rx_clk[lane];
@@ -173,11 +176,60 @@ module lnk_tb;
 
   lnk_tb_ring_master u_ring (
     .clk       (ring_clk),
+    .rst_n     (ring_rst_n),
     .in_data   (ring_in_data),
     .in_valid  (ring_in_valid),
     .out_data  (ring_out_data),
     .out_valid (ring_out_valid)
   );
+
+  // Transmit reset: every lane sends an unscrambled SKIP once the reset has
+  // acted, and until the domain leaves reset at the second tx_clk edge after
+  // the rise, so the word sampled at the third edge is still a SKIP. A rise
+  // that meets an edge in the same step may take one edge more.
+  bit tx_reset_synchronized = 0;
+  bit tx_reset_acted = 0;
+  int tx_reset_words = 0;
+  int tx_release_edges = 3;
+  realtime tx_rise_time = -1.0;
+  realtime tx_edge_time = -1.0;
+
+  always @(negedge tx_rst_n)
+    if ($realtime > 0)
+      tx_reset_synchronized = 1;
+
+  always @(posedge tx_rst_n)
+    tx_rise_time = $realtime;
+
+  task automatic check_tx_skip(string when);
+    for (int lane = 0; lane < 4; lane++) begin
+      tx_reset_words++;
+      if (serdes_tx[lane] != skip_block())
+        fail($sformatf("serdes_tx%0d_data is %h %s, not an unscrambled SKIP", lane, serdes_tx[lane], when));
+    end
+  endtask
+
+  always @(posedge tx_clk) begin
+    if (!tx_rst_n) begin
+      if (tx_reset_acted)
+        check_tx_skip("while tx_rst_n is applied");
+      tx_reset_acted = tx_reset_synchronized;
+      tx_reset_synchronized = 1;
+      tx_release_edges = 0;
+    end else begin
+      tx_reset_synchronized = 0;
+      if (tx_release_edges < 3) begin
+        tx_release_edges++;
+        if (tx_release_edges == 1 && (tx_rise_time == $realtime || tx_rise_time - tx_edge_time < 0.001))
+          tx_release_edges = 2;
+        if (tx_reset_acted)
+          check_tx_skip($sformatf("at tx_clk edge %0d after tx_rst_n rose", tx_release_edges));
+      end else begin
+        tx_reset_acted = 0;
+      end
+    end
+    tx_edge_time = $realtime;
+  end
 
   // registers
   localparam logic [11:0] LINK_STATUS = 12'h000;
@@ -669,6 +721,65 @@ module lnk_tb;
     end
   endtask
 
+  task automatic send_bad_headers(int lane, int rounds, int bad, int spacing, int pause);
+    realtime start;
+    u_partner.header_round_bad[lane] = bad;
+    u_partner.header_spacing[lane] = spacing;
+    u_partner.header_pause[lane] = pause;
+    u_partner.header_rounds[lane] = rounds;
+    start = $realtime;
+    while (u_partner.header_rounds[lane] != 0) begin
+      #10;
+      if ($realtime - start > 20000.0)
+        abort($sformatf("bad headers on lane %0d not sent", lane));
+    end
+  endtask
+
+  // Lane 0 is left out of the mask, so its bad headers reach no frame and
+  // start no retrain, and only its lock counters show them.
+  task automatic check_lock_window();
+    logic [15:0] headers_before;
+    logic [15:0] losses_before;
+    logic [15:0] headers;
+    logic [15:0] losses;
+    logic [15:0] status;
+    retrain_by_ring(4'b1100);
+    wait_down("retrain");
+    wait_up("lane_allow 1100");
+    expect_width(4'b1100, "lane_allow 1100");
+    #2000;
+
+    // one bad header in each window keeps lock
+    ring_read(1, HEADER_ERROR_COUNT, headers_before);
+    ring_read(1, LOCK_LOSS_COUNT, losses_before);
+    send_bad_headers(0, 20, 1, 1, 70);
+    #3000;
+    ring_read(1, HEADER_ERROR_COUNT, headers);
+    ring_read(1, LOCK_LOSS_COUNT, losses);
+    if (16'(headers - headers_before) != 20 || losses != losses_before)
+      fail($sformatf("20 bad headers 71 blocks apart on lane 0: HEADER_ERROR_COUNT rose by %0d and LOCK_LOSS_COUNT by %0d, expected 20 and 0",
+                     16'(headers - headers_before), 16'(losses - losses_before)));
+
+    // One in four loses lock at the 16th of a window. The rounds of ten that
+    // follow let the lane lock again in a gap, and must not lose it after.
+    send_bad_headers(0, 1, 40, 4, 0);
+    send_bad_headers(0, 30, 10, 2, 100);
+    #3000;
+    losses_before = losses;
+    ring_read(1, LOCK_LOSS_COUNT, losses);
+    ring_read(1, LANE_STATUS, status);
+    if (16'(losses - losses_before) != 1)
+      fail($sformatf("lane 0 lost lock %0d times over one burst of one bad header in four and rounds of ten",
+                     16'(losses - losses_before)));
+    if (!status[0])
+      fail($sformatf("lane 0 has no lock after rounds of ten bad headers 100 blocks apart, LANE_STATUS %h", status));
+
+    retrain_by_ring(4'hF);
+    wait_down("retrain");
+    wait_up("lane_allow 1111");
+    expect_width(4'b1111, "lane_allow 1111");
+  endtask
+
   task automatic test_line_errors();
     int control_types[8] = '{TYPE_START, TYPE_TERMINATE, TYPE_ACK, TYPE_NAK, TYPE_CREDIT,
                              TYPE_FILL, TYPE_ALIGN, TYPE_TRAIN};
@@ -738,6 +849,7 @@ module lnk_tb;
     end
     traffic(0);
     check_credits("line errors");
+    check_lock_window();
   endtask
 
   task automatic test_retry();
@@ -1164,6 +1276,8 @@ module lnk_tb;
     end
     traffic(0);
     check_credits("resets");
+    if (tx_reset_words == 0)
+      fail("serdes_txN_data was never checked during a transmit reset");
   endtask
 
   // Each lane sends PRBS31, which the partner checks and loops back to the
@@ -1207,8 +1321,9 @@ module lnk_tb;
     #2000;
   endtask
 
-  // On an idle link every lane counts the SKIP blocks that the partner sends.
-  // Both reads lag the lane by about the same few ring cycles.
+  // Every lane counts the SKIP blocks that the partner sends. Both reads lag
+  // the lane by about the same few ring cycles, and the partner counts a
+  // block before its lane's skew delay.
   task automatic check_skip_counts();
     logic [15:0] first[4];
     logic [15:0] last;
@@ -1223,12 +1338,19 @@ module lnk_tb;
       ring_read(lane + 1, SKIP_COUNT, last);
       counted = int'(16'(last - first[lane]));
       sent[lane] = u_partner.tx_skips[lane] - sent[lane];
-      if (counted < sent[lane] - 16 || counted > sent[lane] + 16)
+      note($sformatf("lane %0d SKIP_COUNT rose by %0d, the partner sent %0d SKIP blocks", lane, counted, sent[lane]));
+      if (counted < sent[lane] - 16 - u_partner.skew_words[lane] ||
+          counted > sent[lane] + 16 + u_partner.skew_words[lane])
         fail($sformatf("lane %0d SKIP_COUNT rose by %0d while the partner sent %0d SKIP blocks", lane, counted, sent[lane]));
     end
   endtask
 
   localparam int RING_RETRAINS = 33;
+
+  // lane skew of (DESKEW_DEPTH - 3) words, from the interface specification,
+  // Deskew, and the skew that the design was measured to hold
+  localparam int MAX_SKEW_WORDS = 25;
+  localparam int HELD_SKEW_WORDS = 22;
 
   task automatic test_ring();
     logic [15:0] value;
@@ -1330,7 +1452,11 @@ module lnk_tb;
     end
     note($sformatf("lane skew of the ALIGN row %0.1f ns", latest - earliest));
     traffic(1);
-    #30000;
+    #4000;
+
+    // SKIP_COUNT under load, where most blocks are not SKIP
+    check_skip_counts();
+    #18000;
     traffic(0);
     wait_quiet("skew");
     if (u_partner.link_ups != ups || u_partner.retrains != 0)
@@ -1410,12 +1536,25 @@ module lnk_tb;
     u_partner.sb_receive = host_to_partner;
 
     case (test_name)
+      // Lane 0 lags lane 1 by 22 words, the most that lane 1's deskew buffer
+      // holds at this depth, so one more word of latency in lane 0 overflows
+      // it. The lanes run without drift, which would move blocks between the
+      // partner's lane FIFOs and blur the lag by several words.
       "skew": begin
-        rx_ppm = '{100.0, -100.0, 50.0, -50.0};
-        u_partner.skew_words = '{0, 22, 9, 15};
-        for (int lane = 0; lane < 4; lane++) u_partner.bit_offset[lane] = $urandom_range(65);
+        rx_phase_ns = '{2.2, 1.0, 1.0, 1.0};
+        u_partner.skew_words = '{HELD_SKEW_WORDS, 0, 9, 15};
+        for (int lane = 2; lane < 4; lane++) u_partner.bit_offset[lane] = $urandom_range(65);
       end
-      "ring": rx_ppm = '{60.0, 0.0, -60.0, 30.0};
+      // the specification's tolerance, in phase
+      "skew_limit": begin
+        rx_phase_ns = '{1.0, 1.0, 1.0, 1.0};
+        u_partner.skew_words = '{MAX_SKEW_WORDS, 0, 9, 15};
+      end
+      // lane 0 at offset 5 has the first bits of each block in the older word
+      "ring": begin
+        rx_ppm = '{60.0, 0.0, -60.0, 30.0};
+        u_partner.bit_offset = '{5, 17, 44, 65};
+      end
       "workload", "idle": rx_ppm = '{0.0, 0.0, 0.0, 0.0};
       default: begin
         for (int lane = 0; lane < 4; lane++) begin
@@ -1447,14 +1586,17 @@ module lnk_tb;
       "training": test_training();
       "resets": test_resets();
       "ring": test_ring();
-      "skew": test_skew();
+      "skew", "skew_limit": test_skew();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
     $display("FIGURE cycles %0d", core_cycle_count);
-    note($sformatf("%0d frames to the host, %0d to the partner, %0d closed as failed, %0d lost and %0d repeated around resets",
+    if (partner_to_host.unretried() != 0)
+      fail($sformatf("%0d frames closed as failed were never delivered again", partner_to_host.unretried()));
+    note($sformatf("%0d frames to the host, %0d to the partner, %0d closed as failed and %0d of them delivered again, %0d lost and %0d repeated around resets",
                    partner_to_host.good_frames, host_to_partner.good_frames, partner_to_host.closed_frames,
+                   partner_to_host.retried_frames,
                    partner_to_host.lost_frames + host_to_partner.lost_frames,
                    partner_to_host.repeated_frames + host_to_partner.repeated_frames));
     if (partner_to_host.good_frames == 0 || host_to_partner.good_frames == 0)

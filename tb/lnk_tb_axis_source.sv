@@ -26,8 +26,9 @@ module lnk_tb_axis_source
   int beats_taken = 0;
   int frames_taken = 0;
   int frames_cut = 0;
-  int reset_cycles = 0;
-  int edges_after_reset = 2;
+  int edges_after_reset = 3;
+  bit reset_synchronized = 0;
+  bit reset_acted = 0;
   bit check_ready = 1;
 
   initial begin
@@ -50,15 +51,20 @@ module lnk_tb_axis_source
     return frame_queue.size();
   endfunction
 
+  // the reset has acted from the first edge at which its synchronizer was clear
+  always @(negedge rst_n)
+    if ($realtime > 0)
+      reset_synchronized = 1;
+
   always @(posedge clk) begin
     host_frame frame;
     bit present;
 
     if (!rst_n) begin
-      // the first edge under reset still sees the tready of the cycle before
-      if (reset_cycles >= 1 && check_ready && tready)
+      if (reset_acted && check_ready && tready)
         fail("s_axis_tready is high while the core reset is applied");
-      reset_cycles++;
+      reset_acted = reset_synchronized;
+      reset_synchronized = 1;
       edges_after_reset = 0;
       if (beat_index != 0) begin
         void'(frame_queue.pop_front());
@@ -67,13 +73,15 @@ module lnk_tb_axis_source
       end
       tvalid <= 1'b0;
     end else begin
-      // the design leaves reset at the second edge after the rise
-      if (edges_after_reset < 2) begin
+      // the design leaves reset at the second edge after the rise, so tready
+      // is still low when sampled at the third
+      if (edges_after_reset < 3) begin
         edges_after_reset++;
         if (check_ready && tready)
           fail($sformatf("s_axis_tready is high at core_clk edge %0d after the core reset rose", edges_after_reset));
       end
-      reset_cycles = 0;
+      reset_synchronized = 0;
+      reset_acted = 0;
       present = tvalid;
       if (tvalid && tready) begin
         frame = frame_queue[0];
