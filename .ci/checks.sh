@@ -35,6 +35,10 @@ signoff_step() {
 signoff_step lane-function signoff/lnk_lane.toml --only lock,design,bench
 signoff_step top-function signoff/lnk_top.toml --only lock,design,bench
 
+# mutants of both levels, on more cores since each repeats the bench many times
+step lane-mutants signoff run signoff/lnk_lane.toml --only mutants --out build/ci/lane-mutants -j 8
+step top-mutants signoff run signoff/lnk_top.toml --only mutants --out build/ci/top-mutants -j 8
+
 # the partition through global placement, with its constraint, macro and supply checks
 step lane-place make ci-place
 step lane-place-faults make ci-place-faults
