@@ -134,7 +134,9 @@ testbench's runs and the run records, and no result is claimed here.
        rather than 61 ns.
      - minor
      - The tolerance is stated as (DESKEW_DEPTH - 3) x 2.56 ns.
-     - ``+test=skew``
+     - ``+test=skew`` at 22 words passes. The run ``skew_limit`` of
+       ``make bench`` at the stated 25 words fails, since the design holds 22
+       (open).
    * - R13
      - The partitions stand on the south edge and own M1 to M6, and the top's
        M7 runs vertically, so no route reaches a tx_clk pin on their south
