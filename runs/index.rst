@@ -23,4 +23,8 @@ Date        Level     Stage reached           WNS (ps)      TNS (ps)      Hold (
                                                                                                       macros
 2026-12-25  lnk_top   detailed placement      -85.5 core    -24,549       -303 (est.)  \-        \-   54,991 with   2026-12-25-lnk_top-place-3.rst
                                                                                                       macros
+2026-12-25  lnk_top   detailed placement      -70.2 core    -25,625       -294 (est.)  \-        \-   55,093 with   2026-12-25-lnk_top-route.rst
+                                                                                                      macros
+2026-12-25  lnk_top   global route            -164.3 core   -165,560      -51.8        0         \-   56,526 with   2026-12-25-lnk_top-route.rst
+                                                                                                      macros
 ==========  ========  ======================  ============  ============  ===========  ========  ===  ============  ===================================
