@@ -52,3 +52,31 @@ derived from the first scan netlist at 60%, and the clock trees, port buffers
 and hold buffers added 7% of cell area since. The outline is to be derived
 again at RTL freeze. Not run on this layout: the project's own checks, which
 need the top's final views as well.
+
+Sign-off after the bench fixes
+------------------------------
+
+With the bench of commit 35f1838 the same layout was signed off again
+(``signoff run signoff/lnk_lane.toml --record``, 38 minutes on three cores):
+
+.. code-block:: text
+
+   PASS  bench        12 of 12 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  gatesim      12 of 12 items passed
+   PASS  drc          3 of 3 items passed
+   OPEN  mutants      1 of 2 items passed
+           fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent)
+   SIGNOFF OPEN lnk_lane (not signed off): 25 passed; open: mutants
+
+Coverage reached 100% of lines and of branches, and 19 of 20 control mutants
+were caught. The only open item is the all-modules mutant draw, whose
+survivors change only what the top never shows, and stands in
+signoff/pending. Slack at each mode and corner, in ns:
+
+========  ==============  ==============  ==============
+Mode      SS setup, hold  TT setup, hold  FF setup, hold
+========  ==============  ==============  ==============
+func      +0.076, +0.039  +0.168, +0.023  +0.194, +0.012
+shift     +0.118, +0.036  +0.168, +0.017  +0.194, +0.006
+========  ==============  ==============  ==============
