@@ -59,11 +59,62 @@ Routing
 Global routing had no overflow (15% of the tracks used in all). Detailed
 routing was started at -164 ps, against the rule of starting it only near
 timing closure, because a first GDS of the top was wanted for sign-off. Its
-first passes left 25,187, 3,456 and about 2,000 violations, taking about
-50, 60 and 40 minutes beside the partition's runs.
+passes left 25,187, 3,456, about 2,000 and about 530 violations and reached
+none after about 2 hours 45 minutes on eight threads, beside the partition's
+runs. Fill, extraction and the GDS followed (``runs/lnk_top_routed.png``).
 
-Not run: the top's fill, extraction and GDS, its sign-off and the project's
-own checks on it, unless a later record says so. The first attempt at this
-stage stopped at the end of its clock tree step on a report command
-(``invalid command name "_count"`` in ``report_check_types``) and lost its
-database; the command was taken out of the stage and the stage run again.
+.. code-block:: text
+
+   final: setup by clock
+   core_clk         -192.8    -205311.8     2817
+   ring_clk          669.9          0.0        0
+   rx_clk0           761.0          0.0        0
+   tx_clk            947.2          0.0        0
+   worst slack min -32.60
+   write_gds: build/lnk_top/final.gds with 250 cells, 0 errors
+
+The project's own checks
+------------------------
+
+The physical checks ran on the top's final views with the partition's final
+views of its second pass (``make flat-timing clock-report clock-slew
+gated-share slvt-share floorplan-figures``). The partition netlist inside
+the top is therefore newer than the views the top was routed with, which
+matters for the paths across its pins only.
+
+.. code-block:: text
+
+   FAIL  setup func/slow core_clk: WNS -192.8 ps, TNS -171010.7 ps, 2846 of 31008 endpoints negative
+   FAIL  hold func/fast core_clk: WNS -83.2 ps, TNS -3343.3 ps, 249 of 30667 endpoints negative
+   FAIL  core_clk every sink (14081 sinks): insertion slow 783.8, fast 494.6 ps (limit 600)
+   FAIL  core_clk every sink (14081 sinks): skew slow 426.0, fast 286.7 ps (limit 100)
+   FAIL  gate_txrp clock pin from the root: slow 330.0, fast 193.3 ps (limit 150)
+   pass  rx_clk0 every sink (2260 sinks): insertion slow 157.4, fast 96.6 ps (limit 350)
+   pass  tx_clk every sink (704 sinks): insertion slow 178.0, fast 105.9 ps (limit 600)
+   pass  ring_clk every sink (814 sinks): insertion slow 346.5, fast 223.4 ps (limit 600)
+   pass  core_clk flops behind a regional gate: 13881 of 14063, 98.7% (limit at least 95%)
+   pass  SLVT share, top and 4 partitions: 2561 of 163811, 1.56% (limit at most 25%)
+   FAIL  partition utilization: 2845.9 um2 of cells in 4347.5 um2, 65.5% (target 60%)
+   FAIL  channel u_lane2 to u_lane3: 12.066 um (limit 12 um)
+
+======================================  ==============  ===============
+core_clk region (slow corner)           Insertion (ps)  Skew (ps)
+======================================  ==============  ===============
+u_lane0 to u_lane3, behind their gates  373 to 492      15 each
+gate_vlbuf                              757             122
+gate_txrp                               784             162
+ungated                                 718             73
+======================================  ==============  ===============
+
+The regional gates' clock pins arrive 104 to 330 ps after the root, as the
+tree builder buffered its tree of the six gates, and the leaves behind them
+take another 420 to 450 ps. Every rx, tx and ring clock meets its limits. The
+channel of 12.066 um comes from the placement made before the lane pitch was
+put on the 0.864 um grid. The third placement's script spaces them 11.39 um
+apart, which no check has measured yet. No
+clock-path slew limit is set in the SDC, so the slew check measured nothing.
+
+Not run on this layout: the top's full sign-off (only the placement and
+structure checks finished before the session's end, and passed), the scan
+shift of the top's chains and the idle power ratio on the routed top.
+

@@ -27,4 +27,6 @@ Date        Level     Stage reached           WNS (ps)      TNS (ps)      Hold (
                                                                                                       macros
 2026-12-25  lnk_top   global route            -164.3 core   -165,560      -51.8        0         \-   56,526 with   2026-12-25-lnk_top-route.rst
                                                                                                       macros
+2026-12-25  lnk_top   routed, own checks      -192.8 core   -171,011      -83.2        0         0    56,526 with   2026-12-25-lnk_top-route.rst
+                                                                                                      macros
 ==========  ========  ======================  ============  ============  ===========  ========  ===  ============  ===================================
