@@ -114,7 +114,19 @@ put on the 0.864 um grid. The third placement's script spaces them 11.39 um
 apart, which no check has measured yet. No
 clock-path slew limit is set in the SDC, so the slew check measured nothing.
 
-Not run on this layout: the top's full sign-off (only the placement and
-structure checks finished before the session's end, and passed), the scan
-shift of the top's chains and the idle power ratio on the routed top.
+The idle power check (``make power-checks``) ran on the routed top and the
+partition's second pass at the typical corner with extracted parasitics and
+the current bench's activity, mapped onto this older netlist by register name
+(99.9% of core_clk flops annotated). It is an estimate.
+
+.. code-block:: text
+
+   core_clk power, mW              tree     flops     logic     total
+   full x4 load                 21.5652   21.0320   21.4445   64.0418
+   idle at x4                    0.7512    0.3188    0.3439    1.4139
+   idle-ratio: 2.21 % of full x4 load (limit <= 20 %) ok
+
+Not run on this layout: the top's full sign-off (of a run of its layout and
+timing checks, placement, structure and grid finished and passed before the
+session's end) and the scan shift of the top's chains.
 
