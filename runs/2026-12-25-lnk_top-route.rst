@@ -126,7 +126,30 @@ the current bench's activity, mapped onto this older netlist by register name
    idle at x4                    0.7512    0.3188    0.3439    1.4139
    idle-ratio: 2.21 % of full x4 load (limit <= 20 %) ok
 
-Not run on this layout: the top's full sign-off (of a run of its layout and
-timing checks, placement, structure and grid finished and passed before the
-session's end) and the scan shift of the top's chains.
+Sign-off
+--------
+
+The top's full sign-off was not run. Two partial runs of its layout and
+timing checks (``signoff run signoff/lnk_top.toml --only ...``, each with its
+own ``--out``) finished these before the landing:
+
+.. code-block:: text
+
+   PASS  structure    6 of 6 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  corners      11 of 11 items passed
+   FAIL  electrical   slew/func/SS: 29 pins over; worst u_rx.gen_vl[6].select_a$_SDFF_PN0_/D 0.4001 ns (at most 0.32)
+                      port_buffers: 312 ports meet logic with no buffer or pad between
+   FAIL  slack        setup/func/SS: -0.19281 ns, tx_write[0]$_SDFF_PN0_/QN to u_tx.u_restripe.left[4][46]$_SDFFE_PN0P_/D; 2817 of 25885 endpoints miss
+                      hold/func/SS: -0.025445 ns, u_lane0/rx_head_block[46] to u_rx.u_restripe.entry_block[2][46]$_SDFFE_PN0P_/D
+
+The port buffers are missing because this placement was made before global
+placement gained ``buffer_ports``; the third placement has them. The slew
+misses lie on long nets of the VL buffer region. Not run on this layout: the
+rest of the sign-off (routing, macros, levels, clocks, sdc, constrained and
+exceptions had not finished, and bench, coverage, mutants, gate-level runs,
+equivalence, rtl, crossings, power, IR, DRC and LVS were not started) and the
+scan shift of the top's chains.
 
