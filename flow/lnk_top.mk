@@ -1,15 +1,16 @@
 lnk_top_TOP := lnk_top
 lnk_top_RTL := $(filter-out rtl/lnk_lane%.v,$(wildcard rtl/*.v))
 lnk_top_BLACKBOX := rtl/lnk_lane.v
-# the partition's views from its detailed placement serve up to the top's
-# placement, so the top can start before the partition is routed; the clock
-# tree and everything after it use the views of the routed partition
-lnk_top_MACRO_LEFS := $(SRAM_LEF) build/lnk_lane/place_views/lnk_lane.lef
-lnk_top_MACRO_LIBS_SLOW := $(SRAM_LIB) build/lnk_lane/place_views/lnk_lane_slow.lib
-lnk_top_MACRO_LIBS_FAST := $(SRAM_LIB) build/lnk_lane/place_views/lnk_lane_fast.lib
-lnk_top_FINAL_MACRO_LEFS := $(SRAM_LEF) build/lnk_lane/lnk_lane.lef
-lnk_top_FINAL_MACRO_LIBS_SLOW := $(SRAM_LIB) build/lnk_lane/lnk_lane_slow.lib
-lnk_top_FINAL_MACRO_LIBS_FAST := $(SRAM_LIB) build/lnk_lane/lnk_lane_fast.lib
+# the partition's views of its routed pass, with its built clock trees, serve
+# every stage of the top; views written before the partition's clock tree
+# time its core_clk as one unbuffered net and overstate every path across its
+# pins by about 240 ps (runs: lnk_top third placement)
+lnk_top_MACRO_LEFS := $(SRAM_LEF) build/lnk_lane/lnk_lane.lef
+lnk_top_MACRO_LIBS_SLOW := $(SRAM_LIB) build/lnk_lane/lnk_lane_slow.lib
+lnk_top_MACRO_LIBS_FAST := $(SRAM_LIB) build/lnk_lane/lnk_lane_fast.lib
+lnk_top_FINAL_MACRO_LEFS := $(lnk_top_MACRO_LEFS)
+lnk_top_FINAL_MACRO_LIBS_SLOW := $(lnk_top_MACRO_LIBS_SLOW)
+lnk_top_FINAL_MACRO_LIBS_FAST := $(lnk_top_MACRO_LIBS_FAST)
 
 # synthesis
 lnk_top_CLOCK_PERIOD := 941

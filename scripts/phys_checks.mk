@@ -134,10 +134,10 @@ $(phys_placed)/lnk_lane.v: build/lnk_lane/7_detail_place.odb scripts/placed_view
 	@LEVEL=lnk_lane ODB=$< OUT_DIR=$(@D) THREADS=$(PHYS_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) LIBS='$(LIB_SLOW)' \
 	  $(OPENROAD) scripts/placed_views.tcl > $(@D)/lnk_lane.log 2>&1
 
-$(phys_placed)/lnk_top.v: build/lnk_top/7_detail_place.odb build/lnk_lane/place_views/lnk_lane_slow.lib scripts/placed_views.tcl
+$(phys_placed)/lnk_top.v: build/lnk_top/7_detail_place.odb build/lnk_lane/lnk_lane_slow.lib scripts/placed_views.tcl
 	@mkdir -p $(@D)
 	@LEVEL=lnk_top ODB=$< OUT_DIR=$(@D) THREADS=$(PHYS_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  LIBS='$(LIB_SLOW) $(SRAM_LIB) build/lnk_lane/place_views/lnk_lane_slow.lib' \
+	  LIBS='$(LIB_SLOW) $(SRAM_LIB) build/lnk_lane/lnk_lane_slow.lib' \
 	  $(OPENROAD) scripts/placed_views.tcl > $(@D)/lnk_top.log 2>&1
 
 $(phys_placed)/%_slow.spef $(phys_placed)/%_fast.spef: $(phys_placed)/%.v ;
