@@ -163,7 +163,7 @@ run_late_stage = @mkdir -p build/$*/logs build/$*/reports; \
 
 late_settings = $($*_THREADS) $(DONT_USE) $($*_REPAIR_ARGS) $($*_CTS_ARGS) $($*_HOLD_MARGIN) $($*_TOP_LAYER)
 
-build/%/cts.stamp: build/%/7_detail_place.odb flow/cts.tcl flow/common.tcl $$(wildcard flow/$$*.trunk.tcl) \
+build/%/cts.stamp: build/%/7_detail_place.odb flow/cts.tcl flow/common.tcl $$(wildcard flow/$$*.trunk.tcl flow/$$*.balance.tcl) \
     $$($$*_SDC_FILES) $$(call late_inputs,$$*) FORCE
 	$(call stamp,$(late_settings))
 

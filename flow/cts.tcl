@@ -7,15 +7,23 @@ if {[file exists flow/$level.trunk.tcl]} {
   source flow/$level.trunk.tcl
 }
 
+# a trunk that names its nets gets a tree for each of them alone
+set tree_nets {}
+if {[info exists cts_nets]} {
+  set tree_nets [list -clk_nets $cts_nets]
+}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -balance_levels {*}$::env(CTS_ARGS)
+  -sink_clustering_enable -balance_levels {*}$tree_nets {*}$::env(CTS_ARGS)
 if {[info procs after_clock_tree] ne ""} {
   after_clock_tree
 }
 repair_clock_nets
 set_placement_padding -global -left 1 -right 1
 detailed_placement
+if {[info procs balance_clock_tree] ne ""} {
+  balance_clock_tree
+}
 
 # port budgets follow the built tree
 set ::clock_tree_built 1

@@ -64,9 +64,38 @@ foreach gate $gates {
 puts "trunk: [llength $moved] cells moved to the gate cluster at x [expr {$root_x / 1000.0}] um"
 detailed_placement
 
+# the ungated flops, the enable flops among them, hang on a buffer of their
+# own beside the gates, so that the root net carries only the cluster and
+# every net below it gets a tree of its own
+set ungated_root [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] core_clk_ungated_root]
+$ungated_root setLocation [expr {$root_x - $root_x % $site_width}] [expr {$cluster_y - 4 * $row_height}]
+$ungated_root setPlacementStatus PLACED
+set root_net [[$block findBTerm core_clk] getNet]
+set ungated_net [odb::dbNet_create $block core_clk_ungated]
+$ungated_net setSigType CLOCK
+set moved_sinks 0
+foreach sink [$root_net getITerms] {
+  if {[string match ICG* [[[$sink getInst] getMaster] getName]]} {
+    continue
+  }
+  $sink disconnect
+  $sink connect $ungated_net
+  incr moved_sinks
+}
+[$ungated_root findITerm A] connect $root_net
+[$ungated_root findITerm Y] connect $ungated_net
+puts "trunk: $moved_sinks ungated core_clk sinks on core_clk_ungated"
+detailed_placement
+
+set region_roots {core_clk_ungated}
+foreach gate $gates {
+  lappend region_roots $gate.gated_clk
+}
+set cts_nets [concat $region_roots rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk ring_clk]
+
 # the tree builder would put the SRAMs on a macro tree of their own, clocked
 # well ahead of the flops around them, so their clock pins are taken off the
-# nets here and hung on the nearest leaf of their region's tree afterwards
+# nets here and get buffers of their own inside their region's tree after it
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
@@ -78,44 +107,4 @@ foreach inst [$block getInsts] {
 }
 puts "trunk: [dict size $sram_clocks] SRAM clock pins held back from the tree"
 
-proc after_clock_tree {} {
-  global sram_clocks
-  set block [ord::get_db_block]
-  foreach name [dict keys $sram_clocks] {
-    set root [dict get $sram_clocks $name]
-    set inst [$block findInst $name]
-    set pin [$inst findITerm clk]
-    lassign [$pin getAvgXY] found x y
-    set best NULL
-    set best_distance 1e12
-    foreach net [$block getNets] {
-      if {![string match "clknet_leaf_*_$root" [$net getName]]} {
-        continue
-      }
-      # a leaf drives flops, not further buffers
-      set leaf 1
-      set driver NULL
-      foreach load [$net getITerms] {
-        if {[$load isOutputSignal]} {
-          set driver $load
-        } elseif {[string match BUF* [[[$load getInst] getMaster] getName]]} {
-          set leaf 0
-        }
-      }
-      if {!$leaf || $driver eq "NULL"} {
-        continue
-      }
-      lassign [$driver getAvgXY] found driver_x driver_y
-      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-      if {$distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
-    }
-    if {$best eq "NULL"} {
-      utl::error FLW 111 "no leaf of the $root tree for $name"
-    }
-    $pin connect $best
-    puts [format "trunk: %s on %s, %.1f um from its buffer" $name [$best getName] [expr {$best_distance / 1000.0}]]
-  }
-}
+source flow/lnk_top.balance.tcl
