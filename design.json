@@ -122,6 +122,7 @@
       "tb/lnk_tb_axis_source.sv",
       "tb/lnk_tb_axis_sink.sv",
       "tb/lnk_tb_ring_master.sv",
+      "tb/lnk_tb_lane.sv",
       "tb/lnk_tb.sv"
     ],
     "inc": [],

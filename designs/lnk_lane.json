@@ -95,6 +95,7 @@
       "tb/lnk_tb_axis_source.sv",
       "tb/lnk_tb_axis_sink.sv",
       "tb/lnk_tb_ring_master.sv",
+      "tb/lnk_tb_lane.sv",
       "tb/lnk_tb.sv"
     ],
     "inc": [],
@@ -107,7 +108,10 @@
       "+test=resets",
       "+test=line_errors",
       "+test=skew",
-      "+test=width_change"
+      "+test=width_change",
+      "+test=lane_lock",
+      "+test=lane_receive",
+      "+test=lane_transmit"
     ],
     "timescale": "1ns/1ps"
   },

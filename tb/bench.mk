@@ -1,20 +1,24 @@
 BENCH_DIR := build/bench
 BENCH_TOP := lnk_tb
 BENCH_SOURCES := tb/lnk_tb_pkg.sv tb/lnk_partner.sv tb/lnk_tb_axis_source.sv tb/lnk_tb_axis_sink.sv \
-  tb/lnk_tb_ring_master.sv tb/lnk_tb.sv
+  tb/lnk_tb_ring_master.sv tb/lnk_tb_lane.sv tb/lnk_tb.sv
 BENCH_MODELS := $(wildcard tb/models/*.v)
 BENCH_RTL := $(wildcard rtl/*.v)
 BENCH_PERIOD_NS := 0.941
 BENCH_RUNS := workload idle width_change line_errors retry credits wake training resets ring skew random
-# runs beyond the twelve that the sign-off command repeats
+# runs beyond the twelve that the sign-off command repeats for the top
 BENCH_EXTRA_RUNS := skew_limit
+# runs of the lane on its own, which the partition's sign-off adds to six of the top's
+BENCH_LANE_RUNS := lane_lock lane_receive lane_transmit
 BENCH_THREADS ?= 4
 VERILATOR ?= verilator
 BENCH_FLAGS = --binary --timing -j $(BENCH_THREADS) --build-jobs $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
   -Wno-ZERODLY -Wno-MULTIDRIVEN --top-module $(BENCH_TOP)
 
 # faults patched into a copy of the RTL, each with the run that must fail on it
-BENCH_CASES := ring_stage_no_discard:resets tx_back_scrambled_reset:resets
+BENCH_CASES := ring_stage_no_discard:resets tx_back_scrambled_reset:resets \
+  lock_search_wrap:lane_lock deskew_count_after_pop:lane_receive deskew_early_drain:lane_receive \
+  tx_fifo_extra_space:lane_transmit
 
 .PHONY: bench bench-one bench-build bench-cases
 
@@ -34,7 +38,7 @@ bench_run = $(BENCH_DIR)/V$(BENCH_TOP) $(call bench_plusargs,$(1)) > $(BENCH_DIR
   grep '^FIGURE' $(BENCH_DIR)/$(1).log || true
 
 bench: $(BENCH_DIR)/V$(BENCH_TOP)
-	@status=0; $(foreach run,$(BENCH_RUNS) $(BENCH_EXTRA_RUNS),$(call bench_run,$(run));) exit $$status
+	@status=0; $(foreach run,$(BENCH_RUNS) $(BENCH_EXTRA_RUNS) $(BENCH_LANE_RUNS),$(call bench_run,$(run));) exit $$status
 
 bench-one: $(BENCH_DIR)/V$(BENCH_TOP)
 	@status=0; $(call bench_run,$(TEST)); exit $$status

@@ -183,6 +183,9 @@ module lnk_tb;
     .out_valid (ring_out_valid)
   );
 
+  // lane partition on its own, for the lane_* runs
+  lnk_tb_lane u_lane_bench ();
+
   // Transmit reset: every lane sends an unscrambled SKIP once the reset has
   // acted, and until the domain leaves reset at the second tx_clk edge after
   // the rise, so the word sampled at the third edge is still a SKIP. A rise
@@ -1534,6 +1537,16 @@ module lnk_tb;
     if ($test$plusargs("blocks")) u_partner.log_blocks_until = 1.0e9;
     u_partner.sb_send = partner_to_host;
     u_partner.sb_receive = host_to_partner;
+
+    // the lane runs leave the top's clocks stopped
+    if (test_name.len() > 5 && test_name.substr(0, 4) == "lane_") begin
+      u_lane_bench.run(test_name, core_period);
+      if (error_count != 0)
+        $display("BENCH FAIL: %0d errors", error_count);
+      else
+        $display("BENCH PASS");
+      $finish;
+    end
 
     case (test_name)
       // Lane 0 lags lane 1 by 22 words, the most that lane 1's deskew buffer
