@@ -423,6 +423,7 @@ module lnk_tb_lane;
     rx_idle_words(12);
     if (writes_total != pops_total || rx_head_count != 2'd0)
       fail($sformatf("rx_head_count is %0d after blocks sent with lane_enable low", rx_head_count));
+    note($sformatf("rx_pending checked set in %0d rx_clk cycles and clear in %0d", pending_set_checks, pending_clear_checks));
 
     // core reset with blocks in the buffer
     pop_percent = 0;
