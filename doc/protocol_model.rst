@@ -23,16 +23,32 @@ lost at any time, which stands for a block that fails its CRC-8 and is
 dropped. A frame can also arrive with a bad CRC-32.
 
 The model contains training with lane maps and proposals (x4 and x2 only),
-the ALIGN row, link-up with and without rebase, the ALIGN check while up,
-and these disturbances, of which one is applied in a run:
+the hold of a narrow proposal until both maps have settled, the ALIGN row,
+link-up with and without rebase, the ALIGN check while up, and these
+disturbances, of which one is applied in a run:
 
 - a lane lost on either side, which narrows the own map and retrains the link,
 - a retrain by a write to LINK_CONTROL.retrain,
-- a core reset of either side.
+- a core reset of either side,
+- a lane still locking when training starts, on either side or on both, which
+  gives that side an x2 map until the lane locks.
 
 The replay timer, the training timeout, the CREDIT refresh and the periodic
 ALIGN row fire when no message is on the line, because each of them waits
 thousands of cycles.
+
+The 1,024-cycle map hold is modelled by its order against other events, not
+by a count. Each side has a flag that is set when its hold runs out and
+cleared when its own map changes, when a TRAIN brings a different partner
+map, and when training starts. A proposal narrower than x4 is made only
+while the flag is set. The hold can run out only when no message is on the
+line, each side has received the other's latest map, and no lane is still
+locking on either side. The first two conditions hold because 1,024 cycles
+is far longer than the line's delay. The third is the rule's own premise: a
+lane that locks within 1,024 cycles of the previous change to either map
+restarts both holds before either of them runs out. A still-locking lane
+either locks before any hold runs out or stays out of the map for the rest
+of the run.
 
 A message that the receiving state does not expect stops the run with an
 error. The model checks:
@@ -49,6 +65,12 @@ credit                          while both sides are up, CREDIT has arrived and 
                                 the VL is in the replay buffer or on the line, the grant less
                                 the debit equals the free lines, and so does the credit when
                                 the last grant received is the current one
+first link-up                   in the first training of a run, with no timeout or lost lane
+                                before it, an ALIGN row that reaches a side that is not yet
+                                aligned covers that side's proposal, and a side that aligns
+                                has received the same mask from its partner, so it can send
+                                its own ALIGN row and the link comes up without the training
+                                timeout
 deadlock                        some rule changes the state in every reachable state
 ==============================  ==============================================================
 
@@ -109,18 +131,24 @@ grant and debit            modulo 4        modulo 8
 messages on the line       1 each way      1 block each way
 rewinds before retrain     2               \-
 disturbances per run       1               1 retrain
+lanes still locking        none, one side  \-
+                           or both
 =========================  ==============  ==============
 
 =========================  ============  ============  ========  =========  ==========
 Model                      States        Rules fired   Time      Memory     Result
 =========================  ============  ============  ========  =========  ==========
-message model              26,009,174    79,925,093    252 s     1.8 GB     no error
-pipeline model             2,054,712     22,267,926    59 s      0.13 GB    no error
+message model              30,381,663    92,607,214    232 s     2.2 GB     no error
+pipeline model             2,054,712     22,267,926    45 s      0.16 GB    no error
 =========================  ============  ============  ========  =========  ==========
 
-Both runs used Rumur 2025.02.02 with two threads, the verifier compiled with
-``-O2 -mcx16``. The message model uses 252 s of its 300 s limit, so a busy
-machine can push it over.
+Both runs used Rumur 2025.02.02 with two threads. The verifier keeps its
+states unpacked and starts with a 2 GB seen set (``--pack-state off
+--set-capacity``), and is compiled with ``-O2 -mcx16``. The map hold and the
+runs that start with a lane still locking added 4.4 million states to the
+message model (26.0 million before). Packed states and the default seen set
+take 274 s on the same state space. The message model took 212 s to 232 s in three runs against its
+300 s limit, so a busy machine can still push it over.
 
 Negative checks
 ---------------
@@ -133,16 +161,44 @@ to run because two threads share the search.
 ========  =====  ======================================================  ==============================================  ==========
 Model     BREAK  Wrong rule                                              Caught by                                       States
 ========  =====  ======================================================  ==============================================  ==========
-message   1      rebase sets the debit to 0, ignoring the replay buffer  credit equality                                 182,754
-message   2      queued ACK and NAK survive a rebase                     credit equality (a new frame is released        1,663,447
+message   1      rebase sets the debit to 0, ignoring the replay buffer  credit equality                                 353,866
+message   2      queued ACK and NAK survive a rebase                     credit equality (a new frame is released        1,119,065
                                                                          by an old ACK)
-message   3      a NAK rewinds although its frame was already resent     replay once                                     261,030
-message   4      ALIGN before a TRAIN with the own proposal went out     replay once (one side up alone)                 104,906
-message   5      reset flag clears only on CREDIT, as first written      frame delivered twice                           144,747
-pipeline  1      a line read before its frame's TERMINATE is granted     credit equality                                 10,199
-pipeline  2      an ACK frees the lines of the frame on the line         replay line reused while its frame is sent      495
-pipeline  3      no skip when an ACK has passed the read pointer         frame sent from a released descriptor           2,402
+message   3      a NAK rewinds although its frame was already resent     replay once                                     507,346
+message   4      ALIGN before a TRAIN with the own proposal went out     first link-up (the partner aligns on a mask     389
+                                                                         that it never received)
+message   5      reset flag clears only on CREDIT, as first written      frame delivered twice                           241,466
+message   6      a lane can still lock after a map hold has run out      first link-up (ALIGN row that the partner       1,309
+                                                                         cannot align on)
+message   7      no map hold, a narrow mask is proposed at once          first link-up (as BREAK 6)                      1,334
+pipeline  1      a line read before its frame's TERMINATE is granted     credit equality                                 9,739
+pipeline  2      an ACK frees the lines of the frame on the line         replay line reused while its frame is sent      426
+pipeline  3      no skip when an ACK has passed the read pointer         frame sent from a released descriptor           2,685
 ========  =====  ======================================================  ==============================================  ==========
+
+Map hold and the first link-up
+------------------------------
+
+With the map hold, no run of the message model leaves a sent ALIGN row
+unanswered in its first training, whether one side or both start with a lane
+still locking. The race is closed only for lanes that lock before either
+hold runs out. A lane that locks later strands the ALIGN row, as BREAK 6
+shows:
+
+1. B starts with an x2 map (lanes 0 and 1), A with x4. Both exchange TRAIN
+   rows and propose 0 while their holds run.
+2. A's hold runs out and A proposes x2. B receives it, its own hold runs out,
+   and B sends a TRAIN that proposes x2.
+3. B's missing lane locks. B's map is x4 again, its hold restarts and it
+   proposes 0.
+4. A receives B's x2 proposal and sends its ALIGN row on x2.
+5. B cannot align on that row while it proposes 0, so A waits for the training
+   timeout.
+
+The specification covers this case with the training timeout, so neither the
+specification nor the design is at fault, and the testbench's training run
+already checks the timeout. Without the hold (BREAK 7), a lane that locks at
+any time during training strands the ALIGN row in the same way.
 
 Decisions the specification leaves open
 ---------------------------------------
@@ -170,6 +226,9 @@ proposed as text for the specification below.
 8. A core reset lasts longer than the partner's transmit FIFO, the line and
    the own deskew buffer take to drain (8 + 24 blocks of 2.56 ns against
    100 ns), so every block in flight towards the reset side is discarded.
+9. A side's map hold restarts when training starts, because the partner's
+   map is forgotten then, and at every TRAIN whose map differs from the last
+   one received.
 
 Counterexamples
 ---------------
@@ -301,6 +360,10 @@ Changes to the specification
    partner's last round in P[25:23]. A side sends ALIGN only after a TRAIN
    that echoes its own current round, and the ALIGN row carries the round.
    This needs a model run before it is adopted.
+7. Training and link-up, step 1: after "cannot lead to a narrow mask that the
+   partner leaves later", add "A lane that locks more than 1,024 cycles after
+   the last change to either map can still leave a sent ALIGN row
+   unanswered, and the link then comes up after the training timeout."
 
 What the models leave out
 -------------------------
@@ -316,6 +379,14 @@ What the models leave out
 - Line errors are applied only while both sides are up, so training is
   checked on an error-free line apart from the timeout.
 - A core reset is applied only outside a training round (CE7).
+- Lane maps are x4 or x2 on lanes 0 and 1, and LINK_CONTROL.lane_allow is
+  all four lanes. A lane still locking is there only at the start of a run,
+  and a run that has one gets no other disturbance.
+- The map hold is ordered, not counted (see Message model), and the wait for
+  a proposal that has held for 16 cycles before ALIGN is not modelled.
+- The first link-up check covers the first training of a run only. The
+  retrains after a lost lane, a retrain write or a reset are checked for
+  safety and for stuck states, not for a needless training timeout.
 - Neither model checks progress under fair channels. Both contain the
   property ("liveness", enabled by the constant ``PROGRESS``), but its proof
   took far more than five minutes. The stuck-state check (every reachable

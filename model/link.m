@@ -5,6 +5,8 @@
 --   3 a NAK rewinds even when its frame was already sent again
 --   4 ALIGN is sent before a TRAIN with the own proposal went out
 --   5 the reset flag clears only on CREDIT, not on the first valid block
+--   6 a lane locks after a map hold has run out
+--   7 no map hold, a narrow mask is proposed at once
 
 const
   BREAK: 0;
@@ -60,6 +62,8 @@ type
     proposal_sent: boolean;
     own_map: width_t;
     partner_map: width_t;
+    maps_held: boolean;
+    locking: boolean;
     partner_mask: width_t;
     active: width_t;
     reset_flag: boolean;
@@ -108,6 +112,7 @@ var
   accepted_next: array [vl_t] of id_t;
   lost: array [vl_t] of array [id_t] of boolean;
   clean: boolean;
+  first_round: boolean;
   events: 0..EVENTS;
 
 -- common functions
@@ -125,8 +130,11 @@ begin
 end;
 
 function proposal(s: side_t): width_t;
+var widest: width_t;
 begin
-  return narrower(link[s].own_map, link[s].partner_map);
+  widest := narrower(link[s].own_map, link[s].partner_map);
+  if widest = FULL | link[s].maps_held | BREAK = 7 then return widest; endif;
+  return NONE;
 end;
 
 function covers(row: width_t; mask: width_t): boolean;
@@ -250,10 +258,12 @@ begin
   link[s].proposal_sent := false;
   link[s].partner_map := NONE;
   link[s].partner_mask := NONE;
+  link[s].maps_held := false;
   link[s].frames_allowed := false;
   undefine link[s].active;
   link[s].flag_sent := false;
   link[s].flag_received := false;
+  first_round := false;
   if s = 0 then spoil(); endif;
 end;
 
@@ -275,11 +285,13 @@ var rebase: boolean;
 begin
   rebase := link[s].flag_sent | link[s].flag_received;
   link[s].up := true;
+  if link[1-s].up then first_round := false; endif;
   link[s].flag_sent := false;
   link[s].flag_received := false;
   link[s].proposal_sent := false;
   link[s].partner_map := NONE;
   link[s].partner_mask := NONE;
+  link[s].maps_held := false;
   link[s].frames_allowed := false;
   for v: vl_t do link[s].credit_queued[v] := true; end;
 
@@ -485,15 +497,16 @@ end;
 -- training messages
 
 procedure receive_train(s: side_t; m: message_t);
+var before: width_t;
 begin
   if link[s].up then
     cut(s);
   endif;
   if !link[s].align_sent then
-    if proposal(s) != narrower(link[s].own_map, m.map) then
-      link[s].proposal_sent := false;
-    endif;
+    before := proposal(s);
+    if link[s].partner_map != m.map then link[s].maps_held := false; endif;
     link[s].partner_map := m.map;
+    if proposal(s) != before then link[s].proposal_sent := false; endif;
     link[s].partner_mask := m.mask;
     link[s].flag_received := m.flag;
   endif;
@@ -508,15 +521,23 @@ begin
   elsif link[s].aligned then
     -- the partner timed out and trained again
   elsif covers(m.mask, proposal(s)) then
+    if first_round & !link[s].align_sent & link[s].partner_mask != proposal(s) then
+      error "first link-up aligned on a mask that this side never sends";
+    endif;
     link[s].aligned := true;
     link[s].active := proposal(s);
     try_link_up(s);
+  elsif first_round then
+    error "first link-up waits for the training timeout";
   endif;
 end;
 
 -- start state
 
-startstate
+-- Either side can start with a lane still locking, which then takes the run's
+-- one disturbance.
+ruleset locking0: boolean; locking1: boolean do
+startstate "start"
 begin
   undefine channel;
   undefine tx;
@@ -527,9 +548,18 @@ begin
     cut(s);
     link[s].reset_flag := true;
     link[s].own_map := FULL;
+    link[s].locking := false;
     for v: vl_t do link[s].credit_queued[v] := false; end;
     channel[s].count := 0;
   end;
+  if locking0 then
+    link[0].own_map := HALF;
+    link[0].locking := true;
+  endif;
+  if locking1 then
+    link[1].own_map := HALF;
+    link[1].locking := true;
+  endif;
   tx.count := 0;
   tx.lines := 0;
   tx.oldest := 0;
@@ -548,10 +578,23 @@ begin
     for i: id_t do lost[v][i] := false; end;
   end;
   clean := false;
-  events := EVENTS;
+  first_round := true;
+  if locking0 | locking1 then
+    events := 0;
+  else
+    events := EVENTS;
+  endif;
+end;
 end;
 
 -- training
+
+rule "remaining lanes stay unlocked"
+  link[0].locking | link[1].locking
+==>
+begin
+  for s: side_t do link[s].locking := false; end;
+end;
 
 ruleset s: side_t do
 
@@ -592,6 +635,32 @@ ruleset s: side_t do
     cut(s);
   end;
 
+  -- The hold runs out only with nothing on the line, each side holding the
+  -- other's latest map and no lane still locking. 1,024 cycles is far longer
+  -- than the line's delay, and a lane that locks later is outside the rule.
+  rule "lane maps held for 1,024 cycles"
+    !link[s].up & !link[s].align_sent & !link[s].maps_held
+    & link[s].partner_map != NONE
+    & narrower(link[s].own_map, link[s].partner_map) != FULL
+    & link[s].partner_map = link[1-s].own_map
+    & link[1-s].partner_map = link[s].own_map & quiet()
+    & ((!link[0].locking & !link[1].locking) | BREAK = 6)
+  ==>
+  begin
+    link[s].maps_held := true;
+    link[s].proposal_sent := false;
+  end;
+
+  rule "lane locks"
+    link[s].locking & !link[s].up
+  ==>
+  begin
+    link[s].locking := false;
+    link[s].own_map := FULL;
+    link[s].maps_held := false;
+    link[s].proposal_sent := false;
+  end;
+
   rule "periodic ALIGN row"
     link[s].up & quiet()
   ==>
@@ -617,7 +686,9 @@ ruleset s: side_t do
   begin
     events := events - 1;
     link[s].own_map := HALF;
+    link[s].maps_held := false;
     link[s].proposal_sent := false;
+    first_round := false;
     if link[s].up then cut(s); endif;
   end;
 

@@ -3,9 +3,12 @@ MODEL_THREADS ?= 2
 MODEL_TIME_LIMIT ?= 300
 MODEL_BREAK ?= 0
 MODEL_CFLAGS ?= -std=gnu11 -O2 -mcx16
+# The seen set starts at 2 GB and the states stay unpacked, which takes the
+# message model from about 270 s to about 210 s on two threads.
+MODEL_RUMUR_FLAGS ?= --pack-state off --set-capacity 2000000000
 
 MODEL_NAMES := link pipeline
-MODEL_NEGATIVE := link:1 link:2 link:3 link:4 link:5 pipeline:1 pipeline:2 pipeline:3
+MODEL_NEGATIVE := link:1 link:2 link:3 link:4 link:5 link:6 link:7 pipeline:1 pipeline:2 pipeline:3
 
 .PHONY: model model-negative
 
@@ -16,12 +19,11 @@ model: $(foreach name,$(MODEL_NAMES),$(MODEL_BUILD)/$(name).$(MODEL_BREAK).log)
 $(MODEL_BUILD)/%.$(MODEL_BREAK).log: model/%.m model/model.mk
 	@mkdir -p $(MODEL_BUILD)
 	sed 's/^  BREAK: 0;/  BREAK: $(MODEL_BREAK);/' $< > $(MODEL_BUILD)/$*.$(MODEL_BREAK).m
-	rumur --quiet --threads $(MODEL_THREADS) --value-type int32_t \
+	rumur --quiet --threads $(MODEL_THREADS) --value-type int32_t $(MODEL_RUMUR_FLAGS) \
 	  --output $(MODEL_BUILD)/$*.$(MODEL_BREAK).c $(MODEL_BUILD)/$*.$(MODEL_BREAK).m
 	cc $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$*.$(MODEL_BREAK) $(MODEL_BUILD)/$*.$(MODEL_BREAK).c -lpthread
-	timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/$*.$(MODEL_BREAK) > $@.part 2>&1; \
-	  status=$$?; \
-	  grep -A3 '^Status' $@.part; grep -A2 'error trace for' $@.part; \
+	status=0; timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/$*.$(MODEL_BREAK) > $@.part 2>&1 || status=$$?; \
+	  grep -A3 '^Status' $@.part || true; grep -A2 'error trace for' $@.part || true; \
 	  if [ $$status -eq 124 ]; then echo "$*: over $(MODEL_TIME_LIMIT) s"; exit 1; fi; \
 	  if [ $$status -ne 0 ] || ! grep -q 'No error found' $@.part; then echo "$*: FAILED"; exit 1; fi
 	mv $@.part $@
