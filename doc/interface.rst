@@ -209,7 +209,9 @@ lanes with block lock, masked by LINK_CONTROL.lane_allow.
    LINK_CONTROL.lane_allow is missing from either map, the proposal stays 0
    until both maps have been unchanged for 1,024 core cycles, so lanes that
    are still locking cannot lead to a narrow mask that the partner leaves
-   later. The partner's map, proposal and reset flag are forgotten whenever
+   later. A lane that locks more than 1,024 cycles after the last change to
+   either map can still leave a sent ALIGN row unanswered, and the link then
+   comes up after the training timeout. The partner's map, proposal and reset flag are forgotten whenever
    training starts.
 2. The receiver pops every lane on its own during training, reads each TRAIN
    with a good CRC-8, and discards blocks until every lane of the proposed

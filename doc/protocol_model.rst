@@ -360,7 +360,7 @@ Changes to the specification
    partner's last round in P[25:23]. A side sends ALIGN only after a TRAIN
    that echoes its own current round, and the ALIGN row carries the round.
    This needs a model run before it is adopted.
-7. Training and link-up, step 1: after "cannot lead to a narrow mask that the
+7. Training and link-up, step 1 (adopted): after "cannot lead to a narrow mask that the
    partner leaves later", add "A lane that locks more than 1,024 cycles after
    the last change to either map can still leave a sent ALIGN row
    unanswered, and the link then comes up after the training timeout."
