@@ -64,6 +64,15 @@ module lnk_tb_lane;
     end
   end
 
+  // outside its own runs the lane stays in reset with its clocks running, as
+  // the copies inside the design do before their resets end
+  initial begin
+    if (!$test$plusargs("test=lane_")) begin
+      clocks_on = 1'b1;
+      core_clock_on = 1'b1;
+    end
+  end
+
   // resets
   localparam real RESET_NS = 100.0;
 
