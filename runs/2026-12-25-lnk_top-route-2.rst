@@ -39,10 +39,10 @@ u_tx release, merge and retry                           about  -54 to -17  u_tx.
 ======================================================  =====  ==========  ==========================
 
 Each group is logic depth or fanout in the RTL: the 2,048-way read of the VL
-flag array, a combinational path from m_axis_tready to m_axis_tdata (whose
-port budgets of 470 ps in and 470 ps out leave it nothing), and the fanout
-of link_cut. They are the report lines of the RTL changes that follow this
-pass.
+flag array, m_axis_tready reaching about 800 flops through the output
+queue's shift logic (the m_axis_tdata endpoints are the output register's
+flops, which synthesis names after the ports), and the fanout of link_cut.
+They are the report lines of the RTL changes that follow this pass.
 
 Clock tree
 ----------
