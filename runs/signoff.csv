@@ -1,6 +1,6 @@
 name,figure,value
-lnk_lane,bench_credit_return_cycles,23
-lnk_lane,bench_cycles,31193
+lnk_lane,bench_credit_return_cycles,20
+lnk_lane,bench_cycles,31247
 lnk_lane,bench_rx_cycles_per_beat,1.36
 lnk_lane,bench_rx_host_cycles_per_beat,1.57
 lnk_lane,bench_tx_cycles_per_beat,1.36
@@ -15,7 +15,7 @@ lnk_lane,exceptions,22
 lnk_lane,hold_slack_ns,0.006255
 lnk_lane,max_delays_ns,1.241
 lnk_lane,period_ns,0.941
-lnk_lane,power_mw,4.97331
+lnk_lane,power_mw,4.9662
 lnk_lane,setup_slack_ns,0.075503
 lnk_lane,synth_cells,17866
 lnk_lane,timed_endpoints,13538
