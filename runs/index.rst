@@ -16,6 +16,7 @@ Date        Level     Stage reached           WNS (ps)      TNS (ps)      Hold (
 2026-12-25  lnk_lane  detailed placement      +83.2 core    0             +0.45 func   \-        \-   2,651 cells   2026-12-25-lnk_lane-place-credit.rst
 2026-12-25  lnk_lane  routed, signed off      +76.2 core    0             -34.9 shift  0         0    2,743         2026-12-25-lnk_lane-route.rst
 2026-12-25  lnk_lane  routed, signed off      +75.5 core    0             +6.3         0         0    2,819         2026-12-25-lnk_lane-route-2.rst
+2026-12-25  lnk_lane  SIGNOFF PASS            +75.5 core    0             +6.3         0         0    2,819         2026-12-25-lnk_lane-signoff-3.rst
 2026-12-24  lnk_top   synthesis, early        \-            \-            \-           \-        \-   34,631        2026-12-24-lnk_top-early.rst
 2026-12-24  lnk_top   detailed placement      -835.6 core   -453,350      -309 (est.)  \-        \-   55,400 with   2026-12-24-lnk_top-place.rst
                                                                                                       macros
