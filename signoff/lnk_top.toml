@@ -29,11 +29,40 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own flops are swapped to scan flops after synthesis and appended to chains 5 and 6, or form chain 7"
 
+# the partitions' own synchronizers are inside their views, which this level
+# does not see; the partition's sign-off checks them as synchroniser and reset
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx_rst0_n", "rx_rst1_n", "rx_rst2_n", "rx_rst3_n", "tx_rst_n", "ring_rst_n"]
+to = ["u_lane*.core_rst_n", "u_lane*.rx_rst_n", "u_lane*.tx_rst_n", "u_lane*.ring_rst_n"]
+reason = "each reset pin of a partition ends on an lnk_reset_sync inside it"
+
+[[crossing]]
+scheme = "other"
+from = ["lane_enable"]
+to = ["u_lane*.lane_enable"]
+reason = "lane_enable leaves a core_clk register and is sampled inside each partition only by an rx_clk lnk_sync"
+
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "rx_rst0_n", "rx_rst1_n", "rx_rst2_n", "rx_rst3_n", "tx_rst_n", "ring_rst_n"]
+from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "each reset input is released through an lnk_reset_sync at every level that uses it"
+reason = "the core and ring resets are released through an lnk_reset_sync in the top too; the rx and tx resets reach only the partitions"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.rx_locked", "u_lane*.rx_pending"]
+reason = "each lane's rx_clk lock and pending levels enter the link controller through an lnk_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_access_toggle", "ring_lane_allow", "ring_retrain_toggle", "snap_request", "u_ring.u_ack_sync.d[0]"]
+reason = "the ring node's access and retrain toggles and lane_allow levels enter core_clk, and the snapshot request and acknowledge cross each way, each through an lnk_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["snap_rewind_count", "snap_retrain_count", "snap_nak_count", "snap_status", "snap_crc_error_count"]
+reason = "the snapshot registers are held from the request until the ring node has taken them on the synchronized acknowledge"
 
 # the locked budgets hold in the functional mode; shift keeps the same delays
 [[timing.port]]
