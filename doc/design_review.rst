@@ -133,10 +133,12 @@ testbench's runs and the run records, and no result is claimed here.
        is synchronized and the row popped, so 24 entries tolerate about 54 ns
        rather than 61 ns.
      - minor
-     - The tolerance is stated as (DESKEW_DEPTH - 3) x 2.56 ns.
+     - An entry is freed when its block moves to the head register, and the
+       write side compares the synchronized read pointer without a register.
+       The tolerance is stated as (DESKEW_DEPTH - 3) x 2.56 ns.
      - ``+test=skew`` at 22 words passes. The run ``skew_limit`` of
-       ``make bench`` at the stated 25 words fails, since the design holds 22
-       (open).
+       ``make bench`` at the stated 25 words fails when the RX restripe holds
+       a ready row for a cycle (open).
    * - R13
      - The partitions stand on the south edge and own M1 to M6, and the top's
        M7 runs vertically, so no route reaches a tx_clk pin on their south

@@ -84,7 +84,7 @@ tx_block[65:0]          in     core_clk   block for the transmit FIFO
 tx_write                in     core_clk   writes tx_block
 tx_space[3:0]           out    core_clk   free transmit FIFO entries, 0 to 8
 rx_locked               out    rx_clk     block lock held
-rx_pending              out    rx_clk     deskew buffer not empty and lane_enable set
+rx_pending              out    rx_clk     a deskew entry in use and lane_enable set
 ring_in_data[15:0]      in     ring_clk
 ring_in_valid           in     ring_clk
 ring_out_data[15:0]     out    ring_clk
@@ -191,7 +191,9 @@ Deskew
 
 The deskew buffer holds ``DESKEW_DEPTH`` blocks (28). Pointer synchronization
 and the row pop take about three entries, so the lanes may differ in arrival by
-(28 - 3) x 2.56 ns = 64 ns.
+(28 - 3) x 2.56 ns = 64 ns. A block frees its entry when it moves to the head
+register, so ``rx_pending`` can fall while ``rx_head_count`` still counts that
+block.
 
 Training and link-up
 --------------------

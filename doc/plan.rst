@@ -161,10 +161,21 @@ The core pops at most one row a cycle, faster than any lane delivers a block.
 The ±100 ppm offset of rx_clk therefore cannot fill the buffer, and needs no
 compensation beyond SKIP deletion.
 
-The early lane's entry is freed only after the late lane's write pointer has
-crossed the synchronizer and the row has been popped, about 3.8 ns. Three
-entries (7.7 ns) are reserved for this, which also covers the phase between
-the clocks. The deskew tolerance is therefore (DESKEW_DEPTH - 3) x 2.56 ns.
+An entry is freed when its block is copied into the head register, so an
+early lane holds DESKEW_DEPTH blocks in its entries and one more in the head
+register while a row waits for the late lane. The late lane's block is written
+at an rx_clk edge. It sets that lane's head count at the third core_clk edge
+after the write, the top registers the row pop at the fourth, and the early
+lane moves its read pointer at the fifth, at most 5 x 0.941 = 4.7 ns after the
+write. The pointer crosses back through a two-flop synchronizer and is
+compared on the write side without a further register, and the freed entry
+can be written at the third rx_clk edge after the move. The lanes may therefore
+differ in arrival by less than (DESKEW_DEPTH - 1) x 2.56 - 4.7 = 64.4 ns. The
+stated tolerance of (DESKEW_DEPTH - 3) x 2.56 ns = 64.0 ns leaves 0.4 ns for
+the wire delay of the two pointer crossings and for any core_clk cycle in
+which the RX restripe holds a ready row. The restripe holds a row when two
+event blocks meet at the head of its row buffer, because the parser then takes
+one block a cycle.
 
 The depth was set from the partition's first synthesis (Yosys to ASAP7 RVT
 cells at the slow corner, before scan). Every depth in the accepted range

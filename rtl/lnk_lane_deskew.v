@@ -65,7 +65,6 @@ module lnk_lane_deskew #(
 
   reg  [POINTER_WIDTH-1:0] write_position;
   reg  [DEPTH-1:0]         write_select;
-  reg  [POINTER_WIDTH-1:0] read_position_rx;
   reg  [DEPTH*66-1:0]      storage;
 
   lnk_sync u_core_reset_rx (
@@ -86,6 +85,9 @@ module lnk_lane_deskew #(
     .q   (discard_ack_rx)
   );
 
+  // The synchronized read pointer is converted without a register, because
+  // every rx_clk cycle on the way back to the write side costs an entry of skew.
+  wire [POINTER_WIDTH-1:0] read_position_rx = core_running_rx ? to_binary(read_gray_rx) : OFFSET;
   wire [POINTER_WIDTH:0]   fill = {1'b0, write_position} - {1'b0, read_position_rx};
   wire                     full = fill[POINTER_WIDTH] ? (fill[POINTER_WIDTH-1:0] == WRAPPED_FULL) : (fill[POINTER_WIDTH-1:0] == FULL);
   wire                     empty = (write_position == read_position_rx);
@@ -100,9 +102,7 @@ module lnk_lane_deskew #(
       write_position <= OFFSET;
       write_gray <= to_gray(OFFSET);
       write_select <= {{(DEPTH-1){1'b0}}, 1'b1};
-      read_position_rx <= OFFSET;
     end else begin
-      read_position_rx <= to_binary(read_gray_rx);
       if (write_allowed) begin
         write_position <= write_position_next;
         write_gray <= to_gray(write_position_next);
@@ -144,7 +144,6 @@ module lnk_lane_deskew #(
   reg  [POINTER_WIDTH-1:0] read_position;
   reg  [POINTER_WIDTH-1:0] read_position_1;
   reg  [POINTER_WIDTH-1:0] read_position_2;
-  reg  [POINTER_WIDTH-1:0] read_position_3;
   reg  [DEPTH-1:0]         fetch_select;
   reg                      head_valid;
   reg                      discard_active;
@@ -164,18 +163,20 @@ module lnk_lane_deskew #(
     .q   (discard_request_core)
   );
 
-  // available blocks, up to three
+  // stored blocks behind the head, up to three
   // The synchronized Gray pointer is compared with the read positions in Gray
   // code, which saves the register of a binary conversion on the credit path.
   wire at_0 = (write_gray_core == to_gray(read_position));
   wire at_1 = (write_gray_core == to_gray(read_position_1));
   wire at_2 = (write_gray_core == to_gray(read_position_2));
-  wire at_3 = (write_gray_core == to_gray(read_position_3));
 
+  // The read pointer moves when a block is fetched into the head register, not
+  // when it is popped, which frees its entry one block earlier for an early lane.
   wire       pop_taken = discard_active ? head_valid : (pop && (head_count != 2'd0));
-  wire       fetch = (head_valid ? !at_1 : !at_0) && (!head_valid || pop_taken);
-  wire [1:0] count_kept = at_0 ? 2'd0 : at_1 ? 2'd1 : at_2 ? 2'd2 : 2'd3;
-  wire [1:0] count_popped = at_1 ? 2'd0 : at_2 ? 2'd1 : at_3 ? 2'd2 : 2'd3;
+  wire       head_kept = head_valid && !pop_taken;
+  wire       fetch = !at_0 && !head_kept;
+  wire [1:0] count_stored = at_0 ? 2'd0 : at_1 ? 2'd1 : at_2 ? 2'd2 : 2'd3;
+  wire [1:0] count_with_head = at_0 ? 2'd1 : at_1 ? 2'd2 : 2'd3;
 
   // head fetch mux, one-hot select
   always @(*) begin
@@ -190,38 +191,35 @@ module lnk_lane_deskew #(
       read_position <= OFFSET;
       read_position_1 <= OFFSET + 1;
       read_position_2 <= OFFSET + 2;
-      read_position_3 <= OFFSET + 3;
       read_gray <= to_gray(OFFSET);
       fetch_select <= {{(DEPTH-1){1'b0}}, 1'b1};
       head_valid <= 1'b0;
       head_block <= 66'd0;
       head_count <= 2'd0;
     end else begin
-      if (pop_taken) begin
+      if (fetch) begin
         read_position <= read_position_1;
         read_position_1 <= read_position_2;
-        read_position_2 <= read_position_3;
-        read_position_3 <= advance(read_position_3);
+        read_position_2 <= advance(read_position_2);
         read_gray <= to_gray(read_position_1);
-      end
-      if (fetch) begin
         fetch_select <= {fetch_select[DEPTH-2:0], fetch_select[DEPTH-1]};
         head_block <= fetch_block;
       end
-      head_valid <= fetch || (head_valid && !pop_taken);
+      head_valid <= fetch || head_kept;
       if (discard_active) begin
         head_count <= 2'd0;
-      end else if (pop_taken) begin
-        head_count <= count_popped;
+      end else if (head_kept) begin
+        head_count <= count_with_head;
       end else begin
-        head_count <= count_kept;
+        head_count <= count_stored;
       end
     end
   end
 
   // drain handshake
   // The acknowledge waits until the request has been seen for two cycles and
-  // the buffer is empty, so that a write crossing with the request is drained too.
+  // the buffer and head register are empty, so that a write crossing with the
+  // request is drained too.
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       discard_active <= 1'b0;
@@ -230,7 +228,7 @@ module lnk_lane_deskew #(
     end else begin
       discard_active <= discard_request_core;
       discard_settled <= discard_active;
-      discard_ack <= discard_settled && at_0;
+      discard_ack <= discard_settled && at_0 && !head_valid;
     end
   end
 
