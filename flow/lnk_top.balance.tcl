@@ -201,6 +201,21 @@ proc ancestors {term depth} {
   return $found
 }
 
+# the median arrival of each leaf net's sinks below a region root
+proc leaf_medians {root} {
+  set leaves {}
+  foreach sink [region_sinks $root] {
+    lassign $sink pin net
+    dict lappend leaves [$net getName] [late_arrival $pin]
+  }
+  set medians {}
+  dict for {name times} $leaves {
+    set times [lsort -real $times]
+    dict set medians $name [lindex $times [expr {[llength $times] / 2}]]
+  }
+  return $medians
+}
+
 proc balance_clock_tree {} {
   set block [ord::get_db_block]
   set ::partition_insertion [partition_insertion]
@@ -232,19 +247,15 @@ proc balance_clock_tree {} {
       $input connect $best
     }
   }
+  time_tree
 
-  # leaves far behind their region's median move one level up
-  set lifted 0
+  # leaves far behind their region's median move one level up, and move
+  # back where the longer wire from the level above makes them later still
+  set lifted {}
   foreach root $::region_roots {
     set target [dict get $medians $root]
-    set leaves {}
-    foreach sink [region_sinks $root] {
-      lassign $sink pin net
-      dict lappend leaves [$net getName] [late_arrival $pin]
-    }
-    dict for {name times} $leaves {
-      set times [lsort -real $times]
-      if {[lindex $times [expr {[llength $times] / 2}]] < $target + 40} {
+    dict for {name median} [leaf_medians $root] {
+      if {$median < $target + 40} {
         continue
       }
       set driver [driver_of [$block findNet $name]]
@@ -256,12 +267,24 @@ proc balance_clock_tree {} {
       if {[llength $above] == 0} {
         continue
       }
+      lappend lifted [list $root $name $median $input [$input getNet]]
       $input disconnect
       $input connect [lindex $above 0]
-      incr lifted
     }
   }
-  puts "balance: $lifted late leaves moved one level up"
+  time_tree
+  set kept 0
+  foreach lift $lifted {
+    lassign $lift root name before input below
+    set after [dict get [leaf_medians $root] $name]
+    if {$after < $before} {
+      incr kept
+      continue
+    }
+    $input disconnect
+    $input connect $below
+  }
+  puts "balance: [llength $lifted] late leaves moved one level up, $kept kept"
   detailed_placement
   time_tree
 
