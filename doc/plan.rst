@@ -625,6 +625,32 @@ channels, and the SRAM groups at y = 126.09 um, which leaves a logic band of
 inside the 484 by 220 um die. These figures are from the placement records of
 2026-12-24 in runs/.
 
+Final outline
+~~~~~~~~~~~~~
+
+The routed partition holds more cells than its scan netlist, because the
+clock trees, the timing repair and the hold buffers add about 240 um2. Its
+second routed pass holds 2,846 um2 of standard cells (floorplan figures of
+the top's first routed pass), 65.5% of the first outline. The final outline
+is derived from that routed figure at the required 60%.
+
+===========================  =========================================  ==============
+Partition                    Arithmetic                                 Value
+===========================  =========================================  ==============
+routed cells                 second routed pass                         2,846 um2
+core at 60%                  2,846 / 0.6                                4,743 um2
+core width                   sqrt(4,743 / 1.6) = 54.45, 1,009 sites     54.486 um
+core height                  1.6 x 54.486 = 87.18, 323 rows             87.21 um
+core                         54.486 x 87.21                             4,752 um2
+utilization                  2,846 / 4,752                              59.9%
+die                          core and a 1.08 um margin on each side     56.646 x 89.37 um
+===========================  =========================================  ==============
+
+The top keeps its 484 by 220 um die. The wider partitions stand 2.4 um
+further apart from centre to centre, and the row of four still leaves the
+logic band above it 30.8 um high. The partitions built before this outline
+(both routed passes) use the first one.
+
 The south strip carries the tx_clk tree, tx_rst_n, and the short SerDes
 connections from the top's pins straight up to the partitions' south edges.
 The logic band holds the RX restripe and parser west of centre and the framer

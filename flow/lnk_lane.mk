@@ -13,11 +13,11 @@ lnk_lane_CLOCK_PERIOD := 941
 lnk_lane_SYNTH_DONT_USE := *_ASAP7_75t_SL
 lnk_lane_SYNTH_LIBS :=
 
-# floorplan: 1:1.6, derived at 60% of the first scan netlist's 2,604 um2 of cells
+# floorplan: 1:1.6, derived at 60% of the routed partition's 2,846 um2 of cells
 lnk_lane_UTILIZATION := 0.60
 lnk_lane_ASPECT_RATIO := 1.6
-lnk_lane_CORE_WIDTH := 52.110
-lnk_lane_CORE_HEIGHT := 83.430
+lnk_lane_CORE_WIDTH := 54.486
+lnk_lane_CORE_HEIGHT := 87.210
 lnk_lane_CORE_MARGIN := 1.08
 
 # placement and routing
