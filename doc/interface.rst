@@ -328,7 +328,8 @@ Frames are given in order within a VL. The reader picks a VL with data by
 round robin at frame boundaries, and gives one beat a cycle while
 ``m_axis_tready`` is high. ``m_axis_tdest`` holds for the frame.
 ``m_axis_tuser[0]`` is 0 on every beat of a good frame. ``m_axis_tvalid`` is
-low during the core reset.
+low during the core reset. Every m_axis output comes from a flop, and none
+depends on ``m_axis_tready`` in the same cycle.
 
 Register ring
 -------------

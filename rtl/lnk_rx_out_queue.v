@@ -26,21 +26,29 @@ module lnk_rx_out_queue (
   reg             out_valid;
   reg [WIDTH-1:0] entry [0:ENTRIES-1];
   reg [2:0]       count;
+  reg [2:0]       write_slot;
+  reg [2:0]       read_slot;
 
+  // Every beat is written into the ring, also one that goes straight to the
+  // output register, which then skips its copy. The ring is therefore
+  // written without looking at m_axis_tready, which loads only the output
+  // register, the read slot and the count.
   wire [WIDTH-1:0] incoming;
+  wire [WIDTH-1:0] next_out;
   wire             load_out;
-  wire             from_queue;
-  wire             straight;
-  wire             enqueue;
-  wire [2:0]       kept;
+  wire             stored;
+  wire             consume;
+  wire [2:0]       write_slot_next;
+  wire [2:0]       read_slot_next;
 
   assign incoming = {write_error, write_last, write_vl, write_data};
+  assign stored = count != 3'd0;
+  assign next_out = stored ? entry[read_slot] : incoming;
   assign taken = out_valid & m_axis_tready;
   assign load_out = ~out_valid | m_axis_tready;
-  assign from_queue = load_out & (count != 3'd0);
-  assign straight = load_out & (count == 3'd0) & write;
-  assign enqueue = write & ~straight;
-  assign kept = count - {2'd0, from_queue};
+  assign consume = load_out & (stored | write);
+  assign write_slot_next = (write_slot == ENTRIES - 1) ? 3'd0 : write_slot + 3'd1;
+  assign read_slot_next = (read_slot == ENTRIES - 1) ? 3'd0 : read_slot + 3'd1;
 
   integer index;
 
@@ -49,28 +57,29 @@ module lnk_rx_out_queue (
       out_entry <= {WIDTH{1'b0}};
       out_valid <= 1'b0;
       count <= 3'd0;
+      write_slot <= 3'd0;
+      read_slot <= 3'd0;
       for (index = 0; index < ENTRIES; index = index + 1) begin
         entry[index] <= {WIDTH{1'b0}};
       end
     end else begin
       if (load_out) begin
-        out_valid <= from_queue | straight;
-      end
-      if (from_queue) begin
-        out_entry <= entry[0];
-      end else if (straight) begin
-        out_entry <= incoming;
+        out_valid <= stored | write;
+        out_entry <= next_out;
       end
 
-      count <= kept + {2'd0, enqueue};
       for (index = 0; index < ENTRIES; index = index + 1) begin
-        if (from_queue && index < ENTRIES - 1) begin
-          entry[index] <= entry[index + 1];
-        end
-        if (enqueue && kept == index[2:0]) begin
+        if (write && write_slot == index[2:0]) begin
           entry[index] <= incoming;
         end
       end
+      if (write) begin
+        write_slot <= write_slot_next;
+      end
+      if (consume) begin
+        read_slot <= read_slot_next;
+      end
+      count <= count + {2'd0, write} - {2'd0, consume};
     end
   end
 
