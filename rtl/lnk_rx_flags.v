@@ -8,10 +8,9 @@ module lnk_rx_flags (
   input            write_end,
   input            write_odd,
 
-  input      [2:0] read_vl,
   input      [7:0] read_line,
-  output reg       read_end,
-  output reg       read_odd
+  output reg [7:0] read_end,
+  output reg [7:0] read_odd
 );
 
   // end-of-frame and odd-length flags, one pair per line and VL
@@ -26,15 +25,17 @@ module lnk_rx_flags (
         end_flag[vl] <= 256'd0;
         odd_flag[vl] <= 256'd0;
       end
-      read_end <= 1'b0;
-      read_odd <= 1'b0;
+      read_end <= 8'd0;
+      read_odd <= 8'd0;
     end else begin
       if (write) begin
         end_flag[write_vl][write_line] <= write_end;
         odd_flag[write_vl][write_line] <= write_odd;
       end
-      read_end <= end_flag[read_vl][read_line];
-      read_odd <= odd_flag[read_vl][read_line];
+      for (vl = 0; vl < 8; vl = vl + 1) begin
+        read_end[vl] <= end_flag[vl][read_line];
+        read_odd[vl] <= odd_flag[vl][read_line];
+      end
     end
   end
 

@@ -76,9 +76,15 @@ module lnk_rx_reader (
   reg [8:0]  frame_start;
   reg        moved;
   reg [2:0]  slots;
+  reg [7:0]  lookup_line_n;
+  wire [7:0] vl_end;
+  wire [7:0] vl_odd;
   wire       line_end;
   wire       line_odd;
 
+  // The lookup has its own copy of current_line, so that the 2,048 flag
+  // selects do not load the issue logic. The copy is held inverted, because
+  // synthesis merges a plain copy back into current_line.
   lnk_rx_flags u_flags (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -87,11 +93,15 @@ module lnk_rx_reader (
     .write_line (end_valid ? end_line[7:0] : beat_line[7:0]),
     .write_end  (end_valid),
     .write_odd  (end_valid & end_odd),
-    .read_vl    (current_vl),
-    .read_line  (current_line[7:0]),
-    .read_end   (line_end),
-    .read_odd   (line_odd)
+    .read_line  (~lookup_line_n),
+    .read_end   (vl_end),
+    .read_odd   (vl_odd)
   );
+
+  // every VL's flags are looked up, and the current VL is picked here; a new
+  // VL is always chosen with moved set, so the pick never mixes two VLs
+  assign line_end = (vl_end & event_here_current) != 8'd0;
+  assign line_odd = (vl_odd & event_here_current) != 8'd0;
 
   // Issue decision. The access is two cycles later, and the reader owns
   // SRAM A then while phase is 1 now. Beat 0 may go out before the flags of
@@ -197,6 +207,7 @@ module lnk_rx_reader (
       resolve <= 1'b0;
       current_vl <= 3'd0;
       current_line <= 9'd0;
+      lookup_line_n <= 8'hFF;
       frame_start <= 9'd0;
       moved <= 1'b1;
       above_last <= 8'd0;
@@ -255,6 +266,7 @@ module lnk_rx_reader (
         next_beat <= 1'b0;
         current_vl <= choice;
         current_line <= choice_line;
+        lookup_line_n <= ~choice_line[7:0];
         frame_start <= choice_line;
         above_last <= pick_above;
         moved <= 1'b1;
@@ -273,6 +285,7 @@ module lnk_rx_reader (
         end
         if (free_line) begin
           current_line <= current_line + 9'd1;
+          lookup_line_n <= ~(current_line[7:0] + 8'd1);
           moved <= 1'b1;
         end
         if ((issue_beat0 & last_beat) | resolved_last | (issue_beat1 & last_beat)) begin
