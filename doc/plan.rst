@@ -269,10 +269,14 @@ rebase          pulse    with link_start when either reset flag was set. The rec
                          to the VL's lines in the replay buffer, and sets each last
                          grant equal to the debit, so the credit is 0 until a CREDIT
                          arrives.
-link_cut        pulse    a retrain starts. The receiver cuts the frame in progress
-                         without a NAK. The transmitter stops the frame being sent,
-                         empties its row queue and keeps queued ACK, NAK and CREDIT,
-                         except that a rebase clears the queued ACK and NAK.
+link_cut        pulse    a retrain starts. link_up is already low in this cycle. The
+                         transmitter stops the frame being sent, empties its row queue
+                         and keeps queued ACK, NAK and CREDIT, except that a rebase
+                         clears the queued ACK and NAK.
+rx_link_down    level    the inverse of link_up, from a register of its own that is
+                         placed near the parser. The receiver takes frames, ACK, NAK
+                         and CREDIT only while it is low, and cuts the frame in
+                         progress without a NAK when it rises.
 tx_train        level    the transmitter sends TRAIN rows on all four lanes with
                          train_own_map, train_own_flag and active_mask. Low from
                          send_align on.

@@ -28,6 +28,7 @@ module lnk_link_ctrl (
   output        link_up,
   output        link_start,
   output        link_cut,
+  output        rx_link_down,
   output        rebase,
   output        tx_train,
   output [3:0]  train_own_map,
@@ -107,6 +108,7 @@ module lnk_link_ctrl (
   reg        link_start_reg;
   reg        rebase_reg;
   reg        link_cut_reg;
+  reg        rx_link_down_reg;
   reg        send_align_reg;
   reg [15:0] retrain_count;
 
@@ -240,6 +242,7 @@ module lnk_link_ctrl (
       link_start_reg <= 1'b0;
       rebase_reg <= 1'b0;
       link_cut_reg <= 1'b0;
+      rx_link_down_reg <= 1'b1;
       send_align_reg <= 1'b0;
       retrain_count <= 16'h0000;
     end else begin
@@ -250,6 +253,11 @@ module lnk_link_ctrl (
       link_start_reg <= up_now;
       rebase_reg <= up_now & (own_flag | partner_flag);
       link_cut_reg <= cut_now;
+      // A copy of link_up for the receiver's frame logic, placed near it. It
+      // is held inverted, because synthesis merges a plain copy into
+      // link_up_reg. link_up is low in the cycle of link_cut, so the
+      // receiver needs no link_cut.
+      rx_link_down_reg <= ~link_up_next;
       send_align_reg <= agree;
       active_mask_reg <= active_mask_next;
       frames_allowed_reg <= link_up_reg & ~cut_now & (frames_allowed_reg | credit_new);
@@ -373,6 +381,7 @@ module lnk_link_ctrl (
   assign link_up = link_up_reg;
   assign link_start = link_start_reg;
   assign link_cut = link_cut_reg;
+  assign rx_link_down = rx_link_down_reg;
   assign rebase = rebase_reg;
   assign tx_train = tx_train_reg;
   assign train_own_map = own_map_reg;

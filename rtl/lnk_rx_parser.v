@@ -2,8 +2,7 @@ module lnk_rx_parser (
   input              clk,
   input              rst_n,
 
-  input              link_up,
-  input              link_cut,
+  input              link_down,
   input              rebase,
 
   input              data0,
@@ -149,7 +148,7 @@ module lnk_rx_parser (
   wire        half_after;
   wire        has_beat_after;
 
-  assign frame_alive = in_frame & link_up & ~link_cut;
+  assign frame_alive = in_frame & ~link_down;
   assign cut = in_frame & ~frame_alive;
   assign overflow = (pre_count != 2'd0 && block_count == 9'd256) || (pre_count == 2'd2 && block_count == 9'd255);
   assign beat_now = half_valid ? (pre_count != 2'd0) : (pre_count == 2'd2);
@@ -180,7 +179,7 @@ module lnk_rx_parser (
   wire        gap;
   wire        nak_now;
 
-  assign start_free = is_start & link_up & ~link_cut & ~in_frame;
+  assign start_free = is_start & ~link_down & ~in_frame;
   assign start_seq = field[19:8];
   assign start_vl = field[2:0];
   assign distance = expected - start_seq;
@@ -339,14 +338,14 @@ module lnk_rx_parser (
       ack_request_seq <= duplicate ? expected_previous : expected;
       nak_request <= nak_now & ~rebase;
       nak_request_seq <= expected;
-      received_ack <= is_ack & link_up;
+      received_ack <= is_ack & ~link_down;
       received_ack_seq <= field[11:0];
-      received_nak <= is_nak & link_up;
+      received_nak <= is_nak & ~link_down;
       received_nak_seq <= field[11:0];
-      received_credit <= is_credit & link_up;
+      received_credit <= is_credit & ~link_down;
       received_credit_vl <= field[2:0];
       received_credit_grant <= field[19:8];
-      received_control <= (is_start | is_terminate | is_ack | is_nak | is_credit) & link_up;
+      received_control <= (is_start | is_terminate | is_ack | is_nak | is_credit) & ~link_down;
       train_valid <= is_train;
       train_map <= field[3:0];
       train_flag <= field[4];

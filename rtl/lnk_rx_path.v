@@ -9,7 +9,7 @@ module lnk_rx_path (
   input          rx_hunt,
   input  [3:0]   active_mask,
   input          link_up,
-  input          link_cut,
+  input          link_down,
   input          rebase,
   output         rx_aligned,
   output         train_valid,
@@ -146,8 +146,7 @@ module lnk_rx_path (
   lnk_rx_parser u_parser (
     .clk                   (clk),
     .rst_n                 (rst_n),
-    .link_up               (link_up),
-    .link_cut              (link_cut),
+    .link_down             (link_down),
     .rebase                (rebase),
     .data0                 (data0),
     .data1                 (data1),

@@ -280,6 +280,7 @@ module lnk_top (
   wire        link_up;
   wire        link_start;
   wire        link_cut;
+  wire        rx_link_down;
   wire        rebase;
   wire        tx_train;
   wire [3:0]  train_own_map;
@@ -356,6 +357,7 @@ module lnk_top (
     .link_up              (link_up),
     .link_start           (link_start),
     .link_cut             (link_cut),
+    .rx_link_down         (rx_link_down),
     .rebase               (rebase),
     .tx_train             (tx_train),
     .train_own_map        (train_own_map),
@@ -392,7 +394,7 @@ module lnk_top (
     .rx_hunt               (rx_hunt),
     .active_mask           (active_mask),
     .link_up               (link_up),
-    .link_cut              (link_cut),
+    .link_down             (rx_link_down),
     .rebase                (rebase),
     .rx_aligned            (rx_aligned),
     .train_valid           (train_valid),
