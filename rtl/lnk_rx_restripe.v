@@ -39,6 +39,8 @@ module lnk_rx_restripe (
   reg        drain_wait;
   reg [3:0]  drain_left;
   reg        drain_s1;
+  reg [65:0] hunt_block [0:3];
+  reg [3:0]  hunt_write;
 
   // lane heads
   wire [65:0] lane_block [0:3];
@@ -91,15 +93,25 @@ module lnk_rx_restripe (
   assign take_count = take_pair ? 2'd2 : {1'b0, take_ok0};
 
   // blocks written now: a row pop writes all; a hunt pop writes only event
-  // blocks, in lane order while they fit, and drops the rest
-  wire [3:0] kept;
-  wire [3:0] write_cand;
-  reg  [3:0] write_now;
-  reg  [3:0] fill;
-  integer    cand_lane;
+  // blocks, in lane order while they fit, and drops the rest. A hunt pop is
+  // written a cycle late from hunt_block, so that the block type decoded
+  // from the lanes' late outputs only reaches four flops. No row pop is
+  // made in the cycle of a hunt pop, so the two never write together.
+  wire [3:0]  kept;
+  wire [3:0]  write_cand;
+  wire [65:0] source_block [0:3];
+  wire [3:0]  source_special;
+  reg  [3:0]  write_now;
+  reg  [3:0]  fill;
+  integer     cand_lane;
 
   assign kept = occupancy - {2'b00, take_count};
-  assign write_cand = hunt_q ? (pop_q & lane_special) : (row_pop_q ? pop_q : 4'b0000);
+  assign write_cand = row_pop_q ? pop_q : hunt_write;
+  assign source_block[0] = row_pop_q ? lane_block[0] : hunt_block[0];
+  assign source_block[1] = row_pop_q ? lane_block[1] : hunt_block[1];
+  assign source_block[2] = row_pop_q ? lane_block[2] : hunt_block[2];
+  assign source_block[3] = row_pop_q ? lane_block[3] : hunt_block[3];
+  assign source_special = row_pop_q ? lane_special : 4'b1111;
 
   always @(*) begin
     fill = kept;
@@ -114,10 +126,12 @@ module lnk_rx_restripe (
 
   // occupancy after this cycle's take and the write of the row popped now
   wire [3:0] used;
+  wire [3:0] hunt_written;
   wire [3:0] room;
   wire [2:0] row_size;
 
   assign used = fill;
+  assign hunt_written = row_pop_q ? 4'd0 : fill - kept;
   assign room = DEPTH - used;
   assign row_size = {2'b00, active_mask[0]} + {2'b00, active_mask[1]} + {2'b00, active_mask[2]} + {2'b00, active_mask[3]};
 
@@ -160,7 +174,7 @@ module lnk_rx_restripe (
         pop_next = hunt_pop;
         hunt_next = 1'b1;
       end
-    end else if (row_ready && room >= {1'b0, row_size}) begin
+    end else if (row_ready && room >= {1'b0, row_size} && !hunt_q) begin
       pop_next = active_mask;
       row_pop_next = 1'b1;
     end
@@ -170,7 +184,7 @@ module lnk_rx_restripe (
   // before the ALIGN row: decode and parser add two cycles after the take
   wire drain_done;
 
-  assign drain_done = drain_wait && drain_left <= {2'b00, take_count};
+  assign drain_done = drain_wait && hunt_written == 4'd0 && drain_left <= {2'b00, take_count};
 
   // row checks
   wire [3:0] row_align;
@@ -194,8 +208,10 @@ module lnk_rx_restripe (
       drain_wait <= 1'b0;
       drain_left <= 4'd0;
       drain_s1 <= 1'b0;
+      hunt_write <= 4'b0000;
     end else begin
       pop_q <= pop_next;
+      hunt_write <= {4{hunt_q}} & pop_q & lane_special;
       hunt_q <= hunt_next;
       row_pop_q <= row_pop_next;
       mask_q <= active_mask;
@@ -211,7 +227,7 @@ module lnk_rx_restripe (
         drain_wait <= 1'b0;
         drain_left <= 4'd0;
       end else if (drain_wait) begin
-        drain_left <= drain_left - {2'b00, take_count};
+        drain_left <= drain_left - {2'b00, take_count} + hunt_written;
       end
       drain_s1 <= drain_done & rx_hunt;
       aligned_q <= drain_s1 & rx_hunt;
@@ -226,6 +242,15 @@ module lnk_rx_restripe (
       end else begin
         incomplete_cycles <= incomplete_cycles + 10'd1;
       end
+    end
+  end
+
+  // popped heads for the hunt writes, used only under hunt_write
+  integer hunt_lane;
+
+  always @(posedge clk) begin
+    for (hunt_lane = 0; hunt_lane < 4; hunt_lane = hunt_lane + 1) begin
+      hunt_block[hunt_lane] <= lane_block[hunt_lane];
     end
   end
 
@@ -261,8 +286,8 @@ module lnk_rx_restripe (
         end
         for (source = 0; source < 4; source = source + 1) begin
           if (write_now[source] && lane_slot[source] == index[3:0]) begin
-            entry_block[index] <= lane_block[source];
-            entry_special[index] <= lane_special[source];
+            entry_block[index] <= source_block[source];
+            entry_special[index] <= source_special[source];
           end
         end
       end
