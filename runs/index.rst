@@ -29,4 +29,6 @@ Date        Level     Stage reached           WNS (ps)      TNS (ps)      Hold (
                                                                                                       macros
 2026-12-25  lnk_top   routed, own checks      -192.8 core   -171,011      -83.2        0         0    56,526 with   2026-12-25-lnk_top-route.rst
                                                                                                       macros
+2026-12-25  lnk_top   detailed placement      -34.2 core    -328          -13.4        \-        \-   55,170 with   2026-12-25-lnk_top-place-4.rst
+                                                                          (ideal)                     macros
 ==========  ========  ======================  ============  ============  ===========  ========  ===  ============  ===================================
