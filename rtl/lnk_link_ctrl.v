@@ -28,7 +28,11 @@ module lnk_link_ctrl (
   output        link_up,
   output        link_start,
   output        link_cut,
+  output        tx_link_cut,
+  output        restripe_link_up,
+  output        restripe_link_cut,
   output        rebase,
+  output        tx_rebase,
   output        tx_train,
   output [3:0]  train_own_map,
   output        train_own_flag,
@@ -106,7 +110,11 @@ module lnk_link_ctrl (
   reg        frames_allowed_reg;
   reg        link_start_reg;
   reg        rebase_reg;
+  reg        tx_rebase_reg;
   reg        link_cut_reg;
+  reg        tx_link_cut_reg;
+  reg        restripe_link_up_reg;
+  reg        restripe_link_cut_reg;
   reg        send_align_reg;
   reg [15:0] retrain_count;
 
@@ -224,7 +232,6 @@ module lnk_link_ctrl (
     if (!rst_n) begin
       retrain_seen <= 1'b0;
       access_seen <= 1'b0;
-      link_up_reg <= 1'b0;
       tx_train_reg <= 1'b1;
       rx_hunt_reg <= 1'b1;
       align_done <= 1'b0;
@@ -238,18 +245,13 @@ module lnk_link_ctrl (
       own_flag <= 1'b1;
       frames_allowed_reg <= 1'b0;
       link_start_reg <= 1'b0;
-      rebase_reg <= 1'b0;
-      link_cut_reg <= 1'b0;
       send_align_reg <= 1'b0;
       retrain_count <= 16'h0000;
     end else begin
       retrain_seen <= retrain_toggle;
       access_seen <= access_toggle;
       own_map_reg <= own_map;
-      link_up_reg <= link_up_next;
       link_start_reg <= up_now;
-      rebase_reg <= up_now & (own_flag | partner_flag);
-      link_cut_reg <= cut_now;
       send_align_reg <= agree;
       active_mask_reg <= active_mask_next;
       frames_allowed_reg <= link_up_reg & ~cut_now & (frames_allowed_reg | credit_new);
@@ -299,6 +301,37 @@ module lnk_link_ctrl (
       if (cut_now) begin
         retrain_count <= retrain_count + 16'd1;
       end
+    end
+  end
+
+  // Copies of link_up, link_cut and rebase for the transmit path, so that
+  // each copy can be placed beside its own loads. All of these flops are
+  // kept, since synthesis merges flops with the same input.
+  (* keep *)
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      link_up_reg <= 1'b0;
+      link_cut_reg <= 1'b0;
+      rebase_reg <= 1'b0;
+    end else begin
+      link_up_reg <= link_up_next;
+      link_cut_reg <= cut_now;
+      rebase_reg <= up_now & (own_flag | partner_flag);
+    end
+  end
+
+  (* keep *)
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      tx_link_cut_reg <= 1'b0;
+      tx_rebase_reg <= 1'b0;
+      restripe_link_up_reg <= 1'b0;
+      restripe_link_cut_reg <= 1'b0;
+    end else begin
+      tx_link_cut_reg <= cut_now;
+      tx_rebase_reg <= up_now & (own_flag | partner_flag);
+      restripe_link_up_reg <= link_up_next;
+      restripe_link_cut_reg <= cut_now;
     end
   end
 
@@ -373,7 +406,11 @@ module lnk_link_ctrl (
   assign link_up = link_up_reg;
   assign link_start = link_start_reg;
   assign link_cut = link_cut_reg;
+  assign tx_link_cut = tx_link_cut_reg;
+  assign restripe_link_up = restripe_link_up_reg;
+  assign restripe_link_cut = restripe_link_cut_reg;
   assign rebase = rebase_reg;
+  assign tx_rebase = tx_rebase_reg;
   assign tx_train = tx_train_reg;
   assign train_own_map = own_map_reg;
   assign train_own_flag = own_flag;

@@ -280,7 +280,11 @@ module lnk_top (
   wire        link_up;
   wire        link_start;
   wire        link_cut;
+  wire        tx_link_cut;
+  wire        restripe_link_up;
+  wire        restripe_link_cut;
   wire        rebase;
+  wire        tx_rebase;
   wire        tx_train;
   wire [3:0]  train_own_map;
   wire        train_own_flag;
@@ -356,7 +360,11 @@ module lnk_top (
     .link_up              (link_up),
     .link_start           (link_start),
     .link_cut             (link_cut),
+    .tx_link_cut          (tx_link_cut),
+    .restripe_link_up     (restripe_link_up),
+    .restripe_link_cut    (restripe_link_cut),
     .rebase               (rebase),
+    .tx_rebase            (tx_rebase),
     .tx_train             (tx_train),
     .train_own_map        (train_own_map),
     .train_own_flag       (train_own_flag),
@@ -442,8 +450,10 @@ module lnk_top (
     .send_align            (send_align),
     .link_up               (link_up),
     .link_start            (link_start),
-    .link_cut              (link_cut),
-    .rebase                (rebase),
+    .link_cut              (tx_link_cut),
+    .restripe_link_up      (restripe_link_up),
+    .restripe_link_cut     (restripe_link_cut),
+    .rebase                (tx_rebase),
     .tx_wake               (tx_wake),
     .frames_allowed        (frames_allowed),
     .align_sent            (align_sent),

@@ -43,6 +43,7 @@ module lnk_tx_restripe (
   reg         align_request;
   reg         align_due;
   reg [13:0]  row_count;
+  reg         row_last;
   reg         align_pulse;
 
   // control block from the merge
@@ -93,7 +94,8 @@ module lnk_tx_restripe (
   endgenerate
 
   // blocks of this cycle in order: leftovers, control, frame
-  wire       accept = link_up & ~link_cut & (left_count <= 3'd3);
+  // link_up is low in every cycle in which link_cut is high, so link_cut is left out of this path
+  wire       accept = link_up & (left_count <= 3'd3);
   wire       control_in = accept & control_valid;
   wire       frame_in = accept & frame_valid;
   wire [2:0] frame_in_count = frame_in ? {1'b0, frame_count} : 3'd0;
@@ -213,6 +215,7 @@ module lnk_tx_restripe (
       align_request <= 1'b0;
       align_due <= 1'b0;
       row_count <= 14'd0;
+      row_last <= 1'b0;
       align_pulse <= 1'b0;
     end else begin
       align_pulse <= send_requested_align;
@@ -224,13 +227,16 @@ module lnk_tx_restripe (
 
       if (link_cut | link_start | send_due_align)
         align_due <= 1'b0;
-      else if ((tx_wake & link_up) | (send_data & (row_count == 14'd16383)))
+      else if ((tx_wake & link_up) | (send_data & row_last))
         align_due <= 1'b1;
 
-      if (link_cut | link_start | send_due_align)
+      if (link_cut | link_start | send_due_align) begin
         row_count <= 14'd0;
-      else if (send_data)
+        row_last <= 1'b0;
+      end else if (send_data) begin
         row_count <= row_count + 14'd1;
+        row_last <= row_count == 14'd16382;
+      end
     end
   end
 
