@@ -47,28 +47,35 @@ module lnk_tx_merge (
     end
   endgenerate
 
-  // round robin from the VL after the last CREDIT sent
-  reg  [2:0] last_vl;
-  wire [7:0] above = {8{1'b1}} << last_vl << 1;
+  // round robin from the VL after the last CREDIT sent, as a one-hot pick
+  reg  [7:0] above;
   wire [7:0] need_above = credit_need & above;
+  wire [7:0] candidates = (need_above != 8'd0) ? need_above : credit_need;
+  wire [7:0] pick;
+  wire [7:0] above_next;
 
-  reg [2:0] first_above;
-  reg [2:0] first_any;
-  integer   index;
+  assign pick[0] = candidates[0];
+  assign above_next[0] = 1'b0;
+
+  generate
+    for (v = 1; v < 8; v = v + 1) begin : g_pick
+      assign pick[v] = candidates[v] & (candidates[v - 1:0] == {v{1'b0}});
+      assign above_next[v] = pick[v - 1:0] != {v{1'b0}};
+    end
+  endgenerate
+
+  wire [2:0] credit_vl = {pick[7] | pick[6] | pick[5] | pick[4],
+                          pick[7] | pick[6] | pick[3] | pick[2],
+                          pick[7] | pick[5] | pick[3] | pick[1]};
+
+  reg [11:0] credit_grant;
+  integer    index;
 
   always @(*) begin
-    first_above = 3'd0;
-    first_any = 3'd0;
-    for (index = 7; index >= 0; index = index - 1) begin
-      if (need_above[index])
-        first_above = index[2:0];
-      if (credit_need[index])
-        first_any = index[2:0];
-    end
+    credit_grant = 12'd0;
+    for (index = 0; index < 8; index = index + 1)
+      credit_grant = credit_grant | ({12{pick[index]}} & grant[12 * index +: 12]);
   end
-
-  wire [2:0] credit_vl = (need_above != 8'd0) ? first_above : first_any;
-  wire [11:0] credit_grant = grant[12 * credit_vl +: 12];
 
   // a queued NAK is withdrawn once the frame it names is accepted
   wire        nak_withdrawn = ack_request & (ack_request_seq == nak_seq);
@@ -92,7 +99,7 @@ module lnk_tx_merge (
       held_kind <= KIND_ACK;
       held_vl <= 3'd0;
       held_value <= 12'd0;
-      last_vl <= 3'd7;
+      above <= 8'd0;
       busy_flag <= 1'b0;
     end else begin
       if (ack_request) begin
@@ -136,7 +143,7 @@ module lnk_tx_merge (
       end
 
       if (load_credit)
-        last_vl <= credit_vl;
+        above <= above_next;
 
       busy_flag <= held | ack_pending | nak_pending | (credit_need != 8'd0);
     end
@@ -149,12 +156,12 @@ module lnk_tx_merge (
           sent_grant[v] <= 12'd0;
           credit_force[v] <= 1'b0;
         end else begin
-          if (load_credit & (credit_vl == v))
-            sent_grant[v] <= credit_grant;
+          if (load_credit & pick[v])
+            sent_grant[v] <= grant[12 * v +: 12];
 
           if (force_all)
             credit_force[v] <= 1'b1;
-          else if (load_credit & (credit_vl == v))
+          else if (load_credit & pick[v])
             credit_force[v] <= 1'b0;
         end
       end
