@@ -286,10 +286,12 @@ module lnk_tx_retry (
     end
   end
 
-  // line release, one frame a cycle; the frame being sent keeps its lines even when an ACK passed it
+  // Line release, one frame a cycle. The frame being sent keeps its lines even
+  // when an ACK passed it. The limit is registered and so lags a cycle, which
+  // is safe because it never moves back.
   wire [5:0] first_lag = ack_slot - first_slot;
   wire       first_behind = sending & (first_lag != 6'd0) & ~first_lag[5];
-  wire [5:0] keep_slot = first_behind ? first_slot : ack_slot;
+  reg  [5:0] keep_slot;
   wire       release_now = release_slot != keep_slot;
   wire [6:0] frame_lines = {1'b0, descriptor_beats[release_slot[3:0]][6:1]} + 7'd1;
   wire [5:0] queued = write_slot - release_slot;
@@ -297,6 +299,7 @@ module lnk_tx_retry (
   always @(posedge clk) begin
     if (!rst_n) begin
       release_slot <= 6'd0;
+      keep_slot <= 6'd0;
       released <= 1'b0;
       released_vl <= 3'd0;
       released_lines <= 7'd0;
@@ -305,6 +308,7 @@ module lnk_tx_retry (
       framing_flag <= 1'b0;
       busy_flag <= 1'b0;
     end else begin
+      keep_slot <= first_behind ? first_slot : ack_slot;
       released <= release_now;
       if (release_now) begin
         release_slot <= release_slot + 6'd1;
