@@ -58,6 +58,9 @@ module lnk_tx_retry (
   reg        rewind_pending;
   reg        rewind_counted;
   reg [12:0] timer;
+  reg        rewind_taken;
+  reg        progress_seen;
+  reg        cut_seen;
   reg [2:0]  stall_count;
   reg [15:0] rewinds;
   reg        retrain_pulse;
@@ -201,6 +204,9 @@ module lnk_tx_retry (
       rewind_pending <= 1'b0;
       rewind_counted <= 1'b0;
       timer <= 13'd0;
+      rewind_taken <= 1'b0;
+      progress_seen <= 1'b0;
+      cut_seen <= 1'b0;
       stall_count <= 3'd0;
       rewinds <= 16'd0;
       retrain_pulse <= 1'b0;
@@ -253,14 +259,20 @@ module lnk_tx_retry (
       else
         timer <= timer + 13'd1;
 
+      // Rewinds are counted one cycle after they are taken, together with the
+      // progress and cut of that cycle, to keep the slot compare off the counters.
+      rewind_taken <= count_rewind;
+      progress_seen <= progress;
+      cut_seen <= link_cut;
+
       retrain_pulse <= 1'b0;
-      if (progress | link_cut) begin
+      if (progress_seen | cut_seen) begin
         stall_count <= 3'd0;
-      end else if (count_rewind) begin
+      end else if (rewind_taken) begin
         stall_count <= stall_count + 3'd1;
         retrain_pulse <= stall_count == 3'd7;
       end
-      if (count_rewind)
+      if (rewind_taken)
         rewinds <= rewinds + 16'd1;
     end
   end
