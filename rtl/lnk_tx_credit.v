@@ -4,7 +4,7 @@ module lnk_tx_credit (
   input         rebase,
 
   input         accept_line,
-  input  [2:0]  accept_vl,
+  input  [7:0]  accept_select,
   input         release_valid,
   input  [2:0]  release_vl,
   input  [6:0]  release_lines,
@@ -60,9 +60,13 @@ module lnk_tx_credit (
   genvar v;
   generate
     for (v = 0; v < 8; v = v + 1) begin : g_vl
-      wire       accepted = accept_line & (accept_vl == v);
+      wire       accepted = accept_line & accept_select[v];
       wire       released = release_valid & (release_vl == v);
-      wire [8:0] held_next = held[v] + {8'd0, accepted} - (released ? {2'd0, release_lines} : 9'd0);
+
+      // the release is subtracted first, as the accept arrives late
+      wire [8:0] held_left = held[v] - (released ? {2'd0, release_lines} : 9'd0);
+      wire [8:0] held_more = held_left + 9'd1;
+      wire [8:0] held_next = accepted ? held_more : held_left;
 
       always @(posedge clk) begin
         if (!rst_n) begin

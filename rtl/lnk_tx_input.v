@@ -14,6 +14,7 @@ module lnk_tx_input (
   output         beat_valid,
   output [127:0] beat_data,
   output [2:0]   beat_dest,
+  output [7:0]   beat_select,
   output         beat_last,
   input          beat_take,
   output         busy
@@ -21,6 +22,7 @@ module lnk_tx_input (
 
   reg  [127:0] entry_data [0:1];
   reg  [2:0]   entry_dest [0:1];
+  reg  [7:0]   entry_select [0:1];
   reg  [1:0]   entry_last;
   reg          write_pointer;
   reg          read_pointer;
@@ -63,10 +65,13 @@ module lnk_tx_input (
       entry_data[1] <= 128'd0;
       entry_dest[0] <= 3'd0;
       entry_dest[1] <= 3'd0;
+      entry_select[0] <= 8'd0;
+      entry_select[1] <= 8'd0;
       entry_last <= 2'b00;
     end else if (push) begin
       entry_data[write_pointer] <= s_axis_tdata;
       entry_dest[write_pointer] <= s_axis_tdest;
+      entry_select[write_pointer] <= 8'd1 << s_axis_tdest;
       entry_last[write_pointer] <= s_axis_tlast;
     end
   end
@@ -76,6 +81,7 @@ module lnk_tx_input (
   assign beat_valid = count != 2'd0;
   assign beat_data = entry_data[read_pointer];
   assign beat_dest = entry_dest[read_pointer];
+  assign beat_select = entry_select[read_pointer];
   assign beat_last = entry_last[read_pointer];
   assign busy = beat_valid;
 

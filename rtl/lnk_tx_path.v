@@ -59,6 +59,7 @@ module lnk_tx_path (
   wire         beat_valid;
   wire [127:0] beat_data;
   wire [2:0]   beat_dest;
+  wire [7:0]   beat_select;
   wire         beat_last;
   wire         beat_take;
   wire         input_busy;
@@ -78,6 +79,7 @@ module lnk_tx_path (
     .beat_valid    (beat_valid),
     .beat_data     (beat_data),
     .beat_dest     (beat_dest),
+    .beat_select   (beat_select),
     .beat_last     (beat_last),
     .beat_take     (beat_take),
     .busy          (input_busy)
@@ -91,7 +93,7 @@ module lnk_tx_path (
   wire       write_b;
   wire [7:0] write_address;
   wire       accept_line;
-  wire [2:0] accept_vl;
+  wire [7:0] accept_select;
   wire       frame_done;
   wire [8:0] frame_line;
   wire [6:0] frame_beats;
@@ -104,6 +106,7 @@ module lnk_tx_path (
     .phase         (phase),
     .beat_valid    (beat_valid),
     .beat_dest     (beat_dest),
+    .beat_select   (beat_select),
     .beat_last     (beat_last),
     .beat_take     (beat_take),
     .has_credit    (has_credit),
@@ -114,7 +117,7 @@ module lnk_tx_path (
     .write_b       (write_b),
     .write_address (write_address),
     .accept_line   (accept_line),
-    .accept_vl     (accept_vl),
+    .accept_select (accept_select),
     .frame_done    (frame_done),
     .frame_line    (frame_line),
     .frame_beats   (frame_beats),
@@ -132,7 +135,7 @@ module lnk_tx_path (
     .rst_n                 (rst_n),
     .rebase                (rebase),
     .accept_line           (accept_line),
-    .accept_vl             (accept_vl),
+    .accept_select         (accept_select),
     .release_valid         (release_valid),
     .release_vl            (release_vl),
     .release_lines         (release_lines),

@@ -97,6 +97,9 @@ module lnk_tx_retry (
       write_slot <= write_slot + 6'd1;
   end
 
+  // The slot at write_slot follows the open frame in every cycle and holds it
+  // once frame_done moves write_slot on. That slot is in no queue while
+  // slot_free is high, and this keeps the writer's take off 300 enables.
   genvar slot;
   generate
     for (slot = 0; slot < 16; slot = slot + 1) begin : g_descriptor
@@ -105,7 +108,7 @@ module lnk_tx_retry (
           descriptor_line[slot] <= 9'd0;
           descriptor_beats[slot] <= 7'd0;
           descriptor_vl[slot] <= 3'd0;
-        end else if (frame_done & (write_slot[3:0] == slot)) begin
+        end else if (free_slot & (write_slot[3:0] == slot)) begin
           descriptor_line[slot] <= frame_line;
           descriptor_beats[slot] <= frame_beats;
           descriptor_vl[slot] <= frame_vl;

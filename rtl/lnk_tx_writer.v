@@ -5,6 +5,7 @@ module lnk_tx_writer (
 
   input          beat_valid,
   input  [2:0]   beat_dest,
+  input  [7:0]   beat_select,
   input          beat_last,
   output         beat_take,
 
@@ -18,7 +19,7 @@ module lnk_tx_writer (
   output [7:0]   write_address,
 
   output         accept_line,
-  output [2:0]   accept_vl,
+  output [7:0]   accept_select,
 
   output         frame_done,
   output [8:0]   frame_line,
@@ -32,15 +33,18 @@ module lnk_tx_writer (
   reg       second_beat;
   reg       frame_open;
   reg [2:0] open_vl;
+  reg [7:0] open_select;
   reg [8:0] open_start;
   reg [6:0] beat_count;
   reg       line_room;
 
   // a frame keeps the VL of its first beat
   wire [2:0] vl = frame_open ? open_vl : beat_dest;
+  wire [7:0] vl_select = frame_open ? open_select : beat_select;
+  wire       credit = (has_credit & vl_select) != 8'd0;
 
   // beat 0 goes to SRAM A in even cycles, beat 1 to SRAM B in odd cycles
-  wire take_first = beat_valid & ~second_beat & ~phase & has_credit[vl] & line_room & (frame_open | slot_free);
+  wire take_first = beat_valid & ~second_beat & ~phase & credit & line_room & (frame_open | slot_free);
   wire take_second = beat_valid & second_beat & phase;
   wire take = take_first | take_second;
   wire last = beat_last | (beat_count == 7'd127);
@@ -55,6 +59,7 @@ module lnk_tx_writer (
       second_beat <= 1'b0;
       frame_open <= 1'b0;
       open_vl <= 3'd0;
+      open_select <= 8'd0;
       open_start <= 9'd0;
       beat_count <= 7'd0;
       line_room <= 1'b0;
@@ -68,6 +73,7 @@ module lnk_tx_writer (
 
       if (take_first & ~frame_open) begin
         open_vl <= beat_dest;
+        open_select <= beat_select;
         open_start <= next_line;
       end
 
@@ -87,7 +93,7 @@ module lnk_tx_writer (
   assign write_address = take_second ? open_line : next_line[7:0];
 
   assign accept_line = take_first;
-  assign accept_vl = vl;
+  assign accept_select = vl_select;
 
   assign frame_done = take & last;
   assign frame_line = frame_open ? open_start : next_line;
