@@ -102,7 +102,9 @@ module lnk_link_ctrl (
   reg [3:0]  active_mask_reg;
   reg [3:0]  proposal_age;
   reg [12:0] train_timer;
+  reg        train_timer_end;
   reg [9:0]  map_age;
+  reg        map_age_full;
   reg [3:0]  own_map_reg;
   reg [3:0]  partner_map;
   reg        partner_flag;
@@ -185,7 +187,7 @@ module lnk_link_ctrl (
   // this side waits for the training timeout.
   assign maps_full = common_map == lane_allow;
   assign maps_moved = own_map != own_map_reg || partner_map_next != partner_map;
-  assign maps_settled = map_age == 10'd1023 && !maps_moved;
+  assign maps_settled = map_age_full && !maps_moved;
   assign proposal = (maps_full || maps_settled) ? widest : 4'b0000;
 
   // training
@@ -219,7 +221,7 @@ module lnk_link_ctrl (
   assign still_hunting = rx_hunt_reg & ~aligned_now;
   assign rx_hunt_next = mask_moves | still_hunting;
   assign up_now = !link_up_reg && !tx_train_reg && align_done_next && !still_hunting;
-  assign timeout = !link_up_reg && train_timer == 13'h1fff && !up_now;
+  assign timeout = !link_up_reg && train_timer_end && !up_now;
 
   // retrain triggers
   assign lock_lost = (active_mask_reg & ~locked) != 4'b0000;
@@ -238,7 +240,9 @@ module lnk_link_ctrl (
       active_mask_reg <= 4'b0000;
       proposal_age <= 4'd0;
       train_timer <= 13'd0;
+      train_timer_end <= 1'b0;
       map_age <= 10'd0;
+      map_age_full <= 1'b0;
       own_map_reg <= 4'b0000;
       partner_map <= 4'b0000;
       partner_flag <= 1'b0;
@@ -262,16 +266,21 @@ module lnk_link_ctrl (
         proposal_age <= proposal_age + 4'd1;
       end
 
+      // both ages compare against their next value, so the flags are ready with them
       if (restart || maps_moved) begin
         map_age <= 10'd0;
+        map_age_full <= 1'b0;
       end else if (map_age != 10'd1023) begin
         map_age <= map_age + 10'd1;
+        map_age_full <= map_age == 10'd1022;
       end
 
       if (link_up_next || restart) begin
         train_timer <= 13'd0;
+        train_timer_end <= 1'b0;
       end else begin
         train_timer <= train_timer + 13'd1;
+        train_timer_end <= train_timer == 13'h1ffe;
       end
 
       if (restart) begin
@@ -298,7 +307,7 @@ module lnk_link_ctrl (
         own_flag <= 1'b0;
       end
 
-      if (cut_now) begin
+      if (link_cut_reg) begin
         retrain_count <= retrain_count + 16'd1;
       end
     end
