@@ -241,12 +241,13 @@ clock. ``u_rx`` (``lnk_rx_path``) runs on the VL buffer region's clock and
 ``u_ring`` (``lnk_ring_top``) is the top's ring node on ring_clk.
 
 Every signal between units is driven by a flop. A pulse is one cycle wide.
-``link_up``, ``link_cut`` and ``rebase`` reach most of the design, so the link
-controller drives them from copies of equal value, each placed beside its own
-loads. The TX restripe has its own ``link_up`` and ``link_cut``, the rest of
-``u_tx`` its own ``link_cut`` and ``rebase``, and ``u_rx`` and the rest of
-``u_tx`` share the first ``link_up``. These flops carry the ``keep``
-attribute, because synthesis merges flops with the same input.
+``link_up``, ``link_cut``, ``rebase`` and ``active_mask`` reach most of the
+design, so the link controller drives them from copies of equal value, each
+placed beside its own loads. The TX restripe has its own ``link_up`` and
+``link_cut``, the rest of ``u_tx`` its own ``link_cut`` and ``rebase``, and
+``u_tx`` its own ``active_mask``. ``u_rx`` and the rest of ``u_tx`` share the
+first ``link_up``. These flops carry the ``keep`` attribute, because synthesis
+merges flops with the same input.
 The link controller keeps ``enable_vlbuf`` and ``enable_txrp`` equal and
 issues a pulse to ``u_rx`` or ``u_tx`` only in a cycle in which both enables
 are 1, so the region sees the edge that ends that cycle. While a region's

@@ -33,6 +33,7 @@ module lnk_link_ctrl (
   output        restripe_link_cut,
   output        rebase,
   output        tx_rebase,
+  output [3:0]  tx_active_mask,
   output        tx_train,
   output [3:0]  train_own_map,
   output        train_own_flag,
@@ -117,6 +118,7 @@ module lnk_link_ctrl (
   reg        tx_link_cut_reg;
   reg        restripe_link_up_reg;
   reg        restripe_link_cut_reg;
+  reg [3:0]  tx_active_mask_reg;
   reg        send_align_reg;
   reg [15:0] retrain_count;
 
@@ -237,7 +239,6 @@ module lnk_link_ctrl (
       tx_train_reg <= 1'b1;
       rx_hunt_reg <= 1'b1;
       align_done <= 1'b0;
-      active_mask_reg <= 4'b0000;
       proposal_age <= 4'd0;
       train_timer <= 13'd0;
       train_timer_end <= 1'b0;
@@ -257,7 +258,6 @@ module lnk_link_ctrl (
       own_map_reg <= own_map;
       link_start_reg <= up_now;
       send_align_reg <= agree;
-      active_mask_reg <= active_mask_next;
       frames_allowed_reg <= link_up_reg & ~cut_now & (frames_allowed_reg | credit_new);
 
       if (mask_moves) begin
@@ -313,8 +313,8 @@ module lnk_link_ctrl (
     end
   end
 
-  // Copies of link_up, link_cut and rebase for the transmit path, so that
-  // each copy can be placed beside its own loads. All of these flops are
+  // Copies of link_up, link_cut, rebase and active_mask for the transmit
+  // path, so that each copy can be placed beside its own loads. All of these flops are
   // kept, since synthesis merges flops with the same input.
   (* keep *)
   always @(posedge clk) begin
@@ -322,10 +322,12 @@ module lnk_link_ctrl (
       link_up_reg <= 1'b0;
       link_cut_reg <= 1'b0;
       rebase_reg <= 1'b0;
+      active_mask_reg <= 4'b0000;
     end else begin
       link_up_reg <= link_up_next;
       link_cut_reg <= cut_now;
       rebase_reg <= up_now & (own_flag | partner_flag);
+      active_mask_reg <= active_mask_next;
     end
   end
 
@@ -336,11 +338,13 @@ module lnk_link_ctrl (
       tx_rebase_reg <= 1'b0;
       restripe_link_up_reg <= 1'b0;
       restripe_link_cut_reg <= 1'b0;
+      tx_active_mask_reg <= 4'b0000;
     end else begin
       tx_link_cut_reg <= cut_now;
       tx_rebase_reg <= up_now & (own_flag | partner_flag);
       restripe_link_up_reg <= link_up_next;
       restripe_link_cut_reg <= cut_now;
+      tx_active_mask_reg <= active_mask_next;
     end
   end
 
@@ -420,6 +424,7 @@ module lnk_link_ctrl (
   assign restripe_link_cut = restripe_link_cut_reg;
   assign rebase = rebase_reg;
   assign tx_rebase = tx_rebase_reg;
+  assign tx_active_mask = tx_active_mask_reg;
   assign tx_train = tx_train_reg;
   assign train_own_map = own_map_reg;
   assign train_own_flag = own_flag;

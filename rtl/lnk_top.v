@@ -285,6 +285,7 @@ module lnk_top (
   wire        restripe_link_cut;
   wire        rebase;
   wire        tx_rebase;
+  wire [3:0]  tx_active_mask;
   wire        tx_train;
   wire [3:0]  train_own_map;
   wire        train_own_flag;
@@ -365,6 +366,7 @@ module lnk_top (
     .restripe_link_cut    (restripe_link_cut),
     .rebase               (rebase),
     .tx_rebase            (tx_rebase),
+    .tx_active_mask       (tx_active_mask),
     .tx_train             (tx_train),
     .train_own_map        (train_own_map),
     .train_own_flag       (train_own_flag),
@@ -446,7 +448,7 @@ module lnk_top (
     .tx_train              (tx_train),
     .train_own_map         (train_own_map),
     .train_own_flag        (train_own_flag),
-    .active_mask           (active_mask),
+    .active_mask           (tx_active_mask),
     .send_align            (send_align),
     .link_up               (link_up),
     .link_start            (link_start),
