@@ -15,6 +15,7 @@ module lnk_tx_merge (
   output [1:0]  control_kind,
   output [2:0]  control_vl,
   output [11:0] control_value,
+  output [7:0]  control_crc,
   input         control_take,
   output        busy
 );
@@ -35,6 +36,7 @@ module lnk_tx_merge (
   reg [1:0]  held_kind;
   reg [2:0]  held_vl;
   reg [11:0] held_value;
+  reg [7:0]  held_crc;
   reg        busy_flag;
 
   // a VL needs a CREDIT when its grant moved since the last one sent
@@ -47,19 +49,29 @@ module lnk_tx_merge (
     end
   endgenerate
 
-  // round robin from the VL after the last CREDIT sent, as a one-hot pick
-  reg  [7:0] above;
-  wire [7:0] need_above = credit_need & above;
-  wire [7:0] candidates = (need_above != 8'd0) ? need_above : credit_need;
-  wire [7:0] pick;
-  wire [7:0] above_next;
+  // Round robin from the VL after the last CREDIT sent, as a one-hot pick.
+  // The VLs above the last one come first in a 16-bit search, which avoids a
+  // select between two searches.
+  reg  [7:0]  above;
+  wire [15:0] candidates = {credit_need, credit_need & above};
+  wire [15:0] first;
+  wire [7:0]  pick;
+  wire [7:0]  above_next;
 
-  assign pick[0] = candidates[0];
+  assign first[0] = candidates[0];
+
+  genvar bit_index;
+  generate
+    for (bit_index = 1; bit_index < 16; bit_index = bit_index + 1) begin : g_first
+      assign first[bit_index] = candidates[bit_index] & (candidates[bit_index - 1:0] == {bit_index{1'b0}});
+    end
+  endgenerate
+
+  assign pick = first[15:8] | first[7:0];
   assign above_next[0] = 1'b0;
 
   generate
-    for (v = 1; v < 8; v = v + 1) begin : g_pick
-      assign pick[v] = candidates[v] & (candidates[v - 1:0] == {v{1'b0}});
+    for (v = 1; v < 8; v = v + 1) begin : g_above
       assign above_next[v] = pick[v - 1:0] != {v{1'b0}};
     end
   endgenerate
@@ -68,13 +80,43 @@ module lnk_tx_merge (
                           pick[7] | pick[6] | pick[3] | pick[2],
                           pick[7] | pick[5] | pick[3] | pick[1]};
 
+  // CRC-8 of each block that can be loaded, so that the restripe takes it from a flop
+  wire [7:0] ack_crc;
+  wire [7:0] nak_crc;
+  wire [7:0] grant_crc [0:7];
+
+  lnk_crc8 u_ack_crc (
+    .data ({36'd0, ack_seq, 8'h66}),
+    .crc  (ack_crc)
+  );
+
+  lnk_crc8 u_nak_crc (
+    .data ({36'd0, nak_seq, 8'h78}),
+    .crc  (nak_crc)
+  );
+
+  generate
+    for (v = 0; v < 8; v = v + 1) begin : g_grant_crc
+      localparam [2:0] VL = v;
+
+      lnk_crc8 u_grant_crc (
+        .data ({28'd0, grant[12 * v +: 12], 5'd0, VL, 8'h87}),
+        .crc  (grant_crc[v])
+      );
+    end
+  endgenerate
+
   reg [11:0] credit_grant;
+  reg [7:0]  credit_crc;
   integer    index;
 
   always @(*) begin
     credit_grant = 12'd0;
-    for (index = 0; index < 8; index = index + 1)
+    credit_crc = 8'd0;
+    for (index = 0; index < 8; index = index + 1) begin
       credit_grant = credit_grant | ({12{pick[index]}} & grant[12 * index +: 12]);
+      credit_crc = credit_crc | ({8{pick[index]}} & grant_crc[index]);
+    end
   end
 
   // a queued NAK is withdrawn once the frame it names is accepted
@@ -99,6 +141,7 @@ module lnk_tx_merge (
       held_kind <= KIND_ACK;
       held_vl <= 3'd0;
       held_value <= 12'd0;
+      held_crc <= 8'd0;
       above <= 8'd0;
       busy_flag <= 1'b0;
     end else begin
@@ -129,15 +172,18 @@ module lnk_tx_merge (
         held <= 1'b1;
         held_kind <= KIND_NAK;
         held_value <= nak_seq;
+        held_crc <= nak_crc;
       end else if (load_ack) begin
         held <= 1'b1;
         held_kind <= KIND_ACK;
         held_value <= ack_seq;
+        held_crc <= ack_crc;
       end else if (load_credit) begin
         held <= 1'b1;
         held_kind <= KIND_CREDIT;
         held_vl <= credit_vl;
         held_value <= credit_grant;
+        held_crc <= credit_crc;
       end else if (control_take | held_withdrawn) begin
         held <= 1'b0;
       end
@@ -173,6 +219,7 @@ module lnk_tx_merge (
   assign control_kind = held_kind;
   assign control_vl = held_vl;
   assign control_value = held_value;
+  assign control_crc = held_crc;
   assign busy = busy_flag;
 
 endmodule

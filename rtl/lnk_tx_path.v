@@ -288,6 +288,7 @@ module lnk_tx_path (
   wire [1:0]  control_kind;
   wire [2:0]  control_vl;
   wire [11:0] control_value;
+  wire [7:0]  control_crc;
   wire        control_take;
   wire        merge_busy;
 
@@ -306,6 +307,7 @@ module lnk_tx_path (
     .control_kind    (control_kind),
     .control_vl      (control_vl),
     .control_value   (control_value),
+    .control_crc     (control_crc),
     .control_take    (control_take),
     .busy            (merge_busy)
   );
@@ -331,6 +333,7 @@ module lnk_tx_path (
     .control_kind   (control_kind),
     .control_vl     (control_vl),
     .control_value  (control_value),
+    .control_crc    (control_crc),
     .control_take   (control_take),
     .frame_valid    (frame_valid),
     .frame_count    (frame_count),

@@ -18,6 +18,7 @@ module lnk_tx_restripe (
   input  [1:0]   control_kind,
   input  [2:0]   control_vl,
   input  [11:0]  control_value,
+  input  [7:0]   control_crc,
   output         control_take,
 
   input          frame_valid,
@@ -46,16 +47,9 @@ module lnk_tx_restripe (
   reg         row_last;
   reg         align_pulse;
 
-  // control block from the merge
+  // control block from the merge, which computes its CRC-8
   wire [55:0] control_payload = (control_kind == KIND_CREDIT) ? {28'd0, control_value, 5'd0, control_vl, 8'h87} :
                                 {36'd0, control_value, (control_kind == KIND_NAK) ? 8'h78 : 8'h66};
-  wire [7:0]  control_crc;
-
-  lnk_crc8 u_control_crc (
-    .data (control_payload),
-    .crc  (control_crc)
-  );
-
   wire [65:0] control_block = {control_crc, control_payload, HEADER_CONTROL};
 
   // fixed blocks
