@@ -59,6 +59,7 @@ module lnk_tx_framer (
   reg [1:0]   queue_write;
   reg [1:0]   queue_read;
   reg [2:0]   queue_count;
+  reg [127:0] beat;
 
   reg         block_valid;
   reg [1:0]   block_count;
@@ -90,7 +91,6 @@ module lnk_tx_framer (
   );
 
   // data blocks, two a cycle
-  wire [127:0] beat = queue_data[queue_read];
   wire [31:0]  beat_state;
 
   lnk_tx_crc32 u_beat_step (
@@ -205,6 +205,8 @@ module lnk_tx_framer (
     end
   end
 
+  wire [127:0] incoming = output_b ? read_data_b : read_data_a;
+
   genvar entry;
   generate
     for (entry = 0; entry < 4; entry = entry + 1) begin : g_queue
@@ -212,10 +214,24 @@ module lnk_tx_framer (
         if (!rst_n)
           queue_data[entry] <= 128'd0;
         else if (output_valid & (queue_write == entry))
-          queue_data[entry] <= output_b ? read_data_b : read_data_a;
+          queue_data[entry] <= incoming;
       end
     end
   endgenerate
+
+  // The head of the queue is kept in a register of its own, so the CRC-32
+  // step and the output blocks start from flops. Both candidates are selected
+  // ahead of load_data, which comes late from the restripe.
+  wire [1:0]   read_after = queue_read + 2'd1;
+  wire [127:0] head_stay = (output_valid & (queue_count == 3'd0)) ? incoming : queue_data[queue_read];
+  wire [127:0] head_move = (output_valid & (queue_count == 3'd1)) ? incoming : queue_data[read_after];
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      beat <= 128'd0;
+    else
+      beat <= load_data ? head_move : head_stay;
+  end
 
   // output register, taken whole by the restripe
   always @(posedge clk) begin
