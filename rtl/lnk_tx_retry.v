@@ -187,9 +187,10 @@ module lnk_tx_retry (
   wire       take_rewind = start & rewind_pending;
   wire       count_rewind = take_rewind & rewind_counted;
 
-  // replay timer
+  // Replay timer. It restarts from the registered ACK progress, a cycle late,
+  // so it restarts at 1 and cannot expire in that cycle.
   wire outstanding = sent_end != ack_slot;
-  wire timer_expired = timer == 13'd4249;
+  wire timer_expired = (timer == 13'd4249) & ~progress_seen;
   wire timer_rewind = timer_expired & link_up & outstanding;
   wire rewind_request = link_start | nak_rewind | timer_rewind;
 
@@ -257,8 +258,10 @@ module lnk_tx_retry (
       else if (nak_rewind | timer_rewind)
         rewind_counted <= 1'b1;
 
-      if (~link_up | ~outstanding | progress | link_start | timer_expired)
+      if (~link_up | ~outstanding | link_start | timer_expired)
         timer <= 13'd0;
+      else if (progress_seen)
+        timer <= 13'd1;
       else
         timer <= timer + 13'd1;
 
