@@ -86,6 +86,7 @@ module lnk_link_ctrl (
   );
 
   // state
+  reg [3:0]  allowed;
   reg        retrain_seen;
   reg        access_seen;
   reg        region_enable;
@@ -159,7 +160,7 @@ module lnk_link_ctrl (
   reg  [3:0] widest;
   wire [3:0] proposal;
 
-  assign own_map = locked & lane_allow;
+  assign own_map = locked & allowed;
   assign partner_map_next = (tx_train_reg && train_new) ? train_map : partner_map;
   assign common_map = own_map & partner_map_next;
 
@@ -187,7 +188,7 @@ module lnk_link_ctrl (
   // have held for 1,024 cycles. Lanes lock at different times on both sides,
   // and the partner leaves a narrow mask agreed while they lock, after which
   // this side waits for the training timeout.
-  assign maps_full = common_map == lane_allow;
+  assign maps_full = common_map == allowed;
   assign maps_moved = own_map != own_map_reg || partner_map_next != partner_map;
   assign maps_settled = map_age_full && !maps_moved;
   assign proposal = (maps_full || maps_settled) ? widest : 4'b0000;
@@ -234,6 +235,7 @@ module lnk_link_ctrl (
 
   always @(posedge clk) begin
     if (!rst_n) begin
+      allowed <= 4'b0000;
       retrain_seen <= 1'b0;
       access_seen <= 1'b0;
       tx_train_reg <= 1'b1;
@@ -253,6 +255,7 @@ module lnk_link_ctrl (
       send_align_reg <= 1'b0;
       retrain_count <= 16'h0000;
     end else begin
+      allowed <= lane_allow;
       retrain_seen <= retrain_toggle;
       access_seen <= access_toggle;
       own_map_reg <= own_map;
