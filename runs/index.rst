@@ -29,4 +29,8 @@ Date        Level     Stage reached           WNS (ps)      TNS (ps)      Hold (
                                                                                                       macros
 2026-12-25  lnk_top   routed, own checks      -192.8 core   -171,011      -83.2        0         0    56,526 with   2026-12-25-lnk_top-route.rst
                                                                                                       macros
+2026-12-25  lnk_top   detailed placement      -85.6 core    -22,801       -13 (est.)   \-        \-   55,042 with   2026-12-25-lnk_top-place-tx.rst
+                                                                                                      macros
+2026-12-25  lnk_top   detailed placement      -73.6 core    -30,378       -13 (est.)   \-        \-   55,226 with   2026-12-25-lnk_top-place-tx.rst
+                                                                                                      macros
 ==========  ========  ======================  ============  ============  ===========  ========  ===  ============  ===================================
