@@ -281,7 +281,12 @@ module lnk_top (
   wire        link_start;
   wire        link_cut;
   wire        rx_link_down;
+  wire        tx_link_cut;
+  wire        restripe_link_up;
+  wire        restripe_link_cut;
   wire        rebase;
+  wire        tx_rebase;
+  wire [3:0]  tx_active_mask;
   wire        tx_train;
   wire [3:0]  train_own_map;
   wire        train_own_flag;
@@ -358,7 +363,12 @@ module lnk_top (
     .link_start           (link_start),
     .link_cut             (link_cut),
     .rx_link_down         (rx_link_down),
+    .tx_link_cut          (tx_link_cut),
+    .restripe_link_up     (restripe_link_up),
+    .restripe_link_cut    (restripe_link_cut),
     .rebase               (rebase),
+    .tx_rebase            (tx_rebase),
+    .tx_active_mask       (tx_active_mask),
     .tx_train             (tx_train),
     .train_own_map        (train_own_map),
     .train_own_flag       (train_own_flag),
@@ -440,12 +450,14 @@ module lnk_top (
     .tx_train              (tx_train),
     .train_own_map         (train_own_map),
     .train_own_flag        (train_own_flag),
-    .active_mask           (active_mask),
+    .active_mask           (tx_active_mask),
     .send_align            (send_align),
     .link_up               (link_up),
     .link_start            (link_start),
-    .link_cut              (link_cut),
-    .rebase                (rebase),
+    .link_cut              (tx_link_cut),
+    .restripe_link_up      (restripe_link_up),
+    .restripe_link_cut     (restripe_link_cut),
+    .rebase                (tx_rebase),
     .tx_wake               (tx_wake),
     .frames_allowed        (frames_allowed),
     .align_sent            (align_sent),

@@ -58,6 +58,9 @@ module lnk_tx_retry (
   reg        rewind_pending;
   reg        rewind_counted;
   reg [12:0] timer;
+  reg        rewind_taken;
+  reg        progress_seen;
+  reg        cut_seen;
   reg [2:0]  stall_count;
   reg [15:0] rewinds;
   reg        retrain_pulse;
@@ -94,6 +97,9 @@ module lnk_tx_retry (
       write_slot <= write_slot + 6'd1;
   end
 
+  // The slot at write_slot follows the open frame in every cycle and holds it
+  // once frame_done moves write_slot on. That slot is in no queue while
+  // slot_free is high, and this keeps the writer's take off 300 enables.
   genvar slot;
   generate
     for (slot = 0; slot < 16; slot = slot + 1) begin : g_descriptor
@@ -102,7 +108,7 @@ module lnk_tx_retry (
           descriptor_line[slot] <= 9'd0;
           descriptor_beats[slot] <= 7'd0;
           descriptor_vl[slot] <= 3'd0;
-        end else if (frame_done & (write_slot[3:0] == slot)) begin
+        end else if (free_slot & (write_slot[3:0] == slot)) begin
           descriptor_line[slot] <= frame_line;
           descriptor_beats[slot] <= frame_beats;
           descriptor_vl[slot] <= frame_vl;
@@ -181,9 +187,10 @@ module lnk_tx_retry (
   wire       take_rewind = start & rewind_pending;
   wire       count_rewind = take_rewind & rewind_counted;
 
-  // replay timer
+  // Replay timer. It restarts from the registered ACK progress, a cycle late,
+  // so it restarts at 1 and cannot expire in that cycle.
   wire outstanding = sent_end != ack_slot;
-  wire timer_expired = timer == 13'd4249;
+  wire timer_expired = (timer == 13'd4249) & ~progress_seen;
   wire timer_rewind = timer_expired & link_up & outstanding;
   wire rewind_request = link_start | nak_rewind | timer_rewind;
 
@@ -201,6 +208,9 @@ module lnk_tx_retry (
       rewind_pending <= 1'b0;
       rewind_counted <= 1'b0;
       timer <= 13'd0;
+      rewind_taken <= 1'b0;
+      progress_seen <= 1'b0;
+      cut_seen <= 1'b0;
       stall_count <= 3'd0;
       rewinds <= 16'd0;
       retrain_pulse <= 1'b0;
@@ -248,19 +258,27 @@ module lnk_tx_retry (
       else if (nak_rewind | timer_rewind)
         rewind_counted <= 1'b1;
 
-      if (~link_up | ~outstanding | progress | link_start | timer_expired)
+      if (~link_up | ~outstanding | link_start | timer_expired)
         timer <= 13'd0;
+      else if (progress_seen)
+        timer <= 13'd1;
       else
         timer <= timer + 13'd1;
 
+      // Rewinds are counted one cycle after they are taken, together with the
+      // progress and cut of that cycle, to keep the slot compare off the counters.
+      rewind_taken <= count_rewind;
+      progress_seen <= progress;
+      cut_seen <= link_cut;
+
       retrain_pulse <= 1'b0;
-      if (progress | link_cut) begin
+      if (progress_seen | cut_seen) begin
         stall_count <= 3'd0;
-      end else if (count_rewind) begin
+      end else if (rewind_taken) begin
         stall_count <= stall_count + 3'd1;
         retrain_pulse <= stall_count == 3'd7;
       end
-      if (count_rewind)
+      if (rewind_taken)
         rewinds <= rewinds + 16'd1;
     end
   end
@@ -286,10 +304,12 @@ module lnk_tx_retry (
     end
   end
 
-  // line release, one frame a cycle; the frame being sent keeps its lines even when an ACK passed it
+  // Line release, one frame a cycle. The frame being sent keeps its lines even
+  // when an ACK passed it. The limit is registered and so lags a cycle, which
+  // is safe because it never moves back.
   wire [5:0] first_lag = ack_slot - first_slot;
   wire       first_behind = sending & (first_lag != 6'd0) & ~first_lag[5];
-  wire [5:0] keep_slot = first_behind ? first_slot : ack_slot;
+  reg  [5:0] keep_slot;
   wire       release_now = release_slot != keep_slot;
   wire [6:0] frame_lines = {1'b0, descriptor_beats[release_slot[3:0]][6:1]} + 7'd1;
   wire [5:0] queued = write_slot - release_slot;
@@ -297,6 +317,7 @@ module lnk_tx_retry (
   always @(posedge clk) begin
     if (!rst_n) begin
       release_slot <= 6'd0;
+      keep_slot <= 6'd0;
       released <= 1'b0;
       released_vl <= 3'd0;
       released_lines <= 7'd0;
@@ -305,6 +326,7 @@ module lnk_tx_retry (
       framing_flag <= 1'b0;
       busy_flag <= 1'b0;
     end else begin
+      keep_slot <= first_behind ? first_slot : ack_slot;
       released <= release_now;
       if (release_now) begin
         release_slot <= release_slot + 6'd1;

@@ -31,4 +31,8 @@ Date        Level     Stage reached           WNS (ps)      TNS (ps)      Hold (
                                                                                                       macros
 2026-12-25  lnk_top   detailed placement      -34.2 core    -328          -13.4        \-        \-   55,170 with   2026-12-25-lnk_top-place-4.rst
                                                                           (ideal)                     macros
+2026-12-25  lnk_top   detailed placement      -85.6 core    -22,801       -13 (est.)   \-        \-   55,042 with   2026-12-25-lnk_top-place-tx.rst
+                                                                                                      macros
+2026-12-25  lnk_top   detailed placement      -73.6 core    -30,378       -13 (est.)   \-        \-   55,226 with   2026-12-25-lnk_top-place-tx.rst
+                                                                                                      macros
 ==========  ========  ======================  ============  ============  ===========  ========  ===  ============  ===================================
