@@ -396,6 +396,9 @@ which covers two stages of every synchronizer at the slowest clock, the enable
 flop and its gate. The state after each reset alone is below. No port accepts
 a transfer while the logic behind it is in reset.
 
+A domain's logic enters reset at the first rising edge of its clock after the
+reset input falls, or at the second when the fall lies inside that edge's
+setup or hold window, and its ports are quiet from the edge after that on.
 Each reset is released by a two-stage synchronizer in every clock domain that
 uses it, so the logic of a domain leaves reset at the second rising edge of its
 clock after the reset input rises, or at the third when the rise falls inside

@@ -195,11 +195,14 @@ module lnk_tb;
   int tx_reset_words = 0;
   int tx_release_edges = 3;
   realtime tx_rise_time = -1.0;
+  realtime tx_fall_time = -1.0;
   realtime tx_edge_time = -1.0;
 
   always @(negedge tx_rst_n)
-    if ($realtime > 0)
+    if ($realtime > 0) begin
       tx_reset_synchronized = 1;
+      tx_fall_time = $realtime;
+    end
 
   always @(posedge tx_rst_n)
     tx_rise_time = $realtime;
@@ -216,7 +219,7 @@ module lnk_tb;
     if (!tx_rst_n) begin
       if (tx_reset_acted)
         check_tx_skip("while tx_rst_n is applied");
-      tx_reset_acted = tx_reset_synchronized;
+      tx_reset_acted = tx_reset_synchronized && $realtime - tx_fall_time > 0.05;
       tx_reset_synchronized = 1;
       tx_release_edges = 0;
     end else begin

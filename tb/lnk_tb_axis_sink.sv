@@ -21,6 +21,11 @@ module lnk_tb_axis_sink
   int edges_after_reset = 3;
   bit reset_synchronized = 0;
   bit reset_acted = 0;
+  realtime reset_fall_time = -1.0;
+
+  // a fall this close before an edge may miss that edge, as a fall inside the
+  // first stage's setup window does, and the reset then acts one edge later
+  localparam real RESET_WINDOW_NS = 0.05;
   realtime last_beat_time;
   logic [127:0] beats[$];
   int frame_vl = -1;
@@ -31,14 +36,16 @@ module lnk_tb_axis_sink
   // from time zero has no such edge, so the synchronizer only clears at the
   // first clock edge and the logic behind it one edge later.
   always @(negedge rst_n)
-    if ($realtime > 0)
+    if ($realtime > 0) begin
       reset_synchronized = 1;
+      reset_fall_time = $realtime;
+    end
 
   always @(posedge clk) begin
     if (!rst_n) begin
       if (reset_acted && tvalid)
         fail("m_axis_tvalid is high while the core reset is applied");
-      reset_acted = reset_synchronized;
+      reset_acted = reset_synchronized && $realtime - reset_fall_time > RESET_WINDOW_NS;
       reset_synchronized = 1;
       edges_after_reset = 0;
       beats.delete();

@@ -29,6 +29,11 @@ module lnk_tb_axis_source
   int edges_after_reset = 3;
   bit reset_synchronized = 0;
   bit reset_acted = 0;
+  realtime reset_fall_time = -1.0;
+
+  // a fall this close before an edge may miss that edge, as a fall inside the
+  // first stage's setup window does, and the reset then acts one edge later
+  localparam real RESET_WINDOW_NS = 0.05;
   bit check_ready = 1;
 
   initial begin
@@ -53,8 +58,10 @@ module lnk_tb_axis_source
 
   // the reset has acted from the first edge at which its synchronizer was clear
   always @(negedge rst_n)
-    if ($realtime > 0)
+    if ($realtime > 0) begin
       reset_synchronized = 1;
+      reset_fall_time = $realtime;
+    end
 
   always @(posedge clk) begin
     host_frame frame;
@@ -63,7 +70,7 @@ module lnk_tb_axis_source
     if (!rst_n) begin
       if (reset_acted && check_ready && tready)
         fail("s_axis_tready is high while the core reset is applied");
-      reset_acted = reset_synchronized;
+      reset_acted = reset_synchronized && $realtime - reset_fall_time > RESET_WINDOW_NS;
       reset_synchronized = 1;
       edges_after_reset = 0;
       if (beat_index != 0) begin
