@@ -524,6 +524,17 @@ block stranded in a disabled lane's deskew buffer does not hold the link
 awake. A wake caused only by rx_pending sends no ALIGN row, which keeps two
 idle ports from waking each other in turn.
 
+A host beat wakes the link through a registered copy of s_axis_tvalid,
+because the port's 470 ps input delay leaves too little of the cycle for the
+wake decision and the wire to the gate cluster. The first edge that samples
+s_axis_tvalid high sets the copy, the second sets the enables, the transmit
+region passes its first edge at the third, and tready_hold falls at the
+fourth. The first beat after an idle period is taken at the fifth edge at the
+earliest. The idle decision also reads the copy, so the enables can fall in
+a cycle in which s_axis_tvalid has just risen. A beat taken at that edge is
+held in the transmit region, and the copy wakes the link again at the next
+edge.
+
 Floorplan
 ---------
 

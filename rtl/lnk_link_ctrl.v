@@ -97,6 +97,7 @@ module lnk_link_ctrl (
   reg [3:0]  lane_enable_reg;
   reg        tready_hold_reg;
   reg        tx_wake_reg;
+  reg        s_axis_tvalid_reg;
 
   reg        link_up_reg;
   reg        tx_train_reg;
@@ -363,8 +364,19 @@ module lnk_link_ctrl (
   wire region_enable_next;
   wire [3:0] lane_enable_next;
 
-  assign idle = link_up_reg && !rx_busy && !tx_busy && !s_axis_tvalid && pending == 4'b0000 && !access_event && !cut_now;
-  assign wake = s_axis_tvalid || pending != 4'b0000 || access_event || cut_now;
+  // The port's input delay leaves too little of the cycle for the wake
+  // decision, so the host's tvalid is registered first and wakes the link a
+  // cycle later.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      s_axis_tvalid_reg <= 1'b0;
+    end else begin
+      s_axis_tvalid_reg <= s_axis_tvalid;
+    end
+  end
+
+  assign idle = link_up_reg && !rx_busy && !tx_busy && !s_axis_tvalid_reg && pending == 4'b0000 && !access_event && !cut_now;
+  assign wake = s_axis_tvalid_reg || pending != 4'b0000 || access_event || cut_now;
   assign region_enable_next = region_enable ? !(idle && idle_count == 4'd15) : wake;
   assign lane_enable_next = link_up_next ? active_mask_next : 4'b1111;
 
@@ -390,7 +402,7 @@ module lnk_link_ctrl (
       lane_enable_reg <= lane_enable_next;
       enable_lane_reg <= {4{region_enable_next}} & (lane_enable_next | lane_enable_reg);
       tready_hold_reg <= ~(region_enable_next & region_enable & region_clocked);
-      tx_wake_reg <= !region_enable && (s_axis_tvalid || access_event) && !cut_now;
+      tx_wake_reg <= !region_enable && (s_axis_tvalid_reg || access_event) && !cut_now;
 
       if (region_enable && idle) begin
         idle_count <= idle_count + 4'd1;
