@@ -8,10 +8,10 @@ module lnk_rx_decode (
   input             take1,
 
   output reg        data0,
-  output reg        data1,
   output reg [63:0] payload0,
   output reg [63:0] payload1,
-  output reg        event_at1,
+  output reg        pre1,
+  output reg        post1,
   output reg        is_start,
   output reg        is_terminate,
   output reg        is_error,
@@ -96,6 +96,12 @@ module lnk_rx_decode (
   assign train1 = good1 && p1[7:0] == 8'h33;
   assign event1 = start1 | term1 | error1 | ack1 | nak1 | credit1 | train1;
 
+  // data block in b1 ahead of a START, TERMINATE or ERROR, and one behind
+  // such a block in b0
+  wire frame_event;
+
+  assign frame_event = start0 | start1 | term0 | term1 | error0 | error1;
+
   // The CRC-32 step is linear, so a step from state s over block p equals
   // the step from s over zeros XOR the step from zero over p. The terms from
   // zero are formed here, and the parser adds its state stepped once or
@@ -132,14 +138,27 @@ module lnk_rx_decode (
   assign include0 = (data0_next | start0) & ~start1;
   assign include1 = data1_next | start1;
 
+  // START goes to the parser's frame checks and to its CRC-32 restart, and
+  // the two flops are kept apart so that the CRC's 64 selects do not load
+  // the sequence check.
+  (* keep *)
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      is_start <= 1'b0;
+      crc_reset <= 1'b0;
+    end else begin
+      is_start <= start0 | start1;
+      crc_reset <= start0 | start1;
+    end
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
       data0 <= 1'b0;
-      data1 <= 1'b0;
       payload0 <= 64'd0;
       payload1 <= 64'd0;
-      event_at1 <= 1'b0;
-      is_start <= 1'b0;
+      pre1 <= 1'b0;
+      post1 <= 1'b0;
       is_terminate <= 1'b0;
       is_error <= 1'b0;
       is_ack <= 1'b0;
@@ -147,7 +166,6 @@ module lnk_rx_decode (
       is_credit <= 1'b0;
       is_train <= 1'b0;
       field <= 20'd0;
-      crc_reset <= 1'b0;
       crc_one <= 1'b0;
       crc_two <= 1'b0;
       crc_first <= 1'b0;
@@ -159,11 +177,10 @@ module lnk_rx_decode (
       busy <= 1'b0;
     end else begin
       data0 <= data0_next;
-      data1 <= data1_next;
       payload0 <= p0;
       payload1 <= p1;
-      event_at1 <= event1;
-      is_start <= start0 | start1;
+      pre1 <= data1_next & ~frame_event;
+      post1 <= data1_next & frame_event & ~event1;
       is_terminate <= term0 | term1;
       is_error <= error0 | error1;
       is_ack <= ack0 | ack1;
@@ -171,7 +188,6 @@ module lnk_rx_decode (
       is_credit <= credit0 | credit1;
       is_train <= train0 | train1;
       field <= event1 ? p1[27:8] : p0[27:8];
-      crc_reset <= start0 | start1;
       crc_one <= include0 ^ include1;
       crc_two <= include0 & include1;
       crc_first <= include0;

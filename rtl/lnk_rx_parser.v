@@ -6,10 +6,10 @@ module lnk_rx_parser (
   input              rebase,
 
   input              data0,
-  input              data1,
   input      [63:0]  payload0,
   input      [63:0]  payload1,
-  input              event_at1,
+  input              pre1,
+  input              post1,
   input              is_start,
   input              is_terminate,
   input              is_error,
@@ -121,19 +121,12 @@ module lnk_rx_parser (
   assign crc_next = crc_two ? (base2 ^ crc_term01) : (crc_one ? (base1 ^ (crc_first ? crc_term0 : crc_term1)) : crc);
   assign crc_match = (crc_target_shift ? shift1 : crc) == crc_target;
 
-  // data blocks that belong to the frame in progress, and a block behind a
-  // START, TERMINATE or ERROR in b0
-  wire frame_event;
+  // data blocks that belong to the frame in progress
   wire pre0;
-  wire pre1;
-  wire post1;
   wire [1:0] pre_count;
   wire [63:0] first_payload;
 
-  assign frame_event = is_start | is_terminate | is_error;
   assign pre0 = data0;
-  assign pre1 = data1 & ~frame_event;
-  assign post1 = data1 & frame_event & ~event_at1;
   assign pre_count = {1'b0, pre0} + {1'b0, pre1};
   assign first_payload = pre0 ? payload0 : payload1;
 

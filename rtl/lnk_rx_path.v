@@ -74,10 +74,10 @@ module lnk_rx_path (
 
   // block decode
   wire        data0;
-  wire        data1;
   wire [63:0] payload0;
   wire [63:0] payload1;
-  wire        event_at1;
+  wire        pre1;
+  wire        post1;
   wire        is_start;
   wire        is_terminate;
   wire        is_error;
@@ -105,10 +105,10 @@ module lnk_rx_path (
     .take0            (take0),
     .take1            (take1),
     .data0            (data0),
-    .data1            (data1),
     .payload0         (payload0),
     .payload1         (payload1),
-    .event_at1        (event_at1),
+    .pre1             (pre1),
+    .post1            (post1),
     .is_start         (is_start),
     .is_terminate     (is_terminate),
     .is_error         (is_error),
@@ -149,10 +149,10 @@ module lnk_rx_path (
     .link_down             (link_down),
     .rebase                (rebase),
     .data0                 (data0),
-    .data1                 (data1),
     .payload0              (payload0),
     .payload1              (payload1),
-    .event_at1             (event_at1),
+    .pre1                  (pre1),
+    .post1                 (post1),
     .is_start              (is_start),
     .is_terminate          (is_terminate),
     .is_error              (is_error),
