@@ -40,6 +40,7 @@ module lnk_tx_restripe (
   reg [65:0]  left [0:5];
   reg [2:0]   left_count;
   reg [3:0]   write;
+  reg [3:0]   room_write;
   reg [65:0]  block [0:3];
   reg         align_request;
   reg         align_due;
@@ -116,9 +117,11 @@ module lnk_tx_restripe (
 
   wire [3:0] lane_room;
 
+  // The check reads a copy of the write flops placed beside this logic,
+  // because tx_write itself drives the partition's pin across the die.
   generate
     for (lane = 0; lane < 4; lane = lane + 1) begin : g_room
-      assign lane_room[lane] = tx_space[4 * lane +: 4] > {3'd0, write[lane]};
+      assign lane_room[lane] = tx_space[4 * lane +: 4] > {3'd0, room_write[lane]};
     end
   endgenerate
 
@@ -174,6 +177,8 @@ module lnk_tx_restripe (
   end
 
   // lane writes; at x2 and x1 the row starts on the lowest active lane
+  wire [3:0] lane_writes;
+
   generate
     for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
       localparam [1:0] LANE = lane;
@@ -181,12 +186,21 @@ module lnk_tx_restripe (
       wire [65:0] data_block = ({1'b0, index} < total) ? queue[{1'b0, index}] : fill_block;
       wire        lane_write = (send_align_row | send_data) ? active_mask[lane] : send_train;
 
+      assign lane_writes[lane] = lane_write;
+
+      (* keep *)
       always @(posedge clk) begin
         if (!rst_n) begin
           write[lane] <= 1'b0;
-          block[lane] <= 66'd0;
         end else begin
           write[lane] <= lane_write;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          block[lane] <= 66'd0;
+        end else begin
           if (lane_write) begin
             if (send_align_row)
               block[lane] <= align_block;
@@ -202,6 +216,16 @@ module lnk_tx_restripe (
       assign tx_block[66 * lane +: 66] = block[lane];
     end
   endgenerate
+
+  // copy of the lane writes for the room check
+  (* keep *)
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      room_write <= 4'b0000;
+    end else begin
+      room_write <= lane_writes;
+    end
+  end
 
   // ALIGN rows: on request in training, after a wake and every 16,384 rows while up
   always @(posedge clk) begin
