@@ -18,7 +18,7 @@ BENCH_FLAGS = --binary --timing -j $(BENCH_THREADS) --build-jobs $(BENCH_THREADS
 # faults patched into a copy of the RTL, each with the run that must fail on it
 BENCH_CASES := ring_stage_no_discard:resets tx_back_scrambled_reset:resets \
   lock_search_wrap:lane_lock deskew_count_after_pop:lane_receive deskew_early_drain:lane_receive \
-  tx_fifo_extra_space:lane_transmit
+  tx_fifo_extra_space:lane_transmit credit_refresh_link_up:workload
 
 .PHONY: bench bench-one bench-build bench-cases
 

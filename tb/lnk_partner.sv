@@ -102,6 +102,7 @@ module lnk_partner
   int naks_received = 0;
   int credits_received = 0;
   int credits_dropped = 0;
+  realtime credit_seen[8];
   int control_crc_drops = 0;
   int crc_failures = 0;
   int frame_failures = 0;
@@ -859,6 +860,7 @@ module lnk_partner
       end
       TYPE_CREDIT: begin
         credits_received++;
+        credit_seen[int'(block[12:10])] = $realtime;
         handle_credit(int'(block[12:10]), block[29:18]);
       end
       default: ;

@@ -619,6 +619,44 @@ module lnk_tb;
                      what, u_partner.naks_received, u_partner.control_crc_drops));
   endtask
 
+  // Periodic CREDIT. On an awake link every VL's CREDIT must reach the
+  // partner within 1,024 cycles of the one before, plus 64 cycles for the
+  // path to the lanes. That path is at most three rows of queued control
+  // blocks, a full 8-entry transmit FIFO (about 22 cycles at x4), three
+  // tx_clk edges and the partner's deskew queue, about 40 cycles in all.
+  localparam int CREDIT_REFRESH_CYCLES = 1024;
+  localparam int CREDIT_REFRESH_ALLOWANCE = 64;
+  bit refresh_watch = 0;
+  bit refresh_late[8];
+  real refresh_worst_cycles;
+
+  task automatic refresh_watch_start();
+    for (int vl = 0; vl < 8; vl++) begin
+      u_partner.credit_seen[vl] = $realtime;
+      refresh_late[vl] = 0;
+    end
+    refresh_worst_cycles = 0.0;
+    refresh_watch = 1;
+  endtask
+
+  always @(posedge core_clk)
+    if (refresh_watch)
+      for (int vl = 0; vl < 8; vl++) begin
+        real gap;
+        gap = ($realtime - u_partner.credit_seen[vl]) / core_period;
+        if (gap > refresh_worst_cycles) refresh_worst_cycles = gap;
+        if (gap > CREDIT_REFRESH_CYCLES + CREDIT_REFRESH_ALLOWANCE && !refresh_late[vl]) begin
+          refresh_late[vl] = 1;
+          fail($sformatf("no CREDIT for VL %0d in %0d cycles of an awake link", vl,
+                         CREDIT_REFRESH_CYCLES + CREDIT_REFRESH_ALLOWANCE));
+        end
+      end
+
+  task automatic refresh_watch_stop(string what);
+    refresh_watch = 0;
+    note($sformatf("%s: longest wait for a VL's CREDIT %0.0f cycles", what, refresh_worst_cycles));
+  endtask
+
   // tests
   task automatic test_workload();
     int credit_cycles;
@@ -626,9 +664,16 @@ module lnk_tb;
     traffic_max_beats = 128;
     traffic(1);
     #4000;
+    refresh_watch_start();
     window_open();
     #20000;
     window_close();
+
+    // with no frame to the host the grants stand still, so only the
+    // periodic CREDIT keeps each VL's CREDIT coming
+    traffic_to_host = 0;
+    #4000;
+    refresh_watch_stop("workload");
     traffic(0);
     check_credits("workload", 0);
     measure_credit_return(credit_cycles);
