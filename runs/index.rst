@@ -35,4 +35,16 @@ Date        Level     Stage reached           WNS (ps)      TNS (ps)      Hold (
                                                                                                       macros
 2026-12-25  lnk_top   detailed placement      -73.6 core    -30,378       -13 (est.)   \-        \-   55,226 with   2026-12-25-lnk_top-place-tx.rst
                                                                                                       macros
+2026-12-25  lnk_top   detailed placement      -163.3 core   -85,355       \-           \-        \-   55,074 with   2026-12-25-lnk_top-route-2.rst
+                                                                                                      macros
+2026-12-25  lnk_top   clock tree, repaired    -139.4 core   -171,392      +11.9        \-        \-   56,266 with   2026-12-25-lnk_top-route-2.rst
+                                                                                                      macros
+2026-12-25  lnk_top   global route            -114.0 core   -100,909      -9.1         0         \-   56,324 with   2026-12-25-lnk_top-route-2.rst
+                                                                                                      macros
+2026-12-25  lnk_top   routed, own checks      -117.3 core   -48,181       -16.2        0         0    56,324 with   2026-12-25-lnk_top-route-2.rst
+                                                                                                      macros
+2026-12-25  lnk_lane  routed, sign-off fails  +3.4 core     0             +11.5        0         0    2,821         2026-12-25-lnk_lane-route-3.rst
+                      slew
+2026-12-25  lnk_top   detailed placement      -6.5 core     -16.3         -13 (est.)   \-        \-   56,987 with   2026-12-25-lnk_top-place-5.rst
+                                                                                                      macros
 ==========  ========  ======================  ============  ============  ===========  ========  ===  ============  ===================================
