@@ -84,7 +84,7 @@ tx_block[65:0]          in     core_clk   block for the transmit FIFO
 tx_write                in     core_clk   writes tx_block
 tx_space[3:0]           out    core_clk   free transmit FIFO entries, 0 to 8
 rx_locked               out    rx_clk     block lock held
-rx_pending              out    rx_clk     deskew buffer not empty and lane_enable set
+rx_pending              out    rx_clk     a deskew entry in use and lane_enable set
 ring_in_data[15:0]      in     ring_clk
 ring_in_valid           in     ring_clk
 ring_out_data[15:0]     out    ring_clk
@@ -191,7 +191,9 @@ Deskew
 
 The deskew buffer holds ``DESKEW_DEPTH`` blocks (28). Pointer synchronization
 and the row pop take about three entries, so the lanes may differ in arrival by
-(28 - 3) x 2.56 ns = 64 ns.
+(28 - 3) x 2.56 ns = 64 ns. A block frees its entry when it moves to the head
+register, so ``rx_pending`` can fall while ``rx_head_count`` still counts that
+block.
 
 Training and link-up
 --------------------
@@ -330,7 +332,8 @@ Frames are given in order within a VL. The reader picks a VL with data by
 round robin at frame boundaries, and gives one beat a cycle while
 ``m_axis_tready`` is high. ``m_axis_tdest`` holds for the frame.
 ``m_axis_tuser[0]`` is 0 on every beat of a good frame. ``m_axis_tvalid`` is
-low during the core reset.
+low during the core reset. Every m_axis output comes from a flop, and none
+depends on ``m_axis_tready`` in the same cycle.
 
 Register ring
 -------------
@@ -393,6 +396,9 @@ which covers two stages of every synchronizer at the slowest clock, the enable
 flop and its gate. The state after each reset alone is below. No port accepts
 a transfer while the logic behind it is in reset.
 
+A domain's logic enters reset at the first rising edge of its clock after the
+reset input falls, or at the second when the fall lies inside that edge's
+setup or hold window, and its ports are quiet from the edge after that on.
 Each reset is released by a two-stage synchronizer in every clock domain that
 uses it, so the logic of a domain leaves reset at the second rising edge of its
 clock after the reset input rises, or at the third when the rise falls inside

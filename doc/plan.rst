@@ -161,10 +161,21 @@ The core pops at most one row a cycle, faster than any lane delivers a block.
 The ±100 ppm offset of rx_clk therefore cannot fill the buffer, and needs no
 compensation beyond SKIP deletion.
 
-The early lane's entry is freed only after the late lane's write pointer has
-crossed the synchronizer and the row has been popped, about 3.8 ns. Three
-entries (7.7 ns) are reserved for this, which also covers the phase between
-the clocks. The deskew tolerance is therefore (DESKEW_DEPTH - 3) x 2.56 ns.
+An entry is freed when its block is copied into the head register, so an
+early lane holds DESKEW_DEPTH blocks in its entries and one more in the head
+register while a row waits for the late lane. The late lane's block is written
+at an rx_clk edge. It sets that lane's head count at the third core_clk edge
+after the write, the top registers the row pop at the fourth, and the early
+lane moves its read pointer at the fifth, at most 5 x 0.941 = 4.7 ns after the
+write. The pointer crosses back through a two-flop synchronizer and is
+compared on the write side without a further register, and the freed entry
+can be written at the third rx_clk edge after the move. The lanes may therefore
+differ in arrival by less than (DESKEW_DEPTH - 1) x 2.56 - 4.7 = 64.4 ns. The
+stated tolerance of (DESKEW_DEPTH - 3) x 2.56 ns = 64.0 ns leaves 0.4 ns for
+the wire delay of the two pointer crossings and for any core_clk cycle in
+which the RX restripe holds a ready row. The restripe holds a row when two
+event blocks meet at the head of its row buffer, because the parser then takes
+one block a cycle.
 
 The depth was set from the partition's first synthesis (Yosys to ASAP7 RVT
 cells at the slow corner, before scan). Every depth in the accepted range
@@ -241,6 +252,13 @@ clock. ``u_rx`` (``lnk_rx_path``) runs on the VL buffer region's clock and
 ``u_ring`` (``lnk_ring_top``) is the top's ring node on ring_clk.
 
 Every signal between units is driven by a flop. A pulse is one cycle wide.
+``link_up``, ``link_cut``, ``rebase`` and ``active_mask`` reach most of the
+design, so the link controller drives them from copies of equal value, each
+placed beside its own loads. The TX restripe has its own ``link_up`` and
+``link_cut``, the rest of ``u_tx`` its own ``link_cut`` and ``rebase``, and
+``u_tx`` its own ``active_mask``. ``u_rx`` and the rest of ``u_tx`` share the
+first ``link_up``. These flops carry the ``keep`` attribute, because synthesis
+merges flops with the same input.
 The link controller keeps ``enable_vlbuf`` and ``enable_txrp`` equal and
 issues a pulse to ``u_rx`` or ``u_tx`` only in a cycle in which both enables
 are 1, so the region sees the edge that ends that cycle. While a region's
@@ -269,10 +287,14 @@ rebase          pulse    with link_start when either reset flag was set. The rec
                          to the VL's lines in the replay buffer, and sets each last
                          grant equal to the debit, so the credit is 0 until a CREDIT
                          arrives.
-link_cut        pulse    a retrain starts. The receiver cuts the frame in progress
-                         without a NAK. The transmitter stops the frame being sent,
-                         empties its row queue and keeps queued ACK, NAK and CREDIT,
-                         except that a rebase clears the queued ACK and NAK.
+link_cut        pulse    a retrain starts. link_up is already low in this cycle. The
+                         transmitter stops the frame being sent, empties its row queue
+                         and keeps queued ACK, NAK and CREDIT, except that a rebase
+                         clears the queued ACK and NAK.
+rx_link_down    level    the inverse of link_up, from a register of its own that is
+                         placed near the parser. The receiver takes frames, ACK, NAK
+                         and CREDIT only while it is low, and cuts the frame in
+                         progress without a NAK when it rises.
 tx_train        level    the transmitter sends TRAIN rows on all four lanes with
                          train_own_map, train_own_flag and active_mask. Low from
                          send_align on.
@@ -502,6 +524,17 @@ block stranded in a disabled lane's deskew buffer does not hold the link
 awake. A wake caused only by rx_pending sends no ALIGN row, which keeps two
 idle ports from waking each other in turn.
 
+A host beat wakes the link through a registered copy of s_axis_tvalid,
+because the port's 470 ps input delay leaves too little of the cycle for the
+wake decision and the wire to the gate cluster. The first edge that samples
+s_axis_tvalid high sets the copy, the second sets the enables, the transmit
+region passes its first edge at the third, and tready_hold falls at the
+fourth. The first beat after an idle period is taken at the fifth edge at the
+earliest. The idle decision also reads the copy, so the enables can fall in
+a cycle in which s_axis_tvalid has just risen. A beat taken at that edge is
+held in the transmit region, and the copy wakes the link again at the next
+edge.
+
 Floorplan
 ---------
 
@@ -613,6 +646,32 @@ channels, and the SRAM groups at y = 126.09 um, which leaves a logic band of
 34.56 um and a north band of 9.9 um. The top's core is 481.84 by 217.84 um
 inside the 484 by 220 um die. These figures are from the placement records of
 2026-12-24 in runs/.
+
+Final outline
+~~~~~~~~~~~~~
+
+The routed partition holds more cells than its scan netlist, because the
+clock trees, the timing repair and the hold buffers add about 240 um2. Its
+second routed pass holds 2,846 um2 of standard cells (floorplan figures of
+the top's first routed pass), 65.5% of the first outline. The final outline
+is derived from that routed figure at the required 60%.
+
+===========================  =========================================  ==============
+Partition                    Arithmetic                                 Value
+===========================  =========================================  ==============
+routed cells                 second routed pass                         2,846 um2
+core at 60%                  2,846 / 0.6                                4,743 um2
+core width                   sqrt(4,743 / 1.6) = 54.45, 1,009 sites     54.486 um
+core height                  1.6 x 54.486 = 87.18, 323 rows             87.21 um
+core                         54.486 x 87.21                             4,752 um2
+utilization                  2,846 / 4,752                              59.9%
+die                          core and a 1.08 um margin on each side     56.646 x 89.37 um
+===========================  =========================================  ==============
+
+The top keeps its 484 by 220 um die. The wider partitions stand 2.4 um
+further apart from centre to centre, and the row of four still leaves the
+logic band above it 30.8 um high. The partitions built before this outline
+(both routed passes) use the first one.
 
 The south strip carries the tx_clk tree, tx_rst_n, and the short SerDes
 connections from the top's pins straight up to the partitions' south edges.

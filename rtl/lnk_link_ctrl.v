@@ -28,7 +28,13 @@ module lnk_link_ctrl (
   output        link_up,
   output        link_start,
   output        link_cut,
+  output        rx_link_down,
+  output        tx_link_cut,
+  output        restripe_link_up,
+  output        restripe_link_cut,
   output        rebase,
+  output        tx_rebase,
+  output [3:0]  tx_active_mask,
   output        tx_train,
   output [3:0]  train_own_map,
   output        train_own_flag,
@@ -81,6 +87,7 @@ module lnk_link_ctrl (
   );
 
   // state
+  reg [3:0]  allowed;
   reg        retrain_seen;
   reg        access_seen;
   reg        region_enable;
@@ -90,6 +97,7 @@ module lnk_link_ctrl (
   reg [3:0]  lane_enable_reg;
   reg        tready_hold_reg;
   reg        tx_wake_reg;
+  reg        s_axis_tvalid_reg;
 
   reg        link_up_reg;
   reg        tx_train_reg;
@@ -98,7 +106,9 @@ module lnk_link_ctrl (
   reg [3:0]  active_mask_reg;
   reg [3:0]  proposal_age;
   reg [12:0] train_timer;
+  reg        train_timer_end;
   reg [9:0]  map_age;
+  reg        map_age_full;
   reg [3:0]  own_map_reg;
   reg [3:0]  partner_map;
   reg        partner_flag;
@@ -106,7 +116,13 @@ module lnk_link_ctrl (
   reg        frames_allowed_reg;
   reg        link_start_reg;
   reg        rebase_reg;
+  reg        tx_rebase_reg;
   reg        link_cut_reg;
+  reg        rx_link_down_reg;
+  reg        tx_link_cut_reg;
+  reg        restripe_link_up_reg;
+  reg        restripe_link_cut_reg;
+  reg [3:0]  tx_active_mask_reg;
   reg        send_align_reg;
   reg [15:0] retrain_count;
 
@@ -147,7 +163,7 @@ module lnk_link_ctrl (
   reg  [3:0] widest;
   wire [3:0] proposal;
 
-  assign own_map = locked & lane_allow;
+  assign own_map = locked & allowed;
   assign partner_map_next = (tx_train_reg && train_new) ? train_map : partner_map;
   assign common_map = own_map & partner_map_next;
 
@@ -175,9 +191,9 @@ module lnk_link_ctrl (
   // have held for 1,024 cycles. Lanes lock at different times on both sides,
   // and the partner leaves a narrow mask agreed while they lock, after which
   // this side waits for the training timeout.
-  assign maps_full = common_map == lane_allow;
+  assign maps_full = common_map == allowed;
   assign maps_moved = own_map != own_map_reg || partner_map_next != partner_map;
-  assign maps_settled = map_age == 10'd1023 && !maps_moved;
+  assign maps_settled = map_age_full && !maps_moved;
   assign proposal = (maps_full || maps_settled) ? widest : 4'b0000;
 
   // training
@@ -211,7 +227,7 @@ module lnk_link_ctrl (
   assign still_hunting = rx_hunt_reg & ~aligned_now;
   assign rx_hunt_next = mask_moves | still_hunting;
   assign up_now = !link_up_reg && !tx_train_reg && align_done_next && !still_hunting;
-  assign timeout = !link_up_reg && train_timer == 13'h1fff && !up_now;
+  assign timeout = !link_up_reg && train_timer_end && !up_now;
 
   // retrain triggers
   assign lock_lost = (active_mask_reg & ~locked) != 4'b0000;
@@ -222,36 +238,32 @@ module lnk_link_ctrl (
 
   always @(posedge clk) begin
     if (!rst_n) begin
+      allowed <= 4'b0000;
       retrain_seen <= 1'b0;
       access_seen <= 1'b0;
-      link_up_reg <= 1'b0;
       tx_train_reg <= 1'b1;
       rx_hunt_reg <= 1'b1;
       align_done <= 1'b0;
-      active_mask_reg <= 4'b0000;
       proposal_age <= 4'd0;
       train_timer <= 13'd0;
+      train_timer_end <= 1'b0;
       map_age <= 10'd0;
+      map_age_full <= 1'b0;
       own_map_reg <= 4'b0000;
       partner_map <= 4'b0000;
       partner_flag <= 1'b0;
       own_flag <= 1'b1;
       frames_allowed_reg <= 1'b0;
       link_start_reg <= 1'b0;
-      rebase_reg <= 1'b0;
-      link_cut_reg <= 1'b0;
       send_align_reg <= 1'b0;
       retrain_count <= 16'h0000;
     end else begin
+      allowed <= lane_allow;
       retrain_seen <= retrain_toggle;
       access_seen <= access_toggle;
       own_map_reg <= own_map;
-      link_up_reg <= link_up_next;
       link_start_reg <= up_now;
-      rebase_reg <= up_now & (own_flag | partner_flag);
-      link_cut_reg <= cut_now;
       send_align_reg <= agree;
-      active_mask_reg <= active_mask_next;
       frames_allowed_reg <= link_up_reg & ~cut_now & (frames_allowed_reg | credit_new);
 
       if (mask_moves) begin
@@ -260,16 +272,21 @@ module lnk_link_ctrl (
         proposal_age <= proposal_age + 4'd1;
       end
 
+      // both ages compare against their next value, so the flags are ready with them
       if (restart || maps_moved) begin
         map_age <= 10'd0;
+        map_age_full <= 1'b0;
       end else if (map_age != 10'd1023) begin
         map_age <= map_age + 10'd1;
+        map_age_full <= map_age == 10'd1022;
       end
 
       if (link_up_next || restart) begin
         train_timer <= 13'd0;
+        train_timer_end <= 1'b0;
       end else begin
         train_timer <= train_timer + 13'd1;
+        train_timer_end <= train_timer == 13'h1ffe;
       end
 
       if (restart) begin
@@ -296,9 +313,48 @@ module lnk_link_ctrl (
         own_flag <= 1'b0;
       end
 
-      if (cut_now) begin
+      if (link_cut_reg) begin
         retrain_count <= retrain_count + 16'd1;
       end
+    end
+  end
+
+  // Copies of link_up, link_cut, rebase and active_mask for the transmit
+  // path, so that each copy can be placed beside its own loads. All of these flops are
+  // kept, since synthesis merges flops with the same input.
+  (* keep *)
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      link_up_reg <= 1'b0;
+      link_cut_reg <= 1'b0;
+      rebase_reg <= 1'b0;
+      active_mask_reg <= 4'b0000;
+    end else begin
+      link_up_reg <= link_up_next;
+      link_cut_reg <= cut_now;
+      rebase_reg <= up_now & (own_flag | partner_flag);
+      active_mask_reg <= active_mask_next;
+    end
+  end
+
+  (* keep *)
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      rx_link_down_reg <= 1'b1;
+      tx_link_cut_reg <= 1'b0;
+      tx_rebase_reg <= 1'b0;
+      restripe_link_up_reg <= 1'b0;
+      restripe_link_cut_reg <= 1'b0;
+      tx_active_mask_reg <= 4'b0000;
+    end else begin
+      // the receiver's copy of link_up is held inverted; link_up is low in
+      // the cycle of link_cut, so the receiver needs no link_cut
+      rx_link_down_reg <= ~link_up_next;
+      tx_link_cut_reg <= cut_now;
+      tx_rebase_reg <= up_now & (own_flag | partner_flag);
+      restripe_link_up_reg <= link_up_next;
+      restripe_link_cut_reg <= cut_now;
+      tx_active_mask_reg <= active_mask_next;
     end
   end
 
@@ -308,8 +364,19 @@ module lnk_link_ctrl (
   wire region_enable_next;
   wire [3:0] lane_enable_next;
 
-  assign idle = link_up_reg && !rx_busy && !tx_busy && !s_axis_tvalid && pending == 4'b0000 && !access_event && !cut_now;
-  assign wake = s_axis_tvalid || pending != 4'b0000 || access_event || cut_now;
+  // The port's input delay leaves too little of the cycle for the wake
+  // decision, so the host's tvalid is registered first and wakes the link a
+  // cycle later.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      s_axis_tvalid_reg <= 1'b0;
+    end else begin
+      s_axis_tvalid_reg <= s_axis_tvalid;
+    end
+  end
+
+  assign idle = link_up_reg && !rx_busy && !tx_busy && !s_axis_tvalid_reg && pending == 4'b0000 && !access_event && !cut_now;
+  assign wake = s_axis_tvalid_reg || pending != 4'b0000 || access_event || cut_now;
   assign region_enable_next = region_enable ? !(idle && idle_count == 4'd15) : wake;
   assign lane_enable_next = link_up_next ? active_mask_next : 4'b1111;
 
@@ -335,7 +402,7 @@ module lnk_link_ctrl (
       lane_enable_reg <= lane_enable_next;
       enable_lane_reg <= {4{region_enable_next}} & (lane_enable_next | lane_enable_reg);
       tready_hold_reg <= ~(region_enable_next & region_enable & region_clocked);
-      tx_wake_reg <= !region_enable && (s_axis_tvalid || access_event) && !cut_now;
+      tx_wake_reg <= !region_enable && (s_axis_tvalid_reg || access_event) && !cut_now;
 
       if (region_enable && idle) begin
         idle_count <= idle_count + 4'd1;
@@ -373,7 +440,13 @@ module lnk_link_ctrl (
   assign link_up = link_up_reg;
   assign link_start = link_start_reg;
   assign link_cut = link_cut_reg;
+  assign rx_link_down = rx_link_down_reg;
+  assign tx_link_cut = tx_link_cut_reg;
+  assign restripe_link_up = restripe_link_up_reg;
+  assign restripe_link_cut = restripe_link_cut_reg;
   assign rebase = rebase_reg;
+  assign tx_rebase = tx_rebase_reg;
+  assign tx_active_mask = tx_active_mask_reg;
   assign tx_train = tx_train_reg;
   assign train_own_map = own_map_reg;
   assign train_own_flag = own_flag;

@@ -2,15 +2,14 @@ module lnk_rx_parser (
   input              clk,
   input              rst_n,
 
-  input              link_up,
-  input              link_cut,
+  input              link_down,
   input              rebase,
 
   input              data0,
-  input              data1,
   input      [63:0]  payload0,
   input      [63:0]  payload1,
-  input              event_at1,
+  input              pre1,
+  input              post1,
   input              is_start,
   input              is_terminate,
   input              is_error,
@@ -122,19 +121,12 @@ module lnk_rx_parser (
   assign crc_next = crc_two ? (base2 ^ crc_term01) : (crc_one ? (base1 ^ (crc_first ? crc_term0 : crc_term1)) : crc);
   assign crc_match = (crc_target_shift ? shift1 : crc) == crc_target;
 
-  // data blocks that belong to the frame in progress, and a block behind a
-  // START, TERMINATE or ERROR in b0
-  wire frame_event;
+  // data blocks that belong to the frame in progress
   wire pre0;
-  wire pre1;
-  wire post1;
   wire [1:0] pre_count;
   wire [63:0] first_payload;
 
-  assign frame_event = is_start | is_terminate | is_error;
   assign pre0 = data0;
-  assign pre1 = data1 & ~frame_event;
-  assign post1 = data1 & frame_event & ~event_at1;
   assign pre_count = {1'b0, pre0} + {1'b0, pre1};
   assign first_payload = pre0 ? payload0 : payload1;
 
@@ -149,7 +141,7 @@ module lnk_rx_parser (
   wire        half_after;
   wire        has_beat_after;
 
-  assign frame_alive = in_frame & link_up & ~link_cut;
+  assign frame_alive = in_frame & ~link_down;
   assign cut = in_frame & ~frame_alive;
   assign overflow = (pre_count != 2'd0 && block_count == 9'd256) || (pre_count == 2'd2 && block_count == 9'd255);
   assign beat_now = half_valid ? (pre_count != 2'd0) : (pre_count == 2'd2);
@@ -180,7 +172,7 @@ module lnk_rx_parser (
   wire        gap;
   wire        nak_now;
 
-  assign start_free = is_start & link_up & ~link_cut & ~in_frame;
+  assign start_free = is_start & ~link_down & ~in_frame;
   assign start_seq = field[19:8];
   assign start_vl = field[2:0];
   assign distance = expected - start_seq;
@@ -339,14 +331,14 @@ module lnk_rx_parser (
       ack_request_seq <= duplicate ? expected_previous : expected;
       nak_request <= nak_now & ~rebase;
       nak_request_seq <= expected;
-      received_ack <= is_ack & link_up;
+      received_ack <= is_ack & ~link_down;
       received_ack_seq <= field[11:0];
-      received_nak <= is_nak & link_up;
+      received_nak <= is_nak & ~link_down;
       received_nak_seq <= field[11:0];
-      received_credit <= is_credit & link_up;
+      received_credit <= is_credit & ~link_down;
       received_credit_vl <= field[2:0];
       received_credit_grant <= field[19:8];
-      received_control <= (is_start | is_terminate | is_ack | is_nak | is_credit) & link_up;
+      received_control <= (is_start | is_terminate | is_ack | is_nak | is_credit) & ~link_down;
       train_valid <= is_train;
       train_map <= field[3:0];
       train_flag <= field[4];

@@ -280,7 +280,13 @@ module lnk_top (
   wire        link_up;
   wire        link_start;
   wire        link_cut;
+  wire        rx_link_down;
+  wire        tx_link_cut;
+  wire        restripe_link_up;
+  wire        restripe_link_cut;
   wire        rebase;
+  wire        tx_rebase;
+  wire [3:0]  tx_active_mask;
   wire        tx_train;
   wire [3:0]  train_own_map;
   wire        train_own_flag;
@@ -356,7 +362,13 @@ module lnk_top (
     .link_up              (link_up),
     .link_start           (link_start),
     .link_cut             (link_cut),
+    .rx_link_down         (rx_link_down),
+    .tx_link_cut          (tx_link_cut),
+    .restripe_link_up     (restripe_link_up),
+    .restripe_link_cut    (restripe_link_cut),
     .rebase               (rebase),
+    .tx_rebase            (tx_rebase),
+    .tx_active_mask       (tx_active_mask),
     .tx_train             (tx_train),
     .train_own_map        (train_own_map),
     .train_own_flag       (train_own_flag),
@@ -392,7 +404,7 @@ module lnk_top (
     .rx_hunt               (rx_hunt),
     .active_mask           (active_mask),
     .link_up               (link_up),
-    .link_cut              (link_cut),
+    .link_down             (rx_link_down),
     .rebase                (rebase),
     .rx_aligned            (rx_aligned),
     .train_valid           (train_valid),
@@ -438,12 +450,14 @@ module lnk_top (
     .tx_train              (tx_train),
     .train_own_map         (train_own_map),
     .train_own_flag        (train_own_flag),
-    .active_mask           (active_mask),
+    .active_mask           (tx_active_mask),
     .send_align            (send_align),
     .link_up               (link_up),
     .link_start            (link_start),
-    .link_cut              (link_cut),
-    .rebase                (rebase),
+    .link_cut              (tx_link_cut),
+    .restripe_link_up      (restripe_link_up),
+    .restripe_link_cut     (restripe_link_cut),
+    .rebase                (tx_rebase),
     .tx_wake               (tx_wake),
     .frames_allowed        (frames_allowed),
     .align_sent            (align_sent),

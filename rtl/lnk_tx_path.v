@@ -17,6 +17,8 @@ module lnk_tx_path (
   input          link_up,
   input          link_start,
   input          link_cut,
+  input          restripe_link_up,
+  input          restripe_link_cut,
   input          rebase,
   input          tx_wake,
   input          frames_allowed,
@@ -57,6 +59,7 @@ module lnk_tx_path (
   wire         beat_valid;
   wire [127:0] beat_data;
   wire [2:0]   beat_dest;
+  wire [7:0]   beat_select;
   wire         beat_last;
   wire         beat_take;
   wire         input_busy;
@@ -76,6 +79,7 @@ module lnk_tx_path (
     .beat_valid    (beat_valid),
     .beat_data     (beat_data),
     .beat_dest     (beat_dest),
+    .beat_select   (beat_select),
     .beat_last     (beat_last),
     .beat_take     (beat_take),
     .busy          (input_busy)
@@ -89,7 +93,7 @@ module lnk_tx_path (
   wire       write_b;
   wire [7:0] write_address;
   wire       accept_line;
-  wire [2:0] accept_vl;
+  wire [7:0] accept_select;
   wire       frame_done;
   wire [8:0] frame_line;
   wire [6:0] frame_beats;
@@ -102,6 +106,7 @@ module lnk_tx_path (
     .phase         (phase),
     .beat_valid    (beat_valid),
     .beat_dest     (beat_dest),
+    .beat_select   (beat_select),
     .beat_last     (beat_last),
     .beat_take     (beat_take),
     .has_credit    (has_credit),
@@ -112,7 +117,7 @@ module lnk_tx_path (
     .write_b       (write_b),
     .write_address (write_address),
     .accept_line   (accept_line),
-    .accept_vl     (accept_vl),
+    .accept_select (accept_select),
     .frame_done    (frame_done),
     .frame_line    (frame_line),
     .frame_beats   (frame_beats),
@@ -130,7 +135,7 @@ module lnk_tx_path (
     .rst_n                 (rst_n),
     .rebase                (rebase),
     .accept_line           (accept_line),
-    .accept_vl             (accept_vl),
+    .accept_select         (accept_select),
     .release_valid         (release_valid),
     .release_vl            (release_vl),
     .release_lines         (release_lines),
@@ -283,6 +288,7 @@ module lnk_tx_path (
   wire [1:0]  control_kind;
   wire [2:0]  control_vl;
   wire [11:0] control_value;
+  wire [7:0]  control_crc;
   wire        control_take;
   wire        merge_busy;
 
@@ -301,6 +307,7 @@ module lnk_tx_path (
     .control_kind    (control_kind),
     .control_vl      (control_vl),
     .control_value   (control_value),
+    .control_crc     (control_crc),
     .control_take    (control_take),
     .busy            (merge_busy)
   );
@@ -311,9 +318,9 @@ module lnk_tx_path (
   lnk_tx_restripe u_restripe (
     .clk            (clk),
     .rst_n          (rst_n),
-    .link_up        (link_up),
+    .link_up        (restripe_link_up),
     .link_start     (link_start),
-    .link_cut       (link_cut),
+    .link_cut       (restripe_link_cut),
     .tx_train       (tx_train),
     .train_own_map  (train_own_map),
     .train_own_flag (train_own_flag),
@@ -326,6 +333,7 @@ module lnk_tx_path (
     .control_kind   (control_kind),
     .control_vl     (control_vl),
     .control_value  (control_value),
+    .control_crc    (control_crc),
     .control_take   (control_take),
     .frame_valid    (frame_valid),
     .frame_count    (frame_count),

@@ -18,6 +18,7 @@ module lnk_tx_restripe (
   input  [1:0]   control_kind,
   input  [2:0]   control_vl,
   input  [11:0]  control_value,
+  input  [7:0]   control_crc,
   output         control_take,
 
   input          frame_valid,
@@ -39,22 +40,17 @@ module lnk_tx_restripe (
   reg [65:0]  left [0:5];
   reg [2:0]   left_count;
   reg [3:0]   write;
+  reg [3:0]   room_write;
   reg [65:0]  block [0:3];
   reg         align_request;
   reg         align_due;
   reg [13:0]  row_count;
+  reg         row_last;
   reg         align_pulse;
 
-  // control block from the merge
+  // control block from the merge, which computes its CRC-8
   wire [55:0] control_payload = (control_kind == KIND_CREDIT) ? {28'd0, control_value, 5'd0, control_vl, 8'h87} :
                                 {36'd0, control_value, (control_kind == KIND_NAK) ? 8'h78 : 8'h66};
-  wire [7:0]  control_crc;
-
-  lnk_crc8 u_control_crc (
-    .data (control_payload),
-    .crc  (control_crc)
-  );
-
   wire [65:0] control_block = {control_crc, control_payload, HEADER_CONTROL};
 
   // fixed blocks
@@ -93,7 +89,8 @@ module lnk_tx_restripe (
   endgenerate
 
   // blocks of this cycle in order: leftovers, control, frame
-  wire       accept = link_up & ~link_cut & (left_count <= 3'd3);
+  // link_up is low in every cycle in which link_cut is high, so link_cut is left out of this path
+  wire       accept = link_up & (left_count <= 3'd3);
   wire       control_in = accept & control_valid;
   wire       frame_in = accept & frame_valid;
   wire [2:0] frame_in_count = frame_in ? {1'b0, frame_count} : 3'd0;
@@ -120,9 +117,11 @@ module lnk_tx_restripe (
 
   wire [3:0] lane_room;
 
+  // The check reads a copy of the write flops placed beside this logic,
+  // because tx_write itself drives the partition's pin across the die.
   generate
     for (lane = 0; lane < 4; lane = lane + 1) begin : g_room
-      assign lane_room[lane] = tx_space[4 * lane +: 4] > {3'd0, write[lane]};
+      assign lane_room[lane] = tx_space[4 * lane +: 4] > {3'd0, room_write[lane]};
     end
   endgenerate
 
@@ -178,6 +177,8 @@ module lnk_tx_restripe (
   end
 
   // lane writes; at x2 and x1 the row starts on the lowest active lane
+  wire [3:0] lane_writes;
+
   generate
     for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
       localparam [1:0] LANE = lane;
@@ -185,12 +186,21 @@ module lnk_tx_restripe (
       wire [65:0] data_block = ({1'b0, index} < total) ? queue[{1'b0, index}] : fill_block;
       wire        lane_write = (send_align_row | send_data) ? active_mask[lane] : send_train;
 
+      assign lane_writes[lane] = lane_write;
+
+      (* keep *)
       always @(posedge clk) begin
         if (!rst_n) begin
           write[lane] <= 1'b0;
-          block[lane] <= 66'd0;
         end else begin
           write[lane] <= lane_write;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          block[lane] <= 66'd0;
+        end else begin
           if (lane_write) begin
             if (send_align_row)
               block[lane] <= align_block;
@@ -207,12 +217,23 @@ module lnk_tx_restripe (
     end
   endgenerate
 
+  // copy of the lane writes for the room check
+  (* keep *)
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      room_write <= 4'b0000;
+    end else begin
+      room_write <= lane_writes;
+    end
+  end
+
   // ALIGN rows: on request in training, after a wake and every 16,384 rows while up
   always @(posedge clk) begin
     if (!rst_n) begin
       align_request <= 1'b0;
       align_due <= 1'b0;
       row_count <= 14'd0;
+      row_last <= 1'b0;
       align_pulse <= 1'b0;
     end else begin
       align_pulse <= send_requested_align;
@@ -224,13 +245,16 @@ module lnk_tx_restripe (
 
       if (link_cut | link_start | send_due_align)
         align_due <= 1'b0;
-      else if ((tx_wake & link_up) | (send_data & (row_count == 14'd16383)))
+      else if ((tx_wake & link_up) | (send_data & row_last))
         align_due <= 1'b1;
 
-      if (link_cut | link_start | send_due_align)
+      if (link_cut | link_start | send_due_align) begin
         row_count <= 14'd0;
-      else if (send_data)
+        row_last <= 1'b0;
+      end else if (send_data) begin
         row_count <= row_count + 14'd1;
+        row_last <= row_count == 14'd16382;
+      end
     end
   end
 

@@ -195,11 +195,14 @@ module lnk_tb;
   int tx_reset_words = 0;
   int tx_release_edges = 3;
   realtime tx_rise_time = -1.0;
+  realtime tx_fall_time = -1.0;
   realtime tx_edge_time = -1.0;
 
   always @(negedge tx_rst_n)
-    if ($realtime > 0)
+    if ($realtime > 0) begin
       tx_reset_synchronized = 1;
+      tx_fall_time = $realtime;
+    end
 
   always @(posedge tx_rst_n)
     tx_rise_time = $realtime;
@@ -216,7 +219,7 @@ module lnk_tb;
     if (!tx_rst_n) begin
       if (tx_reset_acted)
         check_tx_skip("while tx_rst_n is applied");
-      tx_reset_acted = tx_reset_synchronized;
+      tx_reset_acted = tx_reset_synchronized && $realtime - tx_fall_time > 0.05;
       tx_reset_synchronized = 1;
       tx_release_edges = 0;
     end else begin
@@ -616,6 +619,44 @@ module lnk_tb;
                      what, u_partner.naks_received, u_partner.control_crc_drops));
   endtask
 
+  // Periodic CREDIT. On an awake link every VL's CREDIT must reach the
+  // partner within 1,024 cycles of the one before, plus 64 cycles for the
+  // path to the lanes. That path is at most three rows of queued control
+  // blocks, a full 8-entry transmit FIFO (about 22 cycles at x4), three
+  // tx_clk edges and the partner's deskew queue, about 40 cycles in all.
+  localparam int CREDIT_REFRESH_CYCLES = 1024;
+  localparam int CREDIT_REFRESH_ALLOWANCE = 64;
+  bit refresh_watch = 0;
+  bit refresh_late[8];
+  real refresh_worst_cycles;
+
+  task automatic refresh_watch_start();
+    for (int vl = 0; vl < 8; vl++) begin
+      u_partner.credit_seen[vl] = $realtime;
+      refresh_late[vl] = 0;
+    end
+    refresh_worst_cycles = 0.0;
+    refresh_watch = 1;
+  endtask
+
+  always @(posedge core_clk)
+    if (refresh_watch)
+      for (int vl = 0; vl < 8; vl++) begin
+        real gap;
+        gap = ($realtime - u_partner.credit_seen[vl]) / core_period;
+        if (gap > refresh_worst_cycles) refresh_worst_cycles = gap;
+        if (gap > CREDIT_REFRESH_CYCLES + CREDIT_REFRESH_ALLOWANCE && !refresh_late[vl]) begin
+          refresh_late[vl] = 1;
+          fail($sformatf("no CREDIT for VL %0d in %0d cycles of an awake link", vl,
+                         CREDIT_REFRESH_CYCLES + CREDIT_REFRESH_ALLOWANCE));
+        end
+      end
+
+  task automatic refresh_watch_stop(string what);
+    refresh_watch = 0;
+    note($sformatf("%s: longest wait for a VL's CREDIT %0.0f cycles", what, refresh_worst_cycles));
+  endtask
+
   // tests
   task automatic test_workload();
     int credit_cycles;
@@ -623,9 +664,16 @@ module lnk_tb;
     traffic_max_beats = 128;
     traffic(1);
     #4000;
+    refresh_watch_start();
     window_open();
     #20000;
     window_close();
+
+    // with no frame to the host the grants stand still, so only the
+    // periodic CREDIT keeps each VL's CREDIT coming
+    traffic_to_host = 0;
+    #4000;
+    refresh_watch_stop("workload");
     traffic(0);
     check_credits("workload", 0);
     measure_credit_return(credit_cycles);
