@@ -668,7 +668,9 @@ utilization                  2,846 / 4,752                              59.9%
 die                          core and a 1.08 um margin on each side     56.646 x 89.37 um
 ===========================  =========================================  ==============
 
-The top keeps its 484 by 220 um die. The wider partitions stand 2.4 um
+The top keeps its 484 by 220 um die (core 481.84 by 217.84 um). Its cells and
+macros fill 54% of the core, 56,324 um2 in its second routed pass and 56,987
+um2 in its fifth placement on the frozen RTL. The wider partitions stand 2.4 um
 further apart from centre to centre, and the row of four still leaves the
 logic band above it 30.8 um high. The partitions built before this outline
 (both routed passes) use the first one.

@@ -38,7 +38,7 @@ Sign-off
 
 DRC and LVS had no GDS, because ``make lane-views`` stops at the views. The
 GDS was written with ``make lane-final`` and the two checks run again on
-their own (``--only drc,lvs``): LVS passes, @DRC@
+their own (``--only drc,lvs``): LVS passes (7 of 7) and DRC passes (3 of 3).
 
 The slew misses sit on one net: net2016, a BUFx10 placed by the placement
 repair that drives 93 loads, whose slew reaches 0.373 ns at the slow corner

@@ -206,3 +206,62 @@ the late leaf of the transmit region described above, which reached them at
 later is moved back) is in the balance script for the next pass. The scan
 shift passes through all eight chains of the final netlists. The idle power
 ratio rests on the typical-only SRAM model and is an estimate.
+
+Sign-off
+--------
+
+``signoff run signoff/lnk_top.toml --record`` ran on this pass with eight
+jobs, with the partition's second-pass views, in both modes at every corner.
+
+.. code-block:: text
+
+   OPEN  size         1 of 2 items passed, 78 s
+           fail cells: 67968 cells (at most 54000), buffers and ties aside; 36000 planned
+   PASS  bench        21 of 21 items passed, 180 s
+   PASS  equiv        6 of 6 items passed, 204 s
+   PASS  coverage     3 of 3 items passed, 227 s
+   PASS  placement    4 of 4 items passed, 518 s
+   FAIL  crossings    1 of 3 items passed, 742 s
+           fail unlisted/func: 95 crossings with no [[crossing]] entry
+           fail reset/core_rst_n: core_rst_n reaches u_lane0.core_rst_n, which is no flip-flop
+   PASS  gatesim      24 of 24 items passed, 858 s
+   PASS  mutants      2 of 2 items passed, 1201 s
+   PASS  lvs          7 of 7 items passed, 4412 s
+   PASS  grid         7 of 7 items passed, 4578 s
+   FAIL  electrical   7 of 13 items passed, 4968 s
+           fail slew/func/SS: 77 pins over; worst _076956_/Y 0.4325 ns (at most 0.32), gate_lane3.u_icg/SE 0.428 ns (at most 0.32)
+           fail slew/func/TT: 7 pins over; worst clkbuf_leaf_344_gate_txrp.gated_clk/A 0.3797 ns (at most 0.32)
+   PASS  parasitics   3 of 3 items passed, 4972 s
+   FAIL  slack        37 of 42 items passed, 4976 s
+           fail setup/func/SS: -0.11728 ns (at least 0), _142765_/QN to u_rx.u_reader.line_end$_SDFF_PN0_/D; 2767 of 25906 endpoints miss
+           fail hold/func/FF: -0.016189 ns (at least 0); 35 of 25870 endpoints miss
+           fail hold/shift/SS: -0.001728 ns (at least 0), scan_in[7] to crc_error_count[14]$_SDFFE_PN0P_/SI
+   PASS  corners      11 of 11 items passed, 4977 s
+   PASS  power        9 of 9 items passed, 5198 s
+   PASS  drc          3 of 3 items passed, 5433 s
+   FAIL  rtl          4 of 6 items passed, 5536 s
+           fail registers: 1490 of 12165 registers' next states differ from the RTL
+
+The crossings of the top had no entries in its configuration. They were
+listed after this run: the partitions' reset and lane_enable pins as
+``other``, since their synchronizers sit inside the partition's views and
+the partition's own sign-off checks them, the lane and ring levels and
+toggles as synchronisers, and the held snapshot registers as qualified.
+``--only crossings`` then passed on this layout:
+
+.. code-block:: text
+
+   PASS  crossings    8 of 8 items passed, 314 s
+
+The slew misses at the slow corner lie on scan_en, which reaches the six
+gates' SE pins through a long net, and on logic nets of the VL buffer
+region; at the typical and fast corners only the two transmit-region clock
+leaves toward the rewind_count flops miss.
+
+The frozen RTL was merged into the working tree while this run was going, and
+the rtl check read it, so it compared this layout of RTL 8985fd5 with the
+frozen RTL. Its failure says that the layout is older than the RTL. The
+layout's equivalence with its own synthesized netlist passed. The run had not
+reported its IR, routing, timing-constraint and clock checks when this record
+was written. Slack, electrical, size and rtl stand in ``signoff/pending``
+with their figures.
