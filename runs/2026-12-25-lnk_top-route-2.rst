@@ -241,6 +241,7 @@ jobs, with the partition's second-pass views, in both modes at every corner.
    PASS  drc          3 of 3 items passed, 5433 s
    FAIL  rtl          4 of 6 items passed, 5536 s
            fail registers: 1490 of 12165 registers' next states differ from the RTL
+   PASS  macros       11 of 11 items passed, 6720 s
 
 The crossings of the top had no entries in its configuration. They were
 listed after this run: the partitions' reset and lane_enable pins as
@@ -262,6 +263,6 @@ The frozen RTL was merged into the working tree while this run was going, and
 the rtl check read it, so it compared this layout of RTL 8985fd5 with the
 frozen RTL. Its failure says that the layout is older than the RTL. The
 layout's equivalence with its own synthesized netlist passed. The run had not
-reported its IR, routing, timing-constraint and clock checks when this record
-was written. Slack, electrical, size and rtl stand in ``signoff/pending``
+reported its IR, routing, timing-constraint and clock checks after 2 hours,
+when it was stopped for the landing, so those items are not claimed. Slack, electrical, size and rtl stand in ``signoff/pending``
 with their figures.
