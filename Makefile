@@ -119,17 +119,29 @@ build/%/pdn.stamp: build/%/4_macros.odb flow/%.pdn.tcl flow/common.tcl FORCE
 # global placement and scan stitching
 build/%/global_place.stamp: build/%/5_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl flow/common.tcl \
     $$($$*_SDC_FILES) $$($$*_MACRO_LIBS_SLOW) $$($$*_MACRO_LIBS_FAST) FORCE
-	$(call stamp,$($*_THREADS) $($*_PLACE_DENSITY) $($*_TOP_LAYER) $($*_SCAN_CHAINS) $($*_SCAN_STRIP_UM) $(DONT_USE))
+	$(call stamp,$(call place_threads,$*) $($*_PLACE_DENSITY) $($*_TOP_LAYER) $($*_SCAN_CHAINS) $($*_SCAN_STRIP_UM) $(DONT_USE))
 
 # detailed placement
 build/%/detail_place.stamp: build/%/6_global_place.odb flow/detail_place.tcl flow/common.tcl \
     $$($$*_SDC_FILES) $$($$*_MACRO_LIBS_SLOW) $$($$*_MACRO_LIBS_FAST) FORCE
-	$(call stamp,$($*_THREADS) $(DONT_USE) $($*_REPAIR_ARGS))
+	$(call stamp,$(call place_threads,$*) $(DONT_USE) $($*_REPAIR_ARGS))
+
+# placement and detailed routing may pin thread counts of their own
+place_threads = $(or $($(1)_PLACE_THREADS),$($(1)_THREADS))
+route_threads = $(or $($(1)_ROUTE_THREADS),$($(1)_THREADS))
+
+# the ECO stage runs where a level sets its margins
+finish_input = build/$(1)/$(if $($(1)_ECO_SLEW_MARGIN),11_eco,10_route).odb
 
 # every openroad stage: the stamp of its inputs, then the script
 run_stage = @mkdir -p build/$*/logs; \
 	echo "$* $(1)"; \
 	$(call tool_env,$*) $(OPENROAD) $(2) > build/$*/logs/$(1).log 2>&1 \
+	  || { tail -20 build/$*/logs/$(1).log; exit 1; }
+
+run_place_stage = @mkdir -p build/$*/logs; \
+	echo "$* $(1)"; \
+	$(call tool_env,$*) THREADS=$(call place_threads,$*) $(OPENROAD) $(2) > build/$*/logs/$(1).log 2>&1 \
 	  || { tail -20 build/$*/logs/$(1).log; exit 1; }
 
 build/%/2_scan.odb: build/%/scan.stamp
@@ -145,10 +157,10 @@ build/%/5_pdn.odb: build/%/pdn.stamp
 	$(call run_stage,5_pdn,flow/$*.pdn.tcl)
 
 build/%/6_global_place.odb: build/%/global_place.stamp
-	$(call run_stage,6_global_place,flow/global_place.tcl)
+	$(call run_place_stage,6_global_place,flow/global_place.tcl)
 
 build/%/7_detail_place.odb: build/%/detail_place.stamp
-	$(call run_stage,7_detail_place,flow/detail_place.tcl)
+	$(call run_place_stage,7_detail_place,flow/detail_place.tcl)
 
 # clock trees, routing and the finished block read the partition's final views
 late_views = $(if $($(1)_FINAL_MACRO_LEFS),MACRO_LEFS='$($(1)_FINAL_MACRO_LEFS)' \
@@ -159,6 +171,7 @@ late_inputs = $(or $($(1)_FINAL_MACRO_LEFS),$($(1)_MACRO_LEFS)) \
 run_late_stage = @mkdir -p build/$*/logs build/$*/reports; \
 	echo "$* $(1)"; \
 	$(call tool_env,$*) $(call late_views,$*) CTS_ARGS='$($*_CTS_ARGS)' HOLD_MARGIN=$($*_HOLD_MARGIN) \
+	  ECO_SLEW_MARGIN=$($*_ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$($*_ECO_HOLD_MARGIN) $(3) \
 	  $(OPENROAD) $(2) > build/$*/logs/$(1).log 2>&1 || { tail -20 build/$*/logs/$(1).log; exit 1; }
 
 late_settings = $($*_THREADS) $(DONT_USE) $($*_REPAIR_ARGS) $($*_CTS_ARGS) $($*_HOLD_MARGIN) $($*_TOP_LAYER)
@@ -171,9 +184,12 @@ build/%/global_route.stamp: build/%/8_cts.odb flow/global_route.tcl flow/common.
 	$(call stamp,$(late_settings))
 
 build/%/detail_route.stamp: build/%/9_global_route.odb flow/detail_route.tcl flow/common.tcl $$($$*_SDC_FILES) $$(call late_inputs,$$*) FORCE
-	$(call stamp,$(late_settings))
+	$(call stamp,$(late_settings) $($*_ROUTE_THREADS))
 
-build/%/finish.stamp: build/%/10_route.odb flow/finish.tcl flow/common.tcl $$($$*_SDC_FILES) $$(call late_inputs,$$*) FORCE
+build/%/eco.stamp: build/%/10_route.odb flow/eco.tcl flow/extract.tcl flow/common.tcl $$($$*_SDC_FILES) $$(call late_inputs,$$*) FORCE
+	$(call stamp,$(late_settings) $($*_ROUTE_THREADS) $($*_ECO_SLEW_MARGIN) $($*_ECO_HOLD_MARGIN))
+
+build/%/finish.stamp: $$(call finish_input,$$*) flow/finish.tcl flow/common.tcl $$($$*_SDC_FILES) $$(call late_inputs,$$*) FORCE
 	$(call stamp,$(late_settings))
 
 build/%/8_cts.odb: build/%/cts.stamp
@@ -183,10 +199,13 @@ build/%/9_global_route.odb: build/%/global_route.stamp
 	$(call run_late_stage,9_global_route,flow/global_route.tcl)
 
 build/%/10_route.odb: build/%/detail_route.stamp
-	$(call run_late_stage,10_route,flow/detail_route.tcl)
+	$(call run_late_stage,10_route,flow/detail_route.tcl,THREADS=$(call route_threads,$*))
+
+build/%/11_eco.odb: build/%/eco.stamp
+	$(call run_late_stage,11_eco,flow/eco.tcl,THREADS=$(call route_threads,$*))
 
 build/%/final.odb: build/%/finish.stamp
-	$(call run_late_stage,11_finish,flow/finish.tcl)
+	$(call run_late_stage,11_finish,flow/finish.tcl,FINISH_FROM=$(basename $(notdir $(call finish_input,$*))))
 
 build/%/final.def build/%/final.v build/%/final.spef: build/%/final.odb ;
 

@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 set ::clock_tree_built 1
-load_stage $build_dir/10_route.odb
+load_stage $build_dir/$::env(FINISH_FROM).odb
 set_propagated_clock [all_clocks]
 
 # filler in every free site; no decap after routing, where it could break spacing to wires

@@ -39,4 +39,10 @@ lnk_lane_THREADS := 4
 # clock trees and routing
 lnk_lane_CTS_ARGS :=
 lnk_lane_HOLD_MARGIN := 15
+# the ECO on the routed database: slew and capacitance repaired to 10% under
+# the limits, since rerouted nets come out longer than the extraction they
+# were repaired on; hold to 10 ps, a margin for the partition's paths as the
+# top's flat timing reads them
+lnk_lane_ECO_SLEW_MARGIN := 10
+lnk_lane_ECO_HOLD_MARGIN := 10
 lnk_lane_GDS_IN :=

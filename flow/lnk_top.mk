@@ -40,10 +40,15 @@ lnk_top_SDC_FUNC := constraints/lnk_top.func.sdc
 lnk_top_SDC_SHIFT := constraints/lnk_top.shift.sdc
 lnk_top_SDC_FILES := $(lnk_top_SDC_FUNC) $(lnk_top_SDC_SHIFT) constraints/lnk_top.common.sdc
 
-# threads, pinned so that runs repeat
+# threads, pinned so that runs repeat; placement runs on four, the count of
+# the recorded placement on the frozen RTL (runs: lnk_top fifth placement)
 lnk_top_THREADS := 8
+lnk_top_PLACE_THREADS := 4
+lnk_top_ROUTE_THREADS := 10
 
 # clock trees and routing
 lnk_top_CTS_ARGS :=
 lnk_top_HOLD_MARGIN := 15
+# no ECO stage yet: it repairs the last violations, and core_clk setup still
+# misses by more than the stage can recover
 lnk_top_GDS_IN := build/lnk_lane/final.gds

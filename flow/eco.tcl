@@ -1,0 +1,118 @@
+source flow/common.tcl
+
+# ECO on the routed database: the slew, capacitance and hold misses that are
+# left after detailed routing are repaired against the extracted parasitics,
+# and only the nets that the repairs touch are routed again.
+
+# parasitics of the routed wires, from a session of their own
+proc extract {odb spef} {
+  set ::env(EXTRACT_ODB) $odb
+  set ::env(EXTRACT_SPEF) $spef
+  exec [info nameofexecutable] -no_init -no_splash -exit flow/extract.tcl \
+    > $::env(BUILD_DIR)/logs/11_eco_extract.log 2>@1
+}
+extract $build_dir/10_route.odb $build_dir/eco_before.spef
+
+set ::clock_tree_built 1
+load_stage $build_dir/10_route.odb
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+read_spef -corner slow $build_dir/eco_before.spef
+read_spef -corner fast $build_dir/eco_before.spef
+
+proc report_eco {title} {
+  puts "eco: $title"
+  report_clock_slack "$title: setup by clock"
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+# the test controls are freed, so that their nets (scan_en reaches every scan
+# flop and the clock gates' SE pins) are repaired too
+unset_case_analysis [get_ports {scan_en test_mode}]
+report_eco "routed"
+
+# each instance's master and each net's pins, to find what the repairs change
+proc signature {block} {
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} { continue }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]"
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $masters $nets]
+}
+lassign [signature $block] masters_before nets_before
+
+global_route -start_incremental
+# the slew limit is met with a margin, since the router's detours after the
+# repair add wire that the extraction above did not see
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+unset_path_exceptions -from [get_ports scan_in*]
+unset_path_exceptions -to [get_ports scan_out*]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+
+# unchanged cells stay where they are; only new and resized cells are legalized
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name]
+      && [dict get $masters_before $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# every net whose pins changed or moved loses its wires and is routed again
+lassign [signature $block] masters_after nets_after
+set changed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} { continue }
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [dict get $nets_after $name]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr changed
+}
+set added 0
+set resized 0
+dict for {name master} $masters_after {
+  if {![dict exists $masters_before $name]} {
+    incr added
+  } elseif {[dict get $masters_before $name] ne $master} {
+    incr resized
+  }
+}
+puts "eco: $added cells added, $resized resized, $changed nets to route again"
+
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+global_connect
+save_stage 11_eco
+
+# the result, extracted again
+extract $build_dir/11_eco.odb $build_dir/eco_after.spef
+read_spef -corner slow $build_dir/eco_after.spef
+read_spef -corner fast $build_dir/eco_after.spef
+unset_case_analysis [get_ports {scan_en test_mode}]
+report_eco "after the ECO"
