@@ -120,6 +120,20 @@ module lnk_partner
   realtime last_rx_activity;
   realtime align_drive_time[4];
 
+  // time from a NAK entering the transmit lanes to the START of the frame it names
+  bit nak_answer_wait = 0;
+  realtime nak_answer_start;
+  logic [11:0] nak_answer_seq;
+  real nak_answer_worst_ns = 0.0;
+
+  // Beats of the other side's frames that went missing inside a frame. The
+  // first block of a beat names the frame and the beat, so a jump in the
+  // beat index shows how much of the stream between them was lost.
+  logic [15:0] receive_magic = MAGIC_HOST;
+  int beat_last_id = -1;
+  int beat_last_index;
+  int beat_gap_worst = 0;
+
   // credit-return watch, on the receive lanes
   bit watch_credit = 0;
   int watch_vl;
@@ -738,6 +752,11 @@ module lnk_partner
     logic [11:0] seq;
     logic [11:0] distance;
     seq = block[29:18];
+    if (nak_answer_wait && seq == nak_answer_seq) begin
+      nak_answer_wait = 0;
+      if ($realtime - nak_answer_start > nak_answer_worst_ns)
+        nak_answer_worst_ns = $realtime - nak_answer_start;
+    end
     distance = 12'(expected_seq - seq);
     if (distance == 0) begin
       in_frame = 1;
@@ -781,6 +800,12 @@ module lnk_partner
   task automatic receive_data(logic [65:0] block);
     logic [63:0] payload;
     payload = block[65:2];
+    if (payload[63:48] == receive_magic && payload[7:0] < 8) begin
+      if (int'(payload[47:24]) == beat_last_id && int'(payload[23:16]) - beat_last_index - 1 > beat_gap_worst)
+        beat_gap_worst = int'(payload[23:16]) - beat_last_index - 1;
+      beat_last_id = int'(payload[47:24]);
+      beat_last_index = int'(payload[23:16]);
+    end
     if (peek_pending) begin
       int id;
       id = int'(payload[47:24]);
@@ -1028,6 +1053,11 @@ module lnk_partner
     if (nak_due) begin
       nak_due = 0;
       naks_sent++;
+      if (!nak_answer_wait) begin
+        nak_answer_wait = 1;
+        nak_answer_start = $realtime;
+        nak_answer_seq = nak_value;
+      end
       entry = {1'b0, seq_block(TYPE_NAK, nak_value)};
       return 1;
     end

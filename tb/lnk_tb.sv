@@ -507,6 +507,20 @@ module lnk_tb;
     ring_write(0, LINK_CONTROL, {11'h0, 1'b1, lane_allow});
   endtask
 
+  // The ring node refreshes its copy of a read-only register all the time,
+  // so while nothing is counted every read must give the same value. The
+  // reads start at four different ring_clk phases of that refresh.
+  task automatic ring_read_steady(int node, logic [11:0] address, string name, output logic [15:0] value);
+    logic [15:0] again;
+    ring_read(node, address, value);
+    for (int phase = 1; phase < 4; phase++) begin
+      repeat (phase) @(posedge ring_clk);
+      ring_read(node, address, again);
+      if (again != value)
+        fail($sformatf("%s read %h and then %h with nothing counted in between", name, value, again));
+    end
+  endtask
+
   task automatic expect_width(logic [3:0] mask, string what);
     if (u_partner.active_mask != mask)
       fail($sformatf("%s: link came up on lanes %b, expected %b", what, u_partner.active_mask, mask));
@@ -903,6 +917,55 @@ module lnk_tb;
     check_lock_window();
   endtask
 
+  // A NAK rewinds at the frame boundary after the next one, which with
+  // frames of one or two beats is a few rows on. The bound leaves room for
+  // the NAK's way through both sides' lanes, and is well short of the 4,250
+  // cycles after which the replay timer would send the frame again anyway.
+  localparam int NAK_ANSWER_CYCLES = 1000;
+  localparam int REPEATED_CRC_ERRORS = 130;
+
+  task automatic check_nak_answer(string what);
+    if (u_partner.nak_answer_wait)
+      fail($sformatf("%s: the frame named by the partner's NAK %0d was never sent again", what, u_partner.nak_answer_seq));
+    else if (u_partner.nak_answer_worst_ns > NAK_ANSWER_CYCLES * core_period)
+      fail($sformatf("%s: a NAK was answered after %0.0f cycles, not within %0d", what,
+                     u_partner.nak_answer_worst_ns / core_period, NAK_ANSWER_CYCLES));
+  endtask
+
+  // One bit error in a data block on its way to the partner, the frame that
+  // the partner's NAK names sent again, and the replay after it done. A NAK
+  // for a frame that has already been sent again since the last rewind does
+  // not rewind, so the next error must fall after the replayed frames, which
+  // the 16 descriptors of the replay buffer limit to 16.
+  localparam int REPLAY_FRAMES = 16;
+
+  task automatic nak_round_trip(int lane, real timeout_ns);
+    int sent;
+    realtime start;
+    sent = u_partner.naks_sent;
+    u_partner.nak_answer_worst_ns = 0.0;
+    u_partner.rx_inject_match[lane] = MATCH_DATA;
+    u_partner.rx_inject_bit[lane] = $urandom_range(63);
+    u_partner.rx_inject_armed[lane] = 1;
+    start = $realtime;
+    while (u_partner.rx_inject_armed[lane] || u_partner.naks_sent == sent || u_partner.nak_answer_wait) begin
+      #5;
+      if ($realtime - start > timeout_ns) begin
+        fail($sformatf("a bit error on lane %0d: no NAK, or its frame not sent again, after %0.0f ns", lane, timeout_ns));
+        u_partner.rx_inject_armed[lane] = 0;
+        u_partner.nak_answer_wait = 0;
+        return;
+      end
+    end
+    while (int'(12'(u_partner.expected_seq - u_partner.nak_answer_seq)) <= REPLAY_FRAMES) begin
+      #5;
+      if ($realtime - start > timeout_ns + 5000.0) begin
+        fail($sformatf("the frames after NAK %0d were not accepted", u_partner.nak_answer_seq));
+        return;
+      end
+    end
+  endtask
+
   task automatic test_retry();
     logic [15:0] value;
     logic [15:0] crc_errors;
@@ -923,16 +986,20 @@ module lnk_tb;
     ring_read(0, CRC_ERROR_COUNT, crc_errors);
     ring_read(0, NAK_COUNT, nak_count);
     ring_read(0, REWIND_COUNT, rewind_count);
+    // The error is armed ahead of the stream and hits one of its first
+    // frames, within 32 frames of the link-up rewind. The nak_rewind run
+    // checks NAKs further on.
     u_partner.corrupt_frame_id = u_partner.next_frame_id + 30;
+    u_partner.rx_inject_match[1] = MATCH_DATA;
+    u_partner.rx_inject_bit[1] = 17;
+    u_partner.rx_inject_armed[1] = 1;
     for (int i = 0; i < 150; i++) begin
       void'(u_source.queue_frame(random_vl(), $urandom_range(2, 1)));
       void'(u_partner.queue_frame(random_vl(), $urandom_range(2, 1)));
     end
-    #150;
-    u_partner.rx_inject_match[1] = MATCH_DATA;
-    u_partner.rx_inject_bit[1] = 17;
-    u_partner.rx_inject_armed[1] = 1;
     wait_quiet("one CRC error");
+    note($sformatf("one CRC error: the NAK was answered after %0.0f cycles", u_partner.nak_answer_worst_ns / core_period));
+    check_nak_answer("one CRC error");
     check_appearances("one CRC error", 2);
     if (u_partner.naks_received - naks != 1)
       fail($sformatf("one CRC error: the design sent %0d NAKs", u_partner.naks_received - naks));
@@ -948,6 +1015,24 @@ module lnk_tb;
     ring_read(0, REWIND_COUNT, value);
     if (16'(value - rewind_count) != 1)
       fail($sformatf("one CRC error: REWIND_COUNT rose by %0d after one NAK from the partner", 16'(value - rewind_count)));
+
+    // CRC errors one after another, enough to carry REWIND_COUNT past 128.
+    // A run that has already failed stops early, to keep mutant runs short.
+    ring_read(0, REWIND_COUNT, rewind_count);
+    naks = u_partner.naks_sent;
+    traffic_min_beats = 1;
+    traffic_max_beats = 2;
+    traffic_from_host = 1;
+    for (int i = 0; i < REPEATED_CRC_ERRORS && error_count == 0; i++)
+      nak_round_trip(i % 4, 6000.0);
+    traffic_from_host = 0;
+    wait_quiet("repeated CRC errors");
+    note($sformatf("repeated CRC errors: %0d NAKs from the partner", u_partner.naks_sent - naks));
+    #3000;
+    ring_read_steady(0, REWIND_COUNT, "REWIND_COUNT", value);
+    if (16'(value - rewind_count) != 16'(u_partner.naks_sent - naks))
+      fail($sformatf("repeated CRC errors: REWIND_COUNT rose by %0d after %0d NAKs from the partner",
+                     16'(value - rewind_count), u_partner.naks_sent - naks));
 
     // a CRC error with the VL full and the host held back
     u_sink.hold = 1;
@@ -984,6 +1069,42 @@ module lnk_tb;
       fail("a frame was sent before its last beat could be in the replay buffer");
     u_partner.hold_acks = 0;
     check_credits("frame larger than the replay space");
+  endtask
+
+  // A NAK must rewind however many frames have gone by since the last
+  // rewind. Each round takes a rewind to start from, lets a number of new
+  // frames through after its replay and then fails one of them.
+  task automatic test_nak_rewind();
+    int late;
+    queue_frames(8, 1, 4);
+    traffic_min_beats = 1;
+    traffic_max_beats = 2;
+    traffic_from_host = 1;
+    #2000;
+    late = 0;
+    for (int frames = 0; frames <= 56; frames += 8) begin
+      logic [11:0] first;
+      realtime start;
+      nak_round_trip(0, 6000.0);
+      first = u_partner.expected_seq;
+      start = $realtime;
+      while (int'(12'(u_partner.expected_seq - first)) < frames) begin
+        #5;
+        if ($realtime - start > 10000.0)
+          abort($sformatf("nak_rewind: %0d frames not accepted within 10000 ns", frames));
+      end
+      nak_round_trip(1, 6000.0);
+      note($sformatf("NAK %0d frames after a replay answered after %0.0f cycles", frames,
+                     u_partner.nak_answer_worst_ns / core_period));
+      if (u_partner.nak_answer_worst_ns > NAK_ANSWER_CYCLES * core_period) begin
+        late++;
+        fail($sformatf("a NAK %0d frames after a replay was answered after %0.0f cycles, not within %0d",
+                       frames, u_partner.nak_answer_worst_ns / core_period, NAK_ANSWER_CYCLES));
+      end
+    end
+    traffic_from_host = 0;
+    note($sformatf("%0d of 8 NAKs answered late", late));
+    check_credits("nak_rewind", 0);
   endtask
 
   task automatic test_credits();
@@ -1205,6 +1326,43 @@ module lnk_tb;
     traffic(1);
   endtask
 
+  // A transmit reset loses the blocks in the FIFOs, and no block is written
+  // into a FIFO while the reset is applied. The partner can therefore miss at
+  // most the 8 blocks of the FIFO, the three in the back end and the two that
+  // the core writes while the reset reaches it, 13 blocks or 7 beats. At x1
+  // no other lane's FIFO can stop the writes.
+  localparam int TX_RESET_LOST_BEATS = 7;
+
+  task automatic tx_reset_single_lane();
+    realtime start;
+    traffic_min_beats = 128;
+    traffic_max_beats = 128;
+    retrain_by_ring(4'b0100);
+    wait_down("retrain");
+    wait_up("lane_allow 0100");
+    expect_width(4'b0100, "lane_allow 0100");
+    #3000;
+    start = $realtime;
+    while (u_partner.beat_last_index != 16) begin
+      #1;
+      if ($realtime - start > 10000.0)
+        abort("x1 on lane 2: no long frame reached the partner");
+    end
+    u_partner.beat_gap_worst = 0;
+    pulse_resets(0, 4'h0, 1, 0, 0);
+    reset_recovery("tx reset at x1", 1);
+    note($sformatf("tx reset at x1 on lane 2: %0d beats of a frame lost", u_partner.beat_gap_worst));
+    if (u_partner.beat_gap_worst > TX_RESET_LOST_BEATS)
+      fail($sformatf("a transmit reset at x1 on lane 2 lost %0d beats of a frame, more than the %0d that its FIFO and back end hold",
+                     u_partner.beat_gap_worst, TX_RESET_LOST_BEATS));
+    traffic_min_beats = 1;
+    traffic_max_beats = 64;
+    retrain_by_ring(4'hF);
+    wait_down("retrain");
+    wait_up("lane_allow 1111");
+    expect_width(4'b1111, "lane_allow 1111");
+  endtask
+
   task automatic test_resets();
     logic [15:0] value;
     logic [15:0] after;
@@ -1225,6 +1383,7 @@ module lnk_tb;
     end
     pulse_resets(0, 4'h0, 1, 0, 0);
     reset_recovery("tx reset", 1);
+    tx_reset_single_lane();
 
     // ring reset: registers back to their reset values, traffic untouched
     ups = u_partner.link_ups;
@@ -1456,7 +1615,7 @@ module lnk_tb;
       wait_up("ring retrain");
     end
     #6000;
-    ring_read(0, RETRAIN_COUNT, value);
+    ring_read_steady(0, RETRAIN_COUNT, "RETRAIN_COUNT", value);
     if (16'(value - retrains) != RING_RETRAINS)
       fail($sformatf("RETRAIN_COUNT went from %0d to %0d over %0d retrains", retrains, value, RING_RETRAINS));
 
@@ -1642,6 +1801,7 @@ module lnk_tb;
       "width_change": test_width_change();
       "line_errors": test_line_errors();
       "retry": test_retry();
+      "nak_rewind": test_nak_rewind();
       "credits": test_credits();
       "wake": test_wake();
       "training": test_training();
