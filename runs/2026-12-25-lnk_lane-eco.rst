@@ -89,3 +89,20 @@ The setup figure rose because the worst path of the third pass ran through
 the repaired net. One partition mutant survived this draw (30 of the full
 draw, the deskew's discard acknowledge with at_0 held at 1); the bar is met
 and the mutant has no test yet.
+
+The full run was repeated at commit 3dff5f2, with the row removed and the
+same layout:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed, 1722 s
+   PASS  gatesim      18 of 18 items passed, 1580 s
+   PASS  mutants      2 of 2 items passed, 1850 s
+   SIGNOFF PASS lnk_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The partition is signed off on the frozen RTL at its final outline. The
+bench of that commit predates the checks added for the top's survivors
+(record bench-survivors), which do not run at the partition's level.

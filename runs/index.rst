@@ -48,4 +48,5 @@ Date        Level     Stage reached           WNS (ps)      TNS (ps)      Hold (
                       slew
 2026-12-25  lnk_top   detailed placement      -6.5 core     -16.3         -13 (est.)   \-        \-   56,987 with   2026-12-25-lnk_top-place-5.rst
                                                                                                       macros
+2026-12-25  lnk_lane  ECO, SIGNOFF PASS       +62.8 core    0             +11.5        0         0    2,821         2026-12-25-lnk_lane-eco.rst
 ==========  ========  ======================  ============  ============  ===========  ========  ===  ============  ===================================
