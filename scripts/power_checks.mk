@@ -30,12 +30,12 @@ POWER_VERILATOR_FLAGS := --binary --timing -j $(POWER_THREADS) --build-jobs $(PO
 # bench with activity dump
 $(POWER_DIR)/run/obj/Vlnk_power_dump: $(POWER_SOURCES)
 	@mkdir -p $(POWER_DIR)/run
-	taskset -c 11-14 $(VERILATOR) $(POWER_VERILATOR_FLAGS) --top-module lnk_power_dump -Mdir $(@D) $(POWER_SOURCES) \
+	$(VERILATOR) $(POWER_VERILATOR_FLAGS) --top-module lnk_power_dump -Mdir $(@D) $(POWER_SOURCES) \
 	  > $(POWER_DIR)/run/build.log 2>&1 || { tail -20 $(POWER_DIR)/run/build.log; exit 1; }
 
 $(POWER_DIR)/selftest/obj/Vlnk_power_gates_open: tests/cases/power_gates_open.sv $(POWER_SOURCES)
 	@mkdir -p $(POWER_DIR)/selftest
-	taskset -c 11-14 $(VERILATOR) $(POWER_VERILATOR_FLAGS) --top-module lnk_power_gates_open -Mdir $(@D) $< $(POWER_SOURCES) \
+	$(VERILATOR) $(POWER_VERILATOR_FLAGS) --top-module lnk_power_gates_open -Mdir $(@D) $< $(POWER_SOURCES) \
 	  > $(POWER_DIR)/selftest/build.log 2>&1 || { tail -20 $(POWER_DIR)/selftest/build.log; exit 1; }
 
 # The window is taken from a first run without a dump. The second run has the
@@ -61,21 +61,21 @@ define power_dump
 endef
 
 $(POWER_DIR)/run/%.window: $(POWER_DIR)/run/obj/Vlnk_power_dump
-	$(call power_window,taskset -c 11-14 $<,$*)
+	$(call power_window,$<,$*)
 
 $(POWER_DIR)/run/%.saif: $(POWER_DIR)/run/%.window
-	$(call power_dump,taskset -c 11-14 $(POWER_DIR)/run/obj/Vlnk_power_dump,$*)
+	$(call power_dump,$(POWER_DIR)/run/obj/Vlnk_power_dump,$*)
 
 # With the gates held open the design leaves idle and the bench fails, so the
 # window is the one of the passing idle run.
 $(POWER_DIR)/selftest/idle.saif: $(POWER_DIR)/run/idle.window $(POWER_DIR)/selftest/obj/Vlnk_power_gates_open
-	$(call power_dump,taskset -c 11-14 $(POWER_DIR)/selftest/obj/Vlnk_power_gates_open,idle)
+	$(call power_dump,$(POWER_DIR)/selftest/obj/Vlnk_power_gates_open,idle)
 
 # power of each level, at the typical corner
 power_level = mkdir -p $(2) && WINDOW_IDLE=$(3) WINDOW_WORKLOAD=$(POWER_DIR)/run/workload.window LEVEL=$(1) OUT_DIR=$(2) THREADS=$(POWER_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) PYTHON=$(PYTHON) \
   ODB=$($(1)_POWER_ODB) SPEF='$($(1)_POWER_SPEF)' SDC=$($(1)_SDC_FUNC) LIBS='$($(1)_POWER_LIBS)' \
   SAIF_IDLE=$(4) SAIF_WORKLOAD=$(POWER_DIR)/run/workload.saif SAIF_PREFIX_IDLE=$(5) SAIF_PREFIX_WORKLOAD=lnk_power_dump.bench.dut SCOPES='$($(1)_POWER_SCOPES)' \
-  taskset -c 11-14 $(OPENROAD) -threads $(POWER_THREADS) scripts/power_level.tcl > $(2)/$(1).log 2>&1 \
+  $(OPENROAD) -threads $(POWER_THREADS) scripts/power_level.tcl > $(2)/$(1).log 2>&1 \
   || { grep -e power_level -e ERROR $(2)/$(1).log | tail -5; exit 1; }
 
 lnk_top_POWER_ODB = $(POWER_TOP_ODB)
