@@ -669,11 +669,11 @@ die                          core and a 1.08 um margin on each side     56.646 x
 ===========================  =========================================  ==============
 
 The top keeps its 484 by 220 um die (core 481.84 by 217.84 um). Its cells and
-macros fill 54% of the core, 56,324 um2 in its second routed pass and 56,987
-um2 in its fifth placement on the frozen RTL. The wider partitions stand 2.4 um
+macros fill 56% of the core, 58,386 um2 in its third routed pass on the
+frozen RTL (56,324 um2 in the second). The wider partitions stand 2.4 um
 further apart from centre to centre, and the row of four still leaves the
-logic band above it 30.8 um high. The partitions built before this outline
-(both routed passes) use the first one.
+logic band above it 30.8 um high. The top's first two routed passes hold
+partitions of the first outline, and its third pass those of the final one.
 
 The south strip carries the tx_clk tree, tx_rst_n, and the short SerDes
 connections from the top's pins straight up to the partitions' south edges.
