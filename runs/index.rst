@@ -49,4 +49,10 @@ Date        Level     Stage reached           WNS (ps)      TNS (ps)      Hold (
 2026-12-25  lnk_top   detailed placement      -6.5 core     -16.3         -13 (est.)   \-        \-   56,987 with   2026-12-25-lnk_top-place-5.rst
                                                                                                       macros
 2026-12-25  lnk_lane  ECO, SIGNOFF PASS       +62.8 core    0             +11.5        0         0    2,821         2026-12-25-lnk_lane-eco.rst
+2026-12-25  lnk_top   clock tree, repaired    -81.9 core    -6,461        +6.5         \-        \-   58,274 with   2026-12-25-lnk_top-route-3.rst
+                                                                                                      macros
+2026-12-25  lnk_top   global route            -306.6 core   -24,746       -60.9        0         \-   58,386 with   2026-12-25-lnk_top-route-3.rst
+                                                                                                      macros
+2026-12-25  lnk_top   routed, signed off      -247.4 core   -28,020       -66.9        0         0    58,386 with   2026-12-25-lnk_top-route-3.rst
+                                                                                                      macros
 ==========  ========  ======================  ============  ============  ===========  ========  ===  ============  ===================================
