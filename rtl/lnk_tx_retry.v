@@ -229,10 +229,13 @@ module lnk_tx_retry (
           sent_end <= next_slot + 6'd1;
       end
 
-      // a link-up forgets which frames were sent again, as its own rewind is still to come
+      // a link-up forgets which frames were sent again, as its own rewind is still to come;
+      // once the acknowledged slot has passed the replay end, nothing in the window was
+      // sent again: the replay end follows the acknowledged slot, so that the 6-bit
+      // distance to it cannot wrap and mark a newer frame as resent
       if (take_rewind)
         replay_end <= sent_end;
-      else if (link_start)
+      else if (link_start | replayed[5])
         replay_end <= ack_slot;
 
       // frames in flight are consecutive, so the oldest one moves on by one
