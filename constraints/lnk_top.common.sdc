@@ -21,6 +21,9 @@ if {![info exists ::env(SDC_NO_DRIVER)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 4 [all_outputs]
+
+# clock-path slew, derived in the plan from the typical corner's 60 ps
+set_max_transition -clock_path 70 [all_clocks]
 set_load $serdes_load [get_ports {serdes_tx*_data[*]}]
 set_load 6 [get_ports {s_axis_tready m_axis_*}]
 

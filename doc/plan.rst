@@ -431,6 +431,18 @@ VL buffer and replay trees                to reach 450 ps at sinks
 link controller branch                    450 ps at sinks
 ========================================  ===========================
 
+Clock pins must see at most 60 ps of slew at the typical corner. The trees are
+built and repaired at the slow corner, so the SDC sets the clock-path limit
+for that corner. The kit's clock buffers (BUFx4 to BUFx12, LVT and SLVT) have
+1.29 to 1.53 times their typical transition at the slow corner, read from the
+Liberty tables at 20 to 80 ps of input slew and 12 to 92 fF of load. The
+wire's share of a pin's slew does not scale with the corner, and a leaf net
+adds at most about 15 ps. A pin at 70 ps at the slow corner therefore reaches
+at most (70 - 15) / 1.29 + 15 = 58 ps at the typical one, and 70 ps is the
+limit that the SDC sets on every clock. The project's clock slew check reads
+every tree pin in each mode at the slow, typical and fast corners, and judges
+the typical sessions against 60 ps as well.
+
 The partition's core_clk tree is built for least skew and is balanced to
 150 ps of insertion from its core_clk pin. Its measured insertion is carried
 in the partition's Liberty view, and the top balances the four lane trunks

@@ -5,6 +5,7 @@ phys_default_goal := $(.DEFAULT_GOAL)
 
 # limits, from the specification's targets
 clock_insertion_skew_ps := core_clk 600 100 rx_clk* 350 80 tx_clk 600 100 ring_clk 600 100
+clock_slew_typical_ps := 60
 regional_gate_clock_pin_ps := 150
 gated_core_clk_flops_pct := 95
 slvt_cells_pct := 25
@@ -17,7 +18,7 @@ partition_utilization_band := 5
 phys_checks := flat-timing clock-report clock-slew gated-share slvt-share floorplan-figures
 regional_gates := gate_lane0 gate_lane1 gate_lane2 gate_lane3 gate_vlbuf gate_txrp
 phys_modes := func shift
-phys_corners := slow fast
+phys_corners := slow typical fast
 
 # inputs, the final views of both levels unless set on the command line
 PHYS_OUT ?= build/checks
@@ -26,8 +27,10 @@ PHYS_PARTITION_ODB ?= build/lnk_lane/final.odb
 PHYS_TOP_NETLIST ?= build/lnk_top/final.v
 PHYS_PARTITION_NETLIST ?= build/lnk_lane/final.v
 PHYS_TOP_SPEF_slow ?= build/lnk_top/final_slow.spef
+PHYS_TOP_SPEF_typical ?= build/lnk_top/final_typical.spef
 PHYS_TOP_SPEF_fast ?= build/lnk_top/final_fast.spef
 PHYS_PARTITION_SPEF_slow ?= build/lnk_lane/final_slow.spef
+PHYS_PARTITION_SPEF_typical ?= build/lnk_lane/final_typical.spef
 PHYS_PARTITION_SPEF_fast ?= build/lnk_lane/final_fast.spef
 PHYS_SDC_func ?= constraints/lnk_top.func.sdc
 PHYS_SDC_shift ?= constraints/lnk_top.shift.sdc
@@ -35,8 +38,9 @@ PHYS_FLAT_SDC ?= constraints/lnk_top.flat.sdc
 PHYS_MACRO_LEFS ?= $(SRAM_LEF) build/lnk_lane/lnk_lane.lef
 PHYS_THREADS ?= 2
 
-# the SRAM has only a typical model, which stands in at both corners
+# the SRAM has only a typical model, which stands in at every corner
 phys_libs_slow = $(LIB_SLOW) $(SRAM_LIB)
+phys_libs_typical = $(LIB_TYPICAL) $(SRAM_LIB)
 phys_libs_fast = $(LIB_FAST) $(SRAM_LIB)
 
 PHYS_STA ?= sta -no_splash -exit
@@ -79,7 +83,8 @@ clock-report: $(phys_flat)/func_slow/session.done $(phys_flat)/func_fast/session
 
 clock-slew: $(phys_session_files)
 	@mkdir -p $(PHYS_OUT)/$@
-	@$(phys_verdict) clock-slew $(addprefix $(phys_flat)/,$(phys_sessions)) | tee $(PHYS_OUT)/$@/report.txt
+	@$(phys_verdict) clock-slew --bar typical=$(clock_slew_typical_ps) $(addprefix $(phys_flat)/,$(phys_sessions)) \
+	  | tee $(PHYS_OUT)/$@/report.txt
 
 # counts from each level's layout
 $(addprefix $(PHYS_OUT)/gated-share/,lnk_lane.tsv lnk_top.tsv): $(PHYS_OUT)/gated-share/%.tsv: $$(PHYS_$$(call phys_level,$$*)_ODB) scripts/gated_share.tcl scripts/phys_common.tcl
@@ -127,6 +132,7 @@ phys_placed_inputs := PHYS_OUT=$(phys_placed) \
   PHYS_TOP_ODB=build/lnk_top/7_detail_place.odb PHYS_PARTITION_ODB=build/lnk_lane/7_detail_place.odb \
   PHYS_TOP_NETLIST=$(phys_placed)/lnk_top.v PHYS_PARTITION_NETLIST=$(phys_placed)/lnk_lane.v \
   PHYS_TOP_SPEF_slow=$(phys_placed)/lnk_top_slow.spef PHYS_TOP_SPEF_fast=$(phys_placed)/lnk_top_fast.spef \
+  PHYS_TOP_SPEF_typical=$(phys_placed)/lnk_top_fast.spef PHYS_PARTITION_SPEF_typical=$(phys_placed)/lnk_lane_fast.spef \
   PHYS_PARTITION_SPEF_slow=$(phys_placed)/lnk_lane_slow.spef PHYS_PARTITION_SPEF_fast=$(phys_placed)/lnk_lane_fast.spef
 
 $(phys_placed)/lnk_lane.v: build/lnk_lane/7_detail_place.odb scripts/placed_views.tcl
@@ -152,6 +158,7 @@ phys_case_inputs := PHYS_OUT=build/checks/selftest \
   PHYS_TOP_ODB=$(phys_case)/lnk_top.def PHYS_PARTITION_ODB=$(phys_case)/lnk_lane.def \
   PHYS_TOP_NETLIST=$(phys_case)/lnk_top.v PHYS_PARTITION_NETLIST=$(phys_case)/lnk_lane.v \
   PHYS_TOP_SPEF_slow=$(phys_case)/lnk_top.spef PHYS_TOP_SPEF_fast=$(phys_case)/lnk_top.spef \
+  PHYS_TOP_SPEF_typical=$(phys_case)/lnk_top.spef PHYS_PARTITION_SPEF_typical=$(phys_case)/lnk_lane.spef \
   PHYS_PARTITION_SPEF_slow=$(phys_case)/lnk_lane.spef PHYS_PARTITION_SPEF_fast=$(phys_case)/lnk_lane.spef \
   PHYS_SDC_func=$(phys_case)/lnk_top.sdc PHYS_SDC_shift=$(phys_case)/lnk_top.sdc PHYS_FLAT_SDC= \
   PHYS_MACRO_LEFS=$(phys_case)/lnk_lane.lef

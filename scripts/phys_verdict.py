@@ -51,6 +51,11 @@ def read_raw(path):
     return rows[:-1]
 
 
+def corner_limit(text):
+    corner, _, value = text.partition("=")
+    return corner, float(value)
+
+
 def session_name(directory):
     return Path(directory).name.replace("_", "/")
 
@@ -199,12 +204,15 @@ def clock_slew(check, args):
                 _, clock, edge, kind, pin, value = row
                 pins.setdefault(clock, []).append((float(value), edge, kind, pin))
         if not limits:
-            check.note(f"{session}: the SDC of this mode sets no clock-path slew limit, so nothing was measured")
+            check.fail(f"{session}: the SDC of this mode sets no clock-path slew limit, so nothing was measured")
             continue
+        corner = session.split("/")[-1]
+        if corner in args.bar:
+            limits = {key: min(value, args.bar[corner]) for key, value in limits.items()}
         unclocked_pins(check, directory, session)
         for clock in sorted(pins):
             if not any(key[0] == clock for key in limits):
-                check.note(f"{session} {clock}: the SDC sets no clock-path slew limit for this clock")
+                check.fail(f"{session} {clock}: the SDC sets no clock-path slew limit for this clock")
                 continue
             judged = [(value, edge, kind, pin, limits[(clock, edge)])
                       for value, edge, kind, pin in pins[clock] if (clock, edge) in limits]
@@ -333,6 +341,8 @@ def main():
 
     command = commands.add_parser("clock-slew")
     command.add_argument("--list", type=int, default=10)
+    command.add_argument("--bar", action="append", default=[], type=corner_limit,
+                         help="CORNER=PS, a tighter limit than the SDC's at one corner")
     command.add_argument("sessions", nargs="+")
     command.set_defaults(run=clock_slew)
 
@@ -358,6 +368,8 @@ def main():
     command.set_defaults(run=floorplan_figures)
 
     args = parser.parse_args()
+    if hasattr(args, "bar"):
+        args.bar = dict(args.bar)
     check = Check(args.check)
     try:
         args.run(check, args)
