@@ -171,10 +171,10 @@ late_inputs = $(or $($(1)_FINAL_MACRO_LEFS),$($(1)_MACRO_LEFS)) \
 run_late_stage = @mkdir -p build/$*/logs build/$*/reports; \
 	echo "$* $(1)"; \
 	$(call tool_env,$*) $(call late_views,$*) CTS_ARGS='$($*_CTS_ARGS)' HOLD_MARGIN=$($*_HOLD_MARGIN) \
-	  ECO_SLEW_MARGIN=$($*_ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$($*_ECO_HOLD_MARGIN) $(3) \
+	  ECO_SLEW_MARGIN=$($*_ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$($*_ECO_HOLD_MARGIN) SCAN_AHEAD='$($*_SCAN_AHEAD)' $(3) \
 	  $(OPENROAD) $(2) > build/$*/logs/$(1).log 2>&1 || { tail -20 build/$*/logs/$(1).log; exit 1; }
 
-late_settings = $($*_THREADS) $(DONT_USE) $($*_REPAIR_ARGS) $($*_CTS_ARGS) $($*_HOLD_MARGIN) $($*_TOP_LAYER)
+late_settings = $($*_THREADS) $(DONT_USE) $($*_REPAIR_ARGS) $($*_CTS_ARGS) $($*_HOLD_MARGIN) $($*_TOP_LAYER) $($*_SCAN_AHEAD)
 
 build/%/cts.stamp: build/%/7_detail_place.odb flow/cts.tcl flow/common.tcl $$(wildcard flow/$$*.trunk.tcl flow/$$*.balance.tcl) \
     $$($$*_SDC_FILES) $$(call late_inputs,$$*) FORCE
@@ -269,4 +269,4 @@ signoff-top: build/lnk_top/final.gds
 
 # the environment of a level's tools, for a session by hand: eval "$(make -s env-lnk_top)"
 env-%:
-	@$(call tool_env,$*) $(call late_views,$*) CTS_ARGS='$($*_CTS_ARGS)' HOLD_MARGIN=$($*_HOLD_MARGIN) bash -c 'export -p'
+	@$(call tool_env,$*) $(call late_views,$*) CTS_ARGS='$($*_CTS_ARGS)' HOLD_MARGIN=$($*_HOLD_MARGIN) SCAN_AHEAD='$($*_SCAN_AHEAD)' bash -c 'export -p'

@@ -146,7 +146,7 @@ proc insert_delay {root count} {
 proc after_clock_tree {} {
   global sram_clocks
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
   set index 0
   foreach name [dict keys $sram_clocks] {
     set root [dict get $sram_clocks $name]
@@ -309,4 +309,149 @@ proc balance_clock_tree {} {
     time_tree
   }
   report_regions "clock tree regions, balanced"
+
+  restitch_core_chains
+  detailed_placement
+}
+
+# the top's flops of a chain from its head, through port and repair buffers;
+# a chain that passes through the partitions first starts at scan_head
+proc chain_flops {chain} {
+  set block [ord::get_db_block]
+  set flops {}
+  set net [$block findNet scan_head_$chain]
+  if {$net eq "NULL"} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  }
+  while {1} {
+    set next NULL
+    set queue [list $net]
+    while {[llength $queue] && $next eq "NULL"} {
+      set queue [lassign $queue current]
+      foreach term [$current getITerms] {
+        set inst [$term getInst]
+        set pin [[$term getMTerm] getName]
+        if {$pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+          set next $inst
+          break
+        }
+        if {[$inst getName] eq "scan_out_driver_$chain"} {
+          return $flops
+        }
+        if {[string match BUF* [[$inst getMaster] getName]] && $pin eq "A"} {
+          lappend queue [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    if {$next eq "NULL"} {
+      utl::error FLW 118 "scan chain $chain ends after [llength $flops] flops without reaching its output driver"
+    }
+    if {[lsearch -exact $flops $next] >= 0} {
+      utl::error FLW 115 "scan chain $chain loops at [$next getName]"
+    }
+    lappend flops $next
+    set net [[$next findITerm QN] getNet]
+  }
+}
+
+# Chains 6 and 7 are stitched by location before the tree, so neighbours in
+# a chain often hang on different leaves, and each such hop needed hold
+# buffers (11,137 on the third pass). The two chains are stitched again here
+# leaf by leaf, and split so that both are equally long, counting the
+# partitions' flops that a chain passes first.
+proc restitch_core_chains {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set flops {}
+  set heads {}
+  foreach chain {6 7} {
+    set members [chain_flops $chain]
+    if {![llength $members]} {
+      utl::error FLW 116 "scan chain $chain has no flop"
+    }
+    dict set heads $chain [[[lindex $members 0] findITerm SI] getNet]
+    lappend flops {*}$members
+  }
+  set before [list [llength [chain_flops 6]] [llength [chain_flops 7]]]
+
+  # leaves in a serpentine over 40 um columns, west to east
+  set leaves {}
+  foreach inst $flops {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set keyed {}
+  dict for {name members} $leaves {
+    lassign [[driver_of [$block findNet $name]] getAvgXY] found x y
+    set column [expr {$x / 40000}]
+    lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $name]
+  }
+  set order {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
+    set members {}
+    foreach inst [dict get $leaves [lindex $item 2]] {
+      lassign [[$inst findITerm CLK] getAvgXY] found x y
+      lappend members [list $y $x [$inst getName] $inst]
+    }
+    foreach member [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $members]]] {
+      lappend order [lindex $member 3]
+    }
+  }
+
+  # halves of the whole chains, neither ending on a synchronizer's first stage
+  set ahead [dict create 6 0 7 0 {*}$::env(SCAN_AHEAD)]
+  set length [expr {([llength $order] + [dict get $ahead 6] + [dict get $ahead 7]) / 2}]
+  set half [expr {$length - [dict get $ahead 6]}]
+  foreach chain {6 7} part [list [lrange $order 0 [expr {$half - 1}]] [lrange $order $half end]] {
+    set last [expr {[llength $part] - 1}]
+    while {$last >= 0 && [string match *stage1* [[lindex $part $last] getName]]} {
+      incr last -1
+    }
+    set part [concat [lreplace $part $last $last] [list [lindex $part $last]]]
+
+    set previous [dict get $heads $chain]
+    foreach inst $part {
+      set input [$inst findITerm SI]
+      $input disconnect
+      $input connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    set driver [$block findInst scan_out_driver_$chain]
+    if {$driver eq "NULL"} {
+      utl::error FLW 117 "scan chain $chain has no output driver"
+    }
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect $previous
+    set master [expr {[llength $part] % 2 ? "INVx2_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+    if {[[$driver getMaster] getName] ne $master} {
+      $driver swapMaster [$db findMaster $master]
+    }
+    lassign [[[lindex $part end] findITerm QN] getAvgXY] found x y
+    $driver setLocation [expr {$x - $x % 54}] [expr {$y - $y % 270}]
+  }
+
+  # repair buffers that fed only scan inputs are left without a load
+  set removed 0
+  set unloaded {start}
+  while {[llength $unloaded]} {
+    set unloaded {}
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || [$output getSigType] eq "CLOCK"} {
+        continue
+      }
+      if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+        lappend unloaded [list $inst $output]
+      }
+    }
+    foreach pair $unloaded {
+      lassign $pair inst output
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+  puts "scan chains 6 and 7 by leaf: $before flops before, [llength [chain_flops 6]] [llength [chain_flops 7]] after, [dict size $leaves] leaves, $removed unloaded buffers removed"
 }

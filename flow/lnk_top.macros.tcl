@@ -37,6 +37,47 @@ for {set lane 0} {$lane < 4} {incr lane} {
 }
 set lane_top [expr {$lane_y + $lane_height}]
 
+# soft blockages over the strip and the channels
+# With none, the placer filled them with VL flag logic, whose nets then ran
+# under the partitions at 0.5 ns of slew. Soft ones still let the legalizer
+# keep buffers there for the SerDes ports and the tx_clk tree.
+proc soft_blockage {x0 y0 x1 y1} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [expr {round($x0 * $units)}] \
+    [expr {round($y0 * $units)}] [expr {round($x1 * $units)}] [expr {round($y1 * $units)}]]
+  $blockage setSoft
+}
+set core [$block getCoreArea]
+set core_y [expr {[$core yMin] / 1000.0}]
+soft_blockage [lindex [dict get $lane_span 0] 0] $core_y [lindex [dict get $lane_span 3] 1] $lane_y
+for {set lane 0} {$lane < 3} {incr lane} {
+  soft_blockage [lindex [dict get $lane_span $lane] 1] $core_y \
+    [lindex [dict get $lane_span [expr {$lane + 1}]] 0] $lane_top
+}
+
+# ports wired straight to a partition pin get no port buffer, which the
+# strip's blockage would push away from both ends; clocks and scan ports
+# stay free for the tree builder and the chain stitching
+set direct 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {[string match *clk* $name] || [string match scan_* $name] || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set to_partition 1
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] ne "lnk_lane"} {
+      set to_partition 0
+    }
+  }
+  if {$to_partition} {
+    $net setDoNotTouch 1
+    incr direct
+  }
+}
+puts "ports wired straight to a partition: $direct"
+
 # SRAMs: nine groups along the north, beats A and B of each buffer facing a
 # logic channel that holds their address, write data and read data registers.
 # The replay buffer sits in the middle, beside the framer and the clock root.

@@ -26,15 +26,19 @@ lnk_top_CORE_HEIGHT := 217.84
 lnk_top_CORE_MARGIN := 1.08
 
 # placement and routing
-# setup repair is bounded: the worst core_clk paths are logic depth that
-# only the RTL can remove
-lnk_top_REPAIR_ARGS := -repair_tns 0 -max_iterations 300
+# setup repair works on every failing endpoint; with only the worst one
+# repaired, global route left 395 endpoints failing on the third pass, and
+# the hold repair and reroute after it exposed them again
+lnk_top_REPAIR_ARGS := -repair_tns 100
 lnk_top_PLACE_DENSITY := 0.60
 lnk_top_TOP_LAYER := M7
 
 # scan chains: chain number and clock domain; 0 to 4 lie inside the partitions only
 lnk_top_SCAN_CHAINS := 5 ring_clk 6 core_clk 7 gated:core_clk
 lnk_top_SCAN_STRIP_UM := 20
+# chain 6 passes the four partitions' core_clk chains (692 flops each) before
+# the top's own flops; the two core_clk chains are evened out after the tree
+lnk_top_SCAN_AHEAD := 6 2768
 
 lnk_top_SDC_FUNC := constraints/lnk_top.func.sdc
 lnk_top_SDC_SHIFT := constraints/lnk_top.shift.sdc
@@ -47,7 +51,9 @@ lnk_top_PLACE_THREADS := 4
 lnk_top_ROUTE_THREADS := 10
 
 # clock trees and routing
-lnk_top_CTS_ARGS :=
+# the trees in SLVT: the VL buffer region's ten buffer levels in LVT took
+# 510 ps to its median sink on the third pass
+lnk_top_CTS_ARGS := -root_buf BUFx12_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 lnk_top_HOLD_MARGIN := 15
 # no ECO stage yet: it repairs the last violations, and core_clk setup still
 # misses by more than the stage can recover

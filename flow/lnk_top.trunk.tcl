@@ -85,6 +85,20 @@ foreach sink [$root_net getITerms] {
 [$ungated_root findITerm A] connect $root_net
 [$ungated_root findITerm Y] connect $ungated_net
 puts "trunk: $moved_sinks ungated core_clk sinks on core_clk_ungated"
+
+# a strong buffer at the pin carries the cluster, since the port's driver
+# alone took 106 ps to reach the gates on the third pass
+set pin_buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_SL] core_clk_root]
+$pin_buffer setLocation [expr {$root_x - $root_x % $site_width}] [expr {$cluster_y + 4 * $row_height}]
+$pin_buffer setPlacementStatus PLACED
+set cluster_net [odb::dbNet_create $block core_clk_cluster]
+$cluster_net setSigType CLOCK
+foreach sink [$root_net getITerms] {
+  $sink disconnect
+  $sink connect $cluster_net
+}
+[$pin_buffer findITerm A] connect $root_net
+[$pin_buffer findITerm Y] connect $cluster_net
 detailed_placement
 
 set region_roots {core_clk_ungated}
