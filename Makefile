@@ -14,6 +14,7 @@ include flow/lnk_top.mk
 -include scripts/phys_checks.mk
 -include scripts/sim_checks.mk
 -include scripts/power_checks.mk
+include scripts/handoff.mk
 
 YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -no_splash -exit
@@ -220,15 +221,26 @@ build/%/final.gds: build/%/final.odb scripts/write_gds.py $$($$*_GDS_IN)
 
 late_macro_lefs = $(or $($(1)_FINAL_MACRO_LEFS),$($(1)_MACRO_LEFS))
 
-# the partition's final views, one corner a session, from its extracted parasitics and an SDC without driving cells
-build/lnk_lane/views.stamp: build/lnk_lane/final.odb flow/abstract.tcl flow/common.tcl $(lnk_lane_SDC_FILES) FORCE
-	$(call stamp,)
+# each level's final views, one corner a session, from its extracted parasitics and an SDC without driving cells;
+# a level with macros adds their views of the same corner (LEVEL_VIEW_LIBS_corner) to the cell libraries
+view_levels := lnk_lane lnk_top
+view_lib_var = $(subst slow,LIB_SLOW,$(subst typical,LIB_TYPICAL,$(subst fast,LIB_FAST,$(1))))
 
-build/lnk_lane/lnk_lane.lef: build/lnk_lane/views.stamp
-	@$(call tool_env,lnk_lane) VIEW=lef VIEW_SOURCE=final VIEW_DIR=$(@D) $(OPENROAD) flow/abstract.tcl > build/lnk_lane/logs/views_lef.log 2>&1
+define level_views
+build/$(1)/views.stamp: build/$(1)/final.odb flow/abstract.tcl flow/common.tcl $$($(1)_SDC_FILES) $$($(1)_VIEW_LIBS) FORCE
+	$$(call stamp,)
 
-build/lnk_lane/lnk_lane_%.lib: build/lnk_lane/views.stamp
-	@$(call tool_env,lnk_lane) VIEW=$* VIEW_SOURCE=final VIEW_DIR=$(@D) SDC_NO_DRIVER=1 $(OPENROAD) flow/abstract.tcl > build/lnk_lane/logs/views_$*.log 2>&1
+build/$(1)/$(1).lef: build/$(1)/views.stamp
+	@mkdir -p build/$(1)/logs
+	@$$(call tool_env,$(1)) VIEW=lef VIEW_SOURCE=final VIEW_DIR=$$(@D) $$(OPENROAD) flow/abstract.tcl > build/$(1)/logs/views_lef.log 2>&1
+
+build/$(1)/$(1)_%.lib: build/$(1)/views.stamp
+	@mkdir -p build/$(1)/logs
+	@$$(call tool_env,$(1)) VIEW=$$* VIEW_SOURCE=final VIEW_DIR=$$(@D) SDC_NO_DRIVER=1 \
+	  $$(call view_lib_var,$$*)='$$($$(call view_lib_var,$$*)) $$($(1)_VIEW_LIBS_$$*)' \
+	  $$(OPENROAD) flow/abstract.tcl > build/$(1)/logs/views_$$*.log 2>&1
+endef
+$(foreach level,$(view_levels),$(eval $(call level_views,$(level))))
 
 # partition views for the top, one corner a session; the placement views
 # come from the detailed placement, the final ones from the routed block
