@@ -227,9 +227,9 @@ To shift, ``scan_en`` and ``test_mode`` are held at 1, which opens every
 regional gate, every clock runs at 100 MHz, and the four resets are held
 inactive (high). The shift simulation drives ``scan_in[N]`` and samples
 ``scan_out[N]`` on the falling edge of chain N's clock, which meets the 4 ns
-budgets above. Chain 7 sets
-the load time. The reset synchronizers are not on any chain. Only the shift
-mode is constrained.
+budgets above. Chain 7 sets the load time. The reset synchronizers are not
+on any chain. Of the test modes only shift has constraints, and capture has
+no SDC of its own.
 
 The third routed pass shifts every chain in simulation, but its shift-mode
 timing misses core_clk hold by 40.6 ps at the slow corner and 66.9 ps at the
