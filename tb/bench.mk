@@ -7,7 +7,7 @@ BENCH_RTL := $(wildcard rtl/*.v)
 BENCH_PERIOD_NS := 0.941
 BENCH_RUNS := workload idle width_change line_errors retry credits wake training resets ring skew random
 # runs beyond the twelve that the sign-off command repeats for the top
-BENCH_EXTRA_RUNS := skew_limit nak_rewind
+BENCH_EXTRA_RUNS := skew_limit nak_rewind ring_reset_retrain
 # runs of the lane on its own, which the partition's sign-off adds to six of the top's
 BENCH_LANE_RUNS := lane_lock lane_receive lane_transmit
 BENCH_THREADS ?= 4
@@ -19,7 +19,8 @@ BENCH_FLAGS = --binary --timing -j $(BENCH_THREADS) --build-jobs $(BENCH_THREADS
 BENCH_CASES := ring_stage_no_discard:resets tx_back_scrambled_reset:resets \
   lock_search_wrap:lane_lock deskew_count_after_pop:lane_receive deskew_early_drain:lane_receive \
   tx_fifo_extra_space:lane_transmit credit_refresh_link_up:workload \
-  rewind_count_bit7:retry nak_rewind_resent:retry ring_count_hold:ring tx_fifo_reset_ignored:resets
+  rewind_count_bit7:retry nak_rewind_resent:retry ring_count_hold:ring tx_fifo_reset_ignored:resets \
+  ring_toggle_ring_reset:ring_reset_retrain
 
 .PHONY: bench bench-one bench-build bench-cases
 

@@ -1490,6 +1490,99 @@ module lnk_tb;
       fail("serdes_txN_data was never checked during a transmit reset");
   endtask
 
+  // The top ring node's retrain and access requests cross to the link
+  // controller as toggles. After an odd number of them, a ring reset that
+  // cleared only the ring end would look like one more request, so the reset
+  // follows three retrain writes in traffic (the last to x2) and one read on
+  // an idle link.
+  localparam int RING_RESET_RETRAINS = 3;
+
+  task automatic test_ring_reset_retrain();
+    logic [15:0] value;
+    logic [15:0] retrains;
+    int ups;
+    int partner_retrains;
+    int carried;
+    int ready_cycles;
+
+    // idle link after one access to the top node
+    ups = u_partner.link_ups;
+    #3000;
+    ring_read(0, LINK_STATUS, value);
+    if (!value[8] || value[7:4] != 4'hF)
+      fail($sformatf("LINK_STATUS %h after reset, expected up at x4", value));
+    #3000;
+    carried = sum4(u_partner.rx_carried);
+    ready_cycles = 0;
+    fork
+      begin
+        ring_mid_period();
+        pulse_resets(0, 4'h0, 0, 1, 0);
+      end
+      repeat (int'(10000.0 / core_period)) begin
+        @(posedge core_clk);
+        if (s_axis_tready) ready_cycles++;
+      end
+    join
+    if (ready_cycles != 0 || sum4(u_partner.rx_carried) != carried)
+      fail($sformatf("a ring reset after one access woke the idle link: s_axis_tready high in %0d cycles, %0d blocks other than SKIP sent",
+                     ready_cycles, sum4(u_partner.rx_carried) - carried));
+    if (u_partner.link_ups != ups)
+      fail("a ring reset on the idle link retrained it");
+
+    // retrain writes in traffic
+    traffic_min_beats = 1;
+    traffic_max_beats = 64;
+    traffic(1);
+    #3000;
+    ring_read(0, RETRAIN_COUNT, retrains);
+    for (int i = 0; i < RING_RESET_RETRAINS; i++) begin
+      retrain_by_ring(i == RING_RESET_RETRAINS - 1 ? 4'b0011 : 4'hF);
+      wait_down("retrain");
+      wait_up("ring retrain");
+    end
+    expect_width(4'b0011, "lane_allow 0011");
+    #3000;
+    ring_read(0, RETRAIN_COUNT, value);
+    if (16'(value - retrains) != RING_RESET_RETRAINS)
+      fail($sformatf("RETRAIN_COUNT went from %0d to %0d over %0d retrain writes", retrains, value, RING_RESET_RETRAINS));
+    retrains = value;
+
+    // ring reset alone, the count read in the first served access
+    ups = u_partner.link_ups;
+    partner_retrains = u_partner.retrains;
+    ring_mid_period();
+    ring_reset_with_access(RING_FIRST_SERVED_EDGE, 0, 0, RETRAIN_COUNT, 16'h0000, value);
+    if (value != retrains)
+      fail($sformatf("RETRAIN_COUNT reads %0d in the first access after a ring reset, %0d before it", value, retrains));
+    #10000;
+    if (u_partner.link_ups != ups || u_partner.retrains != partner_retrains)
+      fail($sformatf("a ring reset after %0d retrain writes retrained the link: the partner saw %0d retrains and %0d link-ups",
+                     RING_RESET_RETRAINS, u_partner.retrains - partner_retrains, u_partner.link_ups - ups));
+    expect_width(4'b0011, "ring reset at x2");
+    ring_read(0, LINK_CONTROL, value);
+    if (value != 16'h000F)
+      fail($sformatf("LINK_CONTROL reads %h after the ring reset", value));
+    ring_read(0, LINK_STATUS, value);
+    if (!value[8] || value[7:4] != 4'b0011)
+      fail($sformatf("LINK_STATUS %h after a ring reset at x2, expected up on lanes 0 and 1", value));
+    ring_read(0, RETRAIN_COUNT, value);
+    if (value != retrains)
+      fail($sformatf("RETRAIN_COUNT reads %0d after a ring reset, %0d before it", value, retrains));
+
+    // lane_allow from the reset acts at the next retrain
+    u_partner.retrain_request = 1;
+    wait_down("retrain");
+    wait_up("partner retrain after the ring reset");
+    expect_width(4'b1111, "partner retrain after the ring reset");
+    #3000;
+    ring_read(0, RETRAIN_COUNT, value);
+    if (16'(value - retrains) != 1)
+      fail($sformatf("RETRAIN_COUNT rose by %0d over one retrain after the ring reset", 16'(value - retrains)));
+    traffic(0);
+    check_credits("ring reset retrain", 0);
+  endtask
+
   // Each lane sends PRBS31, which the partner checks and loops back to the
   // lane's own checker. One flipped bit on the way back is one word error.
   task automatic prbs_loops(logic [3:0] lanes);
@@ -1806,6 +1899,7 @@ module lnk_tb;
       "wake": test_wake();
       "training": test_training();
       "resets": test_resets();
+      "ring_reset_retrain": test_ring_reset_retrain();
       "ring": test_ring();
       "skew", "skew_limit": test_skew();
       "random": test_random();
