@@ -378,10 +378,14 @@ Address  Name                  Kind  Bits
 0x005    PRBS_ERROR_COUNT      RO    received words with a PRBS31 error, wraps
 =======  ====================  ====  =====================================================
 
-The lane counters are cleared by that lane's receive reset. Reads of other
-addresses return 0 and writes to them are ignored. Read-only
-values are copies taken in the ring clock domain and may lag the logic by a
-few microseconds.
+The top's counters are cleared by core_rst_n and the lane counters by that
+lane's receive reset. Reads of other addresses return 0 and writes to them
+are ignored. Read-only values are copies taken in the ring clock domain and
+may lag the logic by a few microseconds.
+
+A write to LINK_CONTROL with retrain set leaves a request for the link
+controller that only core_rst_n clears. A ring reset therefore never drops
+the retrain of a write whose data word the top node has taken.
 
 With LANE_CONTROL[0] set, the lane sends the PRBS31 sequence x^31 + x^28 + 1 in
 place of blocks, 66 bits a cycle, bit 0 first. With LANE_CONTROL[1] set, the
@@ -433,10 +437,16 @@ tx_rst_n      Clears every lane's transmit back end and flushes both sides of it
               ``serdes_txN_data`` carries an unscrambled SKIP block (sync
               header 10, block type 0x1E, zero payload), so the partner keeps
               block lock.
-ring_rst_n    Clears the ring nodes and the registers to their reset values. A
-              lane_allow change reaches training at the next retrain. A ring
-              reset alone never starts a retrain or wakes the link, whatever
-              was written to LINK_CONTROL.retrain before it.
+ring_rst_n    Clears the ring nodes and returns LINK_CONTROL and every
+              LANE_CONTROL to their reset values. The link stays up on its
+              active mask and no frame is lost. A ring reset alone never
+              starts a retrain or wakes the link, whatever was written to
+              LINK_CONTROL before it. The lane_allow reset value reaches
+              training at the next retrain, whatever its cause. The
+              read-only registers are copies of core and receive state,
+              which the ring reset does not clear. RETRAIN_COUNT and the
+              other counters therefore keep their counts, and the first
+              access served after the reset reads them.
 ============  ===================================================================
 
 Order at shared resources
