@@ -89,6 +89,9 @@ module lnk_partner
   // observations
   int tx_carried[4] = '{0, 0, 0, 0};
   int tx_skips[4] = '{0, 0, 0, 0};
+  int tx_frame_blocks = 0;
+  int tx_credit_blocks = 0;
+  int tx_ack_blocks = 0;
   int rx_carried[4] = '{0, 0, 0, 0};
   int train_received = 0;
   logic [3:0] train_last_map;
@@ -1059,6 +1062,7 @@ module lnk_partner
         nak_answer_seq = nak_value;
       end
       entry = {1'b0, seq_block(TYPE_NAK, nak_value)};
+      tx_ack_blocks++;
       return 1;
     end
     if (ack_due && !hold_acks) begin
@@ -1067,6 +1071,7 @@ module lnk_partner
         drop_acks--;
       else begin
         entry = {1'b0, seq_block(TYPE_ACK, ack_value)};
+        tx_ack_blocks++;
         return 1;
       end
     end
@@ -1079,6 +1084,7 @@ module lnk_partner
           continue;
         end
         entry = {1'b0, credit_block(3'(vl), grant[vl])};
+        tx_credit_blocks++;
         return 1;
       end
     if (current_serial < 0) begin
@@ -1134,9 +1140,11 @@ module lnk_partner
       pinned_lines = 0;
       current_serial = -1;
       current_frame = null;
+      tx_frame_blocks++;
       return 1;
     end
     current_position++;
+    tx_frame_blocks++;
     return 1;
   endfunction
 

@@ -9,6 +9,7 @@ module lnk_tb;
   real ring_period = 10.0;
   real rx_ppm[4] = '{0.0, 0.0, 0.0, 0.0};
   real rx_phase_ns[4] = '{-1.0, -1.0, -1.0, -1.0};
+  real rx_phase_step[4] = '{0.0, 0.0, 0.0, 0.0};
   bit clocks_running = 0;
 
   logic core_clk = 1'b0;
@@ -35,8 +36,10 @@ module lnk_tb;
       if (rx_phase_ns[lane] < 0.0)
         rx_phase_ns[lane] = $urandom_range(2550) / 1000.0;
       next_edge = $realtime + rx_phase_ns[lane];
+      // a phase step stretches one half period, as a CDR phase jump does
       forever begin
-        next_edge += period / 2.0;
+        next_edge += period / 2.0 + rx_phase_step[lane];
+        rx_phase_step[lane] = 0.0;
         #(next_edge - $realtime) rx_clk[lane] = ~rx_clk[lane];
       end
     end
@@ -545,6 +548,11 @@ module lnk_tb;
   int window_tx_blocks;
   int window_host_rx;
   int window_host_tx;
+  int window_frame_blocks;
+  int window_credit_blocks;
+  int window_ack_blocks;
+  int window_credits_received;
+  int window_acks_received;
   realtime window_start;
 
   function automatic int sum4(int values[4]);
@@ -557,12 +565,20 @@ module lnk_tb;
     window_tx_blocks = sum4(u_partner.rx_carried);
     window_host_rx = u_sink.beats_taken;
     window_host_tx = u_source.beats_taken;
+    window_frame_blocks = u_partner.tx_frame_blocks;
+    window_credit_blocks = u_partner.tx_credit_blocks;
+    window_ack_blocks = u_partner.tx_ack_blocks;
+    window_credits_received = u_partner.credits_received;
+    window_acks_received = u_partner.acks_received + u_partner.naks_received;
   endtask
 
   task automatic window_close();
     real window_cycles;
     real rx_blocks;
     real tx_blocks;
+    int frame_blocks;
+    int credit_blocks;
+    int ack_blocks;
     window_cycles = ($realtime - window_start) / core_period;
     rx_blocks = sum4(u_partner.tx_carried) - window_rx_blocks;
     tx_blocks = sum4(u_partner.rx_carried) - window_tx_blocks;
@@ -574,6 +590,17 @@ module lnk_tb;
              u_sink.beats_taken > window_host_rx ? window_cycles / (u_sink.beats_taken - window_host_rx) : 0.0);
     $display("FIGURE tx_host_cycles_per_beat %0.2f",
              u_source.beats_taken > window_host_tx ? window_cycles / (u_source.beats_taken - window_host_tx) : 0.0);
+
+    // the partner's share of the receive line, by kind of block
+    frame_blocks = u_partner.tx_frame_blocks - window_frame_blocks;
+    credit_blocks = u_partner.tx_credit_blocks - window_credit_blocks;
+    ack_blocks = u_partner.tx_ack_blocks - window_ack_blocks;
+    note($sformatf("partner sent %0d frame blocks, %0d CREDIT and %0d ACK or NAK blocks; %0d blocks carried",
+                   frame_blocks, credit_blocks, ack_blocks, int'(rx_blocks)));
+    note($sformatf("design sent %0d CREDIT and %0d ACK or NAK blocks; %0d blocks carried",
+                   u_partner.credits_received - window_credits_received,
+                   u_partner.acks_received + u_partner.naks_received - window_acks_received, int'(tx_blocks)));
+    $display("FIGURE rx_frame_cycles_per_beat %0.2f", frame_blocks > 0 ? window_cycles / (frame_blocks / 2.0) : 0.0);
   endtask
 
   // Credit return: from the rx_clk edge that samples the TERMINATE to the
@@ -1557,10 +1584,15 @@ module lnk_tb;
 
   localparam int RING_RETRAINS = 33;
 
-  // lane skew of (DESKEW_DEPTH - 3) words, from the interface specification,
-  // Deskew, and the skew that the design was measured to hold
-  localparam int MAX_SKEW_WORDS = 25;
+  // deskew tolerance in words, and the sweep of lane 0 against it
+  localparam int DESKEW_DEPTH = 28;
+  localparam real WORD_NS = 2.56;
   localparam int HELD_SKEW_WORDS = 22;
+  localparam int SKEW_PHASES = 8;
+  localparam real SKEW_STEP_NS = 8000.0;
+  localparam real SKEW_DETECT_NS = 100000.0;
+  int skew_bound_words = DESKEW_DEPTH - 4;
+  real lane0_lag_ns = 0.0;
 
   task automatic test_ring();
     logic [15:0] value;
@@ -1675,6 +1707,94 @@ module lnk_tb;
     check_clean_link("skew");
   endtask
 
+  // Lane 0's rx_clk is moved later while the link is up and idle, so its
+  // transmit FIFO holds no extra word across the step, and the whole words
+  // are set during a retrain. Returns the skew of the ALIGN row that follows.
+  task automatic move_lane0(int words, real lag_ns, output real align_skew);
+    real step;
+    step = lag_ns - lane0_lag_ns;
+    if (step < 0.0)
+      step += WORD_NS;
+    if (step > 0.0) begin
+      rx_phase_step[0] = step;
+      #(2.0 * WORD_NS);
+    end
+    lane0_lag_ns = lag_ns;
+    retrain_by_ring(4'hF);
+    wait_down("lane 0 moved");
+    u_partner.skew_words[0] = words;
+    wait_up("lane 0 moved");
+    align_skew = u_partner.align_drive_time[0] - u_partner.align_drive_time[1];
+  endtask
+
+  // The rx_clk and core_clk periods have no common factor at 1 ps, so every
+  // 941 words each lane's edges pass through all phases against core_clk.
+  // The sweep moves lane 0 against lane 1 in steps of an eighth of a word,
+  // each with the most whole words that stay inside the tolerance.
+  task automatic test_skew_limit();
+    int ups;
+    int words;
+    int closed;
+    real lag;
+    real align_skew;
+    real bound_ns;
+    realtime started;
+    logic [15:0] retrains_before;
+    logic [15:0] retrains_after;
+    logic [15:0] crc_errors_before;
+    logic [15:0] crc_errors_after;
+    traffic_min_beats = 1;
+    traffic_max_beats = 128;
+    bound_ns = skew_bound_words * WORD_NS;
+    note($sformatf("tolerance %0d words, %0.2f ns", skew_bound_words, bound_ns));
+
+    for (int phase = 0; phase < SKEW_PHASES; phase++) begin
+      lag = phase * WORD_NS / SKEW_PHASES;
+      words = (phase == 0) ? skew_bound_words : skew_bound_words - 1;
+      move_lane0(words, lag, align_skew);
+      note($sformatf("lane 0 %0d words and %0.2f ns behind lane 1, at most %0.2f ns, ALIGN row %0.2f ns",
+                     words, lag, words * WORD_NS + lag, align_skew));
+      if (align_skew > bound_ns + 0.001)
+        fail($sformatf("the ALIGN row came with %0.2f ns of lane skew, over the tolerance", align_skew));
+      ups = u_partner.link_ups;
+      traffic(1);
+      #(SKEW_STEP_NS);
+      traffic(0);
+      wait_quiet("skew_limit");
+      if (u_partner.link_ups != ups)
+        fail($sformatf("the link retrained at %0.2f ns of lane skew, inside the tolerance", words * WORD_NS + lag));
+      check_partner_credit("skew_limit");
+    end
+    check_clean_link("skew_limit");
+
+    // one word beyond the tolerance
+    move_lane0(skew_bound_words + 1, 0.0, align_skew);
+    note($sformatf("lane 0 %0d words behind lane 1, ALIGN row %0.2f ns", skew_bound_words + 1, align_skew));
+    ring_read(0, RETRAIN_COUNT, retrains_before);
+    ring_read(0, CRC_ERROR_COUNT, crc_errors_before);
+    closed = partner_to_host.closed_frames;
+    started = $realtime;
+    traffic(1);
+    wait_down("one word beyond the tolerance", SKEW_DETECT_NS);
+    note($sformatf("retrain %0.0f ns after traffic started", $realtime - started));
+    traffic(0);
+
+    // a retrain written while the link trains is not taken
+    wait_up("the retrain beyond the tolerance");
+    ring_read(0, RETRAIN_COUNT, retrains_after);
+    ring_read(0, CRC_ERROR_COUNT, crc_errors_after);
+    note($sformatf("RETRAIN_COUNT %0d to %0d, CRC_ERROR_COUNT %0d to %0d, %0d frames to the host closed as failed",
+                   retrains_before, retrains_after, crc_errors_before, crc_errors_after,
+                   partner_to_host.closed_frames - closed));
+    if (retrains_after == retrains_before)
+      fail("the link went down beyond the tolerance, but the design counted no retrain");
+
+    // back inside, where every frame must arrive
+    move_lane0(skew_bound_words, 0.0, align_skew);
+    wait_quiet("skew_limit recovery");
+    check_partner_credit("skew_limit recovery");
+  endtask
+
   task automatic test_random();
     realtime stop;
     traffic_min_beats = 1;
@@ -1756,19 +1876,19 @@ module lnk_tb;
     end
 
     case (test_name)
-      // Lane 0 lags lane 1 by 22 words, the most that lane 1's deskew buffer
-      // holds at this depth, so one more word of latency in lane 0 overflows
-      // it. The lanes run without drift, which would move blocks between the
-      // partner's lane FIFOs and blur the lag by several words.
+      // Lane 0 lags lane 1 by 22 words and 1.2 ns (57.5 ns). The lanes run
+      // without drift, which would move blocks between the partner's lane
+      // FIFOs and blur the lag by several words.
       "skew": begin
         rx_phase_ns = '{2.2, 1.0, 1.0, 1.0};
         u_partner.skew_words = '{HELD_SKEW_WORDS, 0, 9, 15};
         for (int lane = 2; lane < 4; lane++) u_partner.bit_offset[lane] = $urandom_range(65);
       end
-      // the specification's tolerance, in phase
       "skew_limit": begin
+        if ($value$plusargs("skew_bound_words=%d", skew_bound_words))
+          note($sformatf("tolerance set to %0d words", skew_bound_words));
         rx_phase_ns = '{1.0, 1.0, 1.0, 1.0};
-        u_partner.skew_words = '{MAX_SKEW_WORDS, 0, 9, 15};
+        u_partner.skew_words = '{skew_bound_words, 0, 9, 15};
       end
       // lane 0 at offset 5 has the first bits of each block in the older word
       "ring": begin
@@ -1807,7 +1927,8 @@ module lnk_tb;
       "training": test_training();
       "resets": test_resets();
       "ring": test_ring();
-      "skew", "skew_limit": test_skew();
+      "skew": test_skew();
+      "skew_limit": test_skew_limit();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
