@@ -1730,7 +1730,10 @@ module lnk_tb;
   // The rx_clk and core_clk periods have no common factor at 1 ps, so every
   // 941 words each lane's edges pass through all phases against core_clk.
   // The sweep moves lane 0 against lane 1 in steps of an eighth of a word,
-  // each with the most whole words that stay inside the tolerance.
+  // each with the most whole words that stay inside the tolerance. Under
+  // load the partner, whose clock is faster than the lanes', can leave lane
+  // 0's transmit FIFO a word deeper than lane 1's while lane 0 lags by a
+  // small fraction of a word, so the skew may then exceed the set value.
   task automatic test_skew_limit();
     int ups;
     int words;
@@ -1752,7 +1755,7 @@ module lnk_tb;
       lag = phase * WORD_NS / SKEW_PHASES;
       words = (phase == 0) ? skew_bound_words : skew_bound_words - 1;
       move_lane0(words, lag, align_skew);
-      note($sformatf("lane 0 %0d words and %0.2f ns behind lane 1, at most %0.2f ns, ALIGN row %0.2f ns",
+      note($sformatf("lane 0 %0d words and %0.2f ns behind lane 1, set to %0.2f ns, ALIGN row %0.2f ns",
                      words, lag, words * WORD_NS + lag, align_skew));
       if (align_skew > bound_ns + 0.001)
         fail($sformatf("the ALIGN row came with %0.2f ns of lane skew, over the tolerance", align_skew));
@@ -1761,6 +1764,11 @@ module lnk_tb;
       #(SKEW_STEP_NS);
       traffic(0);
       wait_quiet("skew_limit");
+
+      // A block lost while the traffic drains leaves the rows misaligned with
+      // nothing left to show it, so a few more frames follow.
+      queue_frames(4, 1, 16);
+      wait_quiet("skew_limit closing frames");
       if (u_partner.link_ups != ups)
         fail($sformatf("the link retrained at %0.2f ns of lane skew, inside the tolerance", words * WORD_NS + lag));
       check_partner_credit("skew_limit");
