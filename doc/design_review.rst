@@ -135,10 +135,11 @@ testbench's runs and the run records, and no result is claimed here.
      - minor
      - An entry is freed when its block moves to the head register, and the
        write side compares the synchronized read pointer without a register.
-       The tolerance is stated as (DESKEW_DEPTH - 3) x 2.56 ns.
-     - ``+test=skew`` at 22 words passes. The run ``skew_limit`` of
-       ``make bench`` at the stated 25 words fails when the RX restripe holds
-       a ready row for a cycle (open).
+       The tolerance is (DESKEW_DEPTH - 4) x 2.56 ns, with four entries
+       reserved for the row pop, a restripe hold and the pointer return
+       synchronizer.
+     - ``+test=skew`` at 22 words. The run ``skew_limit`` of ``make bench``
+       at the tolerance in eight phases of lane 0, and one block beyond it.
    * - R13
      - The partitions stand on the south edge and own M1 to M6, and the top's
        M7 runs vertically, so no route reaches a tx_clk pin on their south

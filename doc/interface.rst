@@ -189,11 +189,41 @@ the deskew buffer is full is dropped.
 Deskew
 ------
 
-The deskew buffer holds ``DESKEW_DEPTH`` blocks (28). Pointer synchronization
-and the row pop take about three entries, so the lanes may differ in arrival by
-(28 - 3) x 2.56 ns = 64 ns. A block frees its entry when it moves to the head
-register, so ``rx_pending`` can fall while ``rx_head_count`` still counts that
-block.
+The deskew buffer holds ``DESKEW_DEPTH`` blocks (28), and the head register
+one more. A block frees its entry when it moves to the head register, so
+``rx_pending`` can fall while ``rx_head_count`` still counts that block.
+
+The lanes may differ in arrival by up to (DESKEW_DEPTH - 4) x 2.56 ns, which is
+61.4 ns (24 blocks) at a depth of 28. While a row waits for its late lane, the
+early lane holds its block of that row in the head register and goes on
+writing one block every rx_clk cycle. Counted from the rx_clk edge that writes
+the late lane's block, the early lane needs a free entry at each of the next
+four edges:
+
+=====  ===========================================================================
+Edge   Reserved for
+=====  ===========================================================================
+1, 2   row pop: the late block reaches ``rx_head_count`` at the third core_clk
+       edge, the top registers the pop at the fourth and the early lane moves its
+       read pointer at the fifth (4.7 ns)
+3      restripe hold: a ready row held for one core_clk cycle in the RX restripe
+       moves the pointer at the sixth core_clk edge (5.6 ns), after the second
+       rx_clk edge
+4      pointer return synchronizer: its first flop takes the moved pointer at
+       edge 3, its second at edge 4
+=====  ===========================================================================
+
+The write side compares the synchronized pointer without a further register,
+so the freed entry is written at edge 5. Of the DESKEW_DEPTH + 1 places, one
+holds the waiting row's block, four are reserved, and the skew takes one for
+every 2.56 ns. The tolerance holds in every phase of the lane clocks against
+each other and against core_clk.
+
+A larger skew can fill the early lane's buffer, and the next block that it
+receives is dropped. The rows are misaligned from then on, the frames that
+follow fail their CRC-32, and the link retrains once either side has rewound
+eight times without ACK progress. No frame is delivered good from the
+misaligned rows.
 
 Training and link-up
 --------------------

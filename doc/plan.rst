@@ -163,19 +163,47 @@ compensation beyond SKIP deletion.
 
 An entry is freed when its block is copied into the head register, so an
 early lane holds DESKEW_DEPTH blocks in its entries and one more in the head
-register while a row waits for the late lane. The late lane's block is written
-at an rx_clk edge. It sets that lane's head count at the third core_clk edge
-after the write, the top registers the row pop at the fourth, and the early
-lane moves its read pointer at the fifth, at most 5 x 0.941 = 4.7 ns after the
-write. The pointer crosses back through a two-flop synchronizer and is
-compared on the write side without a further register, and the freed entry
-can be written at the third rx_clk edge after the move. The lanes may therefore
-differ in arrival by less than (DESKEW_DEPTH - 1) x 2.56 - 4.7 = 64.4 ns. The
-stated tolerance of (DESKEW_DEPTH - 3) x 2.56 ns = 64.0 ns leaves 0.4 ns for
-the wire delay of the two pointer crossings and for any core_clk cycle in
-which the RX restripe holds a ready row. The restripe holds a row when two
-event blocks meet at the head of its row buffer, because the parser then takes
-one block a cycle.
+register while a row waits for the late lane. The early lane goes on writing
+one block at each of its rx_clk edges. The table follows the entry freed by
+the row pop, from the rx_clk edge that writes the late lane's block, with the
+lanes in phase and every core_clk step at its latest:
+
+=========  ==================================================================
+Time (ns)  Event
+=========  ==================================================================
+0          rx_clk edge 0 writes the late lane's block
+2.56       rx_clk edge 1, the early lane writes a free entry
+2.82       core_clk edge 3, the late block is counted in ``rx_head_count``
+3.76       core_clk edge 4, the top registers the row pop
+4.71       core_clk edge 5, the early lane's read pointer moves
+5.12       rx_clk edge 2, the early lane writes a free entry
+5.65       core_clk edge 6, the pointer moves here if the RX restripe held the
+           row for one cycle
+7.68       rx_clk edge 3, the early lane writes a free entry, and the pointer
+           return synchronizer's first flop takes the moved pointer
+10.24      rx_clk edge 4, the early lane writes a free entry, and the second
+           flop takes the pointer
+12.80      rx_clk edge 5, the early lane writes the freed entry, since the
+           write side compares the synchronized pointer without a register
+=========  ==================================================================
+
+Four entries are therefore reserved, and with one place taken by the waiting
+row's block in the head register, the skew may fill the other DESKEW_DEPTH - 4
+entries. The tolerance is (DESKEW_DEPTH - 4) x 2.56 ns, 61.4 ns at a depth of
+28. Without a restripe hold the pointer moves before the second rx_clk edge
+and three entries would do, and a hold of two cycles (6.6 ns) still moves it
+before the third rx_clk edge. The restripe holds a row when two event blocks
+meet at the head of its row buffer, because the parser then takes one block a
+cycle.
+
+A probe around the testbench's skew_limit run measured the loop at the
+tolerance (run record deskew-tolerance): the late write to the pointer move took at most 5.7
+ns with a one-cycle hold and 6.3 ns with a two-cycle hold, and the move to the
+synchronizer's output at most 5.0 ns, which fits the table. The early lane
+kept at least one entry free in each of eight lane phases. One block beyond
+the tolerance (64.0 ns) it overflowed. Runs between the two do not measure the
+design's margin, because the testbench's partner may add a word to lane 0's
+lag under load.
 
 The depth was set from the partition's first synthesis (Yosys to ASAP7 RVT
 cells at the slow corner, before scan). Every depth in the accepted range
@@ -185,9 +213,9 @@ Nothing was added to the partition to reach the planned size.
 =============  ===================  ========  =======  ===========
 DESKEW_DEPTH   Tolerance            Cells     Flops    Area (um2)
 =============  ===================  ========  =======  ===========
-16             13 x 2.56 = 33.3 ns  11,018    2,484    1,558
-24             21 x 2.56 = 53.8 ns  12,994    3,041    1,873
-28 (used)      25 x 2.56 = 64.0 ns  13,984    3,313    2,032
+16             12 x 2.56 = 30.7 ns  11,018    2,484    1,558
+24             20 x 2.56 = 51.2 ns  12,994    3,041    1,873
+28 (used)      24 x 2.56 = 61.4 ns  13,984    3,313    2,032
 =============  ===================  ========  =======  ===========
 
 The transmit side has an 8-entry FIFO, written in core_clk and read in tx_clk.
