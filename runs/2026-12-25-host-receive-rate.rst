@@ -10,7 +10,7 @@ arrives, and its reader waits only for data.
 What was run
 ------------
 
-``make bench-one TEST=workload`` with the bench of this commit, which counts
+``make bench-one TEST=workload`` with the bench of commit 3aabf77, which counts
 the blocks that each side sends, by kind, over the 20 us window. The same run
 was repeated with ``tests/lnk_host_rate_probe.sv``, a wrapper top around the
 testbench that reads the receive reader's state each core cycle over the same
