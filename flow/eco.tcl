@@ -56,6 +56,14 @@ global_route -start_incremental
 # the slew limit is met with a margin, since the router's detours after the
 # repair add wire that the extraction above did not see
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+
+# setup, in the functional mode, where the level asks for it
+if {$::env(ECO_SETUP_MARGIN) ne ""} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
+    -sequence unbuffer,sizeup,swap,buffer,vt_swap {*}$::env(REPAIR_ARGS)
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
 unset_path_exceptions -from [get_ports scan_in*]
 unset_path_exceptions -to [get_ports scan_out*]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations

@@ -55,6 +55,9 @@ lnk_top_ROUTE_THREADS := 10
 # 510 ps to its median sink on the third pass
 lnk_top_CTS_ARGS := -root_buf BUFx12_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 lnk_top_HOLD_MARGIN := 15
-# no ECO stage yet: it repairs the last violations, and core_clk setup still
-# misses by more than the stage can recover
+# the ECO on the routed database: slew and capacitance 10% under the limits,
+# hold with 10 ps to spare, and setup, which the partition's ECO leaves alone
+lnk_top_ECO_SLEW_MARGIN := 10
+lnk_top_ECO_HOLD_MARGIN := 10
+lnk_top_ECO_SETUP_MARGIN := 0
 lnk_top_GDS_IN := build/lnk_lane/final.gds

@@ -8,6 +8,18 @@ set root_x [expr {([$root xMin] + [$root xMax]) / 2}]
 set row_height 270
 set site_width 54
 
+# ports wired straight to a partition were kept free of port buffers for
+# placement; from here on, hold repair must be able to buffer them
+set freed 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    incr freed
+  }
+}
+puts "trunk: $freed port nets freed for repair"
+
 # the cluster sits in the north band, below the pins
 set cluster_y [expr {[$root yMin] - 10 * $row_height}]
 set cluster_y [expr {$cluster_y - $cluster_y % $row_height}]
