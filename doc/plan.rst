@@ -18,8 +18,23 @@ six regional clock gates. The core clock runs at 1.0625 GHz (941 ps).
 
 Each cell area, flop count and outline below that rests on a cell count is an
 estimate from the planned sizes (about 18,000 cells and 3,000 um2 of cells for
-each level's logic). The first synthesis has not run yet, and its counts will
-replace these figures. Figures marked (est.) are of this kind.
+each level's logic). Figures marked (est.) are of this kind. Synthesis of the
+frozen RTL corrected the sizes at RTL freeze:
+
+=====================  =====================  ==============================
+Level                  Planned cells          Corrected estimate
+=====================  =====================  ==============================
+partition              about 18,000           17,818 (DESKEW_DEPTH 28)
+top, own logic         about 18,000           about 70,000
+design                 about 90,000           about 141,000 (top and four
+                                              partitions)
+=====================  =====================  ==============================
+
+The top grew with the function: the per-line frame-end and odd flags of the
+eight VL buffers (4,096 flops with their write enables and a 2,048-way read
+select, about 20,000 cells) and the transmit path. The top's synthesis of
+commit d70d06c has 80,657 cells with buffers and ties (sign-off size check,
+record lnk_top route-4). The outline stays the one frozen at RTL freeze.
 
 Rates and throughput
 --------------------
@@ -458,6 +473,32 @@ partition tree, pin to sinks              150 ps
 VL buffer and replay trees                to reach 450 ps at sinks
 link controller branch                    450 ps at sinks
 ========================================  ===========================
+
+The flow builds the trunk by hand and each region's tree with the tree
+builder. A BUFx16f (SLVT) beside the pin drives the gate cluster and the
+ungated branch's root buffer. Each region's tree is built on its own from
+SLVT buffers (BUFx4 to BUFx12), with the SRAMs' clock pins held back and
+hung afterwards on a BUFx12 of their own next to their region's nearest
+leaf. The regions then come out at different insertions, because the lane
+nets carry one partition pin each and the partitions add their own tree. The
+balance step moves the SRAM buffers to the tree level nearest their region's
+median, lifts leaves that arrive more than 40 ps after the median one level,
+and delays the early regions' roots with BUFx2 chains until their medians
+meet the latest one. The latest region is not delayed, so it sets the
+insertion. The figures after balancing, with placement parasitics at the
+slow corner, are these (record lnk_top route-4):
+
+===========================  ======  ===============  ===============
+Region                       Sinks   Median (ps)      Range (ps)
+===========================  ======  ===============  ===============
+ungated branch               208     391              346 to 435
+gate_lane0 to gate_lane3     1 each  375 to 388       (partition pin)
+gate_vlbuf                   8,374   384              350 to 414
+gate_txrp                    3,190   381              364 to 447
+===========================  ======  ===============  ===============
+
+The gates' clock pins arrive 35 ps after the root. The routed figures, across
+both levels, come from the project's clock report.
 
 Clock pins must see at most 60 ps of slew at the typical corner. The trees are
 built and repaired at the slow corner, so the SDC sets the clock-path limit
