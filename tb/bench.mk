@@ -19,7 +19,8 @@ BENCH_FLAGS = --binary --timing -j $(BENCH_THREADS) --build-jobs $(BENCH_THREADS
 BENCH_CASES := ring_stage_no_discard:resets tx_back_scrambled_reset:resets \
   lock_search_wrap:lane_lock deskew_count_after_pop:lane_receive deskew_early_drain:lane_receive \
   tx_fifo_extra_space:lane_transmit credit_refresh_link_up:workload \
-  rewind_count_bit7:retry nak_rewind_resent:retry ring_count_hold:ring tx_fifo_reset_ignored:resets
+  rewind_count_bit7:retry nak_rewind_resent:retry ring_count_hold:ring tx_fifo_reset_ignored:resets \
+  restripe_drain_late_hunt_write:ring
 
 .PHONY: bench bench-one bench-build bench-cases
 

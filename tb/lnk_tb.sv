@@ -1756,12 +1756,32 @@ module lnk_tb;
     if (u_partner.link_ups != ups)
       fail("register accesses disturbed the link");
 
-    // retrains from the ring, enough to carry RETRAIN_COUNT past 32
-    for (int i = 0; i < RING_RETRAINS; i++) begin
-      retrain_by_ring(4'hF);
+    // Retrains from the ring, enough to carry RETRAIN_COUNT past 32, at x1 on
+    // lanes 1 and 0 in turn, with lanes 2 and 3 dead. When a round starts the
+    // partner's FIFO of the lane that was active still holds traffic, so that
+    // lane trails the new one by a few words and its last TRAIN blocks, now
+    // outside the mask, arrive around the ALIGN row. They were sent ahead of
+    // that row, and no round may end in a retrain of its own because of them.
+    ups = u_partner.link_ups;
+    retrain_by_ring(4'b0010);
+    wait_down("retrain");
+    wait_up("lane_allow 0010");
+    expect_width(4'b0010, "lane_allow 0010");
+    u_partner.tx_lane_dead = 4'b1100;
+    #1000;
+    for (int i = 1; i < RING_RETRAINS; i++) begin
+      logic [3:0] lane_allow;
+      lane_allow = i[0] ? 4'b0001 : 4'b0010;
+      retrain_by_ring(lane_allow);
       wait_down("retrain");
-      wait_up("ring retrain");
+      wait_up($sformatf("lane_allow %b", lane_allow));
+      expect_width(lane_allow, $sformatf("lane_allow %b", lane_allow));
+      #200;
     end
+    u_partner.tx_lane_dead = 4'b0000;
+    if (u_partner.link_ups - ups != RING_RETRAINS)
+      fail($sformatf("the link came up %0d times over %0d retrains at x1 beside a live lane outside the mask",
+                     u_partner.link_ups - ups, RING_RETRAINS));
     #6000;
     ring_read_steady(0, RETRAIN_COUNT, "RETRAIN_COUNT", value);
     if (16'(value - retrains) != RING_RETRAINS)
