@@ -1,12 +1,143 @@
 Simulation checks
 =================
 
-Two simulation checks run beside the sign-off command. The scan shift check
-proves that every scan chain of the final netlists shifts, and the four-state
-check proves that no control output of ``lnk_top`` is unknown after reset.
-Both run in Icarus Verilog. ``make sim-checks`` runs both, and each target
-prints one line per measured item and ends on ``NAME: PASS`` or
-``NAME: FAIL``.
+The design is simulated by the self-checking testbench in ``tb/`` and by two
+further checks that run beside the sign-off command. The testbench drives
+``lnk_top`` against a link partner modelled on the interface specification
+(Chaffinch-LNK interface), with a host source and sink on the AXI4-Stream
+ports and a ring master, and it holds one ``lnk_lane`` of its own for the
+partition's runs. The scan shift check proves that every scan chain of the
+final netlists shifts, and the four-state check proves that no control output
+of ``lnk_top`` is unknown after reset. Both run in Icarus Verilog. ``make
+sim-checks`` runs both, and each target prints one line per measured item and
+ends on ``NAME: PASS`` or ``NAME: FAIL``.
+
+Testbench runs
+--------------
+
+A run is chosen with ``+test=NAME`` and ends on ``BENCH PASS`` or ``BENCH
+FAIL``. The sign-off command repeats the first twelve runs below for the top
+(``design.json``) and nine of them for the partition
+(``designs/lnk_lane.json``). ``make bench`` builds the testbench with
+Verilator and runs every run of the table, and ``make bench-one TEST=NAME``
+runs one. Logs are written to ``build/bench``.
+
+==================  =========  ========================================================================
+Run                 Sign-off   Checks
+==================  =========  ========================================================================
+workload            top, lane  128-beat frames both ways at x4: throughput, the periodic CREDIT of
+                               every VL, the credit return time, and credits after the traffic
+idle                top        no block other than SKIP, and ``s_axis_tready`` low, while the link
+                               idles
+width_change        top, lane  x4 to x2 on a lane loss with frames outstanding, then x2 to x1 and
+                               back to x4 from the ring, each frame delivered once and sent at most
+                               twice, credits equal to the free space
+line_errors         top, lane  bad headers and bit errors in every control block type, the lock
+                               window and the header error count
+retry               top        one CRC error answered by one NAK and one rewind, 130 errors in a row
+                               (REWIND_COUNT), an error with the VL full, an ACK past the replay
+                               pointer, and a frame larger than the free replay space
+credits             top        a drain from zero credit, and a partner reset and a design reset with
+                               frames in the replay buffers
+wake                top        ``s_axis_tvalid`` raised in each cycle after idle and of a wake, two
+                               idle ports stay idle, idle at x2 with a stray block
+training            top        a lane lost in each phase of training, a lost ALIGN row after a reset,
+                               no frame before a CREDIT, and the training timeout
+resets              top, lane  each reset alone and all together in traffic, a transmit reset at x1,
+                               ring resets at each edge of an access, resets in each phase of a
+                               crossing
+ring                top, lane  the registers, 33 retrains from the ring at x1 beside a live lane
+                               outside the mask, lane_allow, PRBS31 loops and SKIP counts
+skew                top, lane  22 words of lane skew under load, with no retrain
+random              top        random bit errors, lost ACKs and CREDITs, and host stalls (seed 1)
+skew_limit          \-         the specification's 25 words of lane skew
+nak_rewind          \-         a NAK 0 to 56 frames after a replay, answered within 1,000 cycles
+reset_in_training   \-         a core reset that overlaps a training round (below)
+lane_lock           lane       relock time of a standalone lane after bit slips
+lane_receive        lane       ``rx_head_count``, ``rx_pending`` and the order of popped blocks of a
+                               standalone lane, around core and receive resets
+lane_transmit       lane       ``tx_space`` and the order and latency of sent blocks of a standalone
+                               lane
+==================  =========  ========================================================================
+
+The ring run makes its 33 retrains at x1, on lanes 1 and 0 in turn, with
+lanes 2 and 3 dead after the first. When a round starts, the partner's
+transmit FIFO of the lane that was active still holds traffic, so that lane
+trails the new one by a few words. Its last TRAIN blocks, outside the new
+mask, then arrive around the ALIGN row. They were sent ahead of that row and
+are not part of the aligned stream, so every retrain must give exactly one
+link-up, and RETRAIN_COUNT must rise by 33.
+
+Core reset in a training round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run reset_in_training follows case CE7 of the protocol models (Link
+protocol models, Counterexamples). The partner's four lanes carry an
+equal delay of 24 words (61.4 ns), as a long cable would, so that the rows
+that the partner sends while the design is in reset still arrive after the
+reset ends. The run has five steps:
+
+1. 24 frames are sent each way, so that sequence numbers and grants move on
+   from their rebase values.
+2. A retrain is written to LINK_CONTROL. The partner aligns on the design's
+   ALIGN row and holds back its own until 35 ns before the design's training
+   timeout, counted as 8,192 core cycles from the partner's first sight of the
+   design's TRAIN. The partner comes up on this round, and its ALIGN row
+   reaches the design in the design's second round.
+3. The sides retrain each other until the partner is aligned again and holds
+   back its ALIGN row.
+4. The design's core reset is applied for 100 ns. The partner sends its ALIGN
+   row 10 ns before the reset ends and comes up, so that its TRAIN rows, ALIGN
+   row and CREDIT reach the design after the reset.
+5. Once the partner has stayed aligned for 1 us (4 us at most) it sends its
+   ALIGN row, and the link comes up. A retrain is then written to
+   LINK_CONTROL.
+
+After the link-up of that retrain the run requires:
+
+- a rebase of the partner at some link-up since the core reset, because the
+  reset flag of the specification (Training and link-up, Resets) rebases both
+  sides at the next link-up,
+- 16 new frames each way delivered within 30 us, in order and once,
+- no duplicate, gap or NAK on either side, and no CREDIT dropped by the
+  partner,
+- the credits of the other runs: the partner's credit equal to the design's
+  free lines, and the design sending exactly the partner's free lines with
+  the partner's reader stopped.
+
+The run fails on the RTL as long as a side can align on the rows of an
+earlier training round, which is the open item of CE7.
+
+Bench cases
+~~~~~~~~~~~
+
+``make bench-cases`` applies each fault of ``tests/cases`` to a copy of the
+RTL and runs the named run, which must report ``BENCH FAIL``. A case whose
+patch does not apply, or whose bench does not build, fails the target.
+
+====================================  ==============  =======================================================
+Case                                  Run             Fault
+====================================  ==============  =======================================================
+``ring_stage_no_discard``             resets          a ring stage passes on the data word of an access cut
+                                                      by its reset
+``tx_back_scrambled_reset``           resets          the transmit back end sends a SKIP with a scrambled
+                                                      payload in reset
+``lock_search_wrap``                  lane_lock       the lock search wraps to bit 0 instead of bit 1
+``deskew_count_after_pop``            lane_receive    the head count after a pop ignores the third entry
+``deskew_early_drain``                lane_receive    the drain is acknowledged before the buffer is empty
+``tx_fifo_extra_space``               lane_transmit   the transmit FIFO reports one entry too many
+``credit_refresh_link_up``            workload        the CREDIT refresh runs only while the link is down
+``rewind_count_bit7``                 retry           bit 7 of REWIND_COUNT never sets
+``nak_rewind_resent``                 retry           no NAK rewinds
+``ring_count_hold``                   ring            bit 5 of the ring's copy of RETRAIN_COUNT clears
+``tx_fifo_reset_ignored``             resets          the transmit FIFO's core side ignores the transmit reset
+``restripe_drain_late_hunt_write``    ring            the receiver leaves the hunt before a block popped in
+                                                      the cycle of the ALIGN row is written
+====================================  ==============  =======================================================
+
+The cases ``deskew_count_after_pop`` and ``deskew_early_drain`` were written
+for the deskew buffer before its entries were freed at the head register, and
+their patches no longer apply to the RTL.
 
 Scan shift
 ----------
