@@ -84,8 +84,8 @@ reset ends. The run has five steps:
    timeout, counted as 8,192 core cycles from the partner's first sight of the
    design's TRAIN. The partner comes up on this round, and its ALIGN row
    reaches the design in the design's second round.
-3. The sides retrain each other until the partner is aligned again and holds
-   back its ALIGN row.
+3. The sides retrain each other until the partner has stayed aligned for
+   500 ns (5 us at most) and holds back its ALIGN row.
 4. The design's core reset is applied for 100 ns. The partner sends its ALIGN
    row 10 ns before the reset ends and comes up, so that its TRAIN rows, ALIGN
    row and CREDIT reach the design after the reset.

@@ -35,8 +35,8 @@ sequence numbers and credits of different rebases:
    BENCH FAIL: 3 errors
 
 The design expects sequence number 0 and NAKs the partner's frames, which
-start at 24, and the design's credit stays at 0 on every VL, so it takes no
-frame from the host. The partner retrains after eight rewinds without
+start at 24, and it takes none of the 16 frames that the host offers on
+``s_axis``. The partner retrains after eight rewinds without
 progress (39,364 ns), and that retrain does not rebase either.
 
 The partner's lanes carry an equal delay of 24 words in this run. The delay
@@ -74,7 +74,9 @@ in the cycle in which a block popped together with the ALIGN row is still
 being written. That block reaches the parser after the link is up, and a
 TRAIN among them retrains the link. Only a lane outside the mask can pop an
 event block in the cycle of the ALIGN row, and the buffer must then be
-nearly empty, which at x4 or with three lanes of TRAIN rows it never is.
+nearly empty. TRAIN rows on three or four lanes bring event blocks faster
+than the parser takes them (one a cycle), so the buffer is full at their
+ALIGN row.
 
 Scratch copies of the RTL and the partner with prints in the restripe and in
 the partner's transmit lanes showed why the ring run's retrains missed it,
@@ -127,13 +129,12 @@ of every run:
    acknowledge low. A write in the same rx_clk edge as the request moves the
    pointer in that edge and is seen with the request, or one cycle later if
    a first stage resolves late, which the extra settled cycle covers. A core
-   reset moves the
-   pointer back to its start without a write, but it also clears
-   ``discard_settled`` for the 100 ns of the reset, by which time the
+   reset moves the pointer back to its start without a write, but it also
+   clears ``discard_settled`` for the 100 ns of the reset, by which time the
    pointer has settled.
 
 So step 2 cannot occur. The term is redundant beside ``!head_valid``, which
-the deskew rework added (merge 730fc94). The sign-off command's proof cuts
+the deskew rework added (commit dafcf49). The sign-off command's proof cuts
 the synchronizer instances out, and the write pointer is then a free input,
 which is why it stays undecided. The older case
 ``tests/cases/deskew_early_drain.diff`` removed the same term from the
@@ -143,7 +144,7 @@ applies.
 Results
 -------
 
-``make bench`` with three threads, on this commit:
+``make bench`` with three threads, on commit 75a0643:
 
 ==================  =============  =============================================
 Run                 Result         Note
@@ -169,10 +170,28 @@ lane_receive        pass
 lane_transmit       pass
 ==================  =============  =============================================
 
+The top's bench and mutants were then run by the sign-off command, as
+``signoff run signoff/lnk_top.toml --only bench,mutants -j 2``:
+
+.. code-block:: text
+
+   PASS  bench        21 of 21 items passed, 134 s
+   PASS  mutants      2 of 2 items passed, 1228 s
+   99,control,caught,test=ring,"rtl/lnk_rx_restripe.v:187: 'hunt_written == 4'd0' stuck at 1, in the logic of u_rx.u_restripe.drain_done"
+
+=====================  ======================  ======================  =====
+Draw                   Before (same draws)     After                   Bar
+=====================  ======================  ======================  =====
+lnk_top, all           28 of 30                28 of 30                26
+lnk_top, control       19 of 20                20 of 20                14
+=====================  ======================  ======================  =====
+
+The partition's draw was run once before the change (30 survived, the rest
+caught) and not again.
+
 Not checked
 -----------
 
-The sign-off command's mutants check was not run again after the ring run
-changed, so its new figure for the top's control draw is not known. Nor were
-coverage and the gate-level runs. The CE7 run was not tried against a design
-that carries the training round number.
+Coverage and the gate-level runs were not run, nor the partition's bench and
+mutants after the ring run changed. The CE7 run was not tried against a
+design that carries the training round number.
