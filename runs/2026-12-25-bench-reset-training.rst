@@ -170,6 +170,32 @@ lane_receive        pass
 lane_transmit       pass
 ==================  =============  =============================================
 
+``make bench-cases`` ran on the same commit with three threads. After the
+first nine cases, the last three ran in a second ``make bench-cases`` with a
+``BENCH_CASES`` list of their own, beside the first, to save time, and the
+first was stopped:
+
+====================================  ==============  ==================================
+Case                                  Run             Result
+====================================  ==============  ==================================
+``ring_stage_no_discard``             resets          caught
+``tx_back_scrambled_reset``           resets          caught
+``lock_search_wrap``                  lane_lock       caught
+``deskew_count_after_pop``            lane_receive    patch does not apply
+``deskew_early_drain``                lane_receive    patch does not apply
+``tx_fifo_extra_space``               lane_transmit   caught
+``credit_refresh_link_up``            workload        caught
+``rewind_count_bit7``                 retry           caught
+``nak_rewind_resent``                 retry           caught
+``ring_count_hold``                   ring            caught
+``tx_fifo_reset_ignored``             resets          caught
+``restripe_drain_late_hunt_write``    ring            caught
+====================================  ==============  ==================================
+
+The target therefore fails. The two deskew cases were written before the
+deskew rework (commit dafcf49) and were not brought up to date here.
+``ring_count_hold`` is still caught by the ring run with its retrains at x1.
+
 The top's bench and mutants were then run by the sign-off command, as
 ``signoff run signoff/lnk_top.toml --only bench,mutants -j 2``:
 
@@ -192,6 +218,7 @@ caught) and not again.
 Not checked
 -----------
 
-Coverage and the gate-level runs were not run, nor the partition's bench and
-mutants after the ring run changed. The CE7 run was not tried against a
+Coverage and the gate-level runs were not run. After the ring run changed,
+the partition's bench passed in the sign-off command (``--only bench``, 15 of
+15 items), and its mutants were not run again. The CE7 run was not tried against a
 design that carries the training round number.
