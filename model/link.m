@@ -7,10 +7,15 @@
 --   5 the reset flag clears only on CREDIT, not on the first valid block
 --   6 a lane locks after a map hold has run out
 --   7 no map hold, a narrow mask is proposed at once
+--   8 round 0 comes round again, so a reset can restart the round in progress
+-- RESET_IN_TRAINING lets a core reset fall anywhere, training included, and
+-- ROUNDS adds training round numbers to TRAIN (CE7).
 
 const
   BREAK: 0;
   PROGRESS: 0;
+  RESET_IN_TRAINING: 0;
+  ROUNDS: 0;
 
   NUM_VL: 1;
   VL_LINES: 2;
@@ -35,6 +40,10 @@ type
   lines_t: 0..VL_LINES;
   index_t: 0..REPLAY_LINES;
   width_t: enum {NONE, HALF, FULL};
+  -- A copy of a side's round number is 0 for the side's current round, 1 for
+  -- an earlier round 0 (the first after a reset) and 2 for another earlier
+  -- round. Rounds 1 to 7 are taken to be far enough apart not to meet.
+  round_t: 0..2;
   kind_t: enum {FRAME, ACK, NAK, CREDIT, TRAIN, ALIGN};
 
   message_t: record
@@ -48,6 +57,8 @@ type
     map: width_t;
     flag: boolean;
     mask: width_t;
+    round: round_t;
+    echo: boolean;
   end;
 
   channel_t: record
@@ -65,6 +76,9 @@ type
     maps_held: boolean;
     locking: boolean;
     partner_mask: width_t;
+    partner_round: round_t;
+    echoed: boolean;
+    first_round: boolean;
     active: width_t;
     reset_flag: boolean;
     flag_sent: boolean;
@@ -250,8 +264,50 @@ begin
   end;
 end;
 
+-- every copy of side s's round number, from current to earlier
+procedure age_rounds(s: side_t);
+var earlier: round_t;
+begin
+  if ROUNDS = 0 then return; endif;
+  earlier := 2;
+  if link[s].first_round then earlier := 1; endif;
+  if !isundefined(link[1-s].partner_round) then
+    if link[1-s].partner_round = 0 then link[1-s].partner_round := earlier; endif;
+  endif;
+  for i: 0..CHANNEL_DEPTH-1 do
+    if i < channel[s].count then
+      if channel[s].slot[i].kind = TRAIN then
+        if channel[s].slot[i].round = 0 then channel[s].slot[i].round := earlier; endif;
+      endif;
+    endif;
+    if i < channel[1-s].count then
+      if channel[1-s].slot[i].kind = TRAIN then channel[1-s].slot[i].echo := false; endif;
+    endif;
+  end;
+  link[s].first_round := false;
+end;
+
+-- A side that is up sends no TRAIN, so once no copy of its round is left, the
+-- round's number can no longer matter and is taken as not round 0.
+procedure drop_first_round(s: side_t);
+begin
+  if !link[s].up | !link[s].first_round then return; endif;
+  if !isundefined(link[1-s].partner_round) then
+    if link[1-s].partner_round = 0 then return; endif;
+  endif;
+  for i: 0..CHANNEL_DEPTH-1 do
+    if i < channel[s].count then
+      if channel[s].slot[i].kind = TRAIN then return; endif;
+    endif;
+  end;
+  link[s].first_round := false;
+end;
+
 procedure cut(s: side_t);
 begin
+  age_rounds(s);
+  undefine link[s].partner_round;
+  link[s].echoed := false;
   link[s].up := false;
   link[s].align_sent := false;
   link[s].aligned := false;
@@ -291,6 +347,8 @@ begin
   link[s].proposal_sent := false;
   link[s].partner_map := NONE;
   link[s].partner_mask := NONE;
+  undefine link[s].partner_round;
+  link[s].echoed := false;
   link[s].maps_held := false;
   link[s].frames_allowed := false;
   for v: vl_t do link[s].credit_queued[v] := true; end;
@@ -363,9 +421,24 @@ end;
 
 -- core reset
 
+-- The reset starts the round number again at 0, so the partner's copies of
+-- an earlier round 0 stand for the current round again. BREAK 8 numbers
+-- rounds modulo 8 from 0, and the round at the reset can then be a round 0.
 procedure core_reset(s: side_t);
 begin
+  if BREAK = 8 then link[s].first_round := true; endif;
   cut(s);
+  if !isundefined(link[1-s].partner_round) then
+    if link[1-s].partner_round = 1 then link[1-s].partner_round := 0; endif;
+  endif;
+  for i: 0..CHANNEL_DEPTH-1 do
+    if i < channel[s].count & ROUNDS = 1 then
+      if channel[s].slot[i].kind = TRAIN then
+        if channel[s].slot[i].round = 1 then channel[s].slot[i].round := 0; endif;
+      endif;
+    endif;
+  end;
+  link[s].first_round := ROUNDS = 1;
   link[s].reset_flag := true;
   for v: vl_t do link[s].credit_queued[v] := false; end;
 
@@ -414,6 +487,28 @@ begin
     end;
     undefine rx.ack_queue;
     undefine rx.nak_queue;
+  endif;
+end;
+
+-- Once the run's disturbance is spent no reset can follow, so an earlier
+-- round 0 is like any other earlier round.
+procedure spend_event();
+begin
+  events := events - 1;
+  if events = 0 & ROUNDS = 1 then
+    for s: side_t do
+      link[s].first_round := false;
+      if !isundefined(link[s].partner_round) then
+        if link[s].partner_round = 1 then link[s].partner_round := 2; endif;
+      endif;
+      for i: 0..CHANNEL_DEPTH-1 do
+        if i < channel[s].count then
+          if channel[s].slot[i].kind = TRAIN then
+            if channel[s].slot[i].round = 1 then channel[s].slot[i].round := 2; endif;
+          endif;
+        endif;
+      end;
+    end;
   endif;
 end;
 
@@ -509,6 +604,10 @@ begin
     if proposal(s) != before then link[s].proposal_sent := false; endif;
     link[s].partner_mask := m.mask;
     link[s].flag_received := m.flag;
+    if ROUNDS = 1 then
+      link[s].partner_round := m.round;
+      link[s].echoed := m.echo;
+    endif;
   endif;
 end;
 
@@ -544,13 +643,17 @@ begin
   undefine rx;
   tx.count := 0;
   for s: side_t do
+    channel[s].count := 0;
     undefine link[s];
+    link[s].first_round := ROUNDS = 1;
+  end;
+  for s: side_t do
     cut(s);
+    link[s].first_round := ROUNDS = 1;
     link[s].reset_flag := true;
     link[s].own_map := FULL;
     link[s].locking := false;
     for v: vl_t do link[s].credit_queued[v] := false; end;
-    channel[s].count := 0;
   end;
   if locking0 then
     link[0].own_map := HALF;
@@ -581,6 +684,7 @@ begin
   first_round := true;
   if locking0 | locking1 then
     events := 0;
+    for s: side_t do link[s].first_round := false; end;
   else
     events := EVENTS;
   endif;
@@ -608,6 +712,11 @@ ruleset s: side_t do
     m.map := link[s].own_map;
     m.flag := link[s].reset_flag;
     m.mask := proposal(s);
+    if ROUNDS = 1 then
+      m.round := 0;
+      m.echo := false;
+      if !isundefined(link[s].partner_round) then m.echo := link[s].partner_round = 0; endif;
+    endif;
     push(s, m);
     link[s].flag_sent := link[s].reset_flag;
     if proposal(s) != NONE then link[s].proposal_sent := true; endif;
@@ -617,6 +726,7 @@ ruleset s: side_t do
     !link[s].up & !link[s].align_sent & room(s)
     & proposal(s) != NONE & link[s].partner_mask = proposal(s)
     & (link[s].proposal_sent | BREAK = 4)
+    & (link[s].echoed | ROUNDS = 0)
   ==>
   var m: message_t;
   begin
@@ -625,7 +735,12 @@ ruleset s: side_t do
     m.mask := proposal(s);
     push(s, m);
     link[s].align_sent := true;
+    link[s].proposal_sent := false;
+    link[s].partner_mask := NONE;
+    undefine link[s].partner_round;
+    link[s].echoed := false;
     try_link_up(s);
+    drop_first_round(s);
   end;
 
   rule "training timeout"
@@ -676,7 +791,7 @@ ruleset s: side_t do
     link[s].up & events > 0
   ==>
   begin
-    events := events - 1;
+    spend_event();
     cut(s);
   end;
 
@@ -684,7 +799,7 @@ ruleset s: side_t do
     events > 0 & link[s].own_map = FULL
   ==>
   begin
-    events := events - 1;
+    spend_event();
     link[s].own_map := HALF;
     link[s].maps_held := false;
     link[s].proposal_sent := false;
@@ -692,13 +807,11 @@ ruleset s: side_t do
     if link[s].up then cut(s); endif;
   end;
 
-  -- A reset is applied only while both sides are up with no TRAIN or ALIGN
-  -- on the line. A reset that overlaps a training round is an open case.
   rule "core reset"
-    events > 0 & settled()
+    events > 0 & (settled() | RESET_IN_TRAINING = 1)
   ==>
   begin
-    events := events - 1;
+    spend_event();
     core_reset(s);
   end;
 
@@ -787,6 +900,7 @@ ruleset s: side_t do
         error "message in the wrong direction";
       endif;
     endif;
+    for c: side_t do drop_first_round(c); end;
   end;
 
 end;

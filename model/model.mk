@@ -2,6 +2,11 @@ MODEL_BUILD ?= build/model
 MODEL_THREADS ?= 2
 MODEL_TIME_LIMIT ?= 300
 MODEL_BREAK ?= 0
+# other constants of the model, as NAME=VALUE words
+MODEL_SET ?=
+model_space := $(subst ,, )
+MODEL_TAG := $(subst $(model_space),-,$(strip $(MODEL_BREAK) $(subst =,,$(MODEL_SET))))
+model_set_sed = $(foreach item,$(MODEL_SET),-e 's/^  $(word 1,$(subst =, ,$(item))): [0-9]*;/  $(word 1,$(subst =, ,$(item))): $(word 2,$(subst =, ,$(item)));/')
 MODEL_CFLAGS ?= -std=gnu11 -O2 -mcx16
 # The seen set starts at 2 GB and the states stay unpacked, which takes the
 # message model from about 270 s to about 210 s on two threads.
@@ -10,19 +15,19 @@ MODEL_RUMUR_FLAGS ?= --pack-state off --set-capacity 2000000000
 MODEL_NAMES := link pipeline
 MODEL_NEGATIVE := link:1 link:2 link:3 link:4 link:5 link:6 link:7 pipeline:1 pipeline:2 pipeline:3
 
-.PHONY: model model-negative
+.PHONY: model model-negative model-ce7
 
 # MODEL_BREAK=N builds both models with a deliberately wrong rule, see the
 # BREAK constant at the top of each model
-model: $(foreach name,$(MODEL_NAMES),$(MODEL_BUILD)/$(name).$(MODEL_BREAK).log)
+model: $(foreach name,$(MODEL_NAMES),$(MODEL_BUILD)/$(name).$(MODEL_TAG).log)
 
-$(MODEL_BUILD)/%.$(MODEL_BREAK).log: model/%.m model/model.mk
+$(MODEL_BUILD)/%.$(MODEL_TAG).log: model/%.m model/model.mk
 	@mkdir -p $(MODEL_BUILD)
-	sed 's/^  BREAK: 0;/  BREAK: $(MODEL_BREAK);/' $< > $(MODEL_BUILD)/$*.$(MODEL_BREAK).m
+	sed -e 's/^  BREAK: 0;/  BREAK: $(MODEL_BREAK);/' $(model_set_sed) $< > $(MODEL_BUILD)/$*.$(MODEL_TAG).m
 	rumur --quiet --threads $(MODEL_THREADS) --value-type int32_t $(MODEL_RUMUR_FLAGS) \
-	  --output $(MODEL_BUILD)/$*.$(MODEL_BREAK).c $(MODEL_BUILD)/$*.$(MODEL_BREAK).m
-	cc $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$*.$(MODEL_BREAK) $(MODEL_BUILD)/$*.$(MODEL_BREAK).c -lpthread
-	status=0; timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/$*.$(MODEL_BREAK) > $@.part 2>&1 || status=$$?; \
+	  --output $(MODEL_BUILD)/$*.$(MODEL_TAG).c $(MODEL_BUILD)/$*.$(MODEL_TAG).m
+	cc $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$*.$(MODEL_TAG) $(MODEL_BUILD)/$*.$(MODEL_TAG).c -lpthread
+	status=0; timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/$*.$(MODEL_TAG) > $@.part 2>&1 || status=$$?; \
 	  grep -A3 '^Status' $@.part || true; grep -A2 'error trace for' $@.part || true; \
 	  if [ $$status -eq 124 ]; then echo "$*: over $(MODEL_TIME_LIMIT) s"; exit 1; fi; \
 	  if [ $$status -ne 0 ] || ! grep -q 'No error found' $@.part; then echo "$*: FAILED"; exit 1; fi
@@ -41,4 +46,20 @@ model-negative:
 	    echo "$$name BREAK=$$number: no counterexample"; failed=1; \
 	  fi; \
 	done; \
+	exit $$failed
+
+# A core reset inside training: the current rules must give a counterexample
+# (CE7), and so must round numbers with round 0 reused (BREAK 8). Round
+# numbers as proposed must give none, which today takes longer than the limit.
+model-ce7:
+	@failed=0; \
+	for item in 0:RESET_IN_TRAINING=1 8:RESET_IN_TRAINING=1,ROUNDS=1; do \
+	  number=$${item%%:*}; set=$$(echo $${item##*:} | tr , ' '); \
+	  if $(MAKE) --no-print-directory MODEL_BREAK=$$number MODEL_SET="$$set" model > /dev/null 2>&1; then \
+	    echo "link BREAK=$$number $$set: not caught"; failed=1; \
+	  else \
+	    echo "link BREAK=$$number $$set: $$(grep -h -A2 'error trace for' $(MODEL_BUILD)/link.$$number-*.log.part | tail -1 | sed 's/^[[:space:]]*//')"; \
+	  fi; \
+	done; \
+	$(MAKE) --no-print-directory MODEL_SET="RESET_IN_TRAINING=1 ROUNDS=1" $(MODEL_BUILD)/link.0-RESET_IN_TRAINING1-ROUNDS1.log || failed=1; \
 	exit $$failed
