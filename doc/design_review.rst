@@ -7,7 +7,8 @@ plan by hand (area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the protocol's own
 hazards). Nothing was simulated, synthesized or laid out for the review. Rows
 R1 to R15 are the findings on the plan. The six rows after them are later
-cases, found in the same way in the revised plan. The fixes are carried in
+cases, found in the same way in the revised plan, and the last row is a case
+found by the protocol model. The fixes are carried in
 the specification (Chaffinch-LNK interface) and the Chaffinch-LNK plan.
 
 The coverage column names the tests written for each case: runs of the
@@ -212,6 +213,17 @@ testbench's runs and the run records, and no result is claimed here.
      - The FILL block pads a partial row and is discarded by the receiver.
        FILL blocks are not counted in the throughput figures.
      - ``+test=workload``
+   * - CE7
+     - A core reset falls inside a training round. The partner sends an
+       ALIGN row in answer to a TRAIN from before the reset, the reset side
+       comes up on it with a rebase and the partner without one, and
+       sequence numbers and credits stay apart.
+     - serious
+     - Open. Proposed: TRAIN carries a training round number and echoes the
+       partner's, and ALIGN is sent only after a TRAIN that echoes the own
+       round. The message model with this rule has no counterexample but
+       runs past its time limit, so the rule is not in the specification.
+     - ``make model-ce7``
 
 Checked with no fault found: the SRAM read path at the slow corner (about
 310 ps of the 941 ps cycle with the 10% derate, on the typical-only SRAM

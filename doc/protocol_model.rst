@@ -10,7 +10,8 @@ link-up, Frames, sequence numbers and retry, and Credits) and from the
 Chaffinch-LNK plan (section Top-level units). ``make model`` builds and runs
 both and fails on any error or on a run longer than five minutes. ``make
 model-negative`` runs every deliberately broken rule and fails if one of them
-is not caught.
+is not caught. ``make model-ce7`` runs the message model with a core reset
+inside training (CE7).
 
 Message model
 -------------
@@ -311,23 +312,71 @@ test checks that the refresh resends the grant while no line is in flight.
 
 CE7, a core reset that overlaps a training round (message model, open)
 
-1. A and B train. A sends its ALIGN row and B aligns on it. A's training times
-   out before B's ALIGN row arrives, and A starts a new round.
-2. B sends its ALIGN row and comes up on the first round. A aligns on it in
-   its second round and comes up. The two sides are up on different rounds,
-   and A's TRAIN of the second round is still on its way to B.
-3. A's core reset is applied. B, before it sees A's new TRAIN, sends a TRAIN
-   and an ALIGN row of its own round and a CREDIT.
-4. A aligns on them, comes up with a rebase and takes the CREDIT, which counts
-   a frame that B accepted from A before the reset as free. A clears its
-   reset flag on that CREDIT.
-5. At the next retrain neither flag is set, so the sides do not rebase,
-   although A's sequence numbers restarted at 0.
+``make model`` applies a core reset only while both sides are up with no
+TRAIN or ALIGN on the line. With the constant ``RESET_IN_TRAINING`` set, a
+reset can fall in any state, and the rules of the specification give this
+counterexample after 2.1 million states (credit equality):
 
-No rule of the specification tells a TRAIN or ALIGN of one round from one of
-another. The fix proposed is change 6 below, and it is not yet modelled. The
-model applies a core reset only while both sides are up with no TRAIN or
-ALIGN on the line, so this case is left out of its runs.
+1. The link comes up with a rebase. A sends frame 0 and B accepts it, and the
+   ACK is lost.
+2. A's replay timer rewinds twice without progress, so A retrains. Its TRAIN
+   cuts B, and both sides exchange TRAIN rows that propose x4.
+3. A's core reset is applied while its last TRAIN (reset flag clear) is still
+   on its way to B.
+4. B receives that TRAIN and sends its ALIGN row. A, in its first round after
+   the reset, has heard B's TRAIN, aligns on the ALIGN row and comes up with
+   a rebase.
+5. B has sent its ALIGN row, so it keeps the reset flag of A's TRAIN from
+   before the reset, and comes up without a rebase. B's CREDIT counts frame 0
+   as free space that A's credit now includes.
+
+The partner's reset flag taken from every TRAIN up to link-up, rather than
+from the last one before the own ALIGN row, closes this trace but not the
+case first written here: the two sides come up on different rounds, A's
+reset falls while B is up, and B's TRAIN, ALIGN row and CREDIT, sent after
+the reset from A's earlier round, bring A up with a rebase that B never makes
+(found after 8.1 million states). An ALIGN row that carries the partner's
+reset flag as received, with a side aligning only on its own flag, fails in a
+third way (10.6 million states): B aligns on A's ALIGN row from before the
+reset, whose TRAIN carried a set flag, and accepts a frame that A sent before
+the reset after both sides have rebased. Every one of these ALIGN rows
+answers a TRAIN that A sent before its reset, and a field of TRAIN that tells
+the rounds apart is needed.
+
+With the constant ``ROUNDS`` set, the model adds change 6 in a reduced form.
+TRAIN carries the own round number and echoes the round of the partner's last
+TRAIN, and a side sends its ALIGN row only after a TRAIN that proposes the
+same mask echoes its current round. The ALIGN row is unchanged. With the full
+change 6 (the ALIGN row also carrying the echo, and a side aligning only on
+an ALIGN row that echoes its current round), removing either half alone gave
+no counterexample (68.0 and 71.5 million states), so the sender's half is
+kept. A round number is kept relative to its side's current round: the
+current round, an earlier round 0 or another earlier round. A reset starts
+the number again at 0, so a copy of an earlier round 0 held by the partner
+matches the new round. When round 0 can come round again (BREAK 8, rounds
+counted modulo 8 from the reset) the reset can restart the round in
+progress, and the model finds the first trace again after 2.6 million states.
+Round 0 is therefore used only for the first round after a reset, and later
+rounds count 1 to 7. Rounds 1 to 7 are taken as far enough apart never to
+meet, because a copy of a round lives only until its holder starts a new
+round or sends its ALIGN row, and a round lasts a line delay at least.
+
+The reduced change 6 gives no counterexample, with a core reset in any state,
+but it takes the message model to 70.2 million states and 383 s on three
+threads, past the five-minute limit, so it is not adopted. The design and the
+specification keep the rules before CE7. The runs:
+
+=============================================  ============  ========  ==========================
+Run                                            States        Time      Result
+=============================================  ============  ========  ==========================
+reset in training, rules of the specification  2,131,944     8 s       CE7 (credit equality)
+reset in training, round numbers, BREAK 8      2,581,169     10 s      CE7 (credit equality)
+reset in training, round numbers               70,194,724    383 s     no error, over the limit
+=============================================  ============  ========  ==========================
+
+These runs used three threads, and ``make model`` took 167 s on three threads
+at the same time. ``make model-ce7`` runs all three and fails while the last
+one is over the limit.
 
 Changes to the specification
 ----------------------------
@@ -356,10 +405,12 @@ Changes to the specification
    every frame it has not seen acknowledged, so the host can receive again
    frames that it had already read before the reset."
 6. Training and link-up (open): give TRAIN a training round number in P[15:13]
-   that a side increments at each start of training, and an echo of the
-   partner's last round in P[25:23]. A side sends ALIGN only after a TRAIN
-   that echoes its own current round, and the ALIGN row carries the round.
-   This needs a model run before it is adopted.
+   that a side sets to 0 at its core reset and moves on at each later start
+   of training, counting 1 to 7, and an echo of the round of the partner's
+   last TRAIN in P[25:23]. A side sends ALIGN only after a received TRAIN that
+   proposes the same mask echoes its own current round. The model finds no
+   counterexample (CE7), but it runs past its time limit, so the change is not
+   adopted.
 7. Training and link-up, step 1 (adopted): after "cannot lead to a narrow mask that the
    partner leaves later", add "A lane that locks more than 1,024 cycles after
    the last change to either map can still leave a sent ALIGN row
@@ -378,7 +429,10 @@ What the models leave out
   error and did not finish.
 - Line errors are applied only while both sides are up, so training is
   checked on an error-free line apart from the timeout.
-- A core reset is applied only outside a training round (CE7).
+- ``make model`` applies a core reset only outside a training round. ``make
+  model-ce7`` applies it in any state, and with round numbers it runs past
+  the limit (CE7). The round model holds at most one copy of a round per
+  place, and takes rounds 1 to 7 never to meet.
 - Lane maps are x4 or x2 on lanes 0 and 1, and LINK_CONTROL.lane_allow is
   all four lanes. A lane still locking is there only at the start of a run,
   and a run that has one gets no other disturbance.
