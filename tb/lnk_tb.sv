@@ -1338,6 +1338,154 @@ module lnk_tb;
     check_credits("training", 0);
   endtask
 
+  // Core reset in a training round. The partner's lanes carry an equal delay
+  // of TRAINING_LINE_WORDS words, as a long cable would, so that the rows it
+  // sends while the design is in reset reach the design after the reset ends.
+  localparam int TRAINING_LINE_WORDS = 24;
+  localparam int TRAINING_TIMEOUT_CYCLES = 8192;
+  localparam real ALIGN_RELEASE_LEAD_NS = 35.0;
+  localparam real RESET_RELEASE_LEAD_NS = 10.0;
+
+  // Waits until the partner's receiver has stayed aligned, with no new round,
+  // for the hold time, and gives up quietly after the time-out.
+  task automatic wait_partner_settled(real hold_ns, real timeout_ns, output bit settled);
+    realtime start;
+    realtime aligned_since;
+    start = $realtime;
+    aligned_since = -1.0;
+    settled = 0;
+    while ($realtime - start < timeout_ns) begin
+      if (!u_partner.aligned || u_partner.up)
+        aligned_since = -1.0;
+      else if (aligned_since < 0.0)
+        aligned_since = $realtime;
+      else if ($realtime - aligned_since >= hold_ns) begin
+        settled = 1;
+        return;
+      end
+      #1;
+    end
+  endtask
+
+  task automatic wait_partner_up(bit level, real timeout_ns, output bit reached);
+    realtime start;
+    start = $realtime;
+    while (u_partner.up != level && $realtime - start < timeout_ns) #0.5;
+    reached = u_partner.up == level;
+  endtask
+
+  task automatic test_reset_in_training();
+    realtime start;
+    realtime partner_start;
+    realtime release_time;
+    int rebases;
+    int duplicates;
+    int gaps;
+    int dropped;
+    int naks;
+    int taken;
+    bit reached;
+
+    // sequence numbers and grants move on from their rebase values
+    queue_frames(24, 1, 16);
+    wait_quiet("warm-up");
+    note($sformatf("warm-up done, the partner expects sequence number %0d", u_partner.expected_seq));
+
+    // round 1: the partner aligns on the design's ALIGN row and holds back its own
+    u_partner.withhold_align = 1;
+    fork
+      retrain_by_ring(4'hF);
+      begin
+        wait (!u_partner.up);
+        partner_start = $realtime;
+      end
+    join
+    start = $realtime;
+    while (!u_partner.aligned && $realtime - start < 5000.0) #1;
+    if (!u_partner.aligned)
+      abort("the partner did not align on the design's ALIGN row in the first round");
+
+    // The partner comes up on round 1 just before the design's training times
+    // out, so its ALIGN row reaches the design in the design's round 2.
+    release_time = partner_start + TRAINING_TIMEOUT_CYCLES * core_period - ALIGN_RELEASE_LEAD_NS;
+    if (release_time > $realtime)
+      #(release_time - $realtime);
+    u_partner.withhold_align = 0;
+    wait_partner_up(1, 100.0, reached);
+    u_partner.withhold_align = 1;
+    if (!reached)
+      abort("the partner did not come up on its first round");
+    note("partner up on its first round");
+    wait_partner_up(0, 2000.0, reached);
+    note(reached ? "partner retrained by the design's second round" : "partner still up on its first round");
+
+    // the sides retrain each other until the partner holds back its ALIGN row again
+    wait_partner_settled(500.0, 5000.0, reached);
+    if (!reached)
+      abort("the partner did not settle aligned on the design's ALIGN row");
+
+    // Core reset of the design. The partner sends its ALIGN row and CREDIT
+    // just before the reset ends, and they arrive after it, behind the TRAIN
+    // rows of the partner's round.
+    rebases = u_partner.rebases;
+    fork
+      pulse_resets(1, 4'h0, 0, 0, 0);
+      begin
+        #(RESET_NS - RESET_RELEASE_LEAD_NS);
+        u_partner.withhold_align = 0;
+        wait_partner_up(1, 50.0, reached);
+        u_partner.withhold_align = 1;
+        note(reached ? "partner up on the round that the design's reset overlaps" : "partner not up before the reset ended");
+      end
+    join
+
+    wait_partner_settled(1000.0, 4000.0, reached);
+    u_partner.withhold_align = 0;
+    wait_up("core reset in training", 20000.0);
+    note($sformatf("link up after the core reset, the partner rebased %0d times since the reset",
+                   u_partner.rebases - rebases));
+
+    // the next retrain
+    retrain_by_ring(4'hF);
+    wait_down("retrain");
+    wait_partner_up(1, 20000.0, reached);
+    if (!reached)
+      abort("the link did not come up after the retrain that follows the core reset");
+    if (u_partner.rebases == rebases)
+      fail($sformatf("no link-up since the design's core reset rebased the partner, which still expects sequence number %0d",
+                     u_partner.expected_seq));
+
+    // frames both ways, with no reset since the retrain
+    duplicates = u_partner.duplicates;
+    gaps = u_partner.gaps;
+    dropped = u_partner.credits_dropped;
+    naks = u_partner.naks_received;
+    taken = u_source.frames_taken;
+    queue_frames(16, 1, 16);
+    start = $realtime;
+    while (!quiet() && $realtime - start < 30000.0) #100;
+    if (u_partner.duplicates != duplicates)
+      fail($sformatf("the partner dropped %0d of the design's frames as duplicates of frames before sequence number %0d",
+                     u_partner.duplicates - duplicates, u_partner.expected_seq));
+    if (u_partner.gaps != gaps)
+      fail($sformatf("the partner saw %0d gaps in the design's sequence numbers", u_partner.gaps - gaps));
+    if (u_partner.naks_received != naks)
+      fail($sformatf("the design sent %0d NAKs for the partner's frames", u_partner.naks_received - naks));
+    if (u_partner.credits_dropped != dropped)
+      fail($sformatf("the partner dropped %0d CREDITs of the design whose grant was more than 256 lines above its debit",
+                     u_partner.credits_dropped - dropped));
+    if (!quiet()) begin
+      fail($sformatf("30000 ns after the retrain the design has taken %0d of 16 frames from s_axis, and %0d frames to the partner and %0d to the host are not delivered",
+                     u_source.frames_taken - taken, host_to_partner.pending(), partner_to_host.pending()));
+      for (int vl = 0; vl < 8; vl++)
+        if (host_to_partner.pending_vl(vl) != 0 || partner_to_host.pending_vl(vl) != 0)
+          note($sformatf("VL %0d: %0d frames to the partner and %0d to the host outstanding, partner credit %0d",
+                         vl, host_to_partner.pending_vl(vl), partner_to_host.pending_vl(vl), u_partner.credit_of(vl)));
+      return;
+    end
+    check_credits("reset_in_training");
+  endtask
+
   task automatic reset_recovery(string what, bit lossless);
     int lost;
     lost = host_to_partner.lost_frames + partner_to_host.lost_frames;
@@ -1997,6 +2145,10 @@ module lnk_tb;
         u_partner.bit_offset = '{5, 17, 44, 65};
       end
       "workload", "idle": rx_ppm = '{0.0, 0.0, 0.0, 0.0};
+      "reset_in_training": begin
+        rx_ppm = '{0.0, 0.0, 0.0, 0.0};
+        u_partner.skew_words = '{TRAINING_LINE_WORDS, TRAINING_LINE_WORDS, TRAINING_LINE_WORDS, TRAINING_LINE_WORDS};
+      end
       default: begin
         for (int lane = 0; lane < 4; lane++) begin
           rx_ppm[lane] = real'($urandom_range(200)) - 100.0;
@@ -2028,6 +2180,7 @@ module lnk_tb;
       "training": test_training();
       "resets": test_resets();
       "ring_reset_retrain": test_ring_reset_retrain();
+      "reset_in_training": test_reset_in_training();
       "ring": test_ring();
       "skew": test_skew();
       "skew_limit": test_skew_limit();
