@@ -38,6 +38,8 @@ module lnk_link_ctrl (
   output        tx_train,
   output [3:0]  train_own_map,
   output        train_own_flag,
+  output [2:0]  train_own_round,
+  output [2:0]  train_echo_round,
   output        send_align,
   output        tx_wake,
   output        frames_allowed,
@@ -48,6 +50,8 @@ module lnk_link_ctrl (
   input  [3:0]  train_map,
   input         train_flag,
   input  [3:0]  train_mask,
+  input  [2:0]  train_round,
+  input  [2:0]  train_echo,
   input         align_error,
   input         row_timeout,
   input         rx_busy,
@@ -113,6 +117,8 @@ module lnk_link_ctrl (
   reg [3:0]  partner_map;
   reg        partner_flag;
   reg        own_flag;
+  reg [2:0]  own_round;
+  reg [2:0]  partner_round;
   reg        frames_allowed_reg;
   reg        link_start_reg;
   reg        rebase_reg;
@@ -216,8 +222,11 @@ module lnk_link_ctrl (
   // TRAIN row carrying it goes out ahead of the ALIGN row. Otherwise a side
   // that first hears an already matching partner agrees at once, and the
   // partner never receives a TRAIN that matches its own proposal.
+  // The TRAIN must also echo the own round. A TRAIN that answers a round from
+  // before a core reset would otherwise bring the partner up without the
+  // rebase that this side makes.
   assign proposal_settled = proposal == active_mask_reg && proposal_age == 4'd15 && active_mask_reg != 4'b0000;
-  assign agree = tx_train_reg && train_new && train_mask == active_mask_reg && proposal_settled;
+  assign agree = tx_train_reg && train_new && train_mask == active_mask_reg && train_echo == own_round && proposal_settled;
 
   // An ALIGN row counts only on a non-zero mask that the receiver also saw
   // in the previous cycle, and a new proposal sends the receiver hunting again.
@@ -253,6 +262,8 @@ module lnk_link_ctrl (
       partner_map <= 4'b0000;
       partner_flag <= 1'b0;
       own_flag <= 1'b1;
+      own_round <= 3'd0;
+      partner_round <= 3'd0;
       frames_allowed_reg <= 1'b0;
       link_start_reg <= 1'b0;
       send_align_reg <= 1'b0;
@@ -289,12 +300,15 @@ module lnk_link_ctrl (
         train_timer_end <= train_timer == 13'h1ffe;
       end
 
+      // round 0 is left to the first round after a reset
       if (restart) begin
         tx_train_reg <= 1'b1;
         rx_hunt_reg <= 1'b1;
         align_done <= 1'b0;
         partner_map <= 4'b0000;
         partner_flag <= 1'b0;
+        partner_round <= 3'd0;
+        own_round <= (own_round == 3'd7) ? 3'd1 : own_round + 3'd1;
       end else begin
         rx_hunt_reg <= rx_hunt_next;
         if (agree) begin
@@ -306,6 +320,7 @@ module lnk_link_ctrl (
         if (tx_train_reg && train_new) begin
           partner_map <= train_map;
           partner_flag <= train_flag;
+          partner_round <= train_round;
         end
       end
 
@@ -450,6 +465,8 @@ module lnk_link_ctrl (
   assign tx_train = tx_train_reg;
   assign train_own_map = own_map_reg;
   assign train_own_flag = own_flag;
+  assign train_own_round = own_round;
+  assign train_echo_round = partner_round;
   assign send_align = send_align_reg;
   assign tx_wake = tx_wake_reg;
   assign frames_allowed = frames_allowed_reg;

@@ -57,6 +57,8 @@ module lnk_rx_parser (
   output reg [3:0]   train_map,
   output reg         train_flag,
   output reg [3:0]   train_mask,
+  output reg [2:0]   train_round,
+  output reg [2:0]   train_echo,
   output reg [15:0]  crc_error_count,
   output reg [15:0]  nak_count,
   output             frame_busy
@@ -324,6 +326,8 @@ module lnk_rx_parser (
       train_map <= 4'd0;
       train_flag <= 1'b0;
       train_mask <= 4'd0;
+      train_round <= 3'd0;
+      train_echo <= 3'd0;
       crc_error_count <= 16'd0;
       nak_count <= 16'd0;
     end else begin
@@ -343,6 +347,8 @@ module lnk_rx_parser (
       train_map <= field[3:0];
       train_flag <= field[4];
       train_mask <= field[11:8];
+      train_round <= field[7:5];
+      train_echo <= field[17:15];
       if (crc_failed) begin
         crc_error_count <= crc_error_count + 16'd1;
       end

@@ -16,6 +16,8 @@ module lnk_rx_path (
   output [3:0]   train_map,
   output         train_flag,
   output [3:0]   train_mask,
+  output [2:0]   train_round,
+  output [2:0]   train_echo,
   output         align_error,
   output         row_timeout,
   output         rx_busy,
@@ -197,6 +199,8 @@ module lnk_rx_path (
     .train_map             (train_map),
     .train_flag            (train_flag),
     .train_mask            (train_mask),
+    .train_round           (train_round),
+    .train_echo            (train_echo),
     .crc_error_count       (crc_error_count),
     .nak_count             (nak_count),
     .frame_busy            (frame_busy)

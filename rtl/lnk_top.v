@@ -290,6 +290,8 @@ module lnk_top (
   wire        tx_train;
   wire [3:0]  train_own_map;
   wire        train_own_flag;
+  wire [2:0]  train_own_round;
+  wire [2:0]  train_echo_round;
   wire        send_align;
   wire        tx_wake;
   wire        frames_allowed;
@@ -300,6 +302,8 @@ module lnk_top (
   wire [3:0]  train_map;
   wire        train_flag;
   wire [3:0]  train_mask;
+  wire [2:0]  train_round;
+  wire [2:0]  train_echo;
   wire        align_error;
   wire        row_timeout;
   wire        rx_busy;
@@ -372,6 +376,8 @@ module lnk_top (
     .tx_train             (tx_train),
     .train_own_map        (train_own_map),
     .train_own_flag       (train_own_flag),
+    .train_own_round      (train_own_round),
+    .train_echo_round     (train_echo_round),
     .send_align           (send_align),
     .tx_wake              (tx_wake),
     .frames_allowed       (frames_allowed),
@@ -381,6 +387,8 @@ module lnk_top (
     .train_map            (train_map),
     .train_flag           (train_flag),
     .train_mask           (train_mask),
+    .train_round          (train_round),
+    .train_echo           (train_echo),
     .align_error          (align_error),
     .row_timeout          (row_timeout),
     .rx_busy              (rx_busy),
@@ -411,6 +419,8 @@ module lnk_top (
     .train_map             (train_map),
     .train_flag            (train_flag),
     .train_mask            (train_mask),
+    .train_round           (train_round),
+    .train_echo            (train_echo),
     .align_error           (align_error),
     .row_timeout           (row_timeout),
     .rx_busy               (rx_busy),
@@ -450,6 +460,8 @@ module lnk_top (
     .tx_train              (tx_train),
     .train_own_map         (train_own_map),
     .train_own_flag        (train_own_flag),
+    .train_own_round       (train_own_round),
+    .train_echo_round      (train_echo_round),
     .active_mask           (tx_active_mask),
     .send_align            (send_align),
     .link_up               (link_up),

@@ -8,6 +8,8 @@ module lnk_tx_restripe (
   input          tx_train,
   input  [3:0]   train_own_map,
   input          train_own_flag,
+  input  [2:0]   train_own_round,
+  input  [2:0]   train_echo_round,
   input  [3:0]   active_mask,
   input          send_align,
   input          tx_wake,
@@ -76,7 +78,7 @@ module lnk_tx_restripe (
   generate
     for (lane = 0; lane < 4; lane = lane + 1) begin : g_train
       localparam [1:0] LANE = lane;
-      wire [55:0] train_payload = {34'd0, LANE, active_mask, 3'd0, train_own_flag, train_own_map, 8'h33};
+      wire [55:0] train_payload = {30'd0, train_echo_round, 1'b0, LANE, active_mask, train_own_round, train_own_flag, train_own_map, 8'h33};
       wire [7:0]  train_crc;
 
       lnk_crc8 u_train_crc (

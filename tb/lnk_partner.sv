@@ -44,6 +44,9 @@ module lnk_partner
   int reader_rate = 2;
   int reader_stall_percent = 0;
   bit withhold_align = 0;
+  // 0 speaks the training of the design before round numbers: TRAIN carries
+  // round and echo 0 and ALIGN does not wait for the echo
+  int train_rounds = 1;
   bit retrain_request = 0;
   int fill_before_start = 0;
   int align_interval_rows = 16384;
@@ -228,6 +231,9 @@ module lnk_partner
   bit peer_seen;
   bit peer_flag;
   logic [3:0] peer_mask;
+  logic [2:0] own_round;
+  logic [2:0] peer_round;
+  logic [2:0] peer_echo;
   logic [3:0] proposal;
   logic [3:0] sent_mask;
   logic [3:0] active_mask;
@@ -346,6 +352,9 @@ module lnk_partner
     peer_map = 0;
     peer_flag = 0;
     peer_mask = 0;
+    own_round = 0;
+    peer_round = 0;
+    peer_echo = 0;
     proposal = 0;
     sent_mask = 0;
     active_mask = 0;
@@ -621,6 +630,9 @@ module lnk_partner
     align_request = 0;
     peer_seen = 0;
     peer_flag = 0;
+    peer_round = 0;
+    if (train_rounds != 0)
+      own_round = (own_round == 3'd7) ? 3'd1 : own_round + 3'd1;
     proposal = 0;
     proposal_rows = 0;
     train_timer = 0;
@@ -672,7 +684,8 @@ module lnk_partner
       end
       // the proposal must have gone out in TRAIN rows for a round trip first
       if (!align_sent && !align_request && !withhold_align && proposal != 0 &&
-          peer_seen && peer_mask == proposal && proposal_rows >= 32) begin
+          peer_seen && peer_mask == proposal && proposal_rows >= 32 &&
+          (train_rounds == 0 || peer_echo == own_round)) begin
         align_request = 1;
         sent_mask = proposal;
       end
@@ -908,6 +921,8 @@ module lnk_partner
     peer_map = block[13:10];
     peer_flag = block[14];
     peer_mask = block[21:18];
+    peer_round = block[17:15];
+    peer_echo = block[27:25];
     peer_seen = 1;
   endtask
 
@@ -1178,7 +1193,9 @@ module lnk_partner
             if (!sent_mask[lane]) tx_stray_armed[lane] = 1;
       end else if (!align_sent) begin
         for (int lane = 0; lane < 4; lane++)
-          row[lane] = {1'b0, train_block(own_map, reset_flag, proposal, 2'(lane))};
+          row[lane] = {1'b0, train_block(own_map, reset_flag, proposal, 2'(lane),
+                                         train_rounds != 0 ? own_round : 3'd0,
+                                         train_rounds != 0 ? peer_round : 3'd0)};
         last_sent_flag = reset_flag;
         write_row(4'hF, row);
         proposal_rows++;
@@ -1261,6 +1278,8 @@ module lnk_partner
   endtask
 
   initial begin
+    if ($value$plusargs("train_rounds=%d", train_rounds))
+      note($sformatf("training round numbers %s", train_rounds != 0 ? "on" : "off"));
     for (int lane = 0; lane < 4; lane++) tx_data[lane] = '0;
     core_reset();
   end

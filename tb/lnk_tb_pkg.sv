@@ -132,13 +132,16 @@ package lnk_tb_pkg;
   endfunction
 
   function automatic logic [65:0] train_block(logic [3:0] lane_map, logic reset_flag,
-                                              logic [3:0] mask, logic [1:0] lane);
+                                              logic [3:0] mask, logic [1:0] lane,
+                                              logic [2:0] round = 3'd0, logic [2:0] echo = 3'd0);
     logic [55:8] fields;
     fields = '0;
     fields[11:8] = lane_map;
     fields[12] = reset_flag;
+    fields[15:13] = round;
     fields[19:16] = mask;
     fields[21:20] = lane;
+    fields[25:23] = echo;
     return control_block(TYPE_TRAIN, fields);
   endfunction
 
