@@ -20,7 +20,7 @@ BENCH_CASES := ring_stage_no_discard:resets tx_back_scrambled_reset:resets \
   lock_search_wrap:lane_lock deskew_count_after_pop:lane_receive deskew_early_drain:lane_receive \
   tx_fifo_extra_space:lane_transmit credit_refresh_link_up:workload \
   rewind_count_bit7:retry nak_rewind_resent:retry ring_count_hold:ring tx_fifo_reset_ignored:resets \
-  ring_toggle_ring_reset:ring_reset_retrain
+  ring_toggle_ring_reset:ring_reset_retrain train_echo_ignored:reset_in_training
 
 .PHONY: bench bench-one bench-build bench-cases
 
