@@ -220,11 +220,13 @@ testbench's runs and the run records, and no result is claimed here.
        comes up on it with a rebase and the partner without one, and
        sequence numbers and credits stay apart.
      - serious
-     - Open. Proposed: TRAIN carries a training round number and echoes the
-       partner's, and ALIGN is sent only after a TRAIN that echoes the own
-       round. The message model with this rule has no counterexample but
-       runs past its time limit, so the rule is not in the specification.
-     - ``make model-ce7``
+     - Fixed. TRAIN carries the own training round number, 0 for the first
+       round after a core reset and 1 to 7 later, and echoes the round of the
+       partner's last TRAIN. A side sends ALIGN only after a TRAIN that
+       proposes the same mask and echoes its current round, so an answer to a
+       round from before the reset is refused. The message model with this
+       rule runs in three configurations within its time limit.
+     - ``make model-ce7``, ``+test=reset_in_training``
 
 Checked with no fault found: the SRAM read path at the slow corner (about
 310 ps of the 941 ps cycle with the 10% derate, on the typical-only SRAM

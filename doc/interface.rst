@@ -137,7 +137,7 @@ Type       P[7:0]  Fields
 =========  ======  ===================================================================
 SKIP       0x1E    P[63:8] = 0. Sent by a lane when its transmit FIFO is empty, deleted by the receiving lane.
 ALIGN      0x2D    none. Sent as a whole row to mark row alignment.
-TRAIN      0x33    P[11:8] lane-good map, P[12] reset flag, P[19:16] proposed lane mask, P[21:20] lane that carries the block
+TRAIN      0x33    P[11:8] lane-good map, P[12] reset flag, P[15:13] training round, P[19:16] proposed lane mask, P[21:20] lane that carries the block, P[25:23] round echoed
 START      0x4B    P[10:8] VL, P[27:16] sequence number
 TERMINATE  0x55    P[39:8] CRC-32 of the frame
 ACK        0x66    P[19:8] sequence number of the last frame accepted in order
@@ -233,28 +233,34 @@ receives, after a link-up, a control block other than TRAIN and ALIGN with a
 good CRC-8 (START included). The own lane-good map is the set of
 lanes with block lock, masked by LINK_CONTROL.lane_allow.
 
+Each side also numbers its training rounds. The round is 0 from the core
+reset to the next start of training, and moves on by one at every later
+start of training, from 7 back to 1, so round 0 is never used again before
+the next core reset. The round echoed is the round of the last TRAIN received
+since training started, and is 0 before one arrives.
+
 1. While training, a side sends TRAIN rows on all four lanes. A TRAIN block
-   carries the own map, the reset flag and the proposed mask. The proposed
-   mask is the widest of x4, x2 on lanes 0-1, x2 on lanes 2-3 and x1 on the
-   lowest lane that both the own map and the partner's last map allow, or 0
-   before a partner TRAIN has been received. While a lane of
-   LINK_CONTROL.lane_allow is missing from either map, the proposal stays 0
-   until both maps have been unchanged for 1,024 core cycles, so lanes that
-   are still locking cannot lead to a narrow mask that the partner leaves
-   later. A lane that locks more than 1,024 cycles after the last change to
-   either map can still leave a sent ALIGN row unanswered, and the link then
-   comes up after the training timeout. The partner's map, proposal and reset flag are forgotten whenever
-   training starts.
+   carries the own map, the reset flag, the proposed mask, the own round and
+   the round echoed. The proposed mask is the widest of x4, x2 on lanes 0-1,
+   x2 on lanes 2-3 and x1 on the lowest lane that both the own map and the
+   partner's last map allow, or 0 before a partner TRAIN has been received.
+   While a lane of LINK_CONTROL.lane_allow is missing from either map, the
+   proposal stays 0 until both maps have been unchanged for 1,024 core cycles,
+   so lanes that are still locking cannot lead to a narrow mask that the
+   partner leaves later. A lane that locks more than 1,024 cycles after the
+   last change to either map can still leave a sent ALIGN row unanswered, and
+   the link then comes up after the training timeout. The partner's map,
+   proposal, reset flag and round are forgotten whenever training starts.
 2. The receiver pops every lane on its own during training, reads each TRAIN
    with a good CRC-8, and discards blocks until every lane of the proposed
    mask holds ALIGN at its head. It then pops that row and is aligned. A side
    that is aligned but not yet up discards every block other than TRAIN and
    ALIGN.
 3. When TRAIN rows with the own current proposal have been sent, a received
-   TRAIN proposes the same mask, that mask is not 0, and the own proposal has
-   not changed for the last 16 core cycles, the side sends one ALIGN row on
-   the mask's lanes. Until then it keeps sending TRAIN rows. Lanes outside
-   the mask send SKIP from then on.
+   TRAIN proposes the same mask and echoes the own current round, that mask
+   is not 0, and the own proposal has not changed for the last 16 core
+   cycles, the side sends one ALIGN row on the mask's lanes. Until then it
+   keeps sending TRAIN rows. Lanes outside the mask send SKIP from then on.
 4. The link is up once the ALIGN row is sent and the receiver is aligned. If
    either side's reset flag was set in the last TRAIN sent or received, both
    sides rebase: sequence numbers start again at 0, credits restart as
@@ -262,6 +268,19 @@ lanes with block lock, masked by LINK_CONTROL.lane_allow.
    sends a CREDIT for every VL.
 5. After every link-up, a side sends no frame until it has received a valid
    CREDIT.
+
+The echo stops a side that has had a core reset from answering partner TRAIN
+rows that still echo its round from before the reset. The partner may have
+sent its ALIGN row on that round already, and would come up without a rebase.
+The echoed round then differs from the current one, or both are 0. Every
+TRAIN of round 0 carries a set reset flag, because the flag is cleared only
+after a link-up and the next start of training moves the round on, so in the
+second case the partner rebases too.
+
+With every lane of LINK_CONTROL.lane_allow locking on both sides, the first
+link-up needs no training timeout. Two designs facing each other came up 670
+and 693 core cycles after a common reset, most of it taken by block lock
+(run record Training round numbers, back-to-back run).
 
 Training gives up after 8,192 core cycles without link-up and starts again. A
 side that is up retrains when an active lane loses lock, a popped row holds
