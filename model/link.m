@@ -9,13 +9,19 @@
 --   7 no map hold, a narrow mask is proposed at once
 --   8 round 0 comes round again, so a reset can restart the round in progress
 -- RESET_IN_TRAINING lets a core reset fall anywhere, training included, and
--- ROUNDS adds training round numbers to TRAIN (CE7).
+-- ROUNDS adds training round numbers to TRAIN (CE7). To cut the round runs
+-- below the time limit, LINE_ERRORS 0 keeps the line free of errors, and
+-- OTHER_EVENTS chooses the disturbances besides the core reset: 1 lane loss
+-- of port 0, 2 lane loss of port 1, 4 retrain write, 8 lanes still locking
+-- at the start, or a sum of them.
 
 const
   BREAK: 0;
   PROGRESS: 0;
   RESET_IN_TRAINING: 0;
   ROUNDS: 0;
+  LINE_ERRORS: 1;
+  OTHER_EVENTS: 15;
 
   NUM_VL: 1;
   VL_LINES: 2;
@@ -655,11 +661,11 @@ begin
     link[s].locking := false;
     for v: vl_t do link[s].credit_queued[v] := false; end;
   end;
-  if locking0 then
+  if locking0 & (OTHER_EVENTS / 8) % 2 = 1 then
     link[0].own_map := HALF;
     link[0].locking := true;
   endif;
-  if locking1 then
+  if locking1 & (OTHER_EVENTS / 8) % 2 = 1 then
     link[1].own_map := HALF;
     link[1].locking := true;
   endif;
@@ -682,7 +688,7 @@ begin
   end;
   clean := false;
   first_round := true;
-  if locking0 | locking1 then
+  if (locking0 | locking1) & (OTHER_EVENTS / 8) % 2 = 1 then
     events := 0;
     for s: side_t do link[s].first_round := false; end;
   else
@@ -788,7 +794,7 @@ ruleset s: side_t do
   end;
 
   rule "retrain by register write"
-    link[s].up & events > 0
+    link[s].up & events > 0 & (OTHER_EVENTS / 4) % 2 = 1
   ==>
   begin
     spend_event();
@@ -796,7 +802,7 @@ ruleset s: side_t do
   end;
 
   rule "lane loss, width downgrade"
-    events > 0 & link[s].own_map = FULL
+    events > 0 & link[s].own_map = FULL & (OTHER_EVENTS / (s + 1)) % 2 = 1
   ==>
   begin
     spend_event();
@@ -842,7 +848,7 @@ ruleset s: side_t do
   -- lossy channels, while both sides are up
 
   rule "line error drops a block"
-    channel[s].count > 0 & link[0].up & link[1].up
+    channel[s].count > 0 & link[0].up & link[1].up & LINE_ERRORS = 1
   ==>
   begin
     pop(s);
@@ -851,7 +857,7 @@ ruleset s: side_t do
 
   rule "line error in frame data"
     channel[s].count > 0 & channel[s].slot[0].kind = FRAME & channel[s].slot[0].good
-    & link[0].up & link[1].up
+    & link[0].up & link[1].up & LINE_ERRORS = 1
   ==>
   begin
     channel[s].slot[0].good := false;

@@ -48,18 +48,33 @@ model-negative:
 	done; \
 	exit $$failed
 
-# A core reset inside training: the current rules must give a counterexample
-# (CE7), and so must round numbers with round 0 reused (BREAK 8). Round
-# numbers as proposed must give none, which today takes longer than the limit.
+# A core reset inside training. The rules without round numbers must give a
+# counterexample (CE7). With round numbers the full model runs past the
+# limit, so it is run in three configurations, each with the core reset:
+# without line errors, once with a lane lost at port 0 and the retrain write,
+# once with a lane lost at port 1 and lanes still locking, and with line
+# errors and no other disturbance. In each, round 0 reused (BREAK 8) must be
+# caught and the round rules must give no error.
+MODEL_CE7_CONFIGS := LINE_ERRORS=0,OTHER_EVENTS=5 LINE_ERRORS=0,OTHER_EVENTS=10 OTHER_EVENTS=0
+
 model-ce7:
 	@failed=0; \
-	for item in 0:RESET_IN_TRAINING=1 8:RESET_IN_TRAINING=1,ROUNDS=1; do \
+	for item in 0:RESET_IN_TRAINING=1 $(foreach config,$(MODEL_CE7_CONFIGS),8:RESET_IN_TRAINING=1,ROUNDS=1,$(config)); do \
 	  number=$${item%%:*}; set=$$(echo $${item##*:} | tr , ' '); \
-	  if $(MAKE) --no-print-directory MODEL_BREAK=$$number MODEL_SET="$$set" model > /dev/null 2>&1; then \
+	  tag=$$number-$$(echo $${item##*:} | tr -d = | tr , -); \
+	  if $(MAKE) --no-print-directory MODEL_BREAK=$$number MODEL_SET="$$set" $(MODEL_BUILD)/link.$$tag.log > /dev/null 2>&1; then \
 	    echo "link BREAK=$$number $$set: not caught"; failed=1; \
 	  else \
-	    echo "link BREAK=$$number $$set: $$(grep -h -A2 'error trace for' $(MODEL_BUILD)/link.$$number-*.log.part | tail -1 | sed 's/^[[:space:]]*//')"; \
+	    echo "link BREAK=$$number $$set: $$(grep -A2 'error trace for' $(MODEL_BUILD)/link.$$tag.log.part | tail -1 | sed 's/^[[:space:]]*//')"; \
 	  fi; \
 	done; \
-	$(MAKE) --no-print-directory MODEL_SET="RESET_IN_TRAINING=1 ROUNDS=1" $(MODEL_BUILD)/link.0-RESET_IN_TRAINING1-ROUNDS1.log || failed=1; \
+	for config in $(MODEL_CE7_CONFIGS); do \
+	  set="RESET_IN_TRAINING=1 ROUNDS=1 $$(echo $$config | tr , ' ')"; \
+	  tag=0-RESET_IN_TRAINING1-ROUNDS1-$$(echo $$config | tr -d = | tr , -); \
+	  if $(MAKE) --no-print-directory MODEL_SET="$$set" $(MODEL_BUILD)/link.$$tag.log > /dev/null 2>&1; then \
+	    echo "link $$set: $$(grep -A2 'State Space' $(MODEL_BUILD)/link.$$tag.log | tail -1 | sed 's/^[[:space:]]*//')"; \
+	  else \
+	    echo "link $$set: FAILED"; tail -3 $(MODEL_BUILD)/link.$$tag.log.part; failed=1; \
+	  fi; \
+	done; \
 	exit $$failed
