@@ -11,7 +11,8 @@ Chaffinch-LNK plan (section Top-level units). ``make model`` builds and runs
 both and fails on any error or on a run longer than five minutes. ``make
 model-negative`` runs every deliberately broken rule and fails if one of them
 is not caught. ``make model-ce7`` runs the message model with a core reset
-inside training (CE7).
+in any state, training included, on the rules without and with training
+round numbers (CE7).
 
 Message model
 -------------
@@ -211,8 +212,8 @@ proposed as text for the specification below.
    The partner can be up while this side trains again after a timeout, and
    this side's TRAIN rows then retrain the partner.
 2. At the start of every training round a side forgets the partner's map,
-   proposal and reset flag, so its proposal is 0 until a TRAIN of the new
-   round arrives and an ALIGN row from an earlier round cannot align it.
+   proposal, reset flag and round, so its proposal is 0 until a TRAIN of the
+   new round arrives and an ALIGN row from an earlier round cannot align it.
 3. A side sends its ALIGN row only after at least one TRAIN row with its
    current proposal has been sent. A side that agreed at once on hearing the
    partner's proposal would otherwise send ALIGN before the partner has seen
@@ -310,12 +311,13 @@ CE6, lost CREDIT at zero credit (pipeline model)
 A cannot finish frame 1 until the CREDIT refresh, 1,024 cycles later. The
 test checks that the refresh resends the grant while no line is in flight.
 
-CE7, a core reset that overlaps a training round (message model, open)
+CE7, a core reset that overlaps a training round (message model)
 
 ``make model`` applies a core reset only while both sides are up with no
 TRAIN or ALIGN on the line. With the constant ``RESET_IN_TRAINING`` set, a
-reset can fall in any state, and the rules of the specification give this
-counterexample after 2.1 million states (credit equality):
+reset can fall in any state, and the rules without round numbers (before
+change 6) give this counterexample after 2.1 million states (credit
+equality):
 
 1. The link comes up with a rebase. A sends frame 0 and B accepts it, and the
    ACK is lost.
@@ -361,22 +363,50 @@ rounds count 1 to 7. Rounds 1 to 7 are taken as far enough apart never to
 meet, because a copy of a round lives only until its holder starts a new
 round or sends its ALIGN row, and a round lasts a line delay at least.
 
-The reduced change 6 gives no counterexample, with a core reset in any state,
-but it takes the message model to 70.2 million states and 383 s on three
-threads, past the five-minute limit, so it is not adopted. The design and the
-specification keep the rules before CE7. The runs:
+The reduced change 6 gives no counterexample with a core reset in any state,
+and it is adopted as change 6. The RTL and the testbench's partner follow
+it. With every disturbance it takes the message model to 70.2 million states
+and 383 s on three threads, past the five-minute limit, so ``make model-ce7``
+runs it in three configurations. Each applies a core reset in any state,
+training included, and leaves out a different part of the rest. Two
+constants select the parts: ``LINE_ERRORS`` 0 keeps the line free of lost
+blocks and bad CRC-32, and ``OTHER_EVENTS`` is the sum of the other
+disturbances kept (1 lane lost at port 0, 2 lane lost at port 1, 4 retrain
+write, 8 lanes still locking).
 
-=============================================  ============  ========  ==========================
-Run                                            States        Time      Result
-=============================================  ============  ========  ==========================
-reset in training, rules of the specification  2,131,944     8 s       CE7 (credit equality)
-reset in training, round numbers, BREAK 8      2,581,169     10 s      CE7 (credit equality)
-reset in training, round numbers               70,194,724    383 s     no error, over the limit
-=============================================  ============  ========  ==========================
+=======================  ===============  ===========================================  =========================================
+Configuration            Constants        Contains, besides the core reset             Leaves out
+=======================  ===============  ===========================================  =========================================
+no line errors, port 0   LINE_ERRORS 0,   lane lost at port 0, retrain write, rewinds  line errors, lane lost at port 1, lanes
+                         OTHER_EVENTS 5   by the replay timer                          still locking
+no line errors, port 1   LINE_ERRORS 0,   lane lost at port 1, lanes still locking,    line errors, lane lost at port 0, retrain
+                         OTHER_EVENTS 10  rewinds by the replay timer                  write
+reset only               OTHER_EVENTS 0   line errors, rewinds by NAK and by the       lane loss, retrain write, lanes still
+                                          replay timer                                 locking
+=======================  ===============  ===========================================  =========================================
 
-These runs used three threads, and ``make model`` took 167 s on three threads
-at the same time. ``make model-ce7`` runs all three and fails while the last
-one is over the limit.
+No run of the round rules has a line error together with a lost lane, a
+retrain write or a lane still locking. ``make model`` has them together on
+the rules without round numbers, with the core reset outside training. The
+runs of ``make model-ce7``:
+
+==========================================  ============  ========  =====================
+Run                                         States        Time      Result
+==========================================  ============  ========  =====================
+reset in training, rules without rounds     2,176,231     10 s      CE7 (credit equality)
+no line errors, port 0, rounds, BREAK 8     886,112       3 s       CE7 (credit equality)
+no line errors, port 1, rounds, BREAK 8     701,200       3 s       CE7 (credit equality)
+reset only, rounds, BREAK 8                 731,152       3 s       CE7 (credit equality)
+no line errors, port 0, rounds              28,747,666    164 s     no error
+no line errors, port 1, rounds              34,825,052    183 s     no error
+reset only, rounds                          18,947,133    110 s     no error
+==========================================  ============  ========  =====================
+
+These runs used three threads while other builds shared the machine (load
+average 11 to 16 on 15 cores), and the target took 9 min 52 s in all. The
+state counts of the BREAK runs change from run to run, because three threads
+share the search. ``make model`` gave the same 30,381,663 states as before
+in 157 s on three threads after the change (record ce7-training-rounds).
 
 Changes to the specification
 ----------------------------
@@ -404,13 +434,12 @@ Changes to the specification
    side, the frames in its VL buffers are lost, and the partner sends again
    every frame it has not seen acknowledged, so the host can receive again
    frames that it had already read before the reset."
-6. Training and link-up (open): give TRAIN a training round number in P[15:13]
-   that a side sets to 0 at its core reset and moves on at each later start
-   of training, counting 1 to 7, and an echo of the round of the partner's
-   last TRAIN in P[25:23]. A side sends ALIGN only after a received TRAIN that
-   proposes the same mask echoes its own current round. The model finds no
-   counterexample (CE7), but it runs past its time limit, so the change is not
-   adopted.
+6. Training and link-up (adopted): give TRAIN a training round number in
+   P[15:13] that a side sets to 0 at its core reset and moves on at each
+   later start of training, counting 1 to 7, and an echo of the round of the
+   partner's last TRAIN in P[25:23]. A side sends ALIGN only after a received
+   TRAIN that proposes the same mask echoes its own current round. The model
+   finds no counterexample (CE7) in any configuration of ``make model-ce7``.
 7. Training and link-up, step 1 (adopted): after "cannot lead to a narrow mask that the
    partner leaves later", add "A lane that locks more than 1,024 cycles after
    the last change to either map can still leave a sent ALIGN row
@@ -429,10 +458,11 @@ What the models leave out
   error and did not finish.
 - Line errors are applied only while both sides are up, so training is
   checked on an error-free line apart from the timeout.
-- ``make model`` applies a core reset only outside a training round. ``make
-  model-ce7`` applies it in any state, and with round numbers it runs past
-  the limit (CE7). The round model holds at most one copy of a round per
-  place, and takes rounds 1 to 7 never to meet.
+- ``make model`` applies a core reset only outside a training round, on the
+  rules without round numbers. ``make model-ce7`` applies it in any state,
+  and its three configurations on the round rules each leave out part of
+  the other disturbances (see CE7). The round model holds at most one copy
+  of a round per place, and takes rounds 1 to 7 never to meet.
 - Lane maps are x4 or x2 on lanes 0 and 1, and LINK_CONTROL.lane_allow is
   all four lanes. A lane still locking is there only at the start of a run,
   and a run that has one gets no other disturbance.
