@@ -55,4 +55,9 @@ Date        Level     Stage reached           WNS (ps)      TNS (ps)      Hold (
                                                                                                       macros
 2026-12-25  lnk_top   routed, signed off      -247.4 core   -28,020       -66.9        0         0    58,386 with   2026-12-25-lnk_top-route-3.rst
                                                                                                       macros
+2026-12-25  lnk_top   detailed placement      -7.0 core     -34.5         -13.3        \-        \-   \-            2026-12-25-lnk_top-route-4.rst
+2026-12-25  lnk_top   clock tree, repaired    -19.7 core    -629          -84.1        \-        \-   57,901 with   2026-12-25-lnk_top-route-4.rst
+                                                                                                      macros
+2026-12-25  lnk_top   global route            -53.1 core    -2,790        -84.0        0         \-   57,948 with   2026-12-25-lnk_top-route-4.rst
+                                                                                                      macros
 ==========  ========  ======================  ============  ============  ===========  ========  ===  ============  ===================================
