@@ -95,3 +95,30 @@ OAI22x1 of 242 ps, on a path that also carries a hold buffer at its start.
 
 Not run at this stage: the sign-off command, the project's clock report and
 clock slew check (they read the finished views), and the shift mode's timing.
+
+Detailed route and the routed figures
+-------------------------------------
+
+Detailed route on ten threads, beside other jobs (load averages of 10 to 20
+on 15 cores), took 1 h 56 min and ended clean:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 23691 ... 3043 ... 1698 ... 45 ... 2 ... 2 ... 0
+   [INFO DRT-0267] cpu time = 14:49:24, elapsed time = 01:56:30, memory = 20707.74 (MB), peak = 24506.08 (MB)
+
+The ECO stage's first report reads the routed database with its own
+extraction, one corner at a time, with scan_en and test_mode freed:
+
+.. code-block:: text
+
+   eco: routed
+   core_clk          -90.2     -14285.7      669
+   worst slack min -83.47
+   load_slew25235/A                      320.00  338.95  -18.95 (VIOLATED)
+
+Routing lost 37 ps against global route's estimate. Slew misses at the slow
+corner are few and small (worst 339 ps against 320), where the third pass
+had 167 pins up to 626 ps. The ECO stage, now with setup repair for the top,
+was started on this database on the RTL of commit d70d06c; its result and
+the sign-off of this pass are not part of this record.
