@@ -117,8 +117,9 @@ extraction, one corner at a time, with scan_en and test_mode freed:
    worst slack min -83.47
    load_slew25235/A                      320.00  338.95  -18.95 (VIOLATED)
 
-Routing lost 37 ps against global route's estimate. Slew misses at the slow
-corner are few and small (worst 339 ps against 320), where the third pass
-had 167 pins up to 626 ps. The ECO stage, now with setup repair for the top,
+Routing lost 37 ps against global route's estimate. The flow's report lists
+248 pins over the 320 ps slew limit, the worst at 339 ps, where the third
+pass's sign-off had 167 pins up to 626 ps; the misses are more but far
+smaller, and they are the ECO's first repair. The ECO stage, now with setup repair for the top,
 was started on this database on the RTL of commit d70d06c; its result and
 the sign-off of this pass are not part of this record.
