@@ -21,13 +21,14 @@ Target                  Measures                                    Limit (speci
 ======================  ==========================================  ==================================
 ``flat-timing``         setup and hold WNS and TNS per capture      no negative slack
                         clock, modes func and shift, corners
-                        slow and fast
+                        slow, typical and fast
 ``clock-report``        insertion and skew per clock and region,    core_clk 600 ps and 100 ps, gate
                         each regional gate's clock pin, slow        pin 150 ps; rx clocks 350 ps and
                         corner judged and fast printed beside it    80 ps; tx and ring 600 ps and
                                                                     100 ps
 ``clock-slew``          slew at every pin of every clock tree,      the SDC's ``set_max_transition
-                        each mode and corner                        -clock_path``
+                        each mode and corner                        -clock_path`` (70 ps), and 60 ps
+                                                                    at the typical corner
 ``gated-share``         core_clk flops behind a regional gate,      at least 95%
                         top and all partitions
 ``slvt-share``          SLVT cells among standard cells, top plus   at most 25%
@@ -37,7 +38,9 @@ Target                  Measures                                    Limit (speci
 ======================  ==========================================  ==================================
 
 The limits stand once, at the top of ``scripts/phys_checks.mk``. The
-slew limit is the exception, because it is read from the SDC of each mode.
+SDC's slew limit is the exception, because it is read from the SDC of each
+mode. The plan (Core clock trunk) derives it from the 60 ps at the typical
+corner.
 
 Inputs
 ------
@@ -79,11 +82,11 @@ A sink or gate on a clock tree that gets no arrival of its clock fails the
 check, because nothing it clocks is timed. ``clock-slew`` fails on such pins
 too, because their clock slew cannot be measured.
 
-The SRAM has only a typical model. It is loaded at both corners, and the
+The SRAM has only a typical model. It is loaded at every corner, and the
 SDC gives its cells 10% derates instead of 5%, so every figure on an SRAM
 path is an estimate.
 
-The four sessions are shared with ``clock-report`` and ``clock-slew`` and
+The six sessions are shared with ``clock-report`` and ``clock-slew`` and
 are rerun only when an input or script changes. A session takes about
 13 minutes on the placed top with two threads, most of it in reading the
 SDC.
@@ -125,8 +128,10 @@ fails.
 
 ``clock-slew`` records the value of every ``set_max_transition`` that sets
 a clock-path limit while the SDC of the mode is read, per clock and edge.
-A mode whose SDC sets none is noted and not measured, which is the only
-case in which the check passes without measuring.
+A mode whose SDC sets none, or a clock that it leaves without one, fails
+the check, because nothing is measured there. In the typical sessions each
+pin is judged against the lower of the SDC's limit and the specification's
+60 ps.
 
 Cell counts
 -----------
