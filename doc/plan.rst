@@ -710,6 +710,27 @@ The partitions stand in a row of 4 x 56 + 3 x 12 = 260 um centred on the die,
 with 12 um channels between them. Centring the row gives the lane trunks and
 the tx_clk tree mirrored lengths.
 
+The south strip and the three channels carry only SerDes wiring, the
+partitions' resets and the tx_clk tree. Soft placement blockages keep the
+top's logic out of them, while the legalizer may still keep buffers there.
+Without them the placer filled both with VL flag logic (7,421 cells on the
+fifth placement), whose nets then ran under the partitions at 0.5 ns of slew.
+The SerDes data ports and the lanes' resets are wired straight to the
+partition pins below them, with no port buffer, since the blockage would
+push a buffer away from both ends.
+
+The rest of the top is placed by the timing-driven placer, and the sixth
+placement (record lnk_top route-4) follows the data flow. The RX restripe
+and the parser sit west of the partition row, where the lanes' receive
+pins and the VL buffers' write side meet. The VL flag array and the reader
+fill the logic band between the partitions and the SRAM row, under the VL
+buffers whose lines they track. The transmit restripe and the framer sit east
+of the partition row. The input stage and the retry unit sit in the north
+band at the centre, beside the s_axis pins and the replay SRAMs, and the
+credit unit in the north band further west. The regional gates,
+their enable flops and the core_clk pin buffer stand in the cluster below the
+core_clk pin.
+
 ==========  =========  =========
 Instance    x from     x to
 ==========  =========  =========
