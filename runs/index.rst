@@ -60,4 +60,6 @@ Date        Level     Stage reached           WNS (ps)      TNS (ps)      Hold (
                                                                                                       macros
 2026-12-25  lnk_top   global route            -53.1 core    -2,790        -84.0        0         \-   57,948 with   2026-12-25-lnk_top-route-4.rst
                                                                                                       macros
+2026-12-25  lnk_top   routed, before ECO      -90.2 core    -14,286       -83.5        0         0    \-            2026-12-25-lnk_top-route-4.rst
+                      (flow's extraction)
 ==========  ========  ======================  ============  ============  ===========  ========  ===  ============  ===================================
