@@ -62,4 +62,6 @@ Date        Level     Stage reached           WNS (ps)      TNS (ps)      Hold (
                                                                                                       macros
 2026-12-25  lnk_top   routed, before ECO      -90.2 core    -14,286       -83.5        0         0    \-            2026-12-25-lnk_top-route-4.rst
                       (flow's extraction)
+2026-12-25  lnk_top   detailed placement      -3.4 core     -22.4         \-           \-        \-   \-            2026-12-25-lnk_top-route-5.rst
+2026-12-25  lnk_top   clock tree, repaired    +0.1 core     0             +13.9        \-        \-   \-            2026-12-25-lnk_top-route-5.rst
 ==========  ========  ======================  ============  ============  ===========  ========  ===  ============  ===================================
