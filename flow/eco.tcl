@@ -53,6 +53,12 @@ proc signature {block} {
 lassign [signature $block] masters_before nets_before
 
 global_route -start_incremental
+
+# a level's own edits, ahead of the repairs
+if {[file exists flow/$level.eco.tcl]} {
+  source flow/$level.eco.tcl
+}
+
 # the slew limit is met with a margin, since the router's detours after the
 # repair add wire that the extraction above did not see
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)

@@ -48,7 +48,9 @@ lnk_top_SDC_FILES := $(lnk_top_SDC_FUNC) $(lnk_top_SDC_SHIFT) constraints/lnk_to
 # the recorded placement on the frozen RTL (runs: lnk_top fifth placement)
 lnk_top_THREADS := 8
 lnk_top_PLACE_THREADS := 4
-lnk_top_ROUTE_THREADS := 10
+# detailed routing and the ECO on fourteen of the machine's fifteen cores
+# (route-4 took 1 h 56 min on ten, with the machine oversubscribed)
+lnk_top_ROUTE_THREADS := 14
 
 # clock trees and routing
 # the trees in SLVT: the VL buffer region's ten buffer levels in LVT took
