@@ -172,7 +172,7 @@ late_inputs = $(or $($(1)_FINAL_MACRO_LEFS),$($(1)_MACRO_LEFS)) \
 run_late_stage = @mkdir -p build/$*/logs build/$*/reports; \
 	echo "$* $(1)"; \
 	$(call tool_env,$*) $(call late_views,$*) CTS_ARGS='$($*_CTS_ARGS)' HOLD_MARGIN=$($*_HOLD_MARGIN) \
-	  ECO_SLEW_MARGIN=$($*_ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$($*_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$($*_ECO_SETUP_MARGIN) SCAN_AHEAD='$($*_SCAN_AHEAD)' $(3) \
+	  ECO_SLEW_MARGIN=$($*_ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$($*_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$($*_ECO_SETUP_MARGIN) ECO_NEIGHBOUR_UM=$($*_ECO_NEIGHBOUR_UM) SCAN_AHEAD='$($*_SCAN_AHEAD)' $(3) \
 	  $(OPENROAD) $(2) > build/$*/logs/$(1).log 2>&1 || { tail -20 build/$*/logs/$(1).log; exit 1; }
 
 late_settings = $($*_THREADS) $(DONT_USE) $($*_REPAIR_ARGS) $($*_CTS_ARGS) $($*_HOLD_MARGIN) $($*_TOP_LAYER) $($*_SCAN_AHEAD)
@@ -189,7 +189,7 @@ build/%/detail_route.stamp: build/%/9_global_route.odb flow/detail_route.tcl flo
 
 build/%/eco.stamp: build/%/10_route.odb flow/eco.tcl flow/extract.tcl flow/common.tcl $$(wildcard flow/$$*.eco.tcl) \
     $$($$*_SDC_FILES) $$(call late_inputs,$$*) FORCE
-	$(call stamp,$(late_settings) $($*_ROUTE_THREADS) $($*_ECO_SLEW_MARGIN) $($*_ECO_HOLD_MARGIN) $($*_ECO_SETUP_MARGIN))
+	$(call stamp,$(late_settings) $($*_ROUTE_THREADS) $($*_ECO_SLEW_MARGIN) $($*_ECO_HOLD_MARGIN) $($*_ECO_SETUP_MARGIN) $($*_ECO_NEIGHBOUR_UM))
 
 build/%/finish.stamp: $$(call finish_input,$$*) flow/finish.tcl flow/common.tcl $$($$*_SDC_FILES) $$(call late_inputs,$$*) FORCE
 	$(call stamp,$(late_settings))

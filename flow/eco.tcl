@@ -51,6 +51,10 @@ proc signature {block} {
   return [list $masters $nets]
 }
 lassign [signature $block] masters_before nets_before
+set locations_before {}
+foreach inst [$block getInsts] {
+  dict set locations_before [$inst getName] [$inst getLocation]
+}
 
 global_route -start_incremental
 
@@ -118,9 +122,108 @@ dict for {name master} $masters_after {
 }
 puts "eco: $added cells added, $resized resized, $changed nets to route again"
 
+# A pin beside a new, resized or moved cell can lose its access point, and
+# detailed routing then stops with DRT-1231 on a net that was not touched.
+# Where a level sets ECO_NEIGHBOUR_UM, the nets of every cell within that
+# distance of a changed cell are routed again as well.
+proc instance_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+proc reroute_nets {nets} {
+  set count 0
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+if {[info exists ::env(ECO_NEIGHBOUR_UM)] && $::env(ECO_NEIGHBOUR_UM) ne ""} {
+  set reach [expr {int($::env(ECO_NEIGHBOUR_UM) * 1000)}]
+  set bin 5000
+  set bins {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+      for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+        dict lappend bins $bx,$by $inst
+      }
+    }
+  }
+  set neighbours {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name]
+        && [dict get $masters_before $name] eq [[$inst getMaster] getName]
+        && [dict get $locations_before $name] eq [$inst getLocation]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+        if {![dict exists $bins $bx,$by]} {
+          continue
+        }
+        foreach other [dict get $bins $bx,$by] {
+          set other_box [$other getBBox]
+          if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
+            continue
+          }
+          if {[[$other getMaster] getType] eq "CORE"} {
+            dict set neighbours [$other getName] $other
+          }
+        }
+      }
+    }
+  }
+  set nets {}
+  foreach other [dict values $neighbours] {
+    foreach net [instance_nets $other] {
+      dict set nets [$net getName] $net
+    }
+  }
+  puts "eco: [reroute_nets [dict values $nets]] nets of [dict size $neighbours] cells beside changed cells to route again"
+}
+
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+
+# should a pin still have no access point, its cell's nets lose their wires
+# too and routing starts again, up to three times
+set attempts 0
+while {[catch {detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1} message]} {
+  if {[incr attempts] > 3 || ![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set log [open $build_dir/logs/11_eco.log]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+  close $log
+  set nets {}
+  foreach {match pin} $pins {
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst ne "NULL"} {
+      foreach net [instance_nets $inst] {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  if {![dict size $nets]} {
+    error $message
+  }
+  puts "eco: DRT-1231, [reroute_nets [dict values $nets]] nets to route again, attempt [expr {$attempts + 1}]"
+}
 global_connect
 save_stage 11_eco
 

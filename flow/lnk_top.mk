@@ -62,4 +62,7 @@ lnk_top_HOLD_MARGIN := 15
 lnk_top_ECO_SLEW_MARGIN := 10
 lnk_top_ECO_HOLD_MARGIN := 10
 lnk_top_ECO_SETUP_MARGIN := 0
+# the nets of cells within 0.5 um of a changed cell are routed again too:
+# route-5's first ECO stopped with DRT-1231 at an untouched scan enable pin
+lnk_top_ECO_NEIGHBOUR_UM := 0.5
 lnk_top_GDS_IN := build/lnk_lane/final.gds
