@@ -2,6 +2,7 @@ name,figure,value
 lnk_lane,bench_credit_return_cycles,21
 lnk_lane,bench_cycles,35248
 lnk_lane,bench_rx_cycles_per_beat,1.36
+lnk_lane,bench_rx_frame_cycles_per_beat,1.55
 lnk_lane,bench_rx_host_cycles_per_beat,1.57
 lnk_lane,bench_tx_cycles_per_beat,1.36
 lnk_lane,bench_tx_host_cycles_per_beat,1.4
