@@ -801,12 +801,14 @@ south  serdes_rx0_data to serdes_rx3_data, serdes_tx0_data to      538    each l
        serdes_tx3_data, rx_clk0 to rx_clk3, rx_rst0_n to                  below its partition at
        rx_rst3_n, tx_clk, tx_rst_n                                        0.384 um, tx_clk and
                                                                           tx_rst_n at x = 242 um
-north  m_axis_* (135), s_axis_* (134), core_clk, core_rst_n        271    m_axis west and s_axis
-                                                                          east of the centre at
-                                                                          0.768 um, about 104 um
-                                                                          each
-west   ring_in_data[15:0], ring_in_valid, ring_clk, ring_rst_n,    29     beside the top's ring
-       scan_in[7:0], scan_en, test_mode                                   node
+north  m_axis_* (135), s_axis_* (134), core_clk, core_rst_n,      273    m_axis west and s_axis
+       scan_en, test_mode                                                 east of the centre, one
+                                                                          M5 track (0.096 um)
+                                                                          apart, about 13 um each;
+                                                                          the clock, reset and test
+                                                                          controls at the centre
+west   ring_in_data[15:0], ring_in_valid, ring_clk, ring_rst_n,    27     beside the top's ring
+       scan_in[7:0]                                                       node
 east   ring_out_data[15:0], ring_out_valid, scan_out[7:0]          25     at the height of the
                                                                           partitions
 total                                                              863
@@ -822,15 +824,15 @@ Power grid and IR budget
 ------------------------
 
 The partition has M1 and M2 follow-pin rails on every row, M5 vertical straps
-(0.12 um wide at a 2.16 um pitch) and M6 horizontal straps (0.288 um wide at a
-4.32 um pitch). The M6 straps are its supply pins.
+(0.12 um wide at a 5.4 um pitch) and M6 horizontal straps (0.288 um wide at a
+5.4 um pitch). The M6 straps are its supply pins.
 
 The top uses the same rails and M5 and M6 straps in its cell areas and over
 the SRAM row, where the M5 straps connect to the macros' M4 supply pins. M7
-vertical straps (0.288 um wide at an 8.64 um pitch) cover the whole die, cross
-the M6 pins of all four partitions and are the top's supply pins. These
-pitches are first settings, to be tightened if the first analysis exceeds a
-share.
+vertical straps (0.544 um wide at a 10.8 um pitch) cover the whole die, cross
+the M6 pins of all four partitions and are the top's supply pins. The M6 to M7
+vias are placed at a cut pitch of 0.34 by 0.08 um, because the default arrays
+break the via spacing rule.
 
 The static IR-drop limit of 3% per rail is divided between the levels.
 
