@@ -23,7 +23,7 @@ PYTHON ?= python3
 # abc hangs on a long TMPDIR when TERM is unset
 export TMPDIR := /tmp
 
-.PHONY: lane-synth lane-place lane-abstract lane-image lane-cts lane-route lane-final lane-views top-synth top-place top-image top-cts top-route top-final ci-place ci-place-faults FORCE
+.PHONY: lane-synth lane-place lane-abstract lane-image lane-cts lane-route lane-final lane-views top-synth top-place top-image top-overview top-cts top-route top-final ci-place ci-place-faults FORCE
 
 lane-synth: build/lnk_lane/1_synth.v
 lane-place: build/lnk_lane/7_detail_place.odb
@@ -41,12 +41,18 @@ top-route: build/lnk_top/10_route.odb
 top-final: build/lnk_top/final.gds
 top-place: build/lnk_top/7_detail_place.odb
 top-image: runs/lnk_top_placed.png
+top-overview: runs/lnk_top_overview.png
 
 # pictures of the placed levels
 runs/%_placed.png: build/%/7_detail_place.odb scripts/placement_boxes.tcl scripts/layout_image.py
 	@ODB=$< BOXES=build/$*/placed.boxes $(OPENROAD) scripts/placement_boxes.tcl > build/$*/logs/placement_boxes.log 2>&1
 	@klayout -b -r scripts/layout_image.py -rd boxes=build/$*/placed.boxes -rd image=$@ \
 	  -rd width=$(if $(filter lnk_top,$*),1540,700) -rd height=$(if $(filter lnk_top,$*),700,1100)
+
+# the top's overview for the README, labelled
+runs/lnk_top_overview.png: build/lnk_top/final.odb scripts/overview_boxes.tcl scripts/overview_image.py
+	@ODB=$< BOXES=build/lnk_top/overview.boxes $(OPENROAD) scripts/overview_boxes.tcl > build/lnk_top/logs/overview_boxes.log 2>&1
+	@klayout -b -r scripts/overview_image.py -rd boxes=build/lnk_top/overview.boxes -rd image=$@ -rd width=1200
 
 # pictures of the routed levels, from their GDS
 runs/%_routed.png: build/%/final.gds scripts/gds_image.py
