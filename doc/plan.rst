@@ -500,6 +500,15 @@ gate_txrp                    3,190   381              364 to 447
 The gates' clock pins arrive 35 ps after the root. The routed figures, across
 both levels, come from the project's clock report.
 
+The tree builder hangs a few flops directly on a branch net of a region
+rather than on a leaf. On the fifth pass these were u_ctrl.s_axis_tvalid_reg,
+tready_hold and link_start on the third level of the ungated branch, 54 to
+78 ps before the region's median on the routed database, and two of them are
+port registers. The top's ECO stage therefore gives every flop on a branch
+net that arrives more than 20 ps before its region's median a chain of BUFx2
+delay buffers of its own (one for each 33 ps), placed beside it, before the
+ECO's repairs (``flow/lnk_top.eco.tcl``).
+
 Clock pins must see at most 60 ps of slew at the typical corner. The trees are
 built and repaired at the slow corner, so the SDC sets the clock-path limit
 for that corner. The kit's clock buffers (BUFx4 to BUFx12, LVT and SLVT) have
