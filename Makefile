@@ -272,7 +272,8 @@ ci:
 # every level to GDS, then the sign-off command and the project's own checks.
 # The partition's sign-off runs beside the top's build, and the project's
 # checks beside the top's sign-off, with the cores split between them. Each
-# step runs even when another fails, and the target fails at the end.
+# step runs even when another fails, and the target fails at the end. The
+# sign-off runs write their figures to runs/signoff.csv.
 .PHONY: signoff signoff-lane signoff-top
 SIGNOFF_CHECKS := phys-checks sim-checks power-checks
 SIGNOFF_LANE_JOBS := 4
@@ -291,10 +292,10 @@ signoff:
 	done; exit $$status
 
 signoff-lane: build/lnk_lane/final.gds lane-views
-	signoff run signoff/lnk_lane.toml -j $(SIGNOFF_LANE_JOBS)
+	signoff run signoff/lnk_lane.toml -j $(SIGNOFF_LANE_JOBS) --record
 
 signoff-top: build/lnk_top/final.gds
-	signoff run signoff/lnk_top.toml -j $(SIGNOFF_TOP_JOBS)
+	signoff run signoff/lnk_top.toml -j $(SIGNOFF_TOP_JOBS) --record
 
 # the environment of a level's tools, for a session by hand: eval "$(make -s env-lnk_top)"
 env-%:
