@@ -270,23 +270,24 @@ ci:
 	bash .ci/checks.sh
 
 # every level to GDS, then the sign-off command and the project's own checks.
-# The partition's sign-off runs beside the top's build, and the project's
-# checks beside the top's sign-off, with the cores split between them. Each
+# The top is placed while the partition is finished, the partition's sign-off
+# runs beside the top's tree and routing, and the project's checks beside the
+# top's sign-off, with the cores split between them. Each
 # step runs even when another fails, and the target fails at the end. The
 # sign-off runs write their figures to runs/signoff.csv.
 .PHONY: signoff signoff-lane signoff-top
 SIGNOFF_CHECKS := phys-checks sim-checks power-checks
 SIGNOFF_LANE_JOBS := 4
 SIGNOFF_TOP_JOBS := 10
-signoff_step = { $(MAKE) --no-print-directory $(1) > build/logs/signoff_$(1).log 2>&1; \
-  echo $$? > build/logs/signoff_$(1).status; }
+signoff_step = { $(MAKE) --no-print-directory $(2) $(1) > build/logs/signoff_$(word 1,$(1)).log 2>&1; \
+  echo $$? > build/logs/signoff_$(word 1,$(1)).status; }
 signoff:
 	@mkdir -p build/logs; rm -f build/logs/signoff_*.status; \
-	$(call signoff_step,lane-final) && $(call signoff_step,lane-views); \
+	$(call signoff_step,lane-views top-place,-j2); \
 	$(call signoff_step,signoff-lane) & $(call signoff_step,top-final); wait; \
 	$(call signoff_step,signoff-top) & \
 	for check in $(SIGNOFF_CHECKS); do $(call signoff_step,$$check); done; wait; \
-	status=0; for step in lane-final lane-views signoff-lane top-final signoff-top $(SIGNOFF_CHECKS); do \
+	status=0; for step in lane-views signoff-lane top-final signoff-top $(SIGNOFF_CHECKS); do \
 	  if [ "$$(cat build/logs/signoff_$$step.status 2>/dev/null)" = 0 ]; then echo "signoff step $$step: pass"; \
 	  else echo "signoff step $$step: FAIL (build/logs/signoff_$$step.log)"; status=1; fi; \
 	done; exit $$status
