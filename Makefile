@@ -270,9 +270,10 @@ ci:
 	bash .ci/checks.sh
 
 # every level to GDS, then the sign-off command and the project's own checks.
-# The top is placed while the partition is finished, the partition's sign-off
-# runs beside the top's tree and routing, and the project's checks beside the
-# top's sign-off, with the cores split between them. Each
+# The top is synthesized while the partition is built (every later stage of
+# the top reads the partition's final views), the partition's sign-off runs
+# beside the top's layout, and the project's checks beside the top's
+# sign-off, with the cores split between them. Each
 # step runs even when another fails, and the target fails at the end. The
 # sign-off runs write their figures to runs/signoff.csv.
 .PHONY: signoff signoff-lane signoff-top
@@ -283,7 +284,7 @@ signoff_step = { $(MAKE) --no-print-directory $(2) $(1) > build/logs/signoff_$(w
   echo $$? > build/logs/signoff_$(word 1,$(1)).status; }
 signoff:
 	@mkdir -p build/logs; rm -f build/logs/signoff_*.status; \
-	$(call signoff_step,lane-views top-place,-j2); \
+	$(call signoff_step,lane-views top-synth,-j2); \
 	$(call signoff_step,signoff-lane) & $(call signoff_step,top-final); wait; \
 	$(call signoff_step,signoff-top) & \
 	for check in $(SIGNOFF_CHECKS); do $(call signoff_step,$$check); done; wait; \
