@@ -98,3 +98,98 @@ this database with 268 changed cells), and if DRT-1231 still stops it, it
 reads the named pins from its log, routes their cells' nets again and
 starts detailed routing again, up to three times. The ECO was run again
 with these changes.
+
+The second ECO made the same edits and repairs, and routed again 3,917
+nets of 1,962 cells beside the changed cells as well. Its detailed route
+ended clean in 46 min (14,051 violations after the first iteration, then
+896, 450, 12 and 0), with no DRT-1231 stop:
+
+.. code-block:: text
+
+   eco: 53 cells added, 215 resized, 254 nets to route again
+   eco: 3917 nets of 1962 cells beside changed cells to route again
+   after the ECO: setup by clock
+   core_clk          -71.5      -1150.3      105
+   worst slack min 3.12
+
+=============================  ===============  ===============
+Flow's extraction              routed           after the ECO
+=============================  ===============  ===============
+core_clk setup (slow)          -71.9 ps, 460    -71.5 ps, 105
+core_clk TNS                   -7,871 ps        -1,150 ps
+hold, worst                    not read         +3.1 ps
+slew pins over 320 ps (slow)   88 found         17, worst 332.6 ps
+=============================  ===============  ===============
+
+The repairs had reached +0.2 ps of setup before routing, so routing the
+changed nets and their neighbours again cost about 70 ps on the worst path;
+the neighbours' nets, rerouted around the new cells, are the likely cause
+and were not traced in this session.
+
+The project's own checks
+------------------------
+
+The ECO'd pass went through finish and GDS (``make top-final``), and the
+project's physical checks ran on its final netlists and the flow's
+parasitics of both levels (six flat sessions, 8 min 38 s on three pairs of
+threads):
+
+.. code-block:: text
+
+   FAIL  setup func/slow core_clk: WNS -71.5 ps, TNS -1315.0 ps, 141 of 31954 endpoints negative
+   FAIL  hold func/fast core_clk: WNS -53.2 ps, TNS -3696.1 ps, 142 of 31613 endpoints negative
+   FAIL  hold func/typical core_clk: WNS -27.5 ps, TNS -533.6 ps, 47 of 31613 endpoints negative
+   pass  core_clk every sink (14554 sinks): insertion slow 481.1, fast 335.4 ps (limit 600)
+   FAIL  core_clk every sink (14554 sinks): skew slow 141.8, fast 149.7 ps (limit 100)
+   FAIL  core_clk region gate_txrp (3190 sinks): skew slow 112.3, fast 96.8 ps (limit 100)
+   FAIL  func/slow core_clk: worst clock-path slew 221.1 ps (rise) at clkbuf_leaf_377_gate_txrp.gated_clk/A, 160 of 42708 pin edges over (limit 70 ps)
+   FAIL  func/slow ring_clk: worst clock-path slew 116.6 ps (rise) at clkbuf_0_ring_clk/A, 4 of 2324 pin edges over (limit 70 ps)
+   pass  core_clk flops behind a regional gate: 14322 of 14536, 98.5% (limit at least 95%)
+   pass  SLVT share, top and 4 partitions: 2882 of 159504, 1.81% (limit at most 25%)
+   pass  partition utilization: 2849.4 um2 of cells in 4751.7 um2, 60.0%
+
+=============================  =====================  =====================
+Flat, own checks               route-3                route-5
+=============================  =====================  =====================
+setup, core_clk (slow)         -247.4 ps, 856         -71.5 ps, 141
+hold (fast)                    -66.9 ps, 256          -53.2 ps, 142
+core_clk insertion (slow)      652.0 ps               481.1 ps
+core_clk skew, every sink      215.6 ps               141.8 ps
+ungated, VL buffer, transmit   106.7, 166.4, 116.9    48.6, 65.4, 112.3 ps
+region skew
+partitions' core_clk           454 to 493 ps          351 to 366 ps
+gate clock pins                57 to 113 ps           33 to 74 ps
+clock-path slew over limit     not judged per pin     160 core_clk, 4
+                                                      ring_clk (slow)
+=============================  =====================  =====================
+
+The insertion now meets its limit, and the ungated and VL buffer regions
+meet the skew limit. Five causes remain, each read from the reports:
+
+- The transmit region's tree has a fifth-level buffer at (189, 129) um that
+  drives leaf buffers 376 to 378 at (93, 60) um, 165 um of wire away, with
+  221 ps of slew at their inputs. Their flops (the top's lane-facing
+  registers west of the partitions) are the transmit region's late tail,
+  and most of the 160 clock-path slew misses are on this branch. The tree
+  step runs no repair of long clock wires after the tree is built.
+- The partitions' core_clk flops arrive at 351 to 366 ps, about 40 ps before
+  the estimate that the balance step used (387 to 400 ps with the
+  partition's Liberty figure), so every sink's skew is set by the
+  partitions against the transmit region's tail.
+- The worst setup path is the flag array's read lookup: from
+  u_rx.u_reader.lookup_line_n[0] through four placement buffers (159 and
+  111 ps for the two BUFx16f on the long wires) to
+  u_rx.u_reader.u_flags.read_end[3]. It is a read path of the flags, not the
+  write path of route-3.
+- The worst hold paths are from the partitions' rx_head_block registers to
+  the receive restripe's hunt_block registers (-53.2 ps at the fast
+  corner), where the partition's tree launches at 166 ps and the VL buffer
+  region captures at 278 ps. The flow's ECO read +3.1 ps of hold with one
+  extraction for both corners and the partition's Liberty view; the flat
+  session reads each level's fast extraction and the partition's own tree.
+- ring_clk's root buffer input sees 116.6 ps of slew from a long wire from
+  the west pin through one repair buffer (wire24155).
+
+The scan shift simulation, the four-state simulation, the power checks and
+the sign-off command's timing group were running or queued when this record
+was written; the full sign-off of this pass had not run.

@@ -10,17 +10,26 @@ core_clk at the slow corner) and the sign-off command's clocks check. A pass
 that has not finished gives the flow's own estimates at the stage named,
 which are not sign-off figures.
 
-=====================  ==========================  ==========================
-Class                  route-3 (commit eb981ac)    route-4, global route
-=====================  ==========================  ==========================
-setup, core_clk        818 endpoints, -247.4 ps    297 endpoints, -53.1 ps
-hold                   -66.9 ps (FF), -40.6 (SS)   -84.0 ps (serdes port nets)
-slew                   167 pins, 0.626 ns          not measured
-core_clk insertion     652 ps (limit 600)          447 ps at the tree (top)
-core_clk skew          215.6 ps (limit 100)        101 ps at the tree (top)
-port-register skew     84.9 ps, 54 of 429 over     not measured
+=====================  ==========================  ============================  ==============================
+Class                  route-3 (commit eb981ac)    route-4, global route         route-5 (commit 84455ff), own
+                                                                                 checks
+=====================  ==========================  ============================  ==============================
+setup, core_clk        818 endpoints, -247.4 ps    297 endpoints, -53.1 ps       141 endpoints, -71.5 ps (flat)
+hold                   -66.9 ps (FF), -40.6 (SS)   -84.0 ps (serdes port nets)   -53.2 ps (FF), -27.5 (TT),
+                                                                                 flat
+slew                   167 pins, 0.626 ns          not measured                  17 pins, 0.333 ns (flow's
+                                                                                 extraction)
+core_clk insertion     652 ps (limit 600)          447 ps at the tree (top)      481.1 ps
+core_clk skew          215.6 ps (limit 100)        101 ps at the tree (top)      141.8 ps; transmit region
+                                                                                 112.3 ps
+port-register skew     84.9 ps, 54 of 429 over     not measured                  not measured
                        (limit 47.05)
-clock pin slew (TT)    2 pins, 65.4 ps (limit 60)  not measured
-hold buffers           11,137 after the tree       5,009 after the tree
-size (cells)           69,567 (limit then 54,000)  80,657 (limit 140,000)
-=====================  ==========================  ==========================
+clock pin slew (TT)    2 pins, 65.4 ps (limit 60)  not measured                  171 tree pin edges over 60
+                                                                                 ps, worst 214.9 ps
+hold buffers           11,137 after the tree       5,009 after the tree          6,740 (6,705 after the tree)
+size (cells)           69,567 (limit then 54,000)  80,657 (limit 140,000)        80,657
+=====================  ==========================  ============================  ==============================
+
+Route-5's figures are the project's flat checks on its ECO'd final netlists
+with the flow's parasitics; its full sign-off had not finished when they
+were written (record lnk_top route-5).

@@ -64,4 +64,11 @@ Date        Level     Stage reached           WNS (ps)      TNS (ps)      Hold (
                       (flow's extraction)
 2026-12-25  lnk_top   detailed placement      -3.4 core     -22.4         \-           \-        \-   \-            2026-12-25-lnk_top-route-5.rst
 2026-12-25  lnk_top   clock tree, repaired    +0.1 core     0             +13.9        \-        \-   \-            2026-12-25-lnk_top-route-5.rst
+2026-12-26  lnk_top   global route            -53.1 core    -2,754        -9.2         0         \-   58,016 with   2026-12-25-lnk_top-route-5.rst
+                                                                                                      macros
+2026-12-26  lnk_top   routed, before ECO      -71.9 core    -7,871        \-           0         0    \-            2026-12-25-lnk_top-route-5.rst
+                      (flow's extraction)
+2026-12-26  lnk_top   ECO, own flat checks    -71.5 core    -1,315        -53.2 (FF)   0         0    \-            2026-12-25-lnk_top-route-5.rst
+2026-12-26  lnk_lane  SIGNOFF PASS (current   +62.8 core    0             +11.5        0         0    2,821         2026-12-26-lnk_lane-resign.rst
+                      RTL)
 ==========  ========  ======================  ============  ============  ===========  ========  ===  ============  ===================================
