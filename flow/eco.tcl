@@ -124,8 +124,9 @@ puts "eco: $added cells added, $resized resized, $changed nets to route again"
 
 # A pin beside a new, resized or moved cell can lose its access point, and
 # detailed routing then stops with DRT-1231 on a net that was not touched.
-# Where a level sets ECO_NEIGHBOUR_UM, the nets of every cell within that
-# distance of a changed cell are routed again as well.
+# Where a level sets ECO_NEIGHBOUR_UM, the signal nets of every cell within
+# that distance of a changed cell are routed again as well. Clock nets are
+# left alone, since routed again they lose their tree's balance.
 proc instance_nets {inst} {
   set nets {}
   foreach iterm [$inst getITerms] {
@@ -191,7 +192,9 @@ if {[info exists ::env(ECO_NEIGHBOUR_UM)] && $::env(ECO_NEIGHBOUR_UM) ne ""} {
   set nets {}
   foreach other [dict values $neighbours] {
     foreach net [instance_nets $other] {
-      dict set nets [$net getName] $net
+      if {[$net getSigType] ne "CLOCK"} {
+        dict set nets [$net getName] $net
+      }
     }
   }
   puts "eco: [reroute_nets [dict values $nets]] nets of [dict size $neighbours] cells beside changed cells to route again"

@@ -5,12 +5,17 @@
 # every region's median sink meets the latest one, and move leaves that
 # arrive far behind their region one level up the tree.
 
+# The partition's Liberty view gives its core_clk tree as a min and a max
+# clock tree path (97.6 and 115.3 ps at the slow corner). Flat timing of
+# route-5 put the partitions' flops 92 to 98 ps behind their core_clk pin,
+# as the min path has it; the max path is taken at a slower input transition
+# than the top's tree gives, and balancing to it left the lanes 45 ps early.
 proc partition_insertion {} {
   set lib [lindex [lsearch -all -inline -glob $::env(MACRO_LIBS_SLOW) *lnk_lane_slow.lib] 0]
   set file [open $lib]
   set text [read $file]
   close $file
-  if {![regexp {pin\("core_clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value]} {
+  if {![regexp {pin\("core_clk"\).*?min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value]} {
     utl::error FLW 112 "no core_clk clock tree path in $lib"
   }
   return $value
@@ -121,6 +126,10 @@ proc insert_delay {root count} {
   set driver [driver_of $net]
   lassign [$driver getAvgXY] found x y
   set start [incr ::delay_count($root) 0]
+  while {[$block findNet clknet_delay_${start}_$root] ne "NULL" || [$block findInst clkdelay_${start}_$root] ne "NULL"} {
+    incr start
+  }
+  set ::delay_count($root) $start
   set feed [odb::dbNet_create $block clknet_delay_${start}_$root]
   $feed setSigType CLOCK
   $driver disconnect

@@ -85,3 +85,26 @@ foreach root {core_clk_ungated gate_lane0.gated_clk gate_lane1.gated_clk gate_la
   }
 }
 puts "eco: $delayed_sinks clock sinks on branch nets delayed"
+
+# The tree step balances the regions with placement parasitics, and the lane
+# regions came out about 45 ps before the others once routed (route-5: the
+# partitions' flops at 345 to 360 ps against medians of 393 to 402 ps), which
+# set both the skew across the levels and the hold misses from the
+# partitions into the receive restripe. The regions are balanced again here
+# with the routed wires: an early region's root gets BUFx2 delay buffers,
+# one for each 24 ps that its median sink lies before the latest region's.
+source flow/lnk_top.balance.tcl
+set ::region_roots {core_clk_ungated gate_lane0.gated_clk gate_lane1.gated_clk gate_lane2.gated_clk
+                    gate_lane3.gated_clk gate_vlbuf.gated_clk gate_txrp.gated_clk}
+set ::partition_insertion [partition_insertion]
+sta::worst_slack_cmd max
+set medians [report_regions "eco: clock tree regions, routed"]
+set target [tcl::mathfunc::max {*}[dict values $medians]]
+dict for {root median} $medians {
+  set count [expr {int(floor(($target - $median) / 24.0))}]
+  if {$count < 1} {
+    continue
+  }
+  puts [format "eco: %s %.1f ps early, %d delay buffers" $root [expr {$target - $median}] $count]
+  insert_delay $root $count
+}
