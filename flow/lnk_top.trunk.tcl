@@ -8,17 +8,37 @@ set root_x [expr {([$root xMin] + [$root xMax]) / 2}]
 set row_height 270
 set site_width 54
 
-# ports wired straight to a partition were kept free of port buffers for
-# placement; from here on, hold repair must be able to buffer them
+# Ports wired straight to a partition were kept free of port buffers for
+# placement. From here on hold repair must be able to buffer them, and each
+# gets its port buffer beside its pin, since the sign-off wants a buffer
+# between every port and the logic (route-5 left 286 ports without one).
 set freed 0
+set port_buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
+set core [$block getCoreArea]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net ne "NULL" && [$net isDoNotTouch]} {
-    $net setDoNotTouch 0
-    incr freed
+  if {$net eq "NULL" || ![$net isDoNotTouch]} {
+    continue
   }
+  $net setDoNotTouch 0
+  set pin [$bterm getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - 1000, ([$pin xMin] + [$pin xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - 270, ([$pin yMin] + [$pin yMax]) / 2))}]
+  set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$freed]
+  $buffer setLocation [expr {$x - $x % 54}] [expr {$y - $y % 270}]
+  $buffer setPlacementStatus PLACED
+  set outer [odb::dbNet_create $block port_net_$freed]
+  $bterm connect $outer
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $outer
+  }
+  incr freed
 }
-puts "trunk: $freed port nets freed for repair"
+puts "trunk: $freed port nets freed for repair, each with a port buffer"
 
 # the cluster sits in the north band, below the pins
 set cluster_y [expr {[$root yMin] - 10 * $row_height}]
