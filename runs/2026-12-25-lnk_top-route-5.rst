@@ -193,3 +193,30 @@ meet the skew limit. Five causes remain, each read from the reports:
 The scan shift simulation, the four-state simulation, the power checks and
 the sign-off command's timing group were running or queued when this record
 was written; the full sign-off of this pass had not run.
+
+The sign-off command's timing group
+-----------------------------------
+
+``signoff run signoff/lnk_top.toml --only timing`` (nine jobs, its own
+extraction, the partition timed by its Liberty views):
+
+.. code-block:: text
+
+   FAIL  electrical   6 of 13 items passed, 2114 s
+           fail port_buffers: 286 ports meet logic with no buffer or pad between: ring_out_data[0], ring_out_data[10], ring_out_data[11], ring_out_data[12], ring_out_data[13] and 281 more
+           fail slew/func/SS: 4 pins over; worst _079300_/Y 0.3325 ns (at most 0.32), place16295/A 0.3284 ns (at most 0.32)
+           fail slew/func/FF: 13 pins over; worst _132784_/B 0.3305 ns (at most 0.32), _142664_/A2 0.3303 ns (at most 0.32)
+   OPEN  slack        41 of 42 items passed, 2117 s
+           fail setup/func/SS: -0.07149 ns (at least 0), u_rx.u_reader.lookup_line_n[0]$_SDFFE_PN1P_/QN to u_rx.u_reader.u_flags.read_end[3]$_SDFF_PN0_/D; 105 of 26880 endpoints miss, by 1.15 ns in all
+   PASS  corners      11 of 11 items passed, 2117 s
+   PASS  parasitics   3 of 3 items passed, 2114 s
+
+Its setup figure equals the flow's. Every hold item passes in its view,
+which times the partitions by their Liberty views; the flat check reads
+-53.2 ps at the fast corner across the partition boundary, so the two
+disagree on the paths from the partitions into the top. The port buffer
+miss is new: the ports wired straight to a partition are kept from port
+buffers at placement and were only freed for repair at the tree step, so
+286 of them have none. The tree step now gives each freed port net a
+BUFx4 beside its pin (a trial on this pass's placement left only the
+clock and scan ports without one).
