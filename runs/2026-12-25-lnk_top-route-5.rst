@@ -190,9 +190,11 @@ meet the skew limit. Five causes remain, each read from the reports:
 - ring_clk's root buffer input sees 116.6 ps of slew from a long wire from
   the west pin through one repair buffer (wire24155).
 
-The scan shift simulation, the four-state simulation, the power checks and
-the sign-off command's timing group were running or queued when this record
-was written; the full sign-off of this pass had not run.
+The scan shift simulation passes through all eight chains of the final
+netlists (the core_clk chains 6 and 7 at 7,263 flops each, counting the
+partitions' flops ahead of chain 6), and the four-state simulation passes
+(32 min 33 s for both). The power checks, the sign-off command's clocks
+check and its full run had not finished when this record was written.
 
 The sign-off command's timing group
 -----------------------------------
