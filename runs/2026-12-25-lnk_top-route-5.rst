@@ -193,8 +193,11 @@ meet the skew limit. Five causes remain, each read from the reports:
 The scan shift simulation passes through all eight chains of the final
 netlists (the core_clk chains 6 and 7 at 7,263 flops each, counting the
 partitions' flops ahead of chain 6), and the four-state simulation passes
-(32 min 33 s for both). The power checks, the sign-off command's clocks
-check and its full run had not finished when this record was written.
+(32 min 33 s for both). The power checks were not run: started after the
+flow's scripts had changed, ``make power-checks`` began to rebuild the
+partition's ECO from its stamps and was stopped before it wrote a
+database. The sign-off command's clocks check and its full run had not
+finished when this record was written.
 
 The sign-off command's timing group
 -----------------------------------
