@@ -215,6 +215,19 @@ extraction, the partition timed by its Liberty views):
            fail setup/func/SS: -0.07149 ns (at least 0), u_rx.u_reader.lookup_line_n[0]$_SDFFE_PN1P_/QN to u_rx.u_reader.u_flags.read_end[3]$_SDFF_PN0_/D; 105 of 26880 endpoints miss, by 1.15 ns in all
    PASS  corners      11 of 11 items passed, 2117 s
    PASS  parasitics   3 of 3 items passed, 2114 s
+   FAIL  clocks       14 of 17 items passed, 3941 s
+           fail pending/port_skew/*: nothing fails under the pending row lnk_top:clocks:port_skew/*: remove the row
+           fail slew/func/TT: 65.083 ps (at most 60), u_tx.u_merge.sent_grant[3][1]$_SDFFE_PN0P_/CLK; 1 of 11888 pins over
+   PASS  sdc          28 of 28 items passed, 3943 s
+   SIGNOFF FAIL lnk_top (not signed off): 5 passed; failed: clocks, electrical; open: slack
+
+The core_clk port registers now lie within 27.3 ps of their mean at SS,
+25.0 ps at TT and 34.0 ps at FF (limit 47.05 ps, route-3: 84.9 ps), after
+the ECO's delay buffers for tready_hold, s_axis_tvalid_reg and link_start.
+The one clock pin over 60 ps at TT is sent_grant[3][1], which the tree
+builder had hung on a branch net of the transmit tree (it arrived within
+20 ps of its region's median, so the ECO left it there). The run took
+65 min 47 s.
 
 Its setup figure equals the flow's. Every hold item passes in its view,
 which times the partitions by their Liberty views; the flat check reads

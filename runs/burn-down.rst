@@ -22,7 +22,7 @@ slew                   167 pins, 0.626 ns          not measured                 
 core_clk insertion     652 ps (limit 600)          447 ps at the tree (top)      481.1 ps
 core_clk skew          215.6 ps (limit 100)        101 ps at the tree (top)      141.8 ps; transmit region
                                                                                  112.3 ps
-port-register skew     84.9 ps, 54 of 429 over     not measured                  not measured
+port-register skew     84.9 ps, 54 of 429 over     not measured                  27.3 ps SS, 34.0 FF, none over
                        (limit 47.05)
 clock pin slew (TT)    2 pins, 65.4 ps (limit 60)  not measured                  171 tree pin edges over 60
                                                                                  ps, worst 214.9 ps
