@@ -196,8 +196,8 @@ partitions' flops ahead of chain 6), and the four-state simulation passes
 (32 min 33 s for both). The power checks were not run: started after the
 flow's scripts had changed, ``make power-checks`` began to rebuild the
 partition's ECO from its stamps and was stopped before it wrote a
-database. The sign-off command's clocks check and its full run had not
-finished when this record was written.
+database. The sign-off command's full run had not finished when this
+record was written.
 
 The sign-off command's timing group
 -----------------------------------

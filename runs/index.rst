@@ -69,6 +69,8 @@ Date        Level     Stage reached           WNS (ps)      TNS (ps)      Hold (
 2026-12-26  lnk_top   routed, before ECO      -71.9 core    -7,871        \-           0         0    \-            2026-12-25-lnk_top-route-5.rst
                       (flow's extraction)
 2026-12-26  lnk_top   ECO, own flat checks    -71.5 core    -1,315        -53.2 (FF)   0         0    \-            2026-12-25-lnk_top-route-5.rst
+2026-12-26  lnk_top   ECO, sign-off timing    -71.5 core    -1,150        +3.1         0         0    \-            2026-12-25-lnk_top-route-5.rst
+                      group (FAIL)
 2026-12-26  lnk_lane  SIGNOFF PASS (current   +62.8 core    0             +11.5        0         0    2,821         2026-12-26-lnk_lane-resign.rst
                       RTL)
 ==========  ========  ======================  ============  ============  ===========  ========  ===  ============  ===================================
