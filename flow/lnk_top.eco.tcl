@@ -1,15 +1,12 @@
-# The tree builder hangs a few flops straight on a branch net of a region
-# (route-5: u_ctrl.s_axis_tvalid_reg, tready_hold and link_start on the
-# third level of the ungated branch), where they arrive 30 to 70 ps before
-# the rest of the region. Two of them are port registers, so they set the
-# port skew. Each such flop more than 20 ps early gets a chain of delay
-# buffers of its own, one for each 33 ps (a BUFx2 at the slow corner), placed
-# beside it ahead of the repairs, which then see its new arrival.
+# The top's own edits on the routed database, sourced by the ECO step after
+# it has read the routed parasitics and before its repairs. Every decision
+# below is taken from the unedited database's timing first; the edits follow.
 
 proc tree_buffer {inst} {
   return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
 }
 
+# latest arrival at a clock pin, in seconds
 proc clock_arrival {iterm} {
   set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   set latest ""
@@ -24,11 +21,37 @@ proc clock_arrival {iterm} {
   return $latest
 }
 
+# a chain of BUFx2 delay buffers between a clock pin and its net, beside it
+proc delay_sink {term count tag} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  lassign [$term getAvgXY] found x y
+  set feed [$term getNet]
+  $term disconnect
+  for {set i 0} {$i < $count} {incr i} {
+    set buffer [odb::dbInst_create $block $master clkdelay_${tag}_$i]
+    $buffer setLocation [expr {$x - $x % 54}] [expr {$y - $y % 270}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    set feed [odb::dbNet_create $block clknet_delay_${tag}_$i]
+    $feed setSigType CLOCK
+    [$buffer findITerm Y] connect $feed
+  }
+  $term connect $feed
+}
+
 set eco_block [ord::get_db_block]
-set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-set delayed_sinks 0
-foreach root {core_clk_ungated gate_lane0.gated_clk gate_lane1.gated_clk gate_lane2.gated_clk
-              gate_lane3.gated_clk gate_vlbuf.gated_clk gate_txrp.gated_clk} {
+# arrivals are read from the search's paths, so the search runs first
+sta::worst_slack_cmd max
+
+# ---------------------------------------------------------------------------
+# Regions: each region's sinks and their arrivals, with the routed wires.
+set region_roots {core_clk_ungated gate_lane0.gated_clk gate_lane1.gated_clk gate_lane2.gated_clk
+                  gate_lane3.gated_clk gate_vlbuf.gated_clk gate_txrp.gated_clk}
+set sink_arrival {}
+set all_arrivals {}
+set branch_plan {}
+foreach root $region_roots {
   set branch_sinks {}
   set arrivals {}
   set queue [list [$eco_block findNet $root]]
@@ -45,47 +68,159 @@ foreach root {core_clk_ungated gate_lane0.gated_clk gate_lane1.gated_clk gate_la
       set inst [$iterm getInst]
       if {[tree_buffer $inst]} {
         lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+        # the flops behind the RTL's own clock gates count in their region
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          lappend queue [[$inst findITerm GCLK] getNet]
+        }
       } elseif {![string match clkload* [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
-        lappend arrivals [clock_arrival $iterm]
+        set arrival [clock_arrival $iterm]
+        if {$arrival eq ""} {
+          continue
+        }
+        lappend arrivals $arrival
+        lappend all_arrivals $arrival
+        dict set sink_arrival [$inst getName] $arrival
         if {$branch} {
-          lappend branch_sinks $iterm
+          lappend branch_sinks [list $iterm $arrival]
         }
       }
     }
   }
-  set arrivals [lsort -real [lsearch -all -inline -not -exact $arrivals ""]]
+  set arrivals [lsort -real $arrivals]
   if {![llength $arrivals]} {
     continue
   }
   set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 
-  foreach iterm $branch_sinks {
-    set arrival [clock_arrival $iterm]
-    if {$arrival eq "" || $arrival > $median - 20e-12} {
+  # The tree builder hangs a few flops straight on a branch net of a region
+  # (route-5: u_ctrl.s_axis_tvalid_reg, tready_hold and link_start on the
+  # third level of the ungated branch), where they arrive 30 to 70 ps before
+  # the rest of the region. Two of them are port registers, so they set the
+  # port skew. Each such flop more than 20 ps early gets a chain of delay
+  # buffers of its own, one for each 33 ps (a BUFx2 at the slow corner).
+  foreach sink $branch_sinks {
+    lassign $sink iterm arrival
+    if {$arrival > $median - 20e-12} {
       continue
     }
     set count [expr {max(1, int(round(($median - $arrival) / 33e-12)))}]
-    set name [[$iterm getInst] getName]
     puts [format "eco: %s %.1f ps before its region's median on %s, %d delay buffers" \
-      $name [expr {($median - $arrival) * 1e12}] [[$iterm getNet] getName] $count]
-    lassign [$iterm getAvgXY] found x y
-    set feed [$iterm getNet]
-    $iterm disconnect
-    for {set i 0} {$i < $count} {incr i} {
-      set buffer [odb::dbInst_create $eco_block $delay_master clkdelay_sink_${delayed_sinks}_$i]
-      $buffer setLocation [expr {$x - $x % 54}] [expr {$y - $y % 270}]
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect $feed
-      set feed [odb::dbNet_create $eco_block clknet_delay_sink_${delayed_sinks}_$i]
-      $feed setSigType CLOCK
-      [$buffer findITerm Y] connect $feed
-    }
-    $iterm connect $feed
-    incr delayed_sinks
+      [[$iterm getInst] getName] [expr {($median - $arrival) * 1e12}] [[$iterm getNet] getName] $count]
+    lappend branch_plan [list $iterm $count]
   }
 }
-puts "eco: $delayed_sinks clock sinks on branch nets delayed"
+set branch_names {}
+foreach plan $branch_plan {
+  lappend branch_names [[[lindex $plan 0] getInst] getName]
+}
+set all_arrivals [lsort -real $all_arrivals]
+set core_median [lindex $all_arrivals [expr {[llength $all_arrivals] / 2}]]
+puts [format "eco: median core_clk sink of the top at %.1f ps" [expr {$core_median * 1e12}]]
 
+# ---------------------------------------------------------------------------
+# Useful skew. Route-5's worst setup paths (-71.5 ps at the slow corner, 105
+# endpoints) ran from the read lookup registers through the flag array's
+# select tree to read_end and read_odd, and on through the receive restripe
+# and the transmit blocks; repair at the ECO step could not reach them (see
+# flow/lnk_top.mk). Each failing endpoint's flop gets a chain of delay
+# buffers of its own on its clock pin (BUFx2, 33 ps each at the slow corner,
+# taken as 15 at the fast one): enough to meet setup with 10 ps to spare, as
+# far as its own outputs' setup slack and its D input's hold slack leave
+# 10 ps, and no later than 60 ps after the top's median sink, inside the
+# spread that the regions' tails already have (route-5: 363 to 481 ps).
+# Tried on route-5's final database and parasitics, 76 of the 105 flops got
+# one or two buffers and the worst setup slack went from -71.5 to -36.7 ps
+# (the rest are transmit blocks whose clocks arrive late already).
+set eco_step 33.0
+set eco_fast_step 15.0
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set failing {}
+foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 5000 \
+                    -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+  # the pin and its cell are netlist objects, which outlive the path ends
+  lappend failing [list [$path_end pin] [expr {[$path_end slack] * 1e12}]]
+}
+puts "eco: [llength $failing] endpoints miss setup in the functional mode"
+set skew_plan {}
+foreach end $failing {
+  lassign $end pin slack
+  set pin_name [get_full_name $pin]
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_hierarchical] || [get_property [get_lib_cells -of_objects $cell] is_memory]} {
+    puts "eco: $pin_name is not a flop of the top, left to the repairs"
+    continue
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  if {[dict exists $skew_plan [$inst getName]] || [lsearch -exact $branch_names [$inst getName]] >= 0} {
+    continue
+  }
+  set clock_term [$inst findITerm CLK]
+  if {$clock_term eq "NULL" || [$clock_term getNet] eq "NULL"} {
+    puts "eco: $pin_name has no clock pin, left to the repairs"
+    continue
+  }
+  set arrival [clock_arrival $clock_term]
+  if {$arrival eq ""} {
+    puts "eco: $pin_name has no clock arrival, left to the repairs"
+    continue
+  }
+  set arrival [expr {$arrival * 1e12}]
+  set room [expr {$core_median * 1e12 + 60.0 - $arrival}]
+  set out_slack ""
+  foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+    set s [get_property $out slack_max]
+    if {$s ne "" && ($out_slack eq "" || $s < $out_slack)} {
+      set out_slack $s
+    }
+  }
+  set hold_slack ""
+  foreach in [get_pins -of_objects $cell -filter "direction == input"] {
+    # the scan input's hold is mended by the repairs on the scan path,
+    # which the functional paths don't share
+    if {[get_property $in lib_pin_name] ne "D"} {
+      continue
+    }
+    set s [get_property $in slack_min]
+    if {$s ne "" && ($hold_slack eq "" || $s < $hold_slack)} {
+      set hold_slack $s
+    }
+  }
+  set need [expr {int(ceil((10.0 - $slack) / $eco_step))}]
+  set most [expr {int(floor($room / $eco_step))}]
+  if {$out_slack ne ""} {
+    set most [expr {min($most, int(floor(($out_slack - 10.0) / $eco_step)))}]
+  }
+  if {$hold_slack ne ""} {
+    set most [expr {min($most, int(floor(($hold_slack - 10.0) / $eco_fast_step)))}]
+  }
+  set count [expr {min($need, $most)}]
+  puts [format "eco: %s setup %.1f ps, clock at %.1f ps, outputs %s ps, hold %s ps: %d delay buffers" \
+    $pin_name $slack $arrival $out_slack $hold_slack [expr {max($count, 0)}]]
+  if {$count >= 1} {
+    dict set skew_plan [$inst getName] $count
+  }
+}
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# ---------------------------------------------------------------------------
+# The edits.
+set delayed 0
+foreach plan $branch_plan {
+  lassign $plan iterm count
+  delay_sink $iterm $count sink_$delayed
+  incr delayed
+}
+puts "eco: $delayed clock sinks on branch nets delayed"
+
+set delayed 0
+dict for {name count} $skew_plan {
+  delay_sink [[$eco_block findInst $name] findITerm CLK] $count setup_$delayed
+  incr delayed
+}
+puts "eco: $delayed flops delayed for setup"
+
+# ---------------------------------------------------------------------------
 # The tree step balances the regions with placement parasitics, and the lane
 # regions came out about 45 ps before the others once routed (route-5: the
 # partitions' flops at 345 to 360 ps against medians of 393 to 402 ps), which
@@ -93,9 +228,9 @@ puts "eco: $delayed_sinks clock sinks on branch nets delayed"
 # partitions into the receive restripe. The regions are balanced again here
 # with the routed wires: an early region's root gets BUFx2 delay buffers,
 # one for each 24 ps that its median sink lies before the latest region's.
+# The new nets above have no parasitics yet, so their wires count as none.
 source flow/lnk_top.balance.tcl
-set ::region_roots {core_clk_ungated gate_lane0.gated_clk gate_lane1.gated_clk gate_lane2.gated_clk
-                    gate_lane3.gated_clk gate_vlbuf.gated_clk gate_txrp.gated_clk}
+set ::region_roots $region_roots
 set ::partition_insertion [partition_insertion]
 sta::worst_slack_cmd max
 set medians [report_regions "eco: clock tree regions, routed"]

@@ -57,11 +57,15 @@ lnk_top_ROUTE_THREADS := 14
 # 510 ps to its median sink on the third pass
 lnk_top_CTS_ARGS := -root_buf BUFx12_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 lnk_top_HOLD_MARGIN := 15
-# the ECO on the routed database: slew and capacitance 10% under the limits,
-# hold with 10 ps to spare, and setup, which the partition's ECO leaves alone
+# the ECO on the routed database: slew and capacitance 10% under the limits
+# and hold with 10 ps to spare. No setup repair: the repair tool times the
+# nets that it touches without wires at that step (EST-0027), so route-5's
+# ECO read +0.2 ps after its setup repair while the extracted result stayed
+# at -71.5 ps (-71.9 before it); setup is mended by the top's useful-skew
+# edits instead (flow/lnk_top.eco.tcl)
 lnk_top_ECO_SLEW_MARGIN := 10
 lnk_top_ECO_HOLD_MARGIN := 10
-lnk_top_ECO_SETUP_MARGIN := 0
+lnk_top_ECO_SETUP_MARGIN :=
 # the nets of cells within 0.5 um of a changed cell are routed again too:
 # route-5's first ECO stopped with DRT-1231 at an untouched scan enable pin
 lnk_top_ECO_NEIGHBOUR_UM := 0.5
