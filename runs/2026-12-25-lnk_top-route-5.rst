@@ -121,10 +121,12 @@ hold, worst                    not read         +3.1 ps
 slew pins over 320 ps (slow)   88 found         17, worst 332.6 ps
 =============================  ===============  ===============
 
-The repairs had reached +0.2 ps of setup before routing, so routing the
-changed nets and their neighbours again cost about 70 ps on the worst path;
-the neighbours' nets, rerouted around the new cells, are the likely cause
-and were not traced in this session.
+The repairs had reached +0.2 ps of setup before routing, which read at
+first as a 70 ps loss to the reroute. Traced later (record lnk_top clock
+trials, section on setup at the ECO step): the repair tool timed the nets
+that it touched without their wires (EST-0027), and the worst path was at
+-63.4 ps on the routed database already; the repair gained nothing and the
+reroute cost nothing measurable.
 
 The project's own checks
 ------------------------
