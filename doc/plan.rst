@@ -509,6 +509,26 @@ net that arrives more than 20 ps before its region's median a chain of BUFx2
 delay buffers of its own (one for each 33 ps), placed beside it, before the
 ECO's repairs (``flow/lnk_top.eco.tcl``).
 
+The tree step balances with placement parasitics, and on the fifth pass the
+routed lane regions came out about 45 ps before the others. The ECO reads
+each region's median again with the routed wires, counting a partition's
+sinks at its Liberty view's min clock tree path (97.6 ps at the slow corner,
+which flat timing matched within 6 ps), and delays each early region's root
+once more by one BUFx2 for each 24 ps. It then gives each flop that misses
+setup in the functional mode a BUFx2 chain on its own clock pin (useful
+skew): enough to meet setup with 10 ps to spare, as far as its outputs'
+setup slack and its D input's hold slack leave 10 ps, and no later than
+60 ps after the top's median sink. The ECO does not repair setup by
+resizing, since the repair tool times the nets that it touches without their
+wires at that step.
+
+The tree builder does not hold the SDC's clock-path slew limit: on the fifth
+pass 23 core_clk tree nets were over 70 ps in its own estimate and 160 pin
+edges once routed, worst at the transmit region's leaf buffers behind a
+fifth-level buffer 165 um away. Neither the builder's buffer-distance
+setting nor a repeater tree by position at the ECO met the limit within the
+600 ps insertion (record lnk_top clock trials), and the limit stays open.
+
 Clock pins must see at most 60 ps of slew at the typical corner. The trees are
 built and repaired at the slow corner, so the SDC sets the clock-path limit
 for that corner. The kit's clock buffers (BUFx4 to BUFx12, LVT and SLVT) have
