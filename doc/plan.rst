@@ -830,7 +830,7 @@ south  serdes_rx0_data to serdes_rx3_data, serdes_tx0_data to      538    each l
        serdes_tx3_data, rx_clk0 to rx_clk3, rx_rst0_n to                  below its partition at
        rx_rst3_n, tx_clk, tx_rst_n                                        0.384 um, tx_clk and
                                                                           tx_rst_n at x = 242 um
-north  m_axis_* (135), s_axis_* (134), core_clk, core_rst_n,      273    m_axis west and s_axis
+north  m_axis_* (135), s_axis_* (134), core_clk, core_rst_n,       273    m_axis west and s_axis
        scan_en, test_mode                                                 east of the centre, one
                                                                           M5 track (0.096 um)
                                                                           apart, about 13 um each;

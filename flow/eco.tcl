@@ -91,7 +91,22 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# new and resized cells keep a site from their neighbours, so that no
+# untouched pin beside them loses its access point (route-6's ECO stopped
+# with DRT-1231 at a scan input beside new cells)
+set moved {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] eq "CORE"} {
+    lappend moved $inst
+  }
+}
+foreach inst $moved {
+  dpl::set_padding_inst $inst 1 1
+}
 detailed_placement
+foreach inst $moved {
+  dpl::set_padding_inst $inst 0 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -226,6 +241,14 @@ while {[catch {detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbos
     error $message
   }
   puts "eco: DRT-1231, [reroute_nets [dict values $nets]] nets to route again, attempt [expr {$attempts + 1}]"
+}
+# a route that ends with violations stops the stage: route-6's retry stayed
+# at 670 violations through its last iterations and the run went on to GDS
+set report [open $build_dir/reports/eco_drc.rpt]
+set left [regexp -all {violation type:} [read $report]]
+close $report
+if {$left > 0} {
+  utl::error FLW 120 "eco: $left routing violations left after detailed routing (reports/eco_drc.rpt)"
 }
 global_connect
 save_stage 11_eco

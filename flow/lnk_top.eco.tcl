@@ -116,7 +116,9 @@ foreach plan $branch_plan {
 }
 set all_arrivals [lsort -real $all_arrivals]
 set core_median [lindex $all_arrivals [expr {[llength $all_arrivals] / 2}]]
-puts [format "eco: median core_clk sink of the top at %.1f ps" [expr {$core_median * 1e12}]]
+set core_latest [lindex $all_arrivals end]
+puts [format "eco: core_clk sinks of the top: median %.1f ps, latest %.1f ps" \
+  [expr {$core_median * 1e12}] [expr {$core_latest * 1e12}]]
 
 # ---------------------------------------------------------------------------
 # Useful skew. Route-5's worst setup paths (-71.5 ps at the slow corner, 105
@@ -127,11 +129,13 @@ puts [format "eco: median core_clk sink of the top at %.1f ps" [expr {$core_medi
 # buffers of its own on its clock pin (BUFx2, 33 ps each at the slow corner,
 # taken as 15 at the fast one): enough to meet setup with 10 ps to spare, as
 # far as its own outputs' setup slack and its D input's hold slack leave
-# 10 ps, and no later than 60 ps after the top's median sink, inside the
-# spread that the regions' tails already have (route-5: 363 to 481 ps).
-# Tried on route-5's final database and parasitics, 76 of the 105 flops got
-# one or two buffers and the worst setup slack went from -71.5 to -36.7 ps
-# (the rest are transmit blocks whose clocks arrive late already).
+# 10 ps, and no later than the top's latest sink, so that the spread of the
+# sinks does not grow (route-6 held the read_end flops to one buffer with a
+# bound of the median plus 60 ps).
+# Tried on route-5's final database and parasitics with a bound of the median
+# plus 60 ps, 76 of the 105 flops got one or two buffers and the worst setup
+# slack went from -71.5 to -36.7 ps (the rest are transmit blocks whose
+# clocks arrive late already).
 set eco_step 33.0
 set eco_fast_step 15.0
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -166,7 +170,7 @@ foreach end $failing {
     continue
   }
   set arrival [expr {$arrival * 1e12}]
-  set room [expr {$core_median * 1e12 + 60.0 - $arrival}]
+  set room [expr {$core_latest * 1e12 - $arrival}]
   set out_slack ""
   foreach out [get_pins -of_objects $cell -filter "direction == output"] {
     set s [get_property $out slack_max]

@@ -33,3 +33,24 @@ size (cells)           69,567 (limit then 54,000)  80,657 (limit 140,000)       
 Route-5's figures are the project's flat checks on its ECO'd final netlists
 with the flow's parasitics; its full sign-off had not finished when they
 were written (record lnk_top route-5).
+
+The sixth pass (record lnk_top route-6) reran route-5's placement from the
+tree step with the flow of commits 1022911 and d768cd3. Its ECO's detailed
+route ended with 670 routing violations, so its final figures carry broken
+nets and are not a sign-off candidate; its routed database before the ECO
+was clean. Its figures, from the project's flat checks on the final
+netlists unless named otherwise:
+
+=====================  ===========================================================
+Class                  route-6
+=====================  ===========================================================
+setup, core_clk        -68.2 ps, 311 endpoints before the ECO (flow's extraction);
+                       -66.0 ps, 124 endpoints after it (flat)
+hold                   -0.15 ps before the ECO (flow); -52.6 ps (FF), -25.2 (TT)
+                       after it (flat)
+routing violations     0 after detailed route, 670 after the ECO
+core_clk insertion     478.9 ps SS, 333.3 ps FF
+core_clk skew          106.4 ps SS, 122.4 ps FF; transmit region 106.4 ps
+clock-path slew        161 pin edges over 70 ps at SS, worst 206.4 ps
+hold buffers           6,377 after the tree, 268 at global route, 172 at the ECO
+=====================  ===========================================================

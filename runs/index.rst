@@ -73,4 +73,12 @@ Date        Level     Stage reached           WNS (ps)      TNS (ps)      Hold (
                       group (FAIL)
 2026-12-26  lnk_lane  SIGNOFF PASS (current   +62.8 core    0             +11.5        0         0    2,821         2026-12-26-lnk_lane-resign.rst
                       RTL)
+2026-12-26  lnk_lane  SIGNOFF PASS, release   +62.8 core    0             +11.5        0         0    2,821         2026-12-26-lnk_lane-release.rst
+                      bars
+2026-12-26  lnk_top   global route            -45.7 core    -1,997        -11.4        0         \-   58,039 with   2026-12-26-lnk_top-route-6.rst
+                                                                                                      macros
+2026-12-26  lnk_top   routed, before ECO      -68.2 core    -3,374        -0.15        0         0    \-            2026-12-26-lnk_top-route-6.rst
+                      (flow's extraction)
+2026-12-26  lnk_top   ECO (670 violations),   -66.0 core    -1,201        -52.6 (FF)   0         670  \-            2026-12-26-lnk_top-route-6.rst
+                      own flat checks
 ==========  ========  ======================  ============  ============  ===========  ========  ===  ============  ===================================
