@@ -7,10 +7,12 @@ lane partitions (``u_lane0`` to ``u_lane3``, each an instance of the hardened
 as GDS, a LEF abstract, Liberty views, netlists, SPEF and SDC. Its ports and
 their behaviour are defined in the specification (Chaffinch-LNK interface).
 
-The measured figures below are of the top's third routed pass on the frozen
-RTL, with the partition of its ECO (runs: lnk_top route-3 and lnk_lane eco).
-That pass is not signed off. Its core_clk setup, hold, slew, insertion and
-skew misses stand in ``signoff/pending``, and the release build replaces
+The measured figures below are of the top's fifth routed pass, the best
+routed database on the current RTL (RTL of commit 119464a, flow of commit
+84455ff), with the partition's signed-off layout (runs: lnk_top route-5 and
+lnk_lane resign), except where a section names the third pass (route-3, the
+frozen RTL). Neither pass is signed off. Their core_clk setup, hold, slew
+and skew misses stand in ``signoff/pending``, and the release build replaces
 these figures. Figures that rest on the SRAM's typical-only
 model or on its assumed power are estimates and are marked (est.).
 
@@ -92,36 +94,39 @@ delay adds.
 Clock         Pin (um)               Period (ps)   Insertion slow,  Skew slow,      Limit,
                                      func/shift    fast (ps)        fast (ps)       insertion/skew
 ============  =====================  ============  ===============  ==============  ===============
-core_clk      north, x 241.98        941/10,000    652.0, 418.9     215.6, 193.2    600/100
+core_clk      north, x 241.98        941/10,000    481.1, 335.4     141.8, 149.7    600/100
 rx_clk0       south, x 131.68        2,560/10,000  156.6, 95.6      13.2, 9.9       350/80
 rx_clk1       south, x 199.93        2,560/10,000  156.6, 95.6      13.2, 9.9       350/80
 rx_clk2       south, x 268.19        2,560/10,000  156.6, 95.6      13.2, 9.9       350/80
 rx_clk3       south, x 336.44        2,560/10,000  156.6, 95.6      13.2, 9.9       350/80
-tx_clk        south, x 237.37        2,560/10,000  179.2, 108.8     13.8, 11.4      600/100
-ring_clk      west, y 104.03         10,000        338.8, 224.7     41.5, 45.8      600/100
+tx_clk        south, x 237.37        2,560/10,000  163.2, 103.1     11.1, 9.1       600/100
+ring_clk      west, y 104.03         10,000        321.5, 228.9     76.5, 71.9      600/100
 ============  =====================  ============  ===============  ==============  ===============
 
 core_clk feeds six regional gates near its pin and an ungated branch. The
-miss on core_clk comes from the VL buffer and transmit regions.
+skew miss on core_clk comes from the partitions, which arrive about 45 ps
+before the top's regions, and from the transmit region's tail behind a long
+branch (records lnk_top route-5 and route-6).
 
 ======================  ======  ===============  ==============  =================
 core_clk region         Sinks   Insertion slow,  Skew slow,      Gate clock pin
                                 fast (ps)        fast (ps)       slow, fast (ps)
 ======================  ======  ===============  ==============  =================
-u_lane0 (gate_lane0)    694     453.8, 237.4     11.8, 10.6      63.4, 25.2
-u_lane1 (gate_lane1)    694     492.5, 249.2     11.9, 10.5      60.7, 22.7
-u_lane2 (gate_lane2)    694     491.1, 250.4     11.8, 10.5      57.7, 19.7
-u_lane3 (gate_lane3)    694     457.3, 236.3     11.8, 10.6      56.7, 18.7
-VL buffer (gate_vlbuf)  8,374   652.0, 418.9     166.4, 124.8    112.5, 72.6
-transmit (gate_txrp)    3,190   609.3, 375.0     116.9, 90.4     104.1, 64.5
-ungated                 208     543.1, 333.9     106.7, 81.2     \-
+u_lane0 (gate_lane0)    694     354.0, 202.9     11.8, 10.5      33.5, 21.4
+u_lane1 (gate_lane1)    694     351.1, 196.2     11.8, 10.5      33.3, 21.2
+u_lane2 (gate_lane2)    694     357.5, 203.5     11.8, 10.6      33.1, 21.0
+u_lane3 (gate_lane3)    694     365.8, 211.2     11.8, 10.6      32.9, 20.8
+VL buffer (gate_vlbuf)  8,374   442.6, 305.0     65.4, 51.9      70.6, 58.1
+transmit (gate_txrp)    3,190   481.1, 335.4     112.3, 96.8     73.8, 61.3
+ungated                 214     411.8, 271.8     48.6, 41.1      \-
 ======================  ======  ===============  ==============  =================
 
 The port budgets below count from the mean clock arrival at each port's own
-registers. At the top's ports that mean is 493.1 ps (slow) and 298.8 ps
-(fast) for core_clk, and 291.0 ps and 172.1 ps for ring_clk (the sign-off
-run of lnk_top route-3). The core_clk port registers spread 84.9 ps around
-their mean at the slow corner, over the 47.05 ps that the sign-off allows.
+registers. At the top's ports that mean is 372.9 ps (slow), 294.3 ps
+(typical) and 250.3 ps (fast) for core_clk, and 230.4, 177.1 and 148.4 ps
+for ring_clk (the sign-off command's timing group on lnk_top route-5). The
+core_clk port registers lie within 27.3, 25.0 and 34.0 ps of their mean,
+inside the 47.05 ps that the sign-off allows (route-3: 84.9 ps).
 The SerDes registers stand inside the partitions, so the top's SDC names no
 register for the SerDes ports and their delays count from the clock edge at
 the pin. The partition's own SDC holds its SerDes registers to the same
@@ -208,7 +213,8 @@ Scan
 The block has eight scan chains, each in one clock domain, between
 ``scan_in[N]`` on the west edge and ``scan_out[N]`` on the east edge. Every
 chain is non-inverting. The lengths are those traced and shifted through the
-final netlists of both levels (``make scan-shift``, run lnk_top route-3).
+final netlists of both levels (``make scan-shift``, run lnk_top route-5).
+The two core_clk chains are split so that both are equally long.
 
 =====  ==========  ===========================================  ======  ====================
 Chain  Clock       Flops, in shift order                        Flops   Load at 100 MHz (us)
@@ -217,24 +223,23 @@ Chain  Clock       Flops, in shift order                        Flops   Load at 
                    storage                                      each
 4      tx_clk      transmit back ends of lanes 0 to 3           696     7.0
 5      ring_clk    ring nodes of lanes 0 to 3, then the top's   804     8.0
-6      core_clk    core side of lanes 0 to 3, then the link     2,974   29.7
-                   controller
-7      core_clk    VL buffer region, then the replay and        11,546  115.5
-                   transmit region
+6      core_clk    core side of lanes 0 to 3, then the top's    7,263   72.6
+                   flops leaf by leaf
+7      core_clk    the rest of the top's flops, leaf by leaf    7,263   72.6
 =====  ==========  ===========================================  ======  ====================
 
 To shift, ``scan_en`` and ``test_mode`` are held at 1, which opens every
 regional gate, every clock runs at 100 MHz, and the four resets are held
 inactive (high). The shift simulation drives ``scan_in[N]`` and samples
 ``scan_out[N]`` on the falling edge of chain N's clock, which meets the 4 ns
-budgets above. Chain 7 sets the load time. The reset synchronizers are not
+budgets above. Chains 6 and 7 set the load time. The reset synchronizers are not
 on any chain. Of the test modes only shift has constraints, and capture has
 no SDC of its own.
 
-The third routed pass shifts every chain in simulation, but its shift-mode
-timing misses core_clk hold by 40.6 ps at the slow corner and 66.9 ps at the
-fast corner, on scan inputs of the VL flag array (``make flat-timing``, run
-lnk_top route-3). The release build must close it.
+The fifth routed pass shifts every chain in simulation. Its shift-mode
+timing, like its functional timing, misses core_clk hold at the fast corner
+by 53.2 ps on paths from the partitions into the receive restripe (``make
+flat-timing``, run lnk_top route-5). The release build must close it.
 
 IR drop
 -------
