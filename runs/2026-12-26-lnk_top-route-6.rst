@@ -140,6 +140,13 @@ listed for the record only.
    pass  SLVT share, top and 4 partitions: 2903 of 159991, 1.81% (limit at most 25%)
    floorplan-figures: PASS
 
+``make power-checks`` on the same final database passed (8 minutes): the
+idle ratio is 2.12% of the full x4 load (1.489 mW against 70.369 mW of
+core_clk power; route-3: 1.85%), an estimate, since the SRAMs have a
+typical-only model, and 98.53% of core_clk flops sit behind a regional gate.
+``make scan-shift`` passed every chain (the core_clk chains 6 and 7 at 7,263
+flops each, as on route-5).
+
 The routed rebalance did what it was for at the slow corner: the
 partitions' flops moved from 351 to 366 ps (route-5) to 388 to 408 ps, and
 core_clk skew over every sink fell from 141.8 to 106.4 ps, the rest being
