@@ -144,8 +144,9 @@ listed for the record only.
 idle ratio is 2.12% of the full x4 load (1.489 mW against 70.369 mW of
 core_clk power; route-3: 1.85%), an estimate, since the SRAMs have a
 typical-only model, and 98.53% of core_clk flops sit behind a regional gate.
-``make scan-shift`` passed every chain (the core_clk chains 6 and 7 at 7,263
-flops each, as on route-5).
+``make sim-checks`` passed (33 minutes, -j3): scan shift through every chain
+(the core_clk chains 6 and 7 at 7,263 flops each, as on route-5) and the
+four-state check (reset held 100 ns, judged for 2,000 ns after release).
 
 The routed rebalance did what it was for at the slow corner: the
 partitions' flops moved from 351 to 366 ps (route-5) to 388 to 408 ps, and
