@@ -162,19 +162,36 @@ fast, 0.50 times). A balance made at the slow corner therefore leaves the
 partitions early at the fast one, and the partitions-to-restripe hold
 misses at the fast corner stay (-52.6 ps).
 
+A second ECO
+------------
+
+The ECO ran again from the same routed database at 11:44 UTC with the flow
+of commit 6c27fc8: new and resized cells padded by a site on each side, the
+useful-skew bound at the top's latest sink (478.8 ps) and a stop when
+violations are left. It delayed 283 flops (267 before), added 517 cells and
+routed 842 changed nets and 5,958 neighbours' nets again. Its detailed route
+went from 14,322 violations (first iteration) and stopped with DRT-1231 at
+the same pin, ``u_rx.u_reader.u_flags.odd_flag[5][138]$_SDFFCE_PN0P_/SI``,
+in its second iteration, at about 12:45 UTC. The padding does not prevent
+it. The run was stopped at 12:48 UTC, during the same-session retry, for the
+end of the session; it wrote no database.
+
+Tried on route-6's routed database and parasitics (placement parasitics for
+the new nets), the 283 delays leave the worst setup path at -68.7 ps, on
+tx_block[2], which no capture delay reaches; the next endpoints are at
+-35.5 ps.
+
 Causes and next steps
 ---------------------
 
 - The ECO's retry after DRT-1231 ran in the same session on a half-routed
-  database and did not converge. The retry should start from a saved
-  database in a new session, and the ECO's new cells should keep a site
-  of space from their neighbours' pins (placement padding), so that no pin
-  loses its access point.
-- The useful-skew room should be the latest sink of the top rather than the
-  median plus 60 ps (the read_end flops stopped one buffer short).
+  database and did not converge. The same pin lost its access point in both
+  ECO runs, with and without padding; why was not traced. The retry should
+  start from a saved database in a new session, or the pin's cell and its
+  neighbours should be routed again before the first attempt.
 - The balance between the partitions and the top's regions has to hold at
   the fast corner too: the partitions' path needs delay that scales like
   the top's wire-heavy trees, or the balance must be taken at both corners.
 - The transmit blocks' paths need the long placement-buffer wire split
-  (repair with a wire-length bound) and the transmit region's long branch
-  mended; neither is done.
+  (a repeater in the 207.7 ps wire would save most of it) and the transmit
+  region's long branch mended; neither is done.
