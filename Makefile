@@ -193,7 +193,7 @@ build/%/global_route.stamp: build/%/8_cts.odb flow/global_route.tcl flow/common.
 build/%/detail_route.stamp: build/%/9_global_route.odb flow/detail_route.tcl flow/common.tcl $$($$*_SDC_FILES) $$(call late_inputs,$$*) FORCE
 	$(call stamp,$(late_settings) $($*_ROUTE_THREADS))
 
-build/%/eco.stamp: build/%/10_route.odb flow/eco.tcl flow/extract.tcl flow/common.tcl $$(wildcard flow/$$*.eco.tcl flow/$$*.balance.tcl) \
+build/%/eco.stamp: build/%/10_route.odb flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/common.tcl $$(wildcard flow/$$*.eco.tcl flow/$$*.balance.tcl) \
     $$($$*_SDC_FILES) $$(call late_inputs,$$*) FORCE
 	$(call stamp,$(late_settings) $($*_ROUTE_THREADS) $($*_ECO_SLEW_MARGIN) $($*_ECO_HOLD_MARGIN) $($*_ECO_SETUP_MARGIN) $($*_ECO_NEIGHBOUR_UM))
 

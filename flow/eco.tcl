@@ -216,46 +216,56 @@ if {[info exists ::env(ECO_NEIGHBOUR_UM)] && $::env(ECO_NEIGHBOUR_UM) ne ""} {
 }
 
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
-set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+global_connect
 
-# should a pin still have no access point, its cell's nets lose their wires
-# too and routing starts again, up to three times
+# The edited database is routed in a session of its own (flow/eco_route.tcl),
+# as the flow's detailed route is. Both of route-6's ECO runs routed in the
+# session that made the edits and stopped in their second iteration with
+# DRT-1231 at the same untouched scan input; the retry in that session then
+# stayed at 670 violations. Should a pin still have no access point, its
+# cell's nets and those of the cells within a micron of it lose their wires
+# too (clock nets aside), they are routed globally again, and detailed
+# routing starts again from the edited database, up to three times.
 set attempts 0
-while {[catch {detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1} message]} {
-  if {[incr attempts] > 3 || ![string match *DRT-1231* $message]} {
-    error $message
+while 1 {
+  write_db $build_dir/11_eco_edited.odb
+  set log $build_dir/logs/11_eco_route_[incr attempts].log
+  if {![catch {exec [info nameofexecutable] -no_init -no_splash -exit flow/eco_route.tcl > $log 2>@1}]} {
+    puts "eco: detailed route, attempt $attempts: done"
+    break
   }
-  set log [open $build_dir/logs/11_eco.log]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
-  close $log
+  set handle [open $log]
+  set text [read $handle]
+  close $handle
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  puts "eco: detailed route, attempt $attempts: stopped ([llength $pins] / 2 pins without access)"
+  if {$attempts >= 3 || ![llength $pins]} {
+    utl::error FLW 121 "eco: detailed route stopped, see [file tail $log]"
+  }
   set nets {}
   foreach {match pin} $pins {
     set inst [$block findInst [file dirname $pin]]
-    if {$inst ne "NULL"} {
-      foreach net [instance_nets $inst] {
-        dict set nets [$net getName] $net
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - 1000}]
+    set y0 [expr {[$box yMin] - 1000}]
+    set x1 [expr {[$box xMax] + 1000}]
+    set y1 [expr {[$box yMax] + 1000}]
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
+        continue
+      }
+      foreach net [instance_nets $other] {
+        if {[$net getSigType] ne "CLOCK"} {
+          dict set nets [$net getName] $net
+        }
       }
     }
   }
-  if {![dict size $nets]} {
-    error $message
-  }
-  puts "eco: DRT-1231, [reroute_nets [dict values $nets]] nets to route again, attempt [expr {$attempts + 1}]"
+  global_route -start_incremental
+  puts "eco: [reroute_nets [dict values $nets]] nets at the pins without access to route again"
+  global_route -end_incremental
 }
-# a route that ends with violations stops the stage: route-6's retry stayed
-# at 670 violations through its last iterations and the run went on to GDS
-set report [open $build_dir/reports/eco_drc.rpt]
-set left [regexp -all {violation type:} [read $report]]
-close $report
-if {$left > 0} {
-  utl::error FLW 120 "eco: $left routing violations left after detailed routing (reports/eco_drc.rpt)"
-}
-global_connect
-save_stage 11_eco
-
-# the result, extracted again
-extract $build_dir/11_eco.odb $build_dir/eco_after.spef
-read_spef -corner slow $build_dir/eco_after.spef
-read_spef -corner fast $build_dir/eco_after.spef
-unset_case_analysis [get_ports {scan_en test_mode}]
-report_eco "after the ECO"

@@ -140,10 +140,16 @@ set eco_step 33.0
 set eco_fast_step 15.0
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set failing {}
+set failing_paths {}
 foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 5000 \
                     -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
   # the pin and its cell are netlist objects, which outlive the path ends
   lappend failing [list [$path_end pin] [expr {[$path_end slack] * 1e12}]]
+  set names {}
+  foreach pin [[$path_end path] pins] {
+    lappend names [get_full_name $pin]
+  }
+  lappend failing_paths [lreverse $names]
 }
 puts "eco: [llength $failing] endpoints miss setup in the functional mode"
 set skew_plan {}
@@ -205,6 +211,56 @@ foreach end $failing {
     dict set skew_plan [$inst getName] $count
   }
 }
+
+# Long wires on the failing paths. Route-6's worst path that no capture delay
+# reached (tx_block[2], -61.6 ps on the routed database) ran through a
+# 150 um wire between two placement buffers (place16296 BUFx10 to place16295
+# BUFx12f) that took 207.7 ps by itself: routed, the wire is slower than the
+# placement estimate that the repairs saw. Each wire on a failing path whose
+# delay from its driver's output to the path's next input is over 60 ps gets
+# a repeater at the middle of the two pins, driving that input alone; the
+# delay of a wire grows with the square of its length, so a repeater at the
+# middle takes off about half of it less the buffer's own delay.
+set long_wire_ps 60.0
+set repeater_plan {}
+foreach names $failing_paths {
+  set driver ""
+  foreach name $names {
+    set pin [get_pins $name]
+    if {$pin eq ""} {
+      # ports start and end the paths
+      set driver ""
+      continue
+    }
+    set direction [get_property $pin direction]
+    if {$direction eq "output"} {
+      set driver $pin
+      continue
+    }
+    if {$driver eq "" || [dict exists $repeater_plan $name]} {
+      set driver ""
+      continue
+    }
+    set wire 0.0
+    foreach edge {rise fall} {
+      set to [get_property $pin arrival_max_$edge]
+      set from [get_property $driver arrival_max_$edge]
+      if {$to ne "" && $from ne ""} {
+        set wire [expr {max($wire, $to - $from)}]
+      }
+    }
+    if {$wire > $long_wire_ps} {
+      lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x0 y0
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x1 y1
+      set x [expr {($x0 + $x1) / 2000.0}]
+      set y [expr {($y0 + $y1) / 2000.0}]
+      puts [format "eco: wire %s to %s %.1f ps, %.1f um: a repeater at (%.1f, %.1f)" \
+        [get_full_name $driver] $name $wire [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0}] $x $y]
+      dict set repeater_plan $name [list $x $y]
+    }
+    set driver ""
+  }
+}
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # ---------------------------------------------------------------------------
@@ -223,6 +279,14 @@ dict for {name count} $skew_plan {
   incr delayed
 }
 puts "eco: $delayed flops delayed for setup"
+
+set repeaters 0
+dict for {name location} $repeater_plan {
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins $name] \
+    -location $location -buffer_name eco_repeater_$repeaters
+  incr repeaters
+}
+puts "eco: $repeaters repeaters on long wires of failing paths"
 
 # ---------------------------------------------------------------------------
 # The tree step balances the regions with placement parasitics, and the lane

@@ -1,0 +1,36 @@
+source flow/common.tcl
+
+# The ECO's detailed route, in a session of its own, from the database that
+# flow/eco.tcl saved after its edits: the nets whose wires it removed are
+# routed, the other wires stay. The result is saved, extracted and timed.
+
+set ::clock_tree_built 1
+load_stage $build_dir/11_eco_edited.odb
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+
+# a route that ends with violations stops the stage: route-6's retry stayed
+# at 670 violations through its last iterations and the run went on to GDS
+set report [open $build_dir/reports/eco_drc.rpt]
+set left [regexp -all {violation type:} [read $report]]
+close $report
+if {$left > 0} {
+  utl::error FLW 120 "eco: $left routing violations left after detailed routing (reports/eco_drc.rpt)"
+}
+global_connect
+save_stage 11_eco
+
+# the result, extracted again
+set ::env(EXTRACT_ODB) $build_dir/11_eco.odb
+set ::env(EXTRACT_SPEF) $build_dir/eco_after.spef
+exec [info nameofexecutable] -no_init -no_splash -exit flow/extract.tcl \
+  > $build_dir/logs/11_eco_extract_after.log 2>@1
+read_spef -corner slow $build_dir/eco_after.spef
+read_spef -corner fast $build_dir/eco_after.spef
+unset_case_analysis [get_ports {scan_en test_mode}]
+puts "eco: after the ECO"
+report_clock_slack "after the ECO: setup by clock"
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
