@@ -214,31 +214,34 @@ foreach end $failing {
 
 # Long wires on the failing paths. Route-6's worst path that no capture delay
 # reached (tx_block[2], -61.6 ps on the routed database) ran through a
-# 150 um wire between two placement buffers (place16296 BUFx10 to place16295
-# BUFx12f) that took 207.7 ps by itself: routed, the wire is slower than the
-# placement estimate that the repairs saw. Each wire on a failing path whose
-# delay from its driver's output to the path's next input is over 60 ps gets
-# a repeater at the middle of the two pins, driving that input alone; the
-# delay of a wire grows with the square of its length, so a repeater at the
-# middle takes off about half of it less the buffer's own delay.
+# 156 um wire between two placement buffers (place16296 BUFx10 to place16295
+# BUFx12f) that took 137 ps by itself: routed, the wire is slower than the
+# placement estimate that the repairs saw. A wire on a failing path is split
+# where it is long (over 80 um from its driver to the path's next input) and
+# slow (over 60 ps): the delay of a wire grows with the square of its length,
+# so a repeater half way takes off about half of it, less its own delay.
+# Short wires with that delay are left alone: their delay is the whole net's
+# load, which a repeater for one input does not take away (the first trial
+# of this ECO listed 23 to 47 um wires of a high-fanout net at 86 to 90 ps).
+# The far inputs of one driver share a repeater, half way to their centre.
 set long_wire_ps 60.0
+set long_wire_um 80.0
 set repeater_plan {}
+set repeater_driver {}
 foreach names $failing_paths {
   set driver ""
   foreach name $names {
-    set pin [get_pins $name]
+    set pin [get_pins -quiet $name]
     if {$pin eq ""} {
       # ports start and end the paths
       set driver ""
       continue
     }
-    set direction [get_property $pin direction]
-    if {$direction eq "output"} {
+    if {[get_property $pin direction] eq "output"} {
       set driver $pin
       continue
     }
-    if {$driver eq "" || [dict exists $repeater_plan $name]} {
-      set driver ""
+    if {$driver eq ""} {
       continue
     }
     set wire 0.0
@@ -249,14 +252,18 @@ foreach names $failing_paths {
         set wire [expr {max($wire, $to - $from)}]
       }
     }
-    if {$wire > $long_wire_ps} {
-      lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x0 y0
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x1 y1
-      set x [expr {($x0 + $x1) / 2000.0}]
-      set y [expr {($y0 + $y1) / 2000.0}]
-      puts [format "eco: wire %s to %s %.1f ps, %.1f um: a repeater at (%.1f, %.1f)" \
-        [get_full_name $driver] $name $wire [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0}] $x $y]
-      dict set repeater_plan $name [list $x $y]
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x0 y0
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x1 y1
+    set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0}]
+    if {$wire > $long_wire_ps && $length > $long_wire_um} {
+      set driver_name [get_full_name $driver]
+      if {![dict exists $repeater_plan $driver_name $name]} {
+        puts [format "eco: wire %s to %s %.1f ps, %.1f um" $driver_name $name $wire $length]
+        dict set repeater_plan $driver_name $name [list $x1 $y1]
+      }
+      if {![dict exists $repeater_driver $driver_name]} {
+        dict set repeater_driver $driver_name [list $x0 $y0]
+      }
     }
     set driver ""
   }
@@ -281,9 +288,27 @@ dict for {name count} $skew_plan {
 puts "eco: $delayed flops delayed for setup"
 
 set repeaters 0
-dict for {name location} $repeater_plan {
-  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins $name] \
-    -location $location -buffer_name eco_repeater_$repeaters
+dict for {driver_name loads} $repeater_plan {
+  lassign [dict get $repeater_driver $driver_name] x0 y0
+  set xs 0.0
+  set ys 0.0
+  dict for {name location} $loads {
+    lassign $location x y
+    set xs [expr {$xs + $x}]
+    set ys [expr {$ys + $y}]
+  }
+  set count [dict size $loads]
+  set x [expr {($x0 + $xs / $count) / 2000.0}]
+  set y [expr {($y0 + $ys / $count) / 2000.0}]
+  set pins [get_pins [dict keys $loads]]
+  if {$count > 1} {
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_full_name [get_nets -of_objects [get_pins $driver_name]]] \
+      -load_pins $pins -location [list $x $y] -buffer_name eco_repeater_$repeaters
+  } else {
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pins \
+      -location [list $x $y] -buffer_name eco_repeater_$repeaters
+  }
+  puts [format "eco: a repeater at (%.1f, %.1f) for %d inputs on %s" $x $y $count $driver_name]
   incr repeaters
 }
 puts "eco: $repeaters repeaters on long wires of failing paths"
