@@ -244,6 +244,11 @@ foreach names $failing_paths {
     if {$driver eq ""} {
       continue
     }
+    # the launch clock's tree is on the path too, and stays as built
+    if {[[[sta::sta_to_db_pin $driver] getNet] getSigType] eq "CLOCK"} {
+      set driver ""
+      continue
+    }
     set wire 0.0
     foreach edge {rise fall} {
       set to [get_property $pin arrival_max_$edge]
