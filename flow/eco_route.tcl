@@ -20,6 +20,26 @@ if {$left > 0} {
   utl::error FLW 120 "eco: $left routing violations left after detailed routing (reports/eco_drc.rpt)"
 }
 global_connect
+
+# A net that bears a port's name without being the port's net is written to
+# the netlist as the port itself. The top's port buffers (flow/lnk_top.trunk.tcl)
+# leave the inner net with the port's name, and route-6's final netlist tied
+# each port buffer's input to its output that way (550 ports). Each such net
+# takes a name of its own; the layout does not change.
+set block [ord::get_db_block]
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net eq "NULL" || $net eq [$bterm getNet]} {
+    continue
+  }
+  while {[$block findNet port_inner_$renamed] ne "NULL"} {
+    incr renamed
+  }
+  $net rename port_inner_$renamed
+  incr renamed
+}
+puts "eco: $renamed nets named after a port they are not on, renamed"
 save_stage 11_eco
 
 # the result, extracted again
