@@ -28,15 +28,16 @@ global_connect
 # takes a name of its own; the layout does not change.
 set block [ord::get_db_block]
 set renamed 0
+set index 0
 foreach bterm [$block getBTerms] {
   set net [$block findNet [$bterm getName]]
   if {$net eq "NULL" || $net eq [$bterm getNet]} {
     continue
   }
-  while {[$block findNet port_inner_$renamed] ne "NULL"} {
-    incr renamed
+  while {[$block findNet port_inner_$index] ne "NULL"} {
+    incr index
   }
-  $net rename port_inner_$renamed
+  $net rename port_inner_$index
   incr renamed
 }
 puts "eco: $renamed nets named after a port they are not on, renamed"
