@@ -64,6 +64,12 @@ set_propagated_clock [all_clocks]
 # loads set after the parasitics are timed only once these are read again
 read_spef $top_spef
 
+# Last, the nets across the partition pins: the timer keeps one network for
+# each net at the top of the hierarchy, so the files above leave each such net
+# with the top's wires alone, and the partition's driver or loads off it.
+# This file has both parts joined at the pin (scripts/boundary_spef.py).
+read_spef [need_file [need_env BOUNDARY_SPEF]]
+
 report_clock_latency
 report_clock_skew
 

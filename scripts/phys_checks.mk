@@ -58,8 +58,18 @@ phys_sessions := $(foreach mode,$(phys_modes),$(foreach corner,$(phys_corners),$
 # static patterns, so that make names a missing input
 phys_session_files := $(foreach session,$(phys_sessions),$(phys_flat)/$(session)/session.done)
 
+# the nets across the partition pins, each made of the top's wires and the
+# partition's joined at the pin (scripts/boundary_spef.py says why)
+$(addprefix $(phys_flat)/boundary_,$(addsuffix .spef,$(phys_corners))): $(phys_flat)/boundary_%.spef: \
+    $$(PHYS_TOP_SPEF_$$*) $$(PHYS_PARTITION_SPEF_$$*) scripts/boundary_spef.py
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/boundary_spef.py --partition lnk_lane $(PHYS_TOP_SPEF_$*) $(PHYS_PARTITION_SPEF_$*) $@ \
+	  > $(@D)/boundary_$*.log 2>&1 || { cat $(@D)/boundary_$*.log; rm -f $@; exit 1; }
+	@cat $(@D)/boundary_$*.log
+
 $(phys_session_files): $(phys_flat)/%/session.done: $(PHYS_PARTITION_NETLIST) $(PHYS_TOP_NETLIST) \
     $$(PHYS_TOP_SPEF_$$(call phys_corner,$$*)) $$(PHYS_PARTITION_SPEF_$$(call phys_corner,$$*)) \
+    $(phys_flat)/boundary_$$(call phys_corner,$$*).spef \
     $$(PHYS_SDC_$$(call phys_mode,$$*)) $$(PHYS_FLAT_SDC) scripts/flat_session.tcl scripts/phys_common.tcl
 	@mkdir -p $(@D)
 	@echo "flat session $*"
@@ -67,6 +77,7 @@ $(phys_session_files): $(phys_flat)/%/session.done: $(PHYS_PARTITION_NETLIST) $(
 	  LIBS='$(phys_libs_$(call phys_corner,$*))' SDC=$(PHYS_SDC_$(call phys_mode,$*)) FLAT_SDC=$(PHYS_FLAT_SDC) \
 	  PARTITION_NETLIST=$(PHYS_PARTITION_NETLIST) TOP_NETLIST=$(PHYS_TOP_NETLIST) \
 	  PARTITION_SPEF=$(PHYS_PARTITION_SPEF_$(call phys_corner,$*)) TOP_SPEF=$(PHYS_TOP_SPEF_$(call phys_corner,$*)) \
+	  BOUNDARY_SPEF=$(phys_flat)/boundary_$(call phys_corner,$*).spef \
 	  $(PHYS_STA) scripts/flat_session.tcl > $(@D)/session.log 2>&1 \
 	  || { grep -E "^Error|missing" $(@D)/session.log | tail -5; echo "flat session $*: FAIL, see $(@D)/session.log"; exit 1; }
 	@touch $@
@@ -186,10 +197,22 @@ slvt-share-selftest:
 floorplan-figures-selftest:
 	$(call phys_selftest,floorplan-figures,(partition utilization|channel u_lane0 to u_lane1))
 
+# the boundary parasitics on a partition SPEF that lacks the pin's port
+.PHONY: boundary-spef-selftest
+boundary-spef-selftest:
+	@mkdir -p build/checks/selftest
+	@if $(PYTHON) scripts/boundary_spef.py --partition lnk_lane $(phys_case)/lnk_top.spef $(phys_case)/lnk_top.spef \
+	    build/checks/selftest/boundary_bad.spef > build/checks/selftest/boundary-spef.log 2>&1; then \
+	  cat build/checks/selftest/boundary-spef.log; echo "boundary-spef-selftest: FAIL (the bad case passed)"; exit 1; \
+	fi
+	@grep "FAIL: u_lane0:lane_out: the partition's SPEF has no port lane_out" build/checks/selftest/boundary-spef.log \
+	  || { cat build/checks/selftest/boundary-spef.log; echo "boundary-spef-selftest: FAIL (not the expected failure)"; exit 1; }
+	@echo "boundary-spef-selftest: PASS"
+
 # one after another, because three of them share the flat sessions
 phys-checks-selftest:
 	@failed=""; \
-	for check in $(phys_checks); do \
+	for check in boundary-spef $(phys_checks); do \
 	  $(MAKE) --no-print-directory $$check-selftest || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "phys-checks-selftest: FAIL ($$failed )"; exit 1; fi; \
