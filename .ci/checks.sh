@@ -65,15 +65,19 @@ signoff_step() {
   step lane-abstract make lane-abstract
 ) &
 
-# the top's synthesis and its early sign-off
+# the top's synthesis and its early sign-off, then the project's physical
+# checks, each on its small bad case, which it must fail
 (
   step top-synth make top-synth
   signoff_step top-early 2 signoff/lnk_top.toml --early build/lnk_top/1_synth.v
+  # the bad cases' own FAIL lines stay in the detail log, out of the summary
+  step phys-selftest bash -c 'make phys-checks-selftest > build/ci/phys-selftest.detail 2>&1; status=$?;
+    grep -E "selftest: " build/ci/phys-selftest.detail; exit $status'
 ) &
 
 wait
 
-expected=10
+expected=11
 passed=$(grep -lx pass build/ci/*.status 2>/dev/null | wc -l)
 failed=$((expected - passed))
 echo "ci: elapsed $((SECONDS - begin)) s"
