@@ -78,6 +78,27 @@ port budgets take the mean arrival of the built tree. The top's SPEF is read
 again after the SDC, because a load set after the parasitics is timed
 wrongly until they are read again. All clocks are propagated.
 
+A net that crosses a partition pin is two networks in those files: the
+top's wires, which end at the pin, and the partition's, which end at its
+port. The timer keeps one network for each net at the top of the
+hierarchy, so whichever file is read last wins, and the other half is lost.
+Until commit 8bfdc21 the session kept the top's half: the partition's
+driver saw only its own wire and the top's loads saw no wire delay (on the
+sixth pass, the partitions' outputs into the receive restripe read 0.00 ps
+of wire at the fast corner, where the top's own view reads 49.8 ps, and
+the flat hold at the fast corner read -52.6 ps on 136 endpoints).
+``scripts/boundary_spef.py`` now writes one network for each such net,
+both halves joined at the pin (the partition's nodes under the instance's
+path, coupling capacitance grounded as ``read_spef`` does by default), and
+the session reads it last. It stops on a line it does not parse, on units
+or delimiters that differ between the files, on a partition pin whose port
+the partition's SPEF does not list and on a top SPEF with no partition pin;
+``make boundary-spef-selftest`` shows the third on the small bad case. On
+the sixth pass's final files it joined 1,304 of 1,308 partition pins on
+1,235 nets (4 ports have no net inside the partition) and the fast
+corner's flat hold went from -52.6 ps (136 endpoints) to -18.4 ps (one
+endpoint, on the top's scan path).
+
 A sink or gate on a clock tree that gets no arrival of its clock fails the
 check, because nothing it clocks is timed. ``clock-slew`` fails on such pins
 too, because their clock slew cannot be measured.
