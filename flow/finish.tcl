@@ -4,6 +4,28 @@ set ::clock_tree_built 1
 load_stage $build_dir/$::env(FINISH_FROM).odb
 set_propagated_clock [all_clocks]
 
+# A port's net takes the port's name. The top's port buffers
+# (flow/lnk_top.trunk.tcl) connect each port to a net of their own, and the
+# netlist writer drops an input port whose net is named otherwise: the third
+# ECO pass of route-6 wrote a final netlist in which 272 partition inputs
+# hung on undriven nets, which the sign-off's equivalence check found. The
+# ECO stage has given the inner nets names of their own (flow/eco_route.tcl),
+# so each port's name is free here; a net that still bears it stops the step.
+set block [ord::get_db_block]
+set named 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getName] eq [$bterm getName]} {
+    continue
+  }
+  if {[$block findNet [$bterm getName]] ne "NULL"} {
+    utl::error FLW 123 "a net bears the name of port [$bterm getName] but is not on it"
+  }
+  $net rename [$bterm getName]
+  incr named
+}
+puts "finish: $named port nets take their port's name"
+
 # filler in every free site; no decap after routing, where it could break spacing to wires
 # every threshold flavour has its own implant, so each gets fillers of its own
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
