@@ -238,7 +238,7 @@ while 1 {
   set text [read $handle]
   close $handle
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-  puts "eco: detailed route, attempt $attempts: stopped ([llength $pins] / 2 pins without access)"
+  puts "eco: detailed route, attempt $attempts: stopped, [expr {[llength $pins] / 2}] pins without an access point"
   if {$attempts >= 3 || ![llength $pins]} {
     utl::error FLW 121 "eco: detailed route stopped, see [file tail $log]"
   }

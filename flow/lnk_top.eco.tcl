@@ -117,8 +117,18 @@ foreach plan $branch_plan {
 set all_arrivals [lsort -real $all_arrivals]
 set core_median [lindex $all_arrivals [expr {[llength $all_arrivals] / 2}]]
 set core_latest [lindex $all_arrivals end]
-puts [format "eco: core_clk sinks of the top: median %.1f ps, latest %.1f ps" \
-  [expr {$core_median * 1e12}] [expr {$core_latest * 1e12}]]
+# the earliest sink that keeps its place: the flops on branch nets get their
+# own delay chains above
+set kept {}
+dict for {name arrival} $sink_arrival {
+  if {[lsearch -exact $branch_names $name] < 0} {
+    lappend kept $arrival
+  }
+}
+set core_earliest [tcl::mathfunc::min {*}$kept]
+puts [format "eco: core_clk sinks of the top: median %.1f ps, latest %.1f ps, earliest kept %.1f ps" \
+  [expr {$core_median * 1e12}] [expr {$core_latest * 1e12}] [expr {$core_earliest * 1e12}]]
+
 
 # ---------------------------------------------------------------------------
 # Useful skew. Route-5's worst setup paths (-71.5 ps at the slow corner, 105
@@ -129,9 +139,10 @@ puts [format "eco: core_clk sinks of the top: median %.1f ps, latest %.1f ps" \
 # buffers of its own on its clock pin (BUFx2, 33 ps each at the slow corner,
 # taken as 15 at the fast one): enough to meet setup with 10 ps to spare, as
 # far as its own outputs' setup slack and its D input's hold slack leave
-# 10 ps, and no later than the top's latest sink, so that the spread of the
-# sinks does not grow (route-6 held the read_end flops to one buffer with a
-# bound of the median plus 60 ps).
+# 10 ps, and no later than the top's latest sink or its earliest plus 95 ps,
+# so that the spread of the sinks does not grow past the skew limit of 100 ps
+# once the transmit region's long branches are split (below; route-6 held the
+# read_end flops to one buffer with a bound of the median plus 60 ps).
 # Tried on route-5's final database and parasitics with a bound of the median
 # plus 60 ps, 76 of the 105 flops got one or two buffers and the worst setup
 # slack went from -71.5 to -36.7 ps (the rest are transmit blocks whose
@@ -176,7 +187,7 @@ foreach end $failing {
     continue
   }
   set arrival [expr {$arrival * 1e12}]
-  set room [expr {$core_latest * 1e12 - $arrival}]
+  set room [expr {min($core_latest, $core_earliest + 95e-12) * 1e12 - $arrival}]
   set out_slack ""
   foreach out [get_pins -of_objects $cell -filter "direction == output"] {
     set s [get_property $out slack_max]
@@ -186,9 +197,10 @@ foreach end $failing {
   }
   set hold_slack ""
   foreach in [get_pins -of_objects $cell -filter "direction == input"] {
-    # the scan input's hold is mended by the repairs on the scan path,
-    # which the functional paths don't share
-    if {[get_property $in lib_pin_name] ne "D"} {
+    # the scan input counts too: the hold repair that follows times the
+    # new delay chain without its wires, so it cannot be relied on to mend
+    # a scan path that the delay makes short
+    if {[get_property $in lib_pin_name] ni {D SI}} {
       continue
     }
     set s [get_property $in slack_min]
@@ -273,6 +285,70 @@ foreach names $failing_paths {
     set driver ""
   }
 }
+
+# Long clock branches. The tree builder hangs leaf buffers spread over
+# 100 um on one branch net in the transmit region (route-6, routed:
+# clknet_5_0_0_gate_txrp, 11 leaves over 97 by 89 um, and
+# clknet_3_4_0_gate_txrp, 16 leaves over 102 by 32 um), whose far leaf inputs
+# see 200 to 210 ps of slew at the slow corner and hold the region's tail
+# (478.8 ps) and most of the clock-path slew misses. Each core_clk branch net
+# below a regional gate whose worst leaf input slew is over 150 ps gets a
+# repeater (BUFx12f) for the half of its leaves farther from its driver, at
+# their centre; the near half stays on the driver, which then drives less
+# wire. (Three earlier attempts at clock-path slew, listed in the plan,
+# buffered every long tree net or the whole tree and made every region
+# later; this one takes only the branches that miss by more than twice the
+# limit.)
+set branch_split_ps 150.0
+set split_plan {}
+foreach net [$eco_block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![regexp {^clknet_[0-9]+_[0-9]+_[0-9]+_gate_(txrp|vlbuf)\.gated_clk$} [$net getName]]} {
+    continue
+  }
+  set driver ""
+  set leaves {}
+  set worst 0.0
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver $term
+      continue
+    }
+    lassign [$term getAvgXY] found x y
+    lappend leaves [list $term $x $y]
+    set pin [get_pins -quiet "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+    foreach edge {rise fall} {
+      set slew [get_property $pin slew_max_$edge]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  if {$driver eq "" || $worst <= $branch_split_ps || [llength $leaves] < 4} {
+    continue
+  }
+  lassign [$driver getAvgXY] found dx dy
+  set ranked {}
+  foreach leaf $leaves {
+    lassign $leaf term x y
+    lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $term $x $y]
+  }
+  set ranked [lsort -real -index 0 $ranked]
+  set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+  set sx 0.0
+  set sy 0.0
+  set terms {}
+  foreach leaf $far {
+    lassign $leaf distance term x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+    lappend terms $term
+  }
+  set cx [expr {int($sx / [llength $far])}]
+  set cy [expr {int($sy / [llength $far])}]
+  puts [format "eco: branch %s, %d leaves, worst leaf input slew %.1f ps: a repeater at (%.1f, %.1f) for the %d farther" \
+    [$net getName] [llength $leaves] $worst [expr {$cx / 1000.0}] [expr {$cy / 1000.0}] [llength $far]]
+  lappend split_plan [list $net $terms $cx $cy]
+}
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # ---------------------------------------------------------------------------
@@ -318,6 +394,25 @@ dict for {driver_name loads} $repeater_plan {
 }
 puts "eco: $repeaters repeaters on long wires of failing paths"
 
+set split 0
+set clock_repeater [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+foreach plan $split_plan {
+  lassign $plan net terms cx cy
+  set buffer [odb::dbInst_create $eco_block $clock_repeater clkrep_$split]
+  $buffer setLocation [expr {$cx - $cx % 54}] [expr {$cy - $cy % 270}]
+  $buffer setPlacementStatus PLACED
+  set feed [odb::dbNet_create $eco_block clknet_rep_$split]
+  $feed setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $feed
+  foreach term $terms {
+    $term disconnect
+    $term connect $feed
+  }
+  incr split
+}
+puts "eco: $split clock branches split"
+
 # ---------------------------------------------------------------------------
 # The tree step balances the regions with placement parasitics, and the lane
 # regions came out about 45 ps before the others once routed (route-5: the
@@ -340,4 +435,54 @@ dict for {root median} $medians {
   }
   puts [format "eco: %s %.1f ps early, %d delay buffers" $root [expr {$target - $median}] $count]
   insert_delay $root $count
+}
+
+# ---------------------------------------------------------------------------
+# ring_clk. The tree builder balances the partitions' ring_clk pins against
+# the top's ring registers (ring_clk_regs, behind its delay buffers), and the
+# repair after it put a wire buffer (route-6: wire24157, BUFx16f) on the
+# branch to two partitions. Read on route-6's routed database, the partitions'
+# pins arrive at 205 to 292 ps and the top's ring registers at 246 ps; flat
+# timing with the partitions' wires (scripts/boundary_spef.py) put the
+# partitions' ring flops at 300 to 414 ps and the top's at 247 ps, a skew of
+# 169 ps against the limit of 100. Each partition counts at its pin's
+# arrival plus its Liberty view's min ring_clk tree path (65.9 ps at the
+# slow corner), the top at its registers' median; the early ones get BUFx2
+# delay buffers, one for each 24 ps before the latest: on the partition's
+# pin (a chain of its own) or at the registers' root.
+proc partition_clock_path {port kind} {
+  set lib [lindex [lsearch -all -inline -glob $::env(MACRO_LIBS_SLOW) *lnk_lane_slow.lib] 0]
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  set pattern [format {pin\("%s"\).*?%s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $port $kind]
+  if {![regexp $pattern $text -> value]} {
+    utl::error FLW 114 "no $port $kind clock tree path in $lib"
+  }
+  return $value
+}
+set ring_path [partition_clock_path ring_clk min]
+sta::worst_slack_cmd max
+set ring_groups {}
+foreach lane [get_cells -filter "ref_name == lnk_lane" *] {
+  set time [late_arrival [get_pins [get_full_name $lane]/ring_clk]]
+  if {$time eq ""} {
+    utl::error FLW 115 "[get_full_name $lane]/ring_clk has no ring_clk arrival"
+  }
+  dict set ring_groups [get_full_name $lane] [expr {$time + $ring_path}]
+}
+dict set ring_groups ring_clk_regs [lindex [region_figures ring_clk_regs] 0]
+set ring_target [tcl::mathfunc::max {*}[dict values $ring_groups]]
+dict for {group time} $ring_groups {
+  set count [expr {int(floor(($ring_target - $time) / 24.0))}]
+  puts [format "eco: ring_clk %s at %.1f ps, %.1f ps before the latest, %d delay buffers" \
+    $group $time [expr {$ring_target - $time}] $count]
+  if {$count < 1} {
+    continue
+  }
+  if {$group eq "ring_clk_regs"} {
+    insert_delay ring_clk_regs $count
+  } else {
+    delay_sink [[$eco_block findInst $group] findITerm ring_clk] $count ring_$group
+  }
 }
