@@ -7,14 +7,16 @@ lane partitions (``u_lane0`` to ``u_lane3``, each an instance of the hardened
 as GDS, a LEF abstract, Liberty views, netlists, SPEF and SDC. Its ports and
 their behaviour are defined in the specification (Chaffinch-LNK interface).
 
-The measured figures below are of the top's fifth routed pass, the best
-routed database on the current RTL (RTL of commit 119464a, flow of commit
-84455ff), with the partition's signed-off layout (runs: lnk_top route-5 and
-lnk_lane resign), except where a section names the third pass (route-3, the
-frozen RTL). Neither pass is signed off. Their core_clk setup, hold, slew
-and skew misses stand in ``signoff/pending``, and the release build replaces
-these figures. Figures that rest on the SRAM's typical-only
-model or on its assumed power are estimates and are marked (est.).
+The measured figures below are of the top's sixth routed pass after its
+third ECO, the best routed database on the current RTL (RTL of commit
+119464a; tree and routing on the flow of commit 1022911, ECO on that of
+commit 01d505d, finish on that of commit 59dbae0), with the partition's
+signed-off layout (runs: lnk_top route-6 eco3 and lnk_lane resign), except
+where a section names another pass. It is not signed off. Its core_clk
+setup, hold, slew and skew misses stand in ``signoff/pending``, and the
+release build replaces these figures. Figures that rest on the SRAM's
+typical-only model or on its assumed power are estimates and are marked
+(est.).
 
 Outline and pins
 ----------------
@@ -94,31 +96,34 @@ delay adds.
 Clock         Pin (um)               Period (ps)   Insertion slow,  Skew slow,      Limit,
                                      func/shift    fast (ps)        fast (ps)       insertion/skew
 ============  =====================  ============  ===============  ==============  ===============
-core_clk      north, x 241.98        941/10,000    481.1, 335.4     141.8, 149.7    600/100
-rx_clk0       south, x 131.68        2,560/10,000  156.6, 95.6      13.2, 9.9       350/80
-rx_clk1       south, x 199.93        2,560/10,000  156.6, 95.6      13.2, 9.9       350/80
-rx_clk2       south, x 268.19        2,560/10,000  156.6, 95.6      13.2, 9.9       350/80
-rx_clk3       south, x 336.44        2,560/10,000  156.6, 95.6      13.2, 9.9       350/80
-tx_clk        south, x 237.37        2,560/10,000  163.2, 103.1     11.1, 9.1       600/100
-ring_clk      west, y 104.03         10,000        321.5, 228.9     76.5, 71.9      600/100
+core_clk      north, x 241.98        941/10,000    479.1, 333.4     106.6, 97.5     600/100
+rx_clk0       south, x 131.68        2,560/10,000  180.9, 108.0     13.3, 9.8       350/80
+rx_clk1       south, x 199.93        2,560/10,000  180.8, 108.0     13.3, 9.8       350/80
+rx_clk2       south, x 268.19        2,560/10,000  180.7, 107.9     13.3, 9.8       350/80
+rx_clk3       south, x 336.44        2,560/10,000  181.0, 108.2     13.2, 9.8       350/80
+tx_clk        south, x 237.37        2,560/10,000  233.6, 162.7     40.0, 34.5      600/100
+ring_clk      west, y 104.03         10,000        414.6, 306.3     169.4, 149.4    600/100
 ============  =====================  ============  ===============  ==============  ===============
 
 core_clk feeds six regional gates near its pin and an ungated branch. The
-skew miss on core_clk comes from the partitions, which arrive about 45 ps
-before the top's regions, and from the transmit region's tail behind a long
-branch (records lnk_top route-5 and route-6).
+skew miss on core_clk comes from the transmit region's tail behind two long
+branch nets, and ring_clk's from the partitions' ring flops, which arrive
+53 to 167 ps after the top's (record lnk_top route-6 eco3). These figures
+join the top's and the partition's wires at each partition pin (flat
+timing since commit 8bfdc21); the fifth pass's figures left the top's wire
+into each partition's clock pin out.
 
 ======================  ======  ===============  ==============  =================
 core_clk region         Sinks   Insertion slow,  Skew slow,      Gate clock pin
                                 fast (ps)        fast (ps)       slow, fast (ps)
 ======================  ======  ===============  ==============  =================
-u_lane0 (gate_lane0)    694     354.0, 202.9     11.8, 10.5      33.5, 21.4
-u_lane1 (gate_lane1)    694     351.1, 196.2     11.8, 10.5      33.3, 21.2
-u_lane2 (gate_lane2)    694     357.5, 203.5     11.8, 10.6      33.1, 21.0
-u_lane3 (gate_lane3)    694     365.8, 211.2     11.8, 10.6      32.9, 20.8
-VL buffer (gate_vlbuf)  8,374   442.6, 305.0     65.4, 51.9      70.6, 58.1
-transmit (gate_txrp)    3,190   481.1, 335.4     112.3, 96.8     73.8, 61.3
-ungated                 214     411.8, 271.8     48.6, 41.1      \-
+u_lane0 (gate_lane0)    694     449.0, 267.9     11.9, 10.6      33.7, 21.6
+u_lane1 (gate_lane1)    694     443.9, 258.3     11.8, 10.6      33.4, 21.3
+u_lane2 (gate_lane2)    694     445.3, 261.1     11.8, 10.6      33.3, 21.2
+u_lane3 (gate_lane3)    694     447.9, 275.3     11.8, 10.6      33.1, 21.0
+VL buffer (gate_vlbuf)  8,374   452.7, 308.7     71.2, 52.1      75.6, 62.9
+transmit (gate_txrp)    3,190   479.1, 333.4     106.6, 90.8     78.5, 65.8
+ungated                 214     419.2, 276.0     46.2, 40.1      \-
 ======================  ======  ===============  ==============  =================
 
 The port budgets below count from the mean clock arrival at each port's own
@@ -213,7 +218,7 @@ Scan
 The block has eight scan chains, each in one clock domain, between
 ``scan_in[N]`` on the west edge and ``scan_out[N]`` on the east edge. Every
 chain is non-inverting. The lengths are those traced and shifted through the
-final netlists of both levels (``make scan-shift``, run lnk_top route-5).
+final netlists of both levels (``make scan-shift``, run lnk_top route-6 eco3).
 The two core_clk chains are split so that both are equally long.
 
 =====  ==========  ===========================================  ======  ====================
@@ -236,10 +241,11 @@ budgets above. Chains 6 and 7 set the load time. The reset synchronizers are not
 on any chain. Of the test modes only shift has constraints, and capture has
 no SDC of its own.
 
-The fifth routed pass shifts every chain in simulation. Its shift-mode
-timing, like its functional timing, misses core_clk hold at the fast corner
-by 53.2 ps on paths from the partitions into the receive restripe (``make
-flat-timing``, run lnk_top route-5). The release build must close it.
+The sixth routed pass after its third ECO shifts every chain in
+simulation. Its shift-mode timing, like its functional timing, misses
+core_clk hold at the fast corner by 21.0 ps on one scan path
+(``train_own_flag`` to ``tx_write[2]/SI``; ``make flat-timing``, run lnk_top
+route-6 eco3). The release build must close it.
 
 IR drop
 -------

@@ -512,15 +512,30 @@ ECO's repairs (``flow/lnk_top.eco.tcl``).
 The tree step balances with placement parasitics, and on the fifth pass the
 routed lane regions came out about 45 ps before the others. The ECO reads
 each region's median again with the routed wires, counting a partition's
-sinks at its Liberty view's min clock tree path (97.6 ps at the slow corner,
-which flat timing matched within 6 ps), and delays each early region's root
-once more by one BUFx2 for each 24 ps. It then gives each flop that misses
-setup in the functional mode a BUFx2 chain on its own clock pin (useful
-skew): enough to meet setup with 10 ps to spare, as far as its outputs'
-setup slack and its D input's hold slack leave 10 ps, and no later than
-60 ps after the top's median sink. The ECO does not repair setup by
-resizing, since the repair tool times the nets that it touches without their
-wires at that step.
+sinks at its Liberty view's min clock tree path (97.6 ps at the slow
+corner), and delays each early region's root once more by one BUFx2 for
+each 24 ps. It then gives each flop that misses setup in the functional
+mode a BUFx2 chain on its own clock pin (useful skew): enough to meet setup
+with 10 ps to spare, as far as its outputs' setup slack and its D input's
+hold slack leave 10 ps, and no later than the top's latest sink. A wire on
+a failing path over 80 um and 60 ps long gets a repeater half way. The ECO
+does not repair setup by resizing, since the repair tool times the nets
+that it touches without their wires at that step.
+
+The min clock tree path undercounts the partitions. Flat timing with the
+nets across the partition pins joined (Physical checks, Flat timing) puts a
+partition's core_clk flops 130 to 140 ps behind the arrival at its pin at
+the slow corner (sixth pass, third ECO), where the view gives 97.6 ps (min)
+and 115.3 ps (max). The view is written with an ideal transition at the
+clock port, and its clock-to-output arcs are indexed by output load only,
+while the top's wire delivers a slow transition to the partition's first
+tree buffer. Flat timing without the joined nets had matched the min path
+within 6 ps only because it left the top's wire into the pin out. Balanced
+at the min path, the partitions end about 40 ps after the top's regions'
+median, and the lane gates' delay chains cost the paths from the
+partitions' outputs (the transmit blocks) as much. Writing the partition's
+views at the transition that the top delivers, or counting the partitions
+at their flat figure, is the next change; neither is made.
 
 The tree builder does not hold the SDC's clock-path slew limit: on the fifth
 pass 23 core_clk tree nets were over 70 ps in its own estimate and 160 pin
@@ -528,6 +543,31 @@ edges once routed, worst at the transmit region's leaf buffers behind a
 fifth-level buffer 165 um away. Neither the builder's buffer-distance
 setting nor a repeater tree by position at the ECO met the limit within the
 600 ps insertion (record lnk_top clock trials), and the limit stays open.
+
+Since commit ae83b51 the ECO takes three more steps, from the routed
+database's timing; none of them has run on a routed pass yet, and their
+decisions were read on the sixth pass's routed database in a session that
+saved nothing:
+
+- Long clock branches: a core_clk branch net below the VL buffer or
+  transmit gate whose worst leaf input sees more than 150 ps of slew at the
+  slow corner gets a BUFx12f for the half of its leaves farther from its
+  driver, at their centre. On the sixth pass these are
+  ``clknet_3_4_0_gate_txrp`` (16 leaves, 202.5 ps) and
+  ``clknet_5_0_0_gate_txrp`` (11 leaves, 209.8 ps), which hold the transmit
+  region's tail; with the new nets counted without wires the region's
+  latest sink moves from 478.8 to 440.6 ps. This is the fourth attempt at
+  clock-path slew, and the first that buffers only the branches that miss
+  by more than twice the limit.
+- Useful skew stops at the earliest sink that keeps its place plus 95 ps,
+  so that the delayed flops do not become the new tail, and its hold bound
+  takes the scan input as well as D (81 flops delayed in that reading,
+  against 283 with the latest sink as the bound).
+- ring_clk: each partition counts at its pin's arrival plus its view's min
+  ring_clk tree path (65.9 ps), the top's ring registers at their median;
+  the early ones get a BUFx2 each 24 ps, on the partition's pin or at the
+  registers' root. On the sixth pass: lane 2 three, lanes 1 and 3 one each,
+  the registers four.
 
 Clock pins must see at most 60 ps of slew at the typical corner. The trees are
 built and repaired at the slow corner, so the SDC sets the clock-path limit

@@ -54,3 +54,28 @@ core_clk skew          106.4 ps SS, 122.4 ps FF; transmit region 106.4 ps
 clock-path slew        161 pin edges over 70 ps at SS, worst 206.4 ps
 hold buffers           6,377 after the tree, 268 at global route, 172 at the ECO
 =====================  ===========================================================
+
+The sixth pass's third ECO (record lnk_top route-6 eco3) ran on route-6's
+routed database with the flow of commit 01d505d and routed clean; its
+finish is of commit 59dbae0. Setup and hold are the sign-off command's
+(partitions timed by their Liberty views) and the project's flat checks,
+which join the nets across the partition pins since commit 8bfdc21:
+
+=====================  ===========================================================
+Class                  route-6, third ECO
+=====================  ===========================================================
+setup, core_clk        622 endpoints, -51.3 ps (sign-off); 690, -65.4 ps (flat)
+hold                   one endpoint, -21.0 ps at FF (sign-off and flat), a scan path
+routing violations     0 after the ECO's detailed route (second attempt)
+slew                   5 pins, 0.3399 ns at SS (sign-off)
+drc                    2 M4.S.1 markers in the deck's 216 sampled windows
+core_clk insertion     479.1 ps SS, 333.4 ps FF
+core_clk skew          106.6 ps SS, 97.5 ps FF; transmit region 106.6 ps
+ring_clk skew          169.4 ps SS (first measured with the top's wire into
+                       the partitions)
+clock pin slew (TT)    1 pin, 67.7 ps (sign-off's clocks check)
+clock-path slew        167 pin edges over 70 ps at SS, worst 206.7 ps
+port buffers           none missing (route-5: 286 ports)
+hold buffers           180 at the ECO
+=====================  ===========================================================
+

@@ -81,4 +81,9 @@ Date        Level     Stage reached           WNS (ps)      TNS (ps)      Hold (
                       (flow's extraction)
 2026-12-26  lnk_top   ECO (670 violations),   -66.0 core    -1,201        -52.6 (FF)   0         670  \-            2026-12-26-lnk_top-route-6.rst
                       own flat checks
+2026-12-26  lnk_top   ECO 3, flow's           -51.3 core    -9,013        -21.0        0         0    \-            2026-12-26-lnk_top-route-6-eco3.rst
+                      extraction
+2026-12-26  lnk_top   ECO 3, own flat checks  -65.4 core    -17,215       -21.0 (FF)   0         0    \-            2026-12-26-lnk_top-route-6-eco3.rst
+2026-12-26  lnk_top   ECO 3, sign-off         -51.3 core    -9,011        -21.0        \-        0    \-            2026-12-26-lnk_top-route-6-eco3.rst
+                      (FAIL)
 ==========  ========  ======================  ============  ============  ===========  ========  ===  ============  ===================================
