@@ -195,10 +195,10 @@ The port buffers are in: the pending row for them is removed. The two DRC
 markers lie between the router's patch of ``net19067`` (an M4 rectangle at
 x 379.623 to 379.681 um, y 103.968 to 103.992 um) and the end of
 ``net16978`` on M4 at y 104.028 um; the router's own check passed the
-route. The slew pins are the scan-enable tree's buffers
-(``_079351_``, ``_079342_``, ``_079270_``, ``_079315_``, ``_079367_``),
-which the ECO's slew repair had brought under 0.288 ns with placement
-parasitics for its new nets.
+route. The worst slew pin, ``_079351_/Y``, is an INVx2 that drives
+``tx_block[162]``, a net from the top's transmit blocks to the partitions'
+inputs; the other four (``_079342_``, ``_079270_``, ``_079315_``,
+``_079367_``) were not read one by one.
 
 Causes and next steps
 ---------------------
