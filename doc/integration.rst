@@ -127,11 +127,11 @@ ungated                 214     419.2, 276.0     46.2, 40.1      \-
 ======================  ======  ===============  ==============  =================
 
 The port budgets below count from the mean clock arrival at each port's own
-registers. At the top's ports that mean is 372.9 ps (slow), 294.3 ps
-(typical) and 250.3 ps (fast) for core_clk, and 230.4, 177.1 and 148.4 ps
-for ring_clk (the sign-off command's timing group on lnk_top route-5). The
-core_clk port registers lie within 27.3, 25.0 and 34.0 ps of their mean,
-inside the 47.05 ps that the sign-off allows (route-3: 84.9 ps).
+registers. At the top's ports that mean is 378.4 ps (slow), 299.4 ps
+(typical) and 255.1 ps (fast) for core_clk, and 230.5, 177.1 and 148.4 ps
+for ring_clk (the sign-off command's clocks check on lnk_top route-6 eco3).
+The core_clk port registers lie within 27.0, 25.3 and 33.9 ps of their
+mean, inside the 47.05 ps that the sign-off allows (route-3: 84.9 ps).
 The SerDes registers stand inside the partitions, so the top's SDC names no
 register for the SerDes ports and their delays count from the clock edge at
 the pin. The partition's own SDC holds its SerDes registers to the same

@@ -167,8 +167,8 @@ Sign-off
 second finish.
 
 The first run on the first finish was stopped at its equivalence check (see
-Netlist). The second, on the second finish, gave these groups by 17:48 UTC
-(the routing group was still running at the commit of this record):
+Netlist). The second, on the second finish, ran from 15:56 to 18:11 UTC
+(135 minutes, -j 9):
 
 .. code-block:: text
 
@@ -190,12 +190,20 @@ Netlist). The second, on the second finish, gave these groups by 17:48 UTC
    OPEN  clocks       14 of 16 items passed, 6705 s
          fail slew/func/TT: 67.741 ps (at most 60), u_tx.u_merge.sent_grant[3][1]$_SDFFE_PN0P_/CLK
          fail slew/shift/TT: the same
+         pass port_skew/func/SS/core_clk: 0.026956 ns (at most 0.04705), mean 0.3784; 0 of 429 port registers over
+         pass port_skew/func/FF/core_clk: 0.033864 ns, mean 0.2551
+   FAIL  routing      4 of 6 items passed, 8109 s
+         fail rules/Lef58EolKeepOut/M4: 1: VDD and net19067 at 379.624 103.965 um
+         fail rules/Metal_Spacing/M4: 1: VDD and net19067 at 379.624 103.965 um
+   PASS  levels, goals
+   SIGNOFF FAIL lnk_top (not signed off): 24 passed; failed: routing, drc, electrical; open: slack, clocks
 
-The port buffers are in: the pending row for them is removed. The two DRC
-markers lie between the router's patch of ``net19067`` (an M4 rectangle at
-x 379.623 to 379.681 um, y 103.968 to 103.992 um) and the end of
-``net16978`` on M4 at y 104.028 um; the router's own check passed the
-route. The worst slew pin, ``_079351_/Y``, is an INVx2 that drives
+The port buffers are in: the pending row for them is removed. The routing check
+and the two DRC markers point at one place, the router's patch of
+``net19067`` (an M4 rectangle at x 379.623 to 379.681 um, y 103.968 to
+103.992 um), which the routing check finds too close to VDD; the router's
+own check passed the route. Routing that net again in an ECO is the next
+step. The worst slew pin, ``_079351_/Y``, is an INVx2 that drives
 ``tx_block[162]``, a net from the top's transmit blocks to the partitions'
 inputs; the other four (``_079342_``, ``_079270_``, ``_079315_``,
 ``_079367_``) were not read one by one.

@@ -26,21 +26,22 @@ lnk_top,bench_cycles,35248
 lnk_top,bench_idle_end_ns,22979.9
 lnk_top,bench_idle_start_ns,2980
 lnk_top,bench_rx_cycles_per_beat,1.36
+lnk_top,bench_rx_frame_cycles_per_beat,1.55
 lnk_top,bench_rx_host_cycles_per_beat,1.57
 lnk_top,bench_tx_cycles_per_beat,1.36
 lnk_top,bench_tx_host_cycles_per_beat,1.4
 lnk_top,bench_workload_end_ns,24780
 lnk_top,bench_workload_start_ns,4780
-lnk_top,cell_area_um2,12458.4
+lnk_top,cell_area_um2,12151.7
 lnk_top,core_area_um2,104847
 lnk_top,die_area_um2,106480
 lnk_top,excepted_endpoints,477
 lnk_top,exceptions,14
-lnk_top,hold_slack_ns,-0.066903
+lnk_top,hold_slack_ns,-0.021015
 lnk_top,max_delays_ns,0.941
 lnk_top,period_ns,0.941
-lnk_top,power_mw,130.117
-lnk_top,setup_slack_ns,-0.247381
-lnk_top,synth_cells,79899
-lnk_top,timed_endpoints,54588
-lnk_top,wire_length_um,908603
+lnk_top,power_mw,152.463
+lnk_top,setup_slack_ns,-0.051255
+lnk_top,synth_cells,79812
+lnk_top,timed_endpoints,54612
+lnk_top,wire_length_um,877164
