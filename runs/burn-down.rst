@@ -66,7 +66,8 @@ Class                  route-6, third ECO
 =====================  ===========================================================
 setup, core_clk        622 endpoints, -51.3 ps (sign-off); 690, -65.4 ps (flat)
 hold                   one endpoint, -21.0 ps at FF (sign-off and flat), a scan path
-routing violations     0 after the ECO's detailed route (second attempt)
+routing violations     0 in the ECO's detailed route (second attempt); 1 in the
+                       sign-off's routing check (VDD and a patch of net19067)
 slew                   5 pins, 0.3399 ns at SS (sign-off)
 drc                    2 M4.S.1 markers in the deck's 216 sampled windows
 core_clk insertion     479.1 ps SS, 333.4 ps FF
