@@ -208,6 +208,18 @@ step. The worst slew pin, ``_079351_/Y``, is an INVx2 that drives
 inputs; the other four (``_079342_``, ``_079270_``, ``_079315_``,
 ``_079367_``) were not read one by one.
 
+Hand-off
+--------
+
+``make handoff HANDOFF_RUN="lnk_top route-6 eco3, lnk_lane resign"`` ran
+after the sign-off (18:11 to 18:29 UTC, 18 minutes) and wrote both levels'
+sets with their manifests: GDS, LEF, the netlist with and without physical
+cells, Liberty and SPEF at the slow, typical and fast corners (one corner a
+session, from the SDC without driving cells) and the SDC of each mode. The
+top's views were written new (lnk_top.lef 145,882 bytes; lnk_top_slow.lib
+721,484 bytes); the partition's are those that its sign-off read. The set is
+of a layout that is not signed off.
+
 Causes and next steps
 ---------------------
 
