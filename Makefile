@@ -116,7 +116,7 @@ build/%/floorplan.stamp: build/%/2_scan.odb flow/floorplan.tcl flow/common.tcl F
 	$(call stamp,$($*_UTILIZATION) $($*_ASPECT_RATIO) $($*_CORE_WIDTH) $($*_CORE_HEIGHT) $($*_CORE_MARGIN))
 
 # macro and pin placement, taps
-build/%/macros.stamp: build/%/3_floorplan.odb flow/%.macros.tcl flow/common.tcl FORCE
+build/%/macros.stamp: build/%/3_floorplan.odb flow/%.macros.tcl flow/common.tcl $$(wildcard flow/$$*.place.tcl) FORCE
 	$(call stamp,$(TAP_CELL))
 
 # power grid
