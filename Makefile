@@ -116,8 +116,8 @@ build/%/floorplan.stamp: build/%/2_scan.odb flow/floorplan.tcl flow/common.tcl F
 	$(call stamp,$($*_UTILIZATION) $($*_ASPECT_RATIO) $($*_CORE_WIDTH) $($*_CORE_HEIGHT) $($*_CORE_MARGIN))
 
 # macro and pin placement, taps
-build/%/macros.stamp: build/%/3_floorplan.odb flow/%.macros.tcl flow/common.tcl $$(wildcard flow/$$*.place.tcl) FORCE
-	$(call stamp,$(TAP_CELL))
+build/%/macros.stamp: build/%/3_floorplan.odb flow/%.macros.tcl flow/common.tcl $$(if $$($$*_PLACE_SEEDS),$$(wildcard flow/$$*.place.tcl)) FORCE
+	$(call stamp,$(TAP_CELL) $($*_PLACE_SEEDS))
 
 # power grid
 build/%/pdn.stamp: build/%/4_macros.odb flow/%.pdn.tcl flow/common.tcl FORCE
@@ -143,7 +143,7 @@ finish_input = build/$(1)/$(if $($(1)_ECO_SLEW_MARGIN),11_eco,10_route).odb
 # every openroad stage: the stamp of its inputs, then the script
 run_stage = @mkdir -p build/$*/logs; \
 	echo "$* $(1)"; \
-	$(call tool_env,$*) $(OPENROAD) $(2) > build/$*/logs/$(1).log 2>&1 \
+	$(call tool_env,$*) $(3) $(OPENROAD) $(2) > build/$*/logs/$(1).log 2>&1 \
 	  || { tail -20 build/$*/logs/$(1).log; exit 1; }
 
 run_place_stage = @mkdir -p build/$*/logs; \
@@ -158,7 +158,7 @@ build/%/3_floorplan.odb: build/%/floorplan.stamp
 	$(call run_stage,3_floorplan,flow/floorplan.tcl)
 
 build/%/4_macros.odb: build/%/macros.stamp
-	$(call run_stage,4_macros,flow/$*.macros.tcl)
+	$(call run_stage,4_macros,flow/$*.macros.tcl,PLACE_SEEDS='$($*_PLACE_SEEDS)')
 
 build/%/5_pdn.odb: build/%/pdn.stamp
 	$(call run_stage,5_pdn,flow/$*.pdn.tcl)

@@ -794,7 +794,20 @@ and the parser sit west of the partition row, where the lanes' receive
 pins and the VL buffers' write side meet. The VL flag array and the reader
 fill the logic band between the partitions and the SRAM row, under the VL
 buffers whose lines they track. The transmit restripe and the framer sit east
-of the partition row. The input stage and the retry unit sit in the north
+of the partition row. This is the placer's choice, and the transmit side's
+setup misses follow from it: the restripe reads the space of all four
+partitions in one cycle, so the paths from the western partitions'
+tx_space cross the die twice (record lnk_top route-6 eco3). Seeding the
+restripe's 692 flops over the partitions' transmit pins, held while the
+global placer runs (``lnk_top_PLACE_SEEDS = restripe``,
+``flow/lnk_top.place.tcl``), was tried twice and is off: one box over the
+whole row (route-7) pushed the middle partitions' receive header checks
+100 um west and the flag array into the south-east corner, and a box over
+each partition's transmit pins with the queue above them and a soft
+blockage over that corner (route-8) left global route at -131.7 ps at 1,731
+endpoints before its repair, against route-6's -93.7 ps at 985, with the
+restripe's queue still the worst endpoint; the repair after global route
+stopped with GRT-0229 on both (record lnk_top route-7). The input stage and the retry unit sit in the north
 band at the centre, beside the s_axis pins and the replay SRAMs, and the
 credit unit in the north band further west. The regional gates,
 their enable flops and the core_clk pin buffer stand in the cluster below the

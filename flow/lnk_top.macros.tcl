@@ -54,13 +54,23 @@ for {set lane 0} {$lane < 3} {incr lane} {
   soft_blockage [lindex [dict get $lane_span $lane] 1] $core_y \
     [lindex [dict get $lane_span [expr {$lane + 1}]] 0] $lane_top
 }
-# and over the south-east corner beside the last partition, so that the VL
-# flag array stays under the VL buffers: with the transmit restripe held over
-# the partitions, route-7's placer put 1,923 of the flag array's 4,112 flops
-# there (route-6: 349), 300 um and more from the writer in the west that sets
-# the flags
-set core_x1 [expr {[$core xMax] / 1000.0}]
-soft_blockage [expr {[lindex [dict get $lane_span 3] 1] + $channel}] $core_y $core_x1 $lane_top
+
+# PLACE_SEEDS=restripe (off by default) seeds the transmit restripe's flops
+# over the partitions (flow/lnk_top.place.tcl) and puts a soft blockage over
+# the south-east corner beside the last partition, so that the VL flag array
+# stays under the VL buffers: with the restripe held over the partitions,
+# route-7's placer put 1,923 of the flag array's 4,112 flops there (route-6:
+# 349), 300 um and more from the writer in the west that sets the flags.
+# Route-7 and route-8 placed with seeds and left setup at global route worse
+# than route-6 (record lnk_top route-7), so the flow does not seed.
+set seeds [expr {[info exists ::env(PLACE_SEEDS)] ? $::env(PLACE_SEEDS) : ""}]
+if {$seeds ni {"" restripe}} {
+  utl::error FLW 138 "PLACE_SEEDS is '$seeds'; it may be empty or restripe"
+}
+if {$seeds eq "restripe"} {
+  set core_x1 [expr {[$core xMax] / 1000.0}]
+  soft_blockage [expr {[lindex [dict get $lane_span 3] 1] + $channel}] $core_y $core_x1 $lane_top
+}
 
 # ports wired straight to a partition pin get no port buffer, which the
 # strip's blockage would push away from both ends; clocks and scan ports
@@ -171,8 +181,10 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
   -halo_width_x 2 -halo_width_y 2
 
-# the transmit restripe's flops, held in the logic band by data flow
-source flow/lnk_top.place.tcl
-seed_box_flops
+# the transmit restripe's flops, held in the logic band, when seeded
+if {$seeds eq "restripe"} {
+  source flow/lnk_top.place.tcl
+  seed_box_flops
+}
 
 save_stage 4_macros

@@ -26,6 +26,10 @@ lnk_top_CORE_HEIGHT := 217.84
 lnk_top_CORE_MARGIN := 1.08
 
 # placement and routing
+# restripe seeds the transmit restripe's flops over the partitions before
+# global placement (route-8: make top-place lnk_top_PLACE_SEEDS=restripe);
+# empty, the placer places them, as on route-5 and route-6
+lnk_top_PLACE_SEEDS :=
 # setup repair works on every failing endpoint; with only the worst one
 # repaired, global route left 395 endpoints failing on the third pass, and
 # the hold repair and reroute after it exposed them again

@@ -48,7 +48,7 @@ proc seed_box_flops {} {
       utl::error FLW 131 "partition u_lane$lane has no transmit pins"
     }
     # 20 um round the middle of the lane's transmit pins (8.7 um wide), which
-    # keeps clear of its receive pins (14 um further west)
+    # keeps clear of its receive pins (about 16 um further west)
     set lane_xs [lsort -real $lane_xs]
     set middle [expr {([lindex $lane_xs 0] + [lindex $lane_xs end]) / 2}]
     lappend spans [expr {$middle - 10.0}] [expr {$middle + 10.0}]

@@ -80,3 +80,10 @@ port buffers           none missing (route-5: 286 ports)
 hold buffers           180 at the ECO
 =====================  ===========================================================
 
+
+Route-7 and route-8 (record lnk_top route-7) are two new placements that
+seed the transmit restripe's flops over the partitions. Neither was routed:
+route-8's global route read setup -131.7 ps at 1,731 endpoints before its
+repair (route-6: -93.7 ps at 985), route-7's -721.0 ps at 4,261, and on both
+the repair after global route stopped with GRT-0229. They give no routed
+figures for this table.

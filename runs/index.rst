@@ -86,4 +86,12 @@ Date        Level     Stage reached           WNS (ps)      TNS (ps)      Hold (
 2026-12-26  lnk_top   ECO 3, own flat checks  -65.4 core    -17,215       -21.0 (FF)   0         0    \-            2026-12-26-lnk_top-route-6-eco3.rst
 2026-12-26  lnk_top   ECO 3, sign-off         -51.3 core    -9,011        -21.0        \-        0    \-            2026-12-26-lnk_top-route-6-eco3.rst
                       (FAIL)
+2026-12-26  lnk_top   route-7, detailed       -5.4 core     -38.9         \-           \-        \-   \-            2026-12-26-lnk_top-route-7.rst
+                      placement (seeded)
+2026-12-26  lnk_top   route-7, global route   -721.0 core   -339,699      -77.7        0         \-   57,993 with   2026-12-26-lnk_top-route-7.rst
+                      (GRT-0229 in repair)                                                            macros
+2026-12-26  lnk_top   route-8, detailed       -4.0 core     -20.7         \-           \-        \-   \-            2026-12-26-lnk_top-route-7.rst
+                      placement (seeded)
+2026-12-26  lnk_top   route-8, global route   -131.7 core   -47,050       -99.4        0         \-   58,062 with   2026-12-26-lnk_top-route-7.rst
+                      (GRT-0229 in repair)                                                            macros
 ==========  ========  ======================  ============  ============  ===========  ========  ===  ============  ===================================
