@@ -545,9 +545,9 @@ setting nor a repeater tree by position at the ECO met the limit within the
 600 ps insertion (record lnk_top clock trials), and the limit stays open.
 
 Since commit ae83b51 the ECO takes three more steps, from the routed
-database's timing; none of them has run on a routed pass yet, and their
-decisions were read on the sixth pass's routed database in a session that
-saved nothing:
+database's timing. They first ran on a routed pass in the sixth pass's
+fourth ECO (record lnk_top route-6 eco4), with the results given after the
+list:
 
 - Long clock branches: a core_clk branch net below the VL buffer or
   transmit gate whose worst leaf input sees more than 150 ps of slew at the
@@ -568,6 +568,16 @@ saved nothing:
   the early ones get a BUFx2 each 24 ps, on the partition's pin or at the
   registers' root. On the sixth pass: lane 2 three, lanes 1 and 3 one each,
   the registers four.
+
+On the fourth ECO the ring_clk balance brought ring_clk skew to 59.9 ps at
+the slow corner (from 169.4 ps). The branch split took the far leaves'
+input slew off the top of the list, but routed, the split's far halves
+arrive later than before: the transmit region's latest sink went from 479
+to 502 ps and core_clk skew from 106.6 to 129.7 ps, against the 440.6 ps
+read without wires. The useful-skew bound delayed 81 flops and left setup
+at -89.9 ps flat, against -65.4 ps with 283 flops on the third ECO. The
+split needs a far half no later than the near one, and the bound trades
+setup against a skew figure that misses its limit either way.
 
 Clock pins must see at most 60 ps of slew at the typical corner. The trees are
 built and repaired at the slow corner, so the SDC sets the clock-path limit

@@ -87,3 +87,24 @@ route-8's global route read setup -131.7 ps at 1,731 endpoints before its
 repair (route-6: -93.7 ps at 985), route-7's -721.0 ps at 4,261, and on both
 the repair after global route stopped with GRT-0229. They give no routed
 figures for this table.
+
+The fourth ECO of route-6 (record lnk_top route-6 eco4) is a validation run
+of the ECO's clock steps on the same routed database, on six threads
+outside make; it is not a sign-off candidate. Its figures are the project's
+flat checks and the flow's extraction:
+
+=====================  ===========================================================
+Class                  route-6, fourth ECO
+=====================  ===========================================================
+setup, core_clk        -89.9 ps, 741 endpoints (flat); -89.9 ps, 652 (flow)
+hold                   -16.9 ps at FF, one endpoint (tx_block[59] to
+                       tx_block[35]); -3.8 ps at TT
+slew                   2 pins over 320 ps at SS in the finish stage's report
+                       (worst 340.6 ps at _079351_/Y)
+core_clk insertion     502.1 ps SS, 345.2 ps FF
+core_clk skew          129.7 ps SS, 107.5 ps FF; transmit region 129.7 ps
+ring_clk skew          59.9 ps SS, 81.3 ps FF (limit 100, met)
+clock-path slew        141 core_clk pin edges over 70 ps at SS, worst 152.1 ps
+routing violations     0 in the ECO's detailed route (second attempt, after
+                       DRT-1231 at the same pin as before)
+=====================  ===========================================================

@@ -94,4 +94,7 @@ Date        Level     Stage reached           WNS (ps)      TNS (ps)      Hold (
                       placement (seeded)
 2026-12-26  lnk_top   route-8, global route   -131.7 core   -47,050       -99.4        0         \-   58,062 with   2026-12-26-lnk_top-route-7.rst
                       (GRT-0229 in repair)                                                            macros
+2026-12-26  lnk_top   ECO 4 (validation),     -89.9 core    -11,342       -16.9        0         0    \-            2026-12-26-lnk_top-route-6-eco4.rst
+                      flow's extraction
+2026-12-26  lnk_top   ECO 4, own flat checks  -89.9 core    -19,550       -16.9 (FF)   0         0    \-            2026-12-26-lnk_top-route-6-eco4.rst
 ==========  ========  ======================  ============  ============  ===========  ========  ===  ============  ===================================
