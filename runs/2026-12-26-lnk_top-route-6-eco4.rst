@@ -117,3 +117,35 @@ The split needs a far half that comes out no later than the near one (a
 smaller repeater, or the repeater's delay taken off the near half), and
 the useful-skew bound trades setup for a skew figure that misses its limit
 anyway.
+
+Partial sign-off
+----------------
+
+``signoff run signoff/lnk_top.toml -j 10 --only timing,routing,drc`` with
+an ``--out`` of its own, from a checkout of commit 36eb34a whose build
+folder held the fourth ECO's final database, its GDS (written by
+``scripts/write_gds.py`` as ``make`` would) and the partition's signed-off
+views. The run is no sign-off (SIGNOFF PARTIAL at best). Its lines:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 3207 s
+           fail pending/rule/M4.S.1: nothing fails under the pending row lnk_top:drc:rule/M4.S.1: remove the row
+           note: the deck ran on 216 of the die's 1078 windows; --seed draws others
+   PASS  parasitics   3 of 3 items passed, 3301 s
+   OPEN  electrical   11 of 13 items passed, 3301 s
+           fail slew/func/SS: 2 pins over; worst _079351_/Y 0.3406 ns (at most 0.32), _079315_/Y 0.3253 ns (at most 0.32)
+   OPEN  slack        37 of 42 items passed, 3304 s
+           fail setup/func/SS: -0.089877 ns (at least 0), u_rx.u_reader.lookup_line_n[0]$_SDFFE_PN1P_/QN to u_rx.u_reader.u_flags.read_odd[1]$_SDFF_PN0_/D; 651 of 26880 endpoints miss, by 11.34 ns in all
+           fail hold/func/TT: -0.003835 ns (at least 0), tx_block[59]$_SDFFE_PN0P_/QN to tx_block[35]$_SDFFE_PN0P_/SI; 1 of 26844 endpoints miss
+           fail hold/func/FF: -0.016934 ns (at least 0), tx_block[59]$_SDFFE_PN0P_/QN to tx_block[35]$_SDFFE_PN0P_/SI; 1 of 26844 endpoints miss
+   PASS  corners      11 of 11 items passed, 3304 s
+
+(the same slew and hold lines for the shift mode). The two M4.S.1 markers
+of the third ECO's router patch are gone in the sampled windows, and the
+slew pins went from five to two.
+
+The run's clocks, routing, exceptions, constrained and sdc checks had not
+reported after 68 minutes and were stopped unfinished; their items for
+this layout are not known. The fourth ECO is not a sign-off of record: the
+top's sign-off of record stays that of the third ECO.

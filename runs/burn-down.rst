@@ -99,8 +99,10 @@ Class                  route-6, fourth ECO
 setup, core_clk        -89.9 ps, 741 endpoints (flat); -89.9 ps, 652 (flow)
 hold                   -16.9 ps at FF, one endpoint (tx_block[59] to
                        tx_block[35]); -3.8 ps at TT
-slew                   2 pins over 320 ps at SS in the finish stage's report
-                       (worst 340.6 ps at _079351_/Y)
+slew                   2 pins, 0.3406 ns at SS (sign-off's electrical check,
+                       partial run)
+drc                    no M4.S.1 marker left in the deck's 216 sampled
+                       windows (partial run)
 core_clk insertion     502.1 ps SS, 345.2 ps FF
 core_clk skew          129.7 ps SS, 107.5 ps FF; transmit region 129.7 ps
 ring_clk skew          59.9 ps SS, 81.3 ps FF (limit 100, met)
