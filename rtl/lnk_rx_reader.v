@@ -76,15 +76,18 @@ module lnk_rx_reader (
   reg [8:0]  frame_start;
   reg        moved;
   reg [2:0]  slots;
-  reg [7:0]  lookup_line_n;
+  reg [63:0] lookup_line_n;
   wire [7:0] vl_end;
   wire [7:0] vl_odd;
   wire       line_end;
   wire       line_odd;
 
   // The lookup has its own copy of current_line, so that the 2,048 flag
-  // selects do not load the issue logic. The copy is held inverted, because
-  // synthesis merges a plain copy back into current_line.
+  // selects do not load the issue logic, and one copy per VL (8 bits each),
+  // so that each VL's 512 flags are selected from a register beside them
+  // rather than through one fanout tree across the flag array. The copies
+  // are held inverted, because synthesis merges a plain copy back into
+  // current_line, and kept, so that it does not merge them with each other.
   lnk_rx_flags u_flags (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -207,7 +210,6 @@ module lnk_rx_reader (
       resolve <= 1'b0;
       current_vl <= 3'd0;
       current_line <= 9'd0;
-      lookup_line_n <= 8'hFF;
       frame_start <= 9'd0;
       moved <= 1'b1;
       above_last <= 8'd0;
@@ -266,7 +268,6 @@ module lnk_rx_reader (
         next_beat <= 1'b0;
         current_vl <= choice;
         current_line <= choice_line;
-        lookup_line_n <= ~choice_line[7:0];
         frame_start <= choice_line;
         above_last <= pick_above;
         moved <= 1'b1;
@@ -285,13 +286,27 @@ module lnk_rx_reader (
         end
         if (free_line) begin
           current_line <= current_line + 9'd1;
-          lookup_line_n <= ~(current_line[7:0] + 8'd1);
           moved <= 1'b1;
         end
         if ((issue_beat0 & last_beat) | resolved_last | (issue_beat1 & last_beat)) begin
           busy <= 1'b0;
         end
       end
+    end
+  end
+
+  // the per-VL copies of the lookup line, loaded as current_line is
+  wire lookup_choice = ~fail_current & ~drop_select & select_now;
+  wire lookup_next = ~fail_current & ~drop_select & ~select_now & free_line;
+
+  (* keep *)
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_line_n <= {8{8'hFF}};
+    end else if (lookup_choice) begin
+      lookup_line_n <= {8{~choice_line[7:0]}};
+    end else if (lookup_next) begin
+      lookup_line_n <= {8{~(current_line[7:0] + 8'd1)}};
     end
   end
 

@@ -112,18 +112,34 @@ module lnk_tx_restripe (
     end
   endgenerate
 
-  // width and FIFO room; a lane takes a write next cycle only if its space, less this cycle's write, is at least 1
+  // width and FIFO room
   wire       wide4 = active_mask == 4'b1111;
   wire       wide2 = (active_mask == 4'b0011) | (active_mask == 4'b1100);
   wire [2:0] width = wide4 ? 3'd4 : (wide2 ? 3'd2 : 3'd1);
 
   wire [3:0] lane_room;
 
+  // tx_space is registered here, so that no path runs from a partition's
+  // pin across the die into the row choice. The registered space counts
+  // neither the last write nor this one, so both are taken off.
+  reg [15:0] space_seen;
+  reg [3:0]  room_write_last;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      space_seen <= 16'd0;
+      room_write_last <= 4'b0000;
+    end else begin
+      space_seen <= tx_space;
+      room_write_last <= room_write;
+    end
+  end
+
   // The check reads a copy of the write flops placed beside this logic,
   // because tx_write itself drives the partition's pin across the die.
   generate
     for (lane = 0; lane < 4; lane = lane + 1) begin : g_room
-      assign lane_room[lane] = tx_space[4 * lane +: 4] > {3'd0, room_write[lane]};
+      assign lane_room[lane] = space_seen[4 * lane +: 4] > ({3'd0, room_write[lane]} + {3'd0, room_write_last[lane]});
     end
   endgenerate
 
