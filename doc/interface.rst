@@ -256,11 +256,13 @@ since training started, and is 0 before one arrives.
    mask holds ALIGN at its head. It then pops that row and is aligned. A side
    that is aligned but not yet up discards every block other than TRAIN and
    ALIGN.
-3. When TRAIN rows with the own current proposal have been sent, a received
-   TRAIN proposes the same mask and echoes the own current round, that mask
-   is not 0, and the own proposal has not changed for the last 16 core
-   cycles, the side sends one ALIGN row on the mask's lanes. Until then it
-   keeps sending TRAIN rows. Lanes outside the mask send SKIP from then on.
+3. When TRAIN rows with the own current proposal and the echo of the
+   partner's current round have been sent, a received TRAIN proposes the
+   same mask and echoes the own current round, that mask is not 0, and
+   neither the own proposal nor the partner's round has changed for the last
+   16 core cycles, the side sends one ALIGN row on the mask's lanes. Until
+   then it keeps sending TRAIN rows. Lanes outside the mask send SKIP from
+   then on.
 4. The link is up once the ALIGN row is sent and the receiver is aligned. If
    either side's reset flag was set in the last TRAIN sent or received, both
    sides rebase: sequence numbers start again at 0, credits restart as
@@ -270,7 +272,11 @@ since training started, and is 0 before one arrives.
    CREDIT.
 
 The echo stops a side that has had a core reset from answering partner TRAIN
-rows that still echo its round from before the reset. The partner may have
+rows that still echo its round from before the reset. The hold on the
+partner's round keeps a side from answering the first TRAIN of the partner's
+new round at once: its ALIGN row would then follow TRAIN rows that still echo
+the partner's old round, and the partner, which waits for its own round's
+echo, would wait for the training timeout. The partner may have
 sent its ALIGN row on that round already, and would come up without a rebase.
 The echoed round then differs from the current one, or both are 0. Every
 TRAIN of round 0 carries a set reset flag, because the flag is cleared only

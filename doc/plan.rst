@@ -270,6 +270,24 @@ an s_axis input to s_axis_tready. The framer reads frames from the replay
 buffer, adds START and TERMINATE, merges control blocks, and the TX restripe
 writes whole rows into the active lanes' FIFOs.
 
+The TX restripe registers each partition's ``tx_space`` beside its row choice,
+so no path runs from a partition's pin across the die into that choice. The
+registered space of a cycle is the partition's space of the cycle before,
+which counts neither the write of that cycle nor the write of this one, so
+the restripe writes a lane in the next cycle only if the registered space,
+less both writes, is at least 1. ``tx_space`` falls only by writes, so this
+never allows a write that the partition's rule (Chaffinch-LNK interface,
+Ports of lnk_lane) refuses. It keeps one FIFO entry fewer in flight than the
+rule allows, and the FIFO's eight entries still cover the room loop at x4.
+This stage and the reader's per-VL lookup copies below were added after the
+freeze for the setup misses of route-6 eco3 (524 of 622 endpoints from
+``tx_space``, worst -51.3 ps, and the flag array's read lookup at -50.3 ps).
+
+The reader looks up the end and odd flags of its current line in every cycle.
+Each VL's 512 flags are selected from a copy of the lookup line of its own
+(eight copies of 8 bits), so each select tree starts beside its flags rather
+than at one register across the flag array.
+
 ===========  =========  =================================  =======================
 Memory       Instances  Organization                       Contents
 ===========  =========  =================================  =======================

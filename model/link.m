@@ -84,6 +84,7 @@ type
     partner_mask: width_t;
     partner_round: round_t;
     echoed: boolean;
+    echo_sent: boolean;
     first_round: boolean;
     active: width_t;
     reset_flag: boolean;
@@ -314,6 +315,7 @@ begin
   age_rounds(s);
   undefine link[s].partner_round;
   link[s].echoed := false;
+  link[s].echo_sent := false;
   link[s].up := false;
   link[s].align_sent := false;
   link[s].aligned := false;
@@ -355,6 +357,7 @@ begin
   link[s].partner_mask := NONE;
   undefine link[s].partner_round;
   link[s].echoed := false;
+  link[s].echo_sent := false;
   link[s].maps_held := false;
   link[s].frames_allowed := false;
   for v: vl_t do link[s].credit_queued[v] := true; end;
@@ -611,6 +614,11 @@ begin
     link[s].partner_mask := m.mask;
     link[s].flag_received := m.flag;
     if ROUNDS = 1 then
+      if isundefined(link[s].partner_round) then
+        link[s].echo_sent := false;
+      elsif link[s].partner_round != m.round then
+        link[s].echo_sent := false;
+      endif;
       link[s].partner_round := m.round;
       link[s].echoed := m.echo;
     endif;
@@ -721,7 +729,10 @@ ruleset s: side_t do
     if ROUNDS = 1 then
       m.round := 0;
       m.echo := false;
-      if !isundefined(link[s].partner_round) then m.echo := link[s].partner_round = 0; endif;
+      if !isundefined(link[s].partner_round) then
+        m.echo := link[s].partner_round = 0;
+        link[s].echo_sent := true;
+      endif;
     endif;
     push(s, m);
     link[s].flag_sent := link[s].reset_flag;
@@ -733,6 +744,7 @@ ruleset s: side_t do
     & proposal(s) != NONE & link[s].partner_mask = proposal(s)
     & (link[s].proposal_sent | BREAK = 4)
     & (link[s].echoed | ROUNDS = 0)
+    & (link[s].echo_sent | ROUNDS = 0)
   ==>
   var m: message_t;
   begin
@@ -745,6 +757,8 @@ ruleset s: side_t do
     link[s].partner_mask := NONE;
     undefine link[s].partner_round;
     link[s].echoed := false;
+    link[s].echo_sent := false;
+  link[s].echo_sent := false;
     try_link_up(s);
     drop_first_round(s);
   end;

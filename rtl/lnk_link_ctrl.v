@@ -109,6 +109,7 @@ module lnk_link_ctrl (
   reg        align_done;
   reg [3:0]  active_mask_reg;
   reg [3:0]  proposal_age;
+  reg [3:0]  echo_age;
   reg [12:0] train_timer;
   reg        train_timer_end;
   reg [9:0]  map_age;
@@ -204,6 +205,7 @@ module lnk_link_ctrl (
 
   // training
   wire proposal_settled;
+  wire echo_settled;
   wire agree;
   wire mask_moves;
   wire aligned_now;
@@ -225,8 +227,14 @@ module lnk_link_ctrl (
   // The TRAIN must also echo the own round. A TRAIN that answers a round from
   // before a core reset would otherwise bring the partner up without the
   // rebase that this side makes.
+  // In the same way the partner's round must have been echoed for 16 cycles.
+  // Otherwise the first TRAIN of a partner's new round can be agreed on at
+  // once, and the partner, whose last TRAIN from this side still echoes its
+  // old round, waits for the training timeout.
   assign proposal_settled = proposal == active_mask_reg && proposal_age == 4'd15 && active_mask_reg != 4'b0000;
-  assign agree = tx_train_reg && train_new && train_mask == active_mask_reg && train_echo == own_round && proposal_settled;
+  assign echo_settled = train_round == partner_round && echo_age == 4'd15;
+  assign agree = tx_train_reg && train_new && train_mask == active_mask_reg && train_echo == own_round && proposal_settled &&
+                 echo_settled;
 
   // An ALIGN row counts only on a non-zero mask that the receiver also saw
   // in the previous cycle, and a new proposal sends the receiver hunting again.
@@ -254,6 +262,7 @@ module lnk_link_ctrl (
       rx_hunt_reg <= 1'b1;
       align_done <= 1'b0;
       proposal_age <= 4'd0;
+      echo_age <= 4'd0;
       train_timer <= 13'd0;
       train_timer_end <= 1'b0;
       map_age <= 10'd0;
@@ -281,6 +290,12 @@ module lnk_link_ctrl (
         proposal_age <= 4'd0;
       end else if (proposal_age != 4'd15) begin
         proposal_age <= proposal_age + 4'd1;
+      end
+
+      if (restart || (tx_train_reg && train_new && train_round != partner_round)) begin
+        echo_age <= 4'd0;
+      end else if (echo_age != 4'd15) begin
+        echo_age <= echo_age + 4'd1;
       end
 
       // both ages compare against their next value, so the flags are ready with them
