@@ -7,8 +7,9 @@ plan by hand (area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the protocol's own
 hazards). Nothing was simulated, synthesized or laid out for the review. Rows
 R1 to R15 are the findings on the plan. The six rows after them are later
-cases, found in the same way in the revised plan, and the last row is a case
-found by the protocol model. The fixes are carried in
+cases, found in the same way in the revised plan, CE7 is a case found by the
+protocol model, and the last row is a case found by the testbench's ring
+run. The fixes are carried in
 the specification (Chaffinch-LNK interface) and the Chaffinch-LNK plan.
 
 The coverage column names the tests written for each case: runs of the
@@ -227,6 +228,16 @@ testbench's runs and the run records, and no result is claimed here.
        round from before the reset is refused. The message model with this
        rule runs in three configurations within its time limit.
      - ``make model-ce7``, ``+test=reset_in_training``
+   * - Round echo
+     - A side agrees on the first TRAIN of the partner's new round, which
+       already echoes its own round. Its ALIGN row follows TRAIN rows that
+       still echo the partner's old round, so the partner waits for the
+       training timeout before the link comes up.
+     - minor
+     - Fixed. A side sends ALIGN only once TRAIN rows echoing the partner's
+       current round have been sent and that round has held for 16 core
+       cycles.
+     - ``+test=ring``, ``make model-ce7``
 
 Checked with no fault found: the SRAM read path at the slow corner (about
 310 ps of the 941 ps cycle with the 10% derate, on the typical-only SRAM

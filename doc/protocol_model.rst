@@ -393,20 +393,25 @@ runs of ``make model-ce7``:
 ==========================================  ============  ========  =====================
 Run                                         States        Time      Result
 ==========================================  ============  ========  =====================
-reset in training, rules without rounds     2,176,231     10 s      CE7 (credit equality)
-no line errors, port 0, rounds, BREAK 8     886,112       3 s       CE7 (credit equality)
-no line errors, port 1, rounds, BREAK 8     701,200       3 s       CE7 (credit equality)
-reset only, rounds, BREAK 8                 731,152       3 s       CE7 (credit equality)
-no line errors, port 0, rounds              28,747,666    164 s     no error
-no line errors, port 1, rounds              34,825,052    183 s     no error
-reset only, rounds                          18,947,133    110 s     no error
+reset in training, rules without rounds     2,178,611     9 s       CE7 (credit equality)
+no line errors, port 0, rounds, BREAK 8     864,722       3 s       CE7 (credit equality)
+no line errors, port 1, rounds, BREAK 8     722,438       3 s       CE7 (credit equality)
+reset only, rounds, BREAK 8                 830,003       3 s       CE7 (credit equality)
+no line errors, port 0, rounds              29,616,160    169 s     no error
+no line errors, port 1, rounds              36,191,270    198 s     no error
+reset only, rounds                          19,116,815    115 s     no error
 ==========================================  ============  ========  =====================
 
-These runs used three threads while other builds shared the machine (load
-average 11 to 16 on 15 cores), and the target took 9 min 52 s in all. The
-state counts of the BREAK runs change from run to run, because three threads
-share the search. ``make model`` gave the same 30,381,663 states as before
-in 157 s on three threads after the change (record ce7-training-rounds).
+These runs are of the rules with change 8 (Partner round echo). They used
+three threads (``make model-ce7 MODEL_THREADS=3``) while other builds shared
+the machine (load average 12 to 13 on 15 cores), and the target took 10 min
+29 s in all. On two threads the port 1 configuration ran past its 300 s
+limit on the same machine. Before change 8 the three runs without BREAK
+explored 28,747,666, 34,825,052 and 18,947,133 states (record
+ce7-training-rounds). The state counts of the BREAK runs change from run to
+run, because three threads share the search. ``make model`` gave the same
+30,381,663 states as before in 157 s on three threads after change 6. It
+was not run after change 8, whose flag stays false without rounds.
 
 Changes to the specification
 ----------------------------
@@ -444,6 +449,31 @@ Changes to the specification
    partner leaves later", add "A lane that locks more than 1,024 cycles after
    the last change to either map can still leave a sent ALIGN row
    unanswered, and the link then comes up after the training timeout."
+8. Training and link-up, step 3 (adopted): a side sends ALIGN only once
+   TRAIN rows echoing the partner's current round have been sent and that
+   round has not changed for 16 core cycles. In the model a side sends its
+   ALIGN row only after it has sent a TRAIN since the partner's round it
+   holds last changed. The three configurations of ``make model-ce7`` give
+   no error with the rule (Partner round echo, below).
+
+Partner round echo
+------------------
+
+The rules of change 6 let a side answer the first TRAIN of the partner's
+new round at once, when that TRAIN proposes the same mask and already echoes
+the side's own round. Its ALIGN row then follows TRAIN rows that still echo
+the partner's old round, and the partner, which waits for an echo of its own
+round, keeps sending TRAIN until the training timeout. The message model does
+not see this, because it checks safety and the timeout always ends the wait.
+The testbench's ring run showed it: after the transmit restripe's room check
+moved one cycle (Chaffinch-LNK plan, Top level), its x1 retrains beside a
+live lane outside the mask hit the training timeout 29 times, and the run
+passed its 400 us limit. Change 8 holds the ALIGN row until the partner's
+round has been echoed, and the run then ends at 76 us.
+
+In the model the rule only narrows when a side may send ALIGN, so it cannot
+add a trace, but it adds a flag to each side's state. The three runs of
+``make model-ce7`` with it are in the table under Counterexamples.
 
 What the models leave out
 -------------------------
