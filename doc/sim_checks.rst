@@ -60,6 +60,15 @@ lane_transmit       lane       ``tx_space`` and the order and latency of sent bl
                                lane
 ==================  =========  ========================================================================
 
+Every run of the top also holds the writer of each partition's transmit FIFO
+to the write rule of the interface specification (Ports of lnk_lane). The
+partition's ``tx_write`` and ``tx_space`` are sampled on every rising edge of
+its own gated ``core_clk`` while ``core_rst_n`` is high, and a write is
+allowed only if ``tx_space`` of the cycle before, less the write of that
+cycle, was at least 1. The check reads the partitions' ports only, so it also
+runs on the gate-level netlists. A run notes the writes checked on each lane,
+and it fails if a lane had none or if either signal is unknown out of reset.
+
 The ring run makes its 33 retrains at x1, on lanes 1 and 0 in turn, with
 lanes 2 and 3 dead after the first. When a round starts, the partner's
 transmit FIFO of the lane that was active still holds traffic, so that lane
@@ -133,6 +142,8 @@ Case                                  Run             Fault
 ``tx_fifo_reset_ignored``             resets          the transmit FIFO's core side ignores the transmit reset
 ``restripe_drain_late_hunt_write``    ring            the receiver leaves the hunt before a block popped in
                                                       the cycle of the ALIGN row is written
+``tx_restripe_room_extra_write``      workload        the transmit restripe writes a lane once more than its
+                                                      ``tx_space`` allows
 ====================================  ==============  =======================================================
 
 The cases ``deskew_count_after_pop`` and ``deskew_early_drain`` were written
