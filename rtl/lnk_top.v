@@ -70,6 +70,16 @@ module lnk_top (
     .rst_n_sync (core_rst_n_ring)
   );
 
+  // The transmit reset for the restripe's room check, on the ungated clock so
+  // that it is current in the first cycle after a stop of the transmit region.
+  wire tx_running;
+
+  lnk_sync u_tx_reset_core (
+    .clk (core_clk),
+    .d   (tx_rst_n),
+    .q   (tx_running)
+  );
+
   // regional clock gates
   wire [3:0] enable_lane;
   wire       enable_vlbuf;
@@ -488,6 +498,7 @@ module lnk_top (
     .received_credit       (received_credit),
     .received_credit_vl    (received_credit_vl),
     .received_credit_grant (received_credit_grant),
+    .tx_running            (tx_running),
     .tx_space              (tx_space),
     .tx_write              (tx_write),
     .tx_block              (tx_block)

@@ -42,6 +42,7 @@ module lnk_tx_path (
   input  [2:0]   received_credit_vl,
   input  [11:0]  received_credit_grant,
 
+  input          tx_running,
   input  [15:0]  tx_space,
   output [3:0]   tx_write,
   output [263:0] tx_block
@@ -344,6 +345,7 @@ module lnk_tx_path (
     .frame_block0     (frame_block0),
     .frame_block1     (frame_block1),
     .frame_take       (frame_take),
+    .tx_running       (tx_running),
     .tx_space         (tx_space),
     .tx_write         (tx_write),
     .tx_block         (tx_block),

@@ -29,6 +29,7 @@ module lnk_tx_restripe (
   input  [65:0]  frame_block1,
   output         frame_take,
 
+  input          tx_running,
   input  [15:0]  tx_space,
   output [3:0]   tx_write,
   output [263:0] tx_block,
@@ -121,7 +122,10 @@ module lnk_tx_restripe (
 
   // tx_space is registered here, so that no path runs from a partition's
   // pin across the die into the row choice. The registered space counts
-  // neither the last write nor this one, so both are taken off.
+  // neither the last write nor this one, so both are taken off. It also
+  // misses for a cycle the fall to 0 at a transmit reset, so the check stops
+  // on the top's own synchronizer of tx_rst_n, which is at most one cycle
+  // behind the partition's.
   reg [15:0] space_seen;
   reg [3:0]  room_write_last;
 
@@ -139,7 +143,7 @@ module lnk_tx_restripe (
   // because tx_write itself drives the partition's pin across the die.
   generate
     for (lane = 0; lane < 4; lane = lane + 1) begin : g_room
-      assign lane_room[lane] = space_seen[4 * lane +: 4] > ({3'd0, room_write[lane]} + {3'd0, room_write_last[lane]});
+      assign lane_room[lane] = tx_running & (space_seen[4 * lane +: 4] > ({3'd0, room_write[lane]} + {3'd0, room_write_last[lane]}));
     end
   endgenerate
 
