@@ -275,10 +275,18 @@ so no path runs from a partition's pin across the die into that choice. The
 registered space of a cycle is the partition's space of the cycle before,
 which counts neither the write of that cycle nor the write of this one, so
 the restripe writes a lane in the next cycle only if the registered space,
-less both writes, is at least 1. ``tx_space`` falls only by writes, so this
-never allows a write that the partition's rule (Chaffinch-LNK interface,
-Ports of lnk_lane) refuses. It keeps one FIFO entry fewer in flight than the
-rule allows, and the FIFO's eight entries still cover the room loop at x4.
+less both writes, is at least 1. Apart from writes, ``tx_space`` falls only
+when a transmit reset reaches the partition's core side, which the
+registered space would see a cycle late. The room check therefore also stops
+on the top's own two-flop synchronizer of ``tx_rst_n``. It runs on the
+ungated core clock, so it is current when the transmit region's clock
+restarts, and it is at most one cycle behind the partition's synchronizer,
+which sets ``tx_space`` to 0 one edge after its output falls. With both, the
+restripe never makes a write that the partition's rule (Chaffinch-LNK
+interface, Ports of lnk_lane) refuses, which the testbench checks in every
+run (Simulation checks). The stage keeps one FIFO entry fewer in flight than
+the rule allows, and the FIFO's eight entries still cover the room loop at
+x4 (1.36 cycles per beat in the workload run).
 This stage and the reader's per-VL lookup copies below were added after the
 freeze for the setup misses of route-6 eco3 (524 of 622 endpoints from
 ``tx_space``, worst -51.3 ps, and the flag array's read lookup at -50.3 ps).
