@@ -124,27 +124,33 @@ Bench cases
 RTL and runs the named run, which must report ``BENCH FAIL``. A case whose
 patch does not apply, or whose bench does not build, fails the target.
 
-====================================  ==============  =======================================================
-Case                                  Run             Fault
-====================================  ==============  =======================================================
-``ring_stage_no_discard``             resets          a ring stage passes on the data word of an access cut
-                                                      by its reset
-``tx_back_scrambled_reset``           resets          the transmit back end sends a SKIP with a scrambled
-                                                      payload in reset
-``lock_search_wrap``                  lane_lock       the lock search wraps to bit 0 instead of bit 1
-``deskew_count_after_pop``            lane_receive    the head count after a pop ignores the third entry
-``deskew_early_drain``                lane_receive    the drain is acknowledged before the buffer is empty
-``tx_fifo_extra_space``               lane_transmit   the transmit FIFO reports one entry too many
-``credit_refresh_link_up``            workload        the CREDIT refresh runs only while the link is down
-``rewind_count_bit7``                 retry           bit 7 of REWIND_COUNT never sets
-``nak_rewind_resent``                 retry           no NAK rewinds
-``ring_count_hold``                   ring            bit 5 of the ring's copy of RETRAIN_COUNT clears
-``tx_fifo_reset_ignored``             resets          the transmit FIFO's core side ignores the transmit reset
-``restripe_drain_late_hunt_write``    ring            the receiver leaves the hunt before a block popped in
-                                                      the cycle of the ALIGN row is written
-``tx_restripe_room_extra_write``      workload        the transmit restripe writes a lane once more than its
-                                                      ``tx_space`` allows
-====================================  ==============  =======================================================
+====================================  ===================  =======================================================
+Case                                  Run                  Fault
+====================================  ===================  =======================================================
+``ring_stage_no_discard``             resets               a ring stage passes on the data word of an access cut
+                                                           by its reset
+``tx_back_scrambled_reset``           resets               the transmit back end sends a SKIP with a scrambled
+                                                           payload in reset
+``lock_search_wrap``                  lane_lock            the lock search wraps to bit 0 instead of bit 1
+``deskew_count_after_pop``            lane_receive         the head count after a pop ignores the third entry
+``deskew_early_drain``                lane_receive         the drain is acknowledged before the buffer is empty
+``tx_fifo_extra_space``               lane_transmit        the transmit FIFO reports one entry too many
+``credit_refresh_link_up``            workload             the CREDIT refresh runs only while the link is down
+``rewind_count_bit7``                 retry                bit 7 of REWIND_COUNT never sets
+``nak_rewind_resent``                 retry                no NAK rewinds
+``ring_count_hold``                   ring                 bit 5 of the ring's copy of RETRAIN_COUNT clears
+``tx_fifo_reset_ignored``             resets               the transmit FIFO's core side ignores the transmit reset
+``restripe_drain_late_hunt_write``    ring                 the receiver leaves the hunt before a block popped in
+                                                           the cycle of the ALIGN row is written
+``train_echo_ignored``                reset_in_training    ALIGN is sent on a TRAIN that does not echo the own
+                                                           round
+``tx_restripe_room_extra_write``      workload             the transmit restripe writes a lane once more than its
+                                                           ``tx_space`` allows
+``train_echo_hold_dropped``           ring                 ALIGN is sent without holding the partner's round for
+                                                           16 cycles
+``tx_restripe_reset_ignored``         resets               the transmit restripe's room check ignores the
+                                                           transmit reset
+====================================  ===================  =======================================================
 
 The cases ``deskew_count_after_pop`` and ``deskew_early_drain`` were written
 for the deskew buffer before its entries were freed at the head register, and
