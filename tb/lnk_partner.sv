@@ -243,6 +243,7 @@ module lnk_partner
   bit last_sent_flag;
   int train_timer;
   int proposal_rows;
+  int echo_rows;
   bit frames_allowed;
   bit awake;
   int quiet_cycles;
@@ -355,6 +356,7 @@ module lnk_partner
     own_round = 0;
     peer_round = 0;
     peer_echo = 0;
+    echo_rows = 0;
     proposal = 0;
     sent_mask = 0;
     active_mask = 0;
@@ -635,6 +637,7 @@ module lnk_partner
       own_round = (own_round == 3'd7) ? 3'd1 : own_round + 3'd1;
     proposal = 0;
     proposal_rows = 0;
+    echo_rows = 0;
     train_timer = 0;
     frames_allowed = 0;
     row_wait = 0;
@@ -682,10 +685,10 @@ module lnk_partner
         proposal = peer_seen ? widest_mask(own_map & peer_map) : 4'h0;
         proposal_rows = 0;
       end
-      // the proposal must have gone out in TRAIN rows for a round trip first
+      // the proposal and the echo must have gone out in TRAIN rows for a round trip first
       if (!align_sent && !align_request && !withhold_align && proposal != 0 &&
           peer_seen && peer_mask == proposal && proposal_rows >= 32 &&
-          (train_rounds == 0 || peer_echo == own_round)) begin
+          (train_rounds == 0 || (peer_echo == own_round && echo_rows >= 32))) begin
         align_request = 1;
         sent_mask = proposal;
       end
@@ -921,6 +924,12 @@ module lnk_partner
     peer_map = block[13:10];
     peer_flag = block[14];
     peer_mask = block[21:18];
+    if (block[17:15] != peer_round) begin
+      echo_rows = 0;
+      // An ALIGN row asked for but not yet sent would follow TRAIN rows with
+      // the old echo, so the request is withdrawn.
+      if (train_rounds != 0) align_request = 0;
+    end
     peer_round = block[17:15];
     peer_echo = block[27:25];
     peer_seen = 1;
@@ -1199,6 +1208,7 @@ module lnk_partner
         last_sent_flag = reset_flag;
         write_row(4'hF, row);
         proposal_rows++;
+        echo_rows++;
       end
       return;
     end
