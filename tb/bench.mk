@@ -1,6 +1,6 @@
 BENCH_DIR := build/bench
 BENCH_TOP := lnk_tb
-BENCH_SOURCES := tb/lnk_tb_pkg.sv tb/lnk_partner.sv tb/lnk_tb_axis_source.sv tb/lnk_tb_axis_sink.sv \
+BENCH_SOURCES := tb/lnk_tb_write_rule.sv tb/lnk_tb_pkg.sv tb/lnk_partner.sv tb/lnk_tb_axis_source.sv tb/lnk_tb_axis_sink.sv \
   tb/lnk_tb_ring_master.sv tb/lnk_tb_lane.sv tb/lnk_tb.sv
 BENCH_MODELS := $(wildcard tb/models/*.v)
 BENCH_RTL := $(wildcard rtl/*.v)

@@ -189,44 +189,6 @@ module lnk_tb;
   // lane partition on its own, for the lane_* runs
   lnk_tb_lane u_lane_bench ();
 
-  // transmit write rule at the partitions' ports
-  wire [3:0] lane_core_clk = {dut.u_lane3.core_clk, dut.u_lane2.core_clk, dut.u_lane1.core_clk, dut.u_lane0.core_clk};
-  wire [3:0] lane_core_rst_n = {dut.u_lane3.core_rst_n, dut.u_lane2.core_rst_n, dut.u_lane1.core_rst_n,
-                                dut.u_lane0.core_rst_n};
-  wire [3:0] lane_tx_write = {dut.u_lane3.tx_write, dut.u_lane2.tx_write, dut.u_lane1.tx_write, dut.u_lane0.tx_write};
-  wire [3:0][3:0] lane_tx_space = {dut.u_lane3.tx_space, dut.u_lane2.tx_space, dut.u_lane1.tx_space,
-                                   dut.u_lane0.tx_space};
-  longint tx_writes_checked[4] = '{0, 0, 0, 0};
-
-  // The rule is sampled on each partition's own gated core_clk, because a
-  // cycle in which its gate is closed is no cycle of the partition and takes
-  // no write.
-  for (genvar lane = 0; lane < 4; lane++) begin : g_tx_write_rule
-    bit previous_valid = 0;
-    logic previous_write;
-    logic [3:0] previous_space;
-
-    always @(posedge lane_core_clk[lane]) begin
-      if (!lane_core_rst_n[lane]) begin
-        previous_valid = 0;
-      end else if ($isunknown({lane_tx_write[lane], lane_tx_space[lane]})) begin
-        fail($sformatf("lane %0d: tx_write %b and tx_space %b unknown out of reset in core_clk cycle %0d",
-                       lane, lane_tx_write[lane], lane_tx_space[lane], core_cycle_count));
-        previous_valid = 0;
-      end else begin
-        if (lane_tx_write[lane] && previous_valid) begin
-          tx_writes_checked[lane]++;
-          if (int'(previous_space) - int'(previous_write) < 1)
-            fail($sformatf("lane %0d: write in core_clk cycle %0d after tx_space %0d and tx_write %0d in the cycle before",
-                           lane, core_cycle_count, previous_space, previous_write));
-        end
-        previous_write = lane_tx_write[lane];
-        previous_space = lane_tx_space[lane];
-        previous_valid = 1;
-      end
-    end
-  end
-
   // Transmit reset: every lane sends an unscrambled SKIP once the reset has
   // acted, and until the domain leaves reset at the second tx_clk edge after
   // the rise, so the word sampled at the third edge is still a SKIP. A rise
@@ -2256,11 +2218,6 @@ module lnk_tb;
                    partner_to_host.repeated_frames + host_to_partner.repeated_frames));
     if (partner_to_host.good_frames == 0 || host_to_partner.good_frames == 0)
       fail("no frame was delivered in one of the directions");
-    note($sformatf("tx_write against tx_space: %0d, %0d, %0d and %0d writes checked on lanes 0 to 3",
-                   tx_writes_checked[0], tx_writes_checked[1], tx_writes_checked[2], tx_writes_checked[3]));
-    for (int lane = 0; lane < 4; lane++)
-      if (tx_writes_checked[lane] == 0)
-        fail($sformatf("no write to lane %0d's transmit FIFO was checked against tx_space", lane));
     if (error_count != 0)
       $display("BENCH FAIL: %0d errors", error_count);
     else
