@@ -60,14 +60,17 @@ lane_transmit       lane       ``tx_space`` and the order and latency of sent bl
                                lane
 ==================  =========  ========================================================================
 
-Every run of the top also holds the writer of each partition's transmit FIFO
-to the write rule of the interface specification (Ports of lnk_lane). The
-partition's ``tx_write`` and ``tx_space`` are sampled on every rising edge of
-its own gated ``core_clk`` while ``core_rst_n`` is high, and a write is
-allowed only if ``tx_space`` of the cycle before, less the write of that
-cycle, was at least 1. The check reads the partitions' ports only, so it also
-runs on the gate-level netlists. A run notes the writes checked on each lane,
-and it fails if a lane had none or if either signal is unknown out of reset.
+In ``make bench`` every run of the top also holds the writer of each
+partition's transmit FIFO to the write rule of the interface specification
+(Ports of lnk_lane). A checker bound into ``lnk_top``
+(``tb/lnk_tb_write_rule.sv``) samples each partition's ``tx_write`` and
+``tx_space`` on every rising edge of its own gated ``core_clk`` while
+``core_rst_n`` is high, and a write is allowed only if ``tx_space`` of the
+cycle before, less the write of that cycle, was at least 1. A run notes the
+writes checked on each lane, and it fails if a lane had none or if either
+signal is unknown out of reset. The sign-off command's bench does not
+compile the checker, because it must see the design's ports alone, so the
+rule is not checked in its runs or on the gate-level netlists.
 
 The ring run makes its 33 retrains at x1, on lanes 1 and 0 in turn, with
 lanes 2 and 3 dead after the first. When a round starts, the partner's
