@@ -833,7 +833,9 @@ buffers whose lines they track. The transmit restripe and the framer sit east
 of the partition row. This is the placer's choice, and the transmit side's
 setup misses follow from it: the restripe reads the space of all four
 partitions in one cycle, so the paths from the western partitions'
-tx_space cross the die twice (record lnk_top route-6 eco3). Seeding the
+tx_space cross the die twice (record lnk_top route-6 eco3). Since commit
+c53855b the restripe registers tx_space beside its row choice (Top level),
+which takes those paths apart at the register. Seeding the
 restripe's 692 flops over the partitions' transmit pins, held while the
 global placer runs (``lnk_top_PLACE_SEEDS = restripe``,
 ``flow/lnk_top.place.tcl``), was tried twice and is off: one box over the

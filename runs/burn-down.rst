@@ -110,3 +110,19 @@ clock-path slew        141 core_clk pin edges over 70 ps at SS, worst 152.1 ps
 routing violations     0 in the ECO's detailed route (second attempt, after
                        DRT-1231 at the same pin as before)
 =====================  ===========================================================
+
+The clean build (record clean build) is the seventh pass, the first on the
+RTL of commit 8c4d237, whose restripe registers the partitions' tx_space.
+At this commit it had reached detailed route, so its figures are the flow's
+estimates at global route:
+
+=====================  ===========================================================
+Class                  clean build, global route
+=====================  ===========================================================
+setup, core_clk        -382.7 ps, 2,212 endpoints before the repair; -57.5 ps,
+                       13 endpoints after it, worst the receive restripe's
+                       drain_left (transmit side none)
+hold                   181 buffers inserted after global route
+overflow               none (15.97% of the resources used)
+scan chains            two core_clk chains of 7,304 flops
+=====================  ===========================================================

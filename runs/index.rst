@@ -97,4 +97,10 @@ Date        Level     Stage reached           WNS (ps)      TNS (ps)      Hold (
 2026-12-26  lnk_top   ECO 4 (validation),     -89.9 core    -11,342       -16.9        0         0    \-            2026-12-26-lnk_top-route-6-eco4.rst
                       flow's extraction
 2026-12-26  lnk_top   ECO 4, own flat checks  -89.9 core    -19,550       -16.9 (FF)   0         0    \-            2026-12-26-lnk_top-route-6-eco4.rst
+2026-12-27  lnk_lane  SIGNOFF PASS (clean     +21.1 core    0             +11.5        0         0    2,821         2026-12-27-clean-build.rst
+                      build)
+2026-12-27  lnk_top   clean build, detailed   -4.8 core     -70.3         -13.4        \-        \-   57,017 with   2026-12-27-clean-build.rst
+                      placement                                                                       macros
+2026-12-27  lnk_top   clean build, global     -57.5 core    -349.9        \-           0         \-   58,031 with   2026-12-27-clean-build.rst
+                      route                                                                           macros
 ==========  ========  ======================  ============  ============  ===========  ========  ===  ============  ===================================

@@ -1,0 +1,103 @@
+Clean build from a fresh clone (first part)
+===========================================
+
+The build was started in a fresh clone with an empty ``build/`` (a link to
+a new folder under /var/cache). It is the layout of the RTL of commit
+8c4d237 (record rtl transmit room), and it had not finished when this
+record was written.
+
+Steps
+-----
+
+The clone was made at commit ce17e40, and ``make lane-views`` ran first
+(00:44 to 02:27, 1 h 43 min, four threads, with a bench build, a model run
+and a route-6 ECO beside it). The RTL changes that followed touch the top
+only. ``make signoff`` was started at 02:28 on commit 8c4d237, pulled into
+the clone, and took the partition's stages as up to date, because their
+inputs (the partition's RTL files, the flow's scripts and settings) are
+the same at both commits and the stamps compare content. Later commits
+pulled into the clone changed only the testbench and documents.
+
+=========================  =============  ========  ===========================
+Stage                      Ended          Minutes   Result
+=========================  =============  ========  ===========================
+partition to placement     00:51          7
+partition tree, global     00:57          6
+route
+partition detailed route   01:55          59
+partition ECO              02:24          29        one cell added
+partition finish, views    02:27          3
+top synthesis              02:33          6         80,179 cells
+top floorplan to grid      02:39          6
+top global placement       03:05          26
+top detailed placement     03:11          6         -4.8 ps, 42 endpoints
+top tree                   03:29          18        -14.0 ps, 22 endpoints
+top global route           04:09          41        -57.5 ps, 13 endpoints,
+                                                    no overflow
+top detailed route         started 04:10
+=========================  =============  ========  ===========================
+
+The partition's sign-off ran beside the top's placement as the target
+orders it. It gave SIGNOFF FAIL on the design check alone
+(``bench/inside``), because the write rule's check then sat in the bench
+(record rtl transmit room). Run again by ``make signoff-lane`` in the clone
+on commit 0bb651b, it gave SIGNOFF PASS, 27 checks, in 34 min 18 s (four
+jobs):
+
+.. code-block:: text
+
+   figures: ... synth_cells=17818 die_area_um2=5062.5 core_area_um2=4751.7 cell_area_um2=2821.1 ...
+            setup_slack_ns=0.021084 hold_slack_ns=0.011492 timed_endpoints=13490 ...
+   SIGNOFF PASS lnk_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The partition's ECO added one cell, so this layout differs from the one
+signed off before (setup +62.8 ps there, +21.1 ps here).
+
+Top figures before detailed route
+---------------------------------
+
+Setup of core_clk at the slow corner, from the stage logs:
+
+=========================  ===========  ===========  =======================
+Point                      WNS (ps)     Endpoints    Worst endpoint
+=========================  ===========  ===========  =======================
+placement, legalized       -157.9       1,156
+placement, repaired        -4.8         42
+tree, as built             -387.3       1,481
+tree, repaired             -14.0        22
+global route               -382.7       2,212
+global route, repaired     -57.5        13           ``u_rx.u_restripe.
+                                                     drain_left[1]``
+route-6, global route,     -93.7 and    985 and 0    ``tx_block[65]``
+before and after repair    +0.0
+=========================  ===========  ===========  =======================
+
+The transmit side no longer appears among the worst endpoints. The repair
+after global route started from a scan path, lane 3's core_clk chain output
+into ``u_rx.u_parser.crc[12]`` (-175 ps in the repair's view, +138 ps at
+placement), whose wire crosses the die, and it ended on the receive
+restripe's drain paths from the partitions' ``rx_head_block`` (-32.5 ps on
+route-6 eco3). Global route has no overflow (15.97% of the resources used),
+and hold repair after it inserted 181 buffers. The two core_clk chains
+are 7,304 flops each after the tree's restitch (chain 6 with the
+partitions' 2,768 ahead of 4,536 of the top's, chain 7 with 7,304 of the
+top's). Detailed route was started on these figures.
+
+The picture ``runs/lnk_top_clean_groute.png`` is drawn from the global
+route's database by the scripts of ``make top-image``
+(``scripts/placement_boxes.tcl`` and ``scripts/layout_image.py``, run by
+hand on that database). The receive path (green) fills the band between the
+partitions and the SRAM row and the west end, and the transmit path (dark
+red) the east end and the channels between the eastern SRAMs.
+
+A fifth ECO of route-6's routed database, run beside this build from 01:02
+to judge a change to the ECO's branch split (a repeater for each half of a
+long branch), stopped in its first detailed route at DRT-1231, as all of
+route-6's ECOs did, and was stopped in its second attempt at 04:05 so that
+this build's detailed route had the memory. The change was not judged and
+is not in the flow.
+
+Not done in this session: the top's detailed route result, its ECO, finish,
+sign-off and the project's checks, ``signoff run --release``, and the
+hand-off set of this build. ``make signoff`` resumes from the last finished
+stage in the same clone.
