@@ -100,7 +100,11 @@ pop, so a reader that pops in cycle t may pop again in cycle t+1 only if
 ``rx_head_count`` was at least 2 in cycle t. ``tx_write`` high in a cycle writes
 ``tx_block`` into the FIFO, and ``tx_space`` counts that write from the next
 cycle. The writer may write in cycle t+1 only if ``tx_space`` in cycle t, less
-the write of cycle t, is at least 1.
+the write of cycle t, is at least 1. A transmit reset sets ``tx_space`` to 0
+without a write: it is 0 from the third ``core_clk`` edge after ``tx_rst_n``
+falls (the fourth, if the fall meets the first edge's setup window) until
+the reset has left the core side, and a write made while ``tx_space`` is 0 is
+discarded.
 
 ===========================================  =====================================
 Path                                         Latency
