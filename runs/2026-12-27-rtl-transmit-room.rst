@@ -107,9 +107,19 @@ The four bench cases written or rewritten for these lines were run with
    train_echo_hold_dropped: caught by ring
    tx_restripe_reset_ignored: caught by resets
 
-The other 13 cases of ``make bench-cases`` were not run on this RTL. Their
-patches apply (``git apply --check``), and none of them is on a file that
-these changes touch.
+The case closest to the new synchronizer, ``tx_fifo_reset_ignored`` (the
+partition's FIFO ignoring the transmit reset on its core side), was run
+too, on commit 9e06476, and is no longer caught:
+
+.. code-block:: text
+
+   tx_fifo_reset_ignored: NOT caught by resets
+
+It is the same fault as survivor 26 below, and the restripe's own
+synchronizer masks it at the top's ports in the same way. The other 12
+cases of ``make bench-cases`` were not run on this RTL. Their patches apply
+(``git apply --check``), and none of them is on a file that these changes
+touch.
 
 Not covered: no bench run has the design start a new training round while
 the partner keeps training with a steady proposal, the case the partner's
