@@ -83,6 +83,14 @@ are 7,304 flops each after the tree's restitch (chain 6 with the
 partitions' 2,768 ahead of 4,536 of the top's, chain 7 with 7,304 of the
 top's). Detailed route was started on these figures.
 
+Read on the global route's database with placement parasitics, the tree
+has three long branch nets below the regional gates, which the ECO's branch
+split (over 150 ps of leaf input slew, routed) may take:
+``clknet_4_0_0_gate_txrp`` (4 leaves over 98.5 by 69.1 um, 150.9 ps),
+``clknet_5_18_0_gate_vlbuf`` (8 leaves, 56.3 by 73.2 um, 144.5 ps) and
+``clknet_5_23_0_gate_vlbuf`` (6 leaves, 47.7 by 92.1 um, 96.6 ps). The other
+30 branches with four leaves or more stay under 58 ps.
+
 The picture ``runs/lnk_top_clean_groute.png`` is drawn from the global
 route's database by the scripts of ``make top-image``
 (``scripts/placement_boxes.tcl`` and ``scripts/layout_image.py``, run by
