@@ -57,7 +57,7 @@ lane_lock           lane       relock time of a standalone lane after bit slips
 lane_receive        lane       ``rx_head_count``, ``rx_pending`` and the order of popped blocks of a
                                standalone lane, around core and receive resets
 lane_transmit       lane       ``tx_space`` and the order and latency of sent blocks of a standalone
-                               lane
+                               lane, and four transmit resets in sustained writes (below)
 ==================  =========  ========================================================================
 
 In ``make bench`` every run of the top also holds the writer of each
@@ -71,6 +71,20 @@ writes checked on each lane, and it fails if a lane had none or if either
 signal is unknown out of reset. The sign-off command's bench does not
 compile the checker, because it must see the design's ports alone, so the
 rule is not checked in its runs or on the gate-level netlists.
+
+After its writes into an empty FIFO and its bursts, the lane_transmit run
+applies four transmit resets of 100 ns while it writes in 60 percent of the
+``core_clk`` cycles, each at a random fill of 3 to 6 blocks and a random phase
+of ``core_clk``. While ``tx_rst_n`` is low, ``tx_space`` must be 0 from the
+fourth rising ``core_clk`` edge after the fall, the latest edge that the
+interface specification (Ports of lnk_lane) allows, and ``serdes_tx_data``
+must carry an unscrambled SKIP after the first rising ``tx_clk`` edge that
+follows it. In each reset three blocks are written on purpose while
+``tx_space`` is 0. The reset is released in the low phase of ``tx_clk``, and
+with no further writes ``tx_space`` must be 8 again within 200 ns. Neither the
+discarded blocks nor those that the reset flushed may appear on
+``serdes_tx_data`` after the release, and the blocks written after it are held
+to the run's order, latency and ``tx_space`` checks.
 
 The ring run makes its 33 retrains at x1, on lanes 1 and 0 in turn, with
 lanes 2 and 3 dead after the first. When a round starts, the partner's
@@ -142,7 +156,7 @@ Case                                  Run                  Fault
 ``rewind_count_bit7``                 retry                bit 7 of REWIND_COUNT never sets
 ``nak_rewind_resent``                 retry                no NAK rewinds
 ``ring_count_hold``                   ring                 bit 5 of the ring's copy of RETRAIN_COUNT clears
-``tx_fifo_reset_ignored``             resets               the transmit FIFO's core side ignores the transmit reset
+``tx_fifo_reset_ignored``             lane_transmit        the transmit FIFO's core side ignores the transmit reset
 ``restripe_drain_late_hunt_write``    ring                 the receiver leaves the hunt before a block popped in
                                                            the cycle of the ALIGN row is written
 ``train_echo_ignored``                reset_in_training    ALIGN is sent on a TRAIN that does not echo the own
@@ -154,6 +168,10 @@ Case                                  Run                  Fault
 ``tx_restripe_reset_ignored``         resets               the transmit restripe's room check ignores the
                                                            transmit reset
 ====================================  ===================  =======================================================
+
+The case ``tx_fifo_reset_ignored`` runs on lane_transmit because the top's
+transmit restripe stops writing on its own synchronizer of ``tx_rst_n``,
+which hides the fault at the top's ports.
 
 The cases ``deskew_count_after_pop`` and ``deskew_early_drain`` were written
 for the deskew buffer before its entries were freed at the head register, and

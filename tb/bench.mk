@@ -19,7 +19,7 @@ BENCH_FLAGS = --binary --timing -j $(BENCH_THREADS) --build-jobs $(BENCH_THREADS
 BENCH_CASES := ring_stage_no_discard:resets tx_back_scrambled_reset:resets \
   lock_search_wrap:lane_lock deskew_count_after_pop:lane_receive deskew_early_drain:lane_receive \
   tx_fifo_extra_space:lane_transmit credit_refresh_link_up:workload \
-  rewind_count_bit7:retry nak_rewind_resent:retry ring_count_hold:ring tx_fifo_reset_ignored:resets \
+  rewind_count_bit7:retry nak_rewind_resent:retry ring_count_hold:ring tx_fifo_reset_ignored:lane_transmit \
   ring_toggle_ring_reset:ring_reset_retrain restripe_drain_late_hunt_write:ring \
   train_echo_ignored:reset_in_training tx_restripe_room_extra_write:workload \
   train_echo_hold_dropped:ring tx_restripe_reset_ignored:resets

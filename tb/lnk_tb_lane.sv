@@ -568,6 +568,22 @@ module lnk_tb_lane;
   logic [57:0] tx_descrambler = '1;
   int tx_id = 0;
 
+  // transmit reset
+  bit tx_resetting = 0;
+  bit discard_write = 0;
+  realtime tx_fall_time = -1.0;
+  int reset_core_edges = 0;
+  int reset_space_checks = 0;
+  int reset_words = 0;
+  logic [65:0] discarded_blocks[$];
+  logic [65:0] flushed_blocks[$];
+
+  function automatic bit listed(logic [65:0] blocks[$], logic [65:0] block);
+    foreach (blocks[i])
+      if (blocks[i] == block) return 1;
+    return 0;
+  endfunction
+
   always @(posedge tx_clk) begin
     tx_edge_times.push_back($realtime);
     if (tx_edge_times.size() > 64)
@@ -596,8 +612,17 @@ module lnk_tb_lane;
       block = {stream[63:0], serdes_tx_data[1:0]};
     end
     out_edge = tx_edge_times[$];
-    if (transmit_on && block != skip_block()) begin
-      if (tx_expected.size() == 0 || tx_write_times.size() == 0) begin
+    // the reset may take one tx_clk edge to act
+    if (tx_resetting && !tx_rst_n && edges_after(tx_edge_times, tx_fall_time + 0.05) >= 1) begin
+      reset_words++;
+      if (serdes_tx_data != skip_block())
+        fail($sformatf("serdes_tx_data is %h while tx_rst_n is applied, not an unscrambled SKIP", serdes_tx_data));
+    end else if (transmit_on && block != skip_block()) begin
+      if (listed(discarded_blocks, block)) begin
+        fail($sformatf("serdes_tx_data carries %h, which was written while tx_space was 0", block));
+      end else if (listed(flushed_blocks, block)) begin
+        fail($sformatf("serdes_tx_data carries %h, which was in the FIFO at a transmit reset", block));
+      end else if (tx_expected.size() == 0 || tx_write_times.size() == 0) begin
         fail($sformatf("serdes_tx_data carries %h with no block written", block));
       end else begin
         if (block != tx_expected[0])
@@ -625,6 +650,8 @@ module lnk_tb_lane;
 
   always @(posedge core_clk) begin
     core_cycles++;
+    if (!tx_rst_n && $realtime > tx_fall_time)
+      reset_core_edges++;
     core_edge_times.push_back($realtime);
     if (core_edge_times.size() > 16)
       void'(core_edge_times.pop_front());
@@ -660,9 +687,17 @@ module lnk_tb_lane;
 
   always @(negedge core_clk) begin
     bit write;
-    if (transmit_on) begin
-      if (tx_space > 4'd8)
-        fail($sformatf("tx_space is %0d, above the 8 entries of the FIFO", tx_space));
+    bit discard;
+    if (transmit_on && tx_space > 4'd8)
+      fail($sformatf("tx_space is %0d, above the 8 entries of the FIFO", tx_space));
+    if (transmit_on && tx_resetting) begin
+      idle_core_cycles = 0;
+      if (!tx_rst_n && reset_core_edges >= 4) begin
+        reset_space_checks++;
+        if (tx_space != 4'd0)
+          fail($sformatf("tx_space is %0d at core_clk edge %0d after tx_rst_n fell", tx_space, reset_core_edges));
+      end
+    end else if (transmit_on) begin
       if (int'(tx_space) < 8 - (tx_writes - reads_visible))
         fail($sformatf("tx_space is %0d with %0d blocks written and %0d sent four core_clk edges before",
                        tx_space, tx_writes, reads_visible));
@@ -674,11 +709,17 @@ module lnk_tb_lane;
           fail($sformatf("tx_space is %0d with the FIFO empty for %0d core_clk cycles", tx_space, idle_core_cycles));
       end
     end
-    write = transmit_on && previous_space - int'(previous_write) >= 1 && $urandom_range(99) < write_percent;
+    discard = transmit_on && discard_write;
+    write = discard ||
+            transmit_on && previous_space - int'(previous_write) >= 1 && $urandom_range(99) < write_percent;
     previous_space = transmit_on ? int'(tx_space) : 0;
     previous_write = write;
     tx_write = write;
-    if (write) begin
+    if (discard) begin
+      discard_write = 0;
+      tx_block = data_block({16'hD15C, 16'(discarded_blocks.size()), 32'(mix64(64'(tx_id)))});
+      discarded_blocks.push_back(tx_block);
+    end else if (write) begin
       tx_block = next_tx_block();
       tx_write_empty.push_back(tx_expected.size() == 0);
       tx_expected.push_back(tx_block);
@@ -687,8 +728,98 @@ module lnk_tb_lane;
     end
   end
 
+  task automatic write_singles(int count);
+    for (int i = 0; i < count; i++) begin
+      write_percent = 100;
+      @(negedge core_clk);
+      while (!tx_write) @(negedge core_clk);
+      write_percent = 0;
+      repeat ($urandom_range(30, 14)) @(negedge core_clk);
+    end
+  endtask
+
+  task automatic write_bursts(int rounds, int cycles);
+    for (int round = 0; round < rounds; round++) begin
+      write_percent = (round % 3 == 0) ? 100 : (round % 3 == 1) ? 75 : 45;
+      repeat (cycles) @(negedge core_clk);
+    end
+    write_percent = 0;
+  endtask
+
+  task automatic wait_sent();
+    realtime start;
+    start = $realtime;
+    while (tx_expected.size() != 0) begin
+      @(negedge core_clk);
+      if ($realtime - start > 1000.0)
+        give_up($sformatf("%0d written blocks never left on serdes_tx_data", tx_expected.size()));
+    end
+    repeat (20) @(negedge core_clk);
+  endtask
+
+  // Transmit reset in sustained writes, with the FIFO partly full. Three
+  // writes are made on purpose while tx_space is 0, and neither they nor the
+  // flushed blocks may be sent after the release.
+  task automatic reset_in_writes(output int fill, output int return_cycles);
+    realtime start;
+    longint released;
+
+    fill = $urandom_range(6, 3);
+    write_percent = 60;
+    start = $realtime;
+    do begin
+      @(negedge core_clk);
+      if ($realtime - start > 1000.0)
+        give_up($sformatf("the transmit FIFO never held %0d blocks", fill));
+    end while (8 - int'(tx_space) != fill || tx_expected.size() < fill);
+
+    #($urandom_range(999) / 1000.0 * core_period);
+    tx_fall_time = $realtime;
+    reset_core_edges = 0;
+    tx_resetting = 1;
+    tx_rst_n = 1'b0;
+
+    while (reset_core_edges < 6) @(negedge core_clk);
+    repeat (3) begin
+      repeat ($urandom_range(12, 4)) @(negedge core_clk);
+      discard_write = 1;
+      while (discard_write) @(negedge core_clk);
+    end
+    write_percent = 0;
+    if ($realtime - tx_fall_time < RESET_NS)
+      #(RESET_NS - ($realtime - tx_fall_time));
+
+    // release
+    repeat (2) @(negedge core_clk);
+    @(negedge tx_clk);
+    foreach (tx_expected[i])
+      flushed_blocks.push_back(tx_expected[i]);
+    tx_expected.delete();
+    tx_write_times.delete();
+    tx_write_empty.delete();
+    read_times.delete();
+    read_edges.delete();
+    tx_writes = 0;
+    reads_visible = 0;
+    tx_rst_n = 1'b1;
+
+    released = core_cycles;
+    start = $realtime;
+    while (tx_space != 4'd8) begin
+      @(negedge core_clk);
+      if ($realtime - start > 200.0)
+        give_up($sformatf("tx_space is %0d 200 ns after tx_rst_n rose, with the FIFO empty", tx_space));
+    end
+    return_cycles = int'(core_cycles - released);
+    tx_resetting = 0;
+  endtask
+
   task automatic test_transmit();
     realtime start;
+    int fill;
+    int return_cycles;
+    int latency_before;
+
     start = $realtime;
     while (tx_space == 4'd0) begin
       @(negedge core_clk);
@@ -698,31 +829,32 @@ module lnk_tb_lane;
     transmit_on = 1;
 
     // single blocks into an empty FIFO
-    for (int i = 0; i < 30; i++) begin
-      write_percent = 100;
-      @(negedge core_clk);
-      while (!tx_write) @(negedge core_clk);
-      write_percent = 0;
-      repeat ($urandom_range(30, 14)) @(negedge core_clk);
-    end
+    write_singles(30);
 
     // bursts that fill it
-    for (int round = 0; round < 6; round++) begin
-      write_percent = (round % 3 == 0) ? 100 : (round % 3 == 1) ? 75 : 45;
-      repeat (200) @(negedge core_clk);
-    end
-    write_percent = 0;
-    start = $realtime;
-    while (tx_expected.size() != 0) begin
-      @(negedge core_clk);
-      if ($realtime - start > 1000.0)
-        give_up($sformatf("%0d written blocks never left on serdes_tx_data", tx_expected.size()));
-    end
-    repeat (20) @(negedge core_clk);
+    write_bursts(6, 200);
+    wait_sent();
     note($sformatf("%0d blocks sent, %0d latency checks, tx_space 0 in %0d cycles and 8 in %0d idle cycles",
                    tx_sent, latency_checks, full_cycles, idle_checks));
     if (full_cycles == 0 || idle_checks == 0 || latency_checks < 30)
       fail("the transmit FIFO was not both filled and emptied");
+
+    // transmit resets, each followed by singles and bursts
+    for (int round = 0; round < 4; round++) begin
+      reset_in_writes(fill, return_cycles);
+      latency_before = latency_checks;
+      write_singles(8);
+      write_bursts(3, 100);
+      wait_sent();
+      note($sformatf("transmit reset %0d with %0d blocks in the FIFO, tx_space 8 again %0d core_clk cycles after the release, %0d latency checks after it",
+                     round, fill, return_cycles, latency_checks - latency_before));
+      if (latency_checks - latency_before < 8)
+        fail($sformatf("only %0d latency checks after transmit reset %0d", latency_checks - latency_before, round));
+    end
+    note($sformatf("tx_space checked 0 in %0d cycles of transmit reset, %0d SKIP words, %0d writes discarded, %0d blocks flushed",
+                   reset_space_checks, reset_words, discarded_blocks.size(), flushed_blocks.size()));
+    if (reset_space_checks == 0 || reset_words == 0 || discarded_blocks.size() < 12 || flushed_blocks.size() == 0)
+      fail("the transmit resets were not all checked");
   endtask
 
   task automatic run(string name, real core_period_ns);
