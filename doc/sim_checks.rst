@@ -131,8 +131,8 @@ After the link-up of that retrain the run requires:
   free lines, and the design sending exactly the partner's free lines with
   the partner's reader stopped.
 
-The run fails on the RTL as long as a side can align on the rows of an
-earlier training round, which is the open item of CE7.
+The run fails on RTL that lets a side align on the rows of an earlier
+training round (CE7), which the bench case ``train_echo_ignored`` shows.
 
 Bench cases
 ~~~~~~~~~~~
