@@ -116,7 +116,18 @@ too, on commit 9e06476, and is no longer caught:
    tx_fifo_reset_ignored: NOT caught by resets
 
 It is the same fault as survivor 26 below, and the restripe's own
-synchronizer masks it at the top's ports in the same way. The other 12
+synchronizer masks it at the top's ports in the same way. Commit ac1ae73
+adds transmit resets in sustained writes to the standalone lane's
+lane_transmit run, which checks ``tx_space`` at the reset and the writes it
+discards (specification, Ports of lnk_lane), and the case moved to it:
+
+.. code-block:: text
+
+   tx_fifo_reset_ignored: caught by lane_transmit
+   ERROR   1997.74 ns: tx_space is 2 at core_clk edge 4 after tx_rst_n fell
+
+All 19 runs of ``make bench`` pass with it. Survivor 26 is in the top's
+draw, whose runs do not include lane_transmit, so it stays. The other 12
 cases of ``make bench-cases`` were not run on this RTL. Their patches apply
 (``git apply --check``), and none of them is on a file that these changes
 touch.
