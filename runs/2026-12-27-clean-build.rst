@@ -34,7 +34,8 @@ top detailed placement     03:11          6         -4.8 ps, 42 endpoints
 top tree                   03:29          18        -14.0 ps, 22 endpoints
 top global route           04:09          41        -57.5 ps, 13 endpoints,
                                                     no overflow
-top detailed route         started 04:10
+top detailed route         05:48          94        1 violation (M2 spacing)
+top ECO                    started 05:48            stopped at landing
 =========================  =============  ========  ===========================
 
 The partition's sign-off ran beside the top's placement as the target
@@ -68,6 +69,8 @@ tree, repaired             -14.0        22
 global route               -382.7       2,212
 global route, repaired     -57.5        13           ``u_rx.u_restripe.
                                                      drain_left[1]``
+routed (ECO's extraction,  -115.7       148          ``tx_block[62]``
+before its edits)
 route-6, global route,     -93.7 and    985 and 0    ``tx_block[65]``
 before and after repair    +0.0
 =========================  ===========  ===========  =======================
@@ -104,6 +107,36 @@ long branch), stopped in its first detailed route at DRT-1231, as all of
 route-6's ECOs did, and was stopped in its second attempt at 04:05 so that
 this build's detailed route had the memory. The change was not judged and
 is not in the flow.
+
+Detailed route
+--------------
+
+Detailed route ran 1 h 34 min on 14 threads (peak 27.1 GB) and ended with
+one violation that 60 iterations did not remove:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+       srcs: net:net23016 inst:u_rx.gen_vl\[5\].u_sram_b.u_macro
+       bbox = (344.2910, 132.4800) - (344.3040, 132.4980) on Layer M2
+
+The ECO stage started on the routed database and read it with its own
+extraction before its edits: core_clk setup -115.7 ps at 148 endpoints
+(TNS -2,582.8 ps), hold -1.1 ps, and slew up to 508 ps at a few pins
+(``_119208_/B``, ``_119194_/B``, ``_119556_/A``). Route-6 read -68.2 ps at
+311 endpoints at the same point. The worst endpoints:
+
+.. code-block:: text
+
+   eco: tx_block[62]$_SDFFE_PN0P_/D setup -115.7 ps, clock at 363.7 ps, outputs 564.416321 ps, hold 15.623225 ps: 0 delay buffers
+   eco: u_rx.u_restripe.drain_left[1]$_SDFFE_PN0P_/D setup -91.6 ps, clock at 409.1 ps, outputs 4.507117 ps, hold 18.443357 ps: 0 delay buffers
+   eco: u_rx.u_reader.u_flags.read_end[1]$_SDFF_PN0_/D setup -66.9 ps, clock at 391.5 ps, outputs 112.280350 ps, hold 27.771313 ps: 0 delay buffers
+   eco: align_error$_SDFF_PN0_/D setup -63.5 ps, clock at 406.8 ps, outputs 235.317764 ps, hold 28.241880 ps: 0 delay buffers
+   eco: rx_pop[3]$_SDFF_PN0_/D setup -62.2 ps, clock at 409.0 ps, outputs 44.109051 ps, hold 16.095041 ps: 0 delay buffers
+
+The ECO stage was stopped at landing, before its edits were routed. The
+remaining DRC violation is on a net that the ECO does not route again unless
+one of its cells changes.
 
 Not done in this session: the top's detailed route result, its ECO, finish,
 sign-off and the project's checks, ``signoff run --release``, and the

@@ -113,8 +113,8 @@ routing violations     0 in the ECO's detailed route (second attempt, after
 
 The clean build (record clean build) is the seventh pass, the first on the
 RTL of commit 8c4d237, whose restripe registers the partitions' tx_space.
-At this commit it had reached detailed route, so its figures are the flow's
-estimates at global route:
+At this commit it had been routed and its ECO had not run, so its figures
+are the flow's estimates at global route and its extraction after routing:
 
 =====================  ===========================================================
 Class                  clean build, global route
@@ -125,4 +125,6 @@ setup, core_clk        -382.7 ps, 2,212 endpoints before the repair; -57.5 ps,
 hold                   181 buffers inserted after global route
 overflow               none (15.97% of the resources used)
 scan chains            two core_clk chains of 7,304 flops
+routed, before the     -115.7 ps, 148 endpoints (flow's extraction); hold -1.1
+ECO                    ps; slew up to 508 ps; one M2 spacing violation
 =====================  ===========================================================

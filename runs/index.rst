@@ -103,4 +103,6 @@ Date        Level     Stage reached           WNS (ps)      TNS (ps)      Hold (
                       placement                                                                       macros
 2026-12-27  lnk_top   clean build, global     -57.5 core    -349.9        \-           0         \-   58,031 with   2026-12-27-clean-build.rst
                       route                                                                           macros
+2026-12-27  lnk_top   clean build, routed     -115.7 core   -2,583        -1.1         0         1    \-            2026-12-27-clean-build.rst
+                      (ECO's extraction)
 ==========  ========  ======================  ============  ============  ===========  ========  ===  ============  ===================================
