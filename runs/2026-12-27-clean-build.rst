@@ -51,6 +51,12 @@ jobs):
             setup_slack_ns=0.021084 hold_slack_ns=0.011492 timed_endpoints=13490 ...
    SIGNOFF PASS lnk_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
+Run a third time on commit c96e413, after the standalone lane's
+lane_transmit run gained its transmit resets, it gave SIGNOFF PASS again
+(27 checks, the same setup and hold slack) in 53 min beside the top's
+detailed route. That run's folder, ``build/signoff/lnk_lane``, is the one
+that the top's levels check will read.
+
 The partition's ECO added one cell, so this layout differs from the one
 signed off before (setup +62.8 ps there, +21.1 ps here).
 
