@@ -140,6 +140,28 @@ extraction before its edits: core_clk setup -115.7 ps at 148 endpoints
    eco: align_error$_SDFF_PN0_/D setup -63.5 ps, clock at 406.8 ps, outputs 235.317764 ps, hold 28.241880 ps: 0 delay buffers
    eco: rx_pop[3]$_SDFF_PN0_/D setup -62.2 ps, clock at 409.0 ps, outputs 44.109051 ps, hold 16.095041 ps: 0 delay buffers
 
+The ECO's edits, read from its log before it was stopped: 10 flops delayed
+for setup, 15 repeaters on long wires of failing paths, two branch splits
+(``clknet_4_0_0_gate_txrp``, 183.9 ps of leaf input slew routed, and
+``clknet_5_18_0_gate_vlbuf``, 152.3 ps), the ring_clk balance (lane 2's pin
+80.2 ps and the top's ring registers 101.6 ps before lane 0's), and the
+routed rebalance of the core_clk regions. That rebalance found lane 3's
+partition the latest region by far:
+
+.. code-block:: text
+
+   region                    sinks    low_ps median_ps   high_ps
+   core_clk_ungated            220     317.2     397.8     413.1
+   gate_lane0.gated_clk          1     328.6     328.6     328.6
+   gate_lane1.gated_clk          1     344.3     344.3     344.3
+   gate_lane2.gated_clk          1     364.5     364.5     364.5
+   gate_lane3.gated_clk          1     433.1     433.1     433.1
+   gate_vlbuf.gated_clk       8430     373.9     393.2     420.9
+   gate_txrp.gated_clk        3210     330.8     363.5     470.2
+
+and gave every other region 1 to 4 delay buffers to meet it, which moves
+every insertion later. Lane 3's own branch is the one to bring earlier.
+
 The ECO stage was stopped at landing, before its edits were routed. The
 remaining DRC violation is on a net that the ECO does not route again unless
 one of its cells changes.
