@@ -486,3 +486,38 @@ dict for {group time} $ring_groups {
     delay_sink [[$eco_block findInst $group] findITerm ring_clk] $count ring_$group
   }
 }
+
+# ---------------------------------------------------------------------------
+# Routing violations left by the detailed route. The clean build's route ended
+# with one M2 spacing violation between a signal net and an SRAM macro's pin
+# (reports/route_drc.rpt). The ECO's own detailed route only routes the nets
+# whose wires are removed, so every signal net that the route's report names
+# loses its wires here and is routed again with the others. The report must
+# exist; a line naming a net that the database does not hold stops the stage.
+set drc_report $build_dir/reports/route_drc.rpt
+if {![file exists $drc_report]} {
+  utl::error FLW 122 "eco: $drc_report is missing"
+}
+set handle [open $drc_report]
+set drc_text [read $handle]
+close $handle
+set drc_nets {}
+foreach {match name} [regexp -all -inline {net:(\S+)} $drc_text] {
+  set name [string map {\\ {}} $name]
+  set net [$eco_block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 123 "eco: the route's violation report names net $name, which the database does not hold"
+  }
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set drc_nets $name $net
+}
+set drc_count 0
+foreach net [dict values $drc_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr drc_count
+  }
+}
+puts "eco: $drc_count nets named in the route's violation report to route again"
