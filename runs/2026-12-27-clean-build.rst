@@ -162,11 +162,68 @@ partition the latest region by far:
 and gave every other region 1 to 4 delay buffers to meet it, which moves
 every insertion later. Lane 3's own branch is the one to bring earlier.
 
-The ECO stage was stopped at landing, before its edits were routed. The
-remaining DRC violation is on a net that the ECO does not route again unless
-one of its cells changes.
+ECO, resumed in the next session
+--------------------------------
 
-Not done in this session: the top's detailed route result, its ECO, finish,
-sign-off and the project's checks, ``signoff run --release``, and the
-hand-off set of this build. ``make signoff`` resumes from the last finished
-stage in the same clone.
+``make signoff`` was started again in the same clone at 06:14 UTC on
+commit 7576eaf, whose only flow change is in the top's ECO edits: the nets
+that the detailed route's violation report names lose their wires and are
+routed again with the ECO's own nets (``net23016``, the M2 spacing
+violation above). Every earlier stage was up to date by its stamps; the
+partition's sign-off step ran again beside the ECO (SIGNOFF PASS, 27
+checks, the same figures).
+
+The ECO made the same edits as before (182 cells added, 60 resized, 335
+changed nets, 3,028 nets of 1,750 neighbouring cells and the one net of the
+violation report to route again; 89 hold buffers). Its detailed route,
+in a session of its own from the edited database, ran three times:
+
+=========  ===============  ================================================
+Attempt    Ended (UTC)      Violations by iteration, result
+=========  ===============  ================================================
+1          07:21            10,184, 515, then DRT-1231 in the second
+                            iteration at
+                            ``u_rx.gen_vl[5].read_word[38]$_SDFF_PN0_/SI``
+2          08:13            10,242, 510, then DRT-1231 in the second
+                            iteration at
+                            ``u_tx.control_crc[4]$_SDFFE_PN0P_/SI``
+3          09:08            10,344, 513, 255, 3, 0: clean, 50 min 45 s on
+                            14 threads, peak 27.9 GB
+=========  ===============  ================================================
+
+Before attempts 2 and 3 the stage took the wires off the nets of the cells
+within a micron of the named pin (67 and 42 nets) and routed them globally
+again. Both pins are scan inputs of cells that the ECO did not change, as in
+every earlier DRT-1231 stop. The third attempt is the last that the stage
+allows; a fourth stop would have failed the stage.
+
+After the ECO, from its own extraction (``logs/11_eco_route_3.log``):
+
+.. code-block:: text
+
+   clock            wns_ps       tns_ps  failing
+   core_clk          -90.4      -3598.3      161
+   worst slack min 2.06
+   max slew: 9 pins over 320 ps, worst place17315/A 346.94 ps (-26.94)
+
+The ECO's edits took the worst setup from -115.7 to -90.4 ps, with more
+failing endpoints (148 to 161); route-6 eco3 read -51.3 ps in its
+sign-off. The hold misses are gone in this view (+2.06 ps), and 549 nets
+that bore a port's name were renamed, as on route-6 eco3. The finish stage
+(09:09 to 09:17 UTC) wrote the final database, the three corners'
+parasitics and the merged GDS (255 cells, no error).
+
+Partition with the release bars
+-------------------------------
+
+``signoff run signoff/lnk_lane.toml --release -j2 --out
+build/signoff-release/lnk_lane`` ran on the clean build's partition
+(07:06 to 08:02 UTC, 3,390 s, beside the top's ECO):
+
+.. code-block:: text
+
+   figures: ... synth_cells=17818 die_area_um2=5062.5 ... setup_slack_ns=0.021084 hold_slack_ns=0.011492 ...
+   SIGNOFF PASS lnk_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+All 28 checks that apply pass, the record check among them (24 items).
+
