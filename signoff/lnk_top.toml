@@ -51,6 +51,12 @@ reason = "the core and ring resets are released through an lnk_reset_sync in the
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["tx_rst_n"]
+to = ["u_tx_reset_core.stage1"]
+reason = "the transmit restripe's room check reads tx_rst_n as a level through the top's own lnk_sync on the ungated core_clk (u_tx_reset_core; Chaffinch-LNK interface, Ports of lnk_lane, on tx_space at a transmit reset); it resets no flop of the top"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_lane*.rx_locked", "u_lane*.rx_pending"]
 reason = "each lane's rx_clk lock and pending levels enter the link controller through an lnk_sync"
 
