@@ -280,8 +280,12 @@ ci:
 SIGNOFF_CHECKS := phys-checks sim-checks power-checks
 SIGNOFF_LANE_JOBS := 4
 SIGNOFF_TOP_JOBS := 10
-signoff_step = { $(MAKE) --no-print-directory $(2) $(1) > build/logs/signoff_$(word 1,$(1)).log 2>&1; \
-  echo $$? > build/logs/signoff_$(word 1,$(1)).status; }
+# A step that fails is recorded and the others still run: the recipe's shell
+# stops at a failing command (.SHELLFLAGS), so the step's status is caught
+# here. Before this, the clean build's make signoff ended at the first own
+# check that failed, and the later checks and the verdict never ran.
+signoff_step = { step_status=0; $(MAKE) --no-print-directory $(2) $(1) > build/logs/signoff_$(word 1,$(1)).log 2>&1 \
+  || step_status=$$?; echo $$step_status > build/logs/signoff_$(word 1,$(1)).status; }
 signoff:
 	@mkdir -p build/logs; rm -f build/logs/signoff_*.status; \
 	$(call signoff_step,lane-views top-synth,-j2); \

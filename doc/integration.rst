@@ -7,16 +7,12 @@ lane partitions (``u_lane0`` to ``u_lane3``, each an instance of the hardened
 as GDS, a LEF abstract, Liberty views, netlists, SPEF and SDC. Its ports and
 their behaviour are defined in the specification (Chaffinch-LNK interface).
 
-The measured figures below are of the top's sixth routed pass after its
-third ECO, the best routed database on the current RTL (RTL of commit
-119464a; tree and routing on the flow of commit 1022911, ECO on that of
-commit 01d505d, finish on that of commit 59dbae0), with the partition's
-signed-off layout (runs: lnk_top route-6 eco3 and lnk_lane resign), except
-where a section names another pass. It is not signed off. Its core_clk
-setup, hold, slew and skew misses stand in ``signoff/pending``, and the
-release build replaces these figures. Figures that rest on the SRAM's
-typical-only model or on its assumed power are estimates and are marked
-(est.).
+The measured figures below are of the release build, the clean build of
+both levels from a fresh clone on commit 7576eaf (record clean build),
+except where a section names another pass. It is not signed off: its
+core_clk setup, slew and skew misses stand in ``signoff/pending``.
+Figures that rest on the SRAM's typical-only model or on its assumed power
+are estimates and are marked (est.).
 
 Outline and pins
 ----------------
@@ -96,34 +92,33 @@ delay adds.
 Clock         Pin (um)               Period (ps)   Insertion slow,  Skew slow,      Limit,
                                      func/shift    fast (ps)        fast (ps)       insertion/skew
 ============  =====================  ============  ===============  ==============  ===============
-core_clk      north, x 241.98        941/10,000    479.1, 333.4     106.6, 97.5     600/100
-rx_clk0       south, x 131.68        2,560/10,000  180.9, 108.0     13.3, 9.8       350/80
+core_clk      north, x 241.98        941/10,000    518.0, 361.4     171.4, 144.9    600/100
+rx_clk0       south, x 131.68        2,560/10,000  180.7, 107.9     13.3, 9.8       350/80
 rx_clk1       south, x 199.93        2,560/10,000  180.8, 108.0     13.3, 9.8       350/80
 rx_clk2       south, x 268.19        2,560/10,000  180.7, 107.9     13.3, 9.8       350/80
-rx_clk3       south, x 336.44        2,560/10,000  181.0, 108.2     13.2, 9.8       350/80
-tx_clk        south, x 237.37        2,560/10,000  233.6, 162.7     40.0, 34.5      600/100
-ring_clk      west, y 104.03         10,000        414.6, 306.3     169.4, 149.4    600/100
+rx_clk3       south, x 336.44        2,560/10,000  181.1, 108.3     13.2, 9.8       350/80
+tx_clk        south, x 237.37        2,560/10,000  249.9, 176.0     49.0, 42.1      600/100
+ring_clk      west, y 104.03         10,000        402.8, 295.6     50.4, 84.5      600/100
 ============  =====================  ============  ===============  ==============  ===============
 
 core_clk feeds six regional gates near its pin and an ungated branch. The
-skew miss on core_clk comes from the transmit region's tail behind two long
-branch nets, and ring_clk's from the partitions' ring flops, which arrive
-53 to 167 ps after the top's (record lnk_top route-6 eco3). These figures
-join the top's and the partition's wires at each partition pin (flat
-timing since commit 8bfdc21); the fifth pass's figures left the top's wire
-into each partition's clock pin out.
+skew miss on core_clk comes from the transmit region's tail (region skew
+126.5 ps) and from lane 3's partition, whose trunk arrives about 100 ps
+after lane 0's once routed (Chaffinch-LNK plan, Core clock trunk). ring_clk
+meets its skew limit on this build (route-6 eco3: 169.4 ps). These figures
+join the top's and the partition's wires at each partition pin.
 
 ======================  ======  ===============  ==============  =================
 core_clk region         Sinks   Insertion slow,  Skew slow,      Gate clock pin
                                 fast (ps)        fast (ps)       slow, fast (ps)
 ======================  ======  ===============  ==============  =================
-u_lane0 (gate_lane0)    694     449.0, 267.9     11.9, 10.6      33.7, 21.6
-u_lane1 (gate_lane1)    694     443.9, 258.3     11.8, 10.6      33.4, 21.3
-u_lane2 (gate_lane2)    694     445.3, 261.1     11.8, 10.6      33.3, 21.2
-u_lane3 (gate_lane3)    694     447.9, 275.3     11.8, 10.6      33.1, 21.0
-VL buffer (gate_vlbuf)  8,374   452.7, 308.7     71.2, 52.1      75.6, 62.9
-transmit (gate_txrp)    3,190   479.1, 333.4     106.6, 90.8     78.5, 65.8
-ungated                 214     419.2, 276.0     46.2, 40.1      \-
+u_lane0 (gate_lane0)    694     472.9, 282.2     11.8, 10.5      35.4, 23.2
+u_lane1 (gate_lane1)    694     465.9, 268.1     11.9, 10.6      34.1, 22.0
+u_lane2 (gate_lane2)    694     455.0, 265.9     11.8, 10.6      32.7, 20.8
+u_lane3 (gate_lane3)    694     498.5, 325.7     11.9, 10.6      31.1, 19.3
+VL buffer (gate_vlbuf)  8,430   439.0, 298.5     42.8, 39.2      66.1, 54.2
+transmit (gate_txrp)    3,210   518.0, 361.4     126.5, 108.1    70.1, 58.2
+ungated                 220     433.6, 295.0     87.0, 78.5      \-
 ======================  ======  ===============  ==============  =================
 
 The port budgets below count from the mean clock arrival at each port's own
@@ -138,15 +133,18 @@ the pin. The partition's own SDC holds its SerDes registers to the same
 1,020 ps from their mean arrival.
 
 In the shift mode every clock runs at 10 ns through the same trees, and the
-regional gates are held open. Its insertion has not been measured yet.
+regional gates are held open. The clock report on the shift-mode sessions
+of the same flat timing (``scripts/phys_verdict.py clock-report`` on
+``build/checks/flat-timing/shift_slow`` and ``shift_fast``, run by hand on
+the clean build) gives the functional figures to 0.1 ps:
 
 ============  ======================================  ======================================
 Clock         Insertion slow, fast (ps), shift        Skew slow, fast (ps), shift
 ============  ======================================  ======================================
-core_clk      to be measured on the release build     to be measured on the release build
-rx_clk0..3    to be measured on the release build     to be measured on the release build
-tx_clk        to be measured on the release build     to be measured on the release build
-ring_clk      to be measured on the release build     to be measured on the release build
+core_clk      518.0, 361.4                            171.4, 144.9
+rx_clk0..3    180.7 to 181.1, 107.9 to 108.3          13.2 to 13.3, 9.8
+tx_clk        249.9, 176.0                            49.0, 42.1
+ring_clk      402.8, 295.6                            50.4, 84.5
 ============  ======================================  ======================================
 
 Port budgets

@@ -624,6 +624,68 @@ against that figure. The top's clock report counts only the top's registers.
 Insertion and skew across both levels are therefore measured by flat timing of
 the routed netlists and parasitics of both.
 
+Measured on the release build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are the project's clock report (``make clock-report``)
+on the final netlists and parasitics of both levels of the clean build
+(record clean build, commit 7576eaf), at the slow and fast corners of the
+functional mode. Insertion is the latest arrival at a region's sinks, and
+skew the spread of its sinks' arrivals. A partition's 694 core_clk flops
+are its region's sinks, so the lane rows are the partitions' core_clk
+insertion through the top's lane trunk. The shift mode gives the same
+figures to 0.1 ps, since its clocks run through the same trees with the
+gates held open.
+
+======================  ======  ==============  =============  ===============
+core_clk region         Sinks   Gate clock pin  Insertion      Skew
+                                from the root   slow, fast     slow, fast
+                                slow, fast (ps) (ps)           (ps)
+======================  ======  ==============  =============  ===============
+u_lane0 (gate_lane0)    694     35.4, 23.2      472.9, 282.2   11.8, 10.5
+u_lane1 (gate_lane1)    694     34.1, 22.0      465.9, 268.1   11.9, 10.6
+u_lane2 (gate_lane2)    694     32.7, 20.8      455.0, 265.9   11.8, 10.6
+u_lane3 (gate_lane3)    694     31.1, 19.3      498.5, 325.7   11.9, 10.6
+VL buffer (gate_vlbuf)  8,430   66.1, 54.2      439.0, 298.5   42.8, 39.2
+transmit (gate_txrp)    3,210   70.1, 58.2      518.0, 361.4   126.5, 108.1
+ungated                 220     \-              433.6, 295.0   87.0, 78.5
+every sink              14,636  \-              518.0, 361.4   171.4, 144.9
+======================  ======  ==============  =============  ===============
+
+Insertion meets the 600 ps limit at every sink, and every gate's clock pin
+meets 150 ps. Skew misses its 100 ps limit across the sinks (171.4 ps) and
+within the transmit region (126.5 ps), whose tail the ECO's branch split
+did not take off. The lane trunks are not level: routed, lane 3's pin came
+out about 100 ps after lane 0's (the ECO's routed rebalance read 433.1 ps
+against 328.6 ps), with a trunk of four buffers over a path of about the
+same length as lane 0's three, and its last wire, from a BUFx12f at
+(293.3, 153.1) um to the partition's pin, delivers 274.2 ps of slew at
+the partition's first tree buffer at the slow corner, against 71.1 to
+101.0 ps at lanes 0 to 2 (the project's clock slew check). The rebalance then delayed lanes 0 to 2
+by up to four more BUFx2 each. Those delays launch the partitions' outputs
+later: the worst flat setup path of the build, ``u_lane2/rx_head_block[3]``
+to ``u_rx.u_restripe.drain_left[3]`` (-104.2 ps), leaves its flop at
+450.2 ps behind six BUFx2 on lane 2's trunk and is captured at 372.4 ps
+in the VL buffer region. Bringing lane 3's trunk earlier with a repeater on that
+last wire, rather than delaying the other lanes to it, is the next change
+to the trunk; it is not made.
+
+=========  ======  ===============  ===============  ================
+Clock      Sinks   Insertion slow,  Skew slow,       Limit,
+                   fast (ps)        fast (ps)        insertion/skew
+=========  ======  ===============  ===============  ================
+rx_clk0    2,254   180.7, 107.9     13.3, 9.8        350/80
+rx_clk1    2,254   180.8, 108.0     13.3, 9.8        350/80
+rx_clk2    2,254   180.7, 107.9     13.3, 9.8        350/80
+rx_clk3    2,254   181.1, 108.3     13.2, 9.8        350/80
+tx_clk     704     249.9, 176.0     49.0, 42.1       600/100
+ring_clk   816     402.8, 295.6     50.4, 84.5       600/100
+=========  ======  ===============  ===============  ================
+
+The ECO's ring_clk balance holds ring_clk skew to 50.4 ps at the slow
+corner (route-6 eco3: 169.4 ps). Across the four partitions tx_clk
+arrives at 211.0 to 249.9 ps, each with 10.1 ps of its own skew.
+
 The enable flops are ordinary sinks of the ungated branch at the common
 insertion, placed beside the gates. Their path to the gate must settle in one
 cycle, measured from the enable flop's clock to the gate's clock pin on the
