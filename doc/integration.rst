@@ -216,7 +216,7 @@ Scan
 The block has eight scan chains, each in one clock domain, between
 ``scan_in[N]`` on the west edge and ``scan_out[N]`` on the east edge. Every
 chain is non-inverting. The lengths are those traced and shifted through the
-final netlists of both levels (``make scan-shift``, run lnk_top route-6 eco3).
+final netlists of both levels (``make scan-shift``, record clean build).
 The two core_clk chains are split so that both are equally long.
 
 =====  ==========  ===========================================  ======  ====================
@@ -226,9 +226,9 @@ Chain  Clock       Flops, in shift order                        Flops   Load at 
                    storage                                      each
 4      tx_clk      transmit back ends of lanes 0 to 3           696     7.0
 5      ring_clk    ring nodes of lanes 0 to 3, then the top's   804     8.0
-6      core_clk    core side of lanes 0 to 3, then the top's    7,263   72.6
+6      core_clk    core side of lanes 0 to 3, then the top's    7,304   73.0
                    flops leaf by leaf
-7      core_clk    the rest of the top's flops, leaf by leaf    7,263   72.6
+7      core_clk    the rest of the top's flops, leaf by leaf    7,304   73.0
 =====  ==========  ===========================================  ======  ====================
 
 To shift, ``scan_en`` and ``test_mode`` are held at 1, which opens every
@@ -239,11 +239,10 @@ budgets above. Chains 6 and 7 set the load time. The reset synchronizers are not
 on any chain. Of the test modes only shift has constraints, and capture has
 no SDC of its own.
 
-The sixth routed pass after its third ECO shifts every chain in
-simulation. Its shift-mode timing, like its functional timing, misses
-core_clk hold at the fast corner by 21.0 ps on one scan path
-(``train_own_flag`` to ``tx_write[2]/SI``; ``make flat-timing``, run lnk_top
-route-6 eco3). The release build must close it.
+The release build shifts every chain in simulation, and its shift-mode
+timing meets hold at every corner (+2.1 ps at the fast corner, ``make
+flat-timing``, record clean build); its shift-mode setup passes with
+503.7 ps to spare at the slow corner.
 
 IR drop
 -------

@@ -113,8 +113,7 @@ routing violations     0 in the ECO's detailed route (second attempt, after
 
 The clean build (record clean build) is the seventh pass, the first on the
 RTL of commit 8c4d237, whose restripe registers the partitions' tx_space.
-At this commit it had been routed and its ECO had not run, so its figures
-are the flow's estimates at global route and its extraction after routing:
+Its figures at global route and after routing are the flow's estimates:
 
 =====================  ===========================================================
 Class                  clean build, global route
@@ -127,4 +126,32 @@ overflow               none (15.97% of the resources used)
 scan chains            two core_clk chains of 7,304 flops
 routed, before the     -115.7 ps, 148 endpoints (flow's extraction); hold -1.1
 ECO                    ps; slew up to 508 ps; one M2 spacing violation
+=====================  ===========================================================
+
+Finished (ECO of commit 7576eaf, finish, sign-off and the project's own
+checks; release 1.0), the sign-off command's figures and the project's flat
+checks on the final netlists of both levels:
+
+=====================  ===========================================================
+Class                  clean build, final (release 1.0)
+=====================  ===========================================================
+setup, core_clk        161 endpoints, -90.4 ps (sign-off); 223, -104.2 ps (flat),
+                       worst u_lane2/rx_head_block[3] to the receive restripe's
+                       drain_left[3]
+hold                   met at every corner in both modes (sign-off and flat;
+                       +2.1 ps flat at FF)
+routing violations     0 in the ECO's detailed route (third attempt, after
+                       DRT-1231 at two other scan inputs); @@ROUTING@@
+slew                   9 pins, 0.3469 ns at SS (sign-off)
+drc                    no marker in the deck's 216 sampled windows (the
+                       M4.S.1 pending row is removed)
+core_clk insertion     518.0 ps SS, 361.4 ps FF
+core_clk skew          171.4 ps SS, 144.9 ps FF; transmit region 126.5 ps, lane 3's
+                       partition 498.5 ps against 455.0 to 472.9 for lanes 0 to 2
+ring_clk skew          50.4 ps SS, 84.5 ps FF (limit 100, met)
+clock pin slew (TT)    @@CLKPIN@@
+clock-path slew        116 core_clk pin edges over 70 ps at SS, worst 274.2 ps at
+                       lane 3's first tree buffer
+port-register skew     @@PORTSKEW@@
+hold buffers           181 at global route, 89 at the ECO
 =====================  ===========================================================

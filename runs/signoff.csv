@@ -29,19 +29,19 @@ lnk_top,bench_rx_cycles_per_beat,1.36
 lnk_top,bench_rx_frame_cycles_per_beat,1.55
 lnk_top,bench_rx_host_cycles_per_beat,1.57
 lnk_top,bench_tx_cycles_per_beat,1.36
-lnk_top,bench_tx_host_cycles_per_beat,1.4
+lnk_top,bench_tx_host_cycles_per_beat,1.39
 lnk_top,bench_workload_end_ns,24780
 lnk_top,bench_workload_start_ns,4780
-lnk_top,cell_area_um2,12151.7
+lnk_top,cell_area_um2,12119.7
 lnk_top,core_area_um2,104847
 lnk_top,die_area_um2,106480
-lnk_top,excepted_endpoints,477
+lnk_top,excepted_endpoints,481
 lnk_top,exceptions,14
-lnk_top,hold_slack_ns,-0.021015
+lnk_top,hold_slack_ns,0.002061
 lnk_top,max_delays_ns,0.941
 lnk_top,period_ns,0.941
-lnk_top,power_mw,152.463
-lnk_top,setup_slack_ns,-0.051255
-lnk_top,synth_cells,79812
-lnk_top,timed_endpoints,54612
-lnk_top,wire_length_um,877164
+lnk_top,power_mw,152.743
+lnk_top,setup_slack_ns,-0.090384
+lnk_top,synth_cells,80157
+lnk_top,timed_endpoints,54940
+lnk_top,wire_length_um,914155
