@@ -122,10 +122,10 @@ ungated                 220     433.6, 295.0     87.0, 78.5      \-
 ======================  ======  ===============  ==============  =================
 
 The port budgets below count from the mean clock arrival at each port's own
-registers. At the top's ports that mean is 378.4 ps (slow), 299.4 ps
-(typical) and 255.1 ps (fast) for core_clk, and 230.5, 177.1 and 148.4 ps
-for ring_clk (the sign-off command's clocks check on lnk_top route-6 eco3).
-The core_clk port registers lie within 27.0, 25.3 and 33.9 ps of their
+registers. At the top's ports that mean is 385.8 ps (slow), 302.4 ps
+(typical) and 255.4 ps (fast) for core_clk, and 331.0, 246.3 and 199.5 ps
+for ring_clk (the sign-off command's clocks check on the clean build).
+The core_clk port registers lie within 34.1, 29.7 and 27.3 ps of their
 mean, inside the 47.05 ps that the sign-off allows (route-3: 84.9 ps).
 The SerDes registers stand inside the partitions, so the top's SDC names no
 register for the SerDes ports and their delays count from the clock edge at
@@ -253,9 +253,9 @@ two levels, whose drops add for a cell inside a partition.
 ============  =========  ============================  =====================================
 Level         Share      Measured from                 Measured
 ============  =========  ============================  =====================================
-lnk_top       2%         the top's M7 straps           0.795% (5.57 mV) (est.), lnk_top
-                                                       route-3
-lnk_lane      1%         the partition's M6 pins       0.296% (2.07 mV) (est.), lnk_lane eco
+lnk_top       2%         the top's M7 straps           0.875% (6.12 mV) (est.), clean
+                                                       build
+lnk_lane      1%         the partition's M6 pins       0.297% (2.08 mV) (est.), clean build
 ============  =========  ============================  =====================================
 
 Both analyses hold the supply ideal at the level's pins, so the block spends
@@ -263,8 +263,9 @@ the whole 3% inside its own outline. The chip must therefore deliver VDD and
 VSS at the M7 straps with its own drop counted in the chip's budget, not in
 the block's. The drops are estimates because the SRAMs are taken at 2.0 mW
 each and the partitions at the power of their Liberty views. The block's
-power in the sign-off's workload was 130.1 mW (est.), about 186 mA at 0.70 V
-(run lnk_top route-3).
+power in the sign-off's workload was 152.7 mW (est.), about 218 mA at 0.70 V
+(clean build; 105.2 mW of it in the macros, the SRAMs and the four
+partitions).
 
 Views
 -----

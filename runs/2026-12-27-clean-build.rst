@@ -227,3 +227,103 @@ build/signoff-release/lnk_lane`` ran on the clean build's partition
 
 All 28 checks that apply pass, the record check among them (24 items).
 
+Top sign-off
+------------
+
+``make signoff`` ran ``signoff run signoff/lnk_top.toml -j 10 --record``
+on the finished top (09:18 to 11:27 UTC, 7,738 s, beside the project's own
+checks and the hand-off). Its lines, with the reasons of the pending rows
+left out:
+
+.. code-block:: text
+
+   FAIL  crossings    7 of 8 items passed, 349 s
+         fail unlisted/func: 1 crossings with no [[crossing]] entry: tx_rst_n (asynchronous) to u_tx_reset_core.stage1[0] (core_clk).
+   FAIL  drc          3 of 4 items passed, 4071 s
+         fail pending/rule/M4.S.1: nothing fails under the pending row lnk_top:drc:rule/M4.S.1: remove the row
+   OPEN  electrical   7 of 13 items passed, 4434 s
+         fail slew/func/SS: 9 pins over; worst place17315/A 0.3469 ns (at most 0.32), _079647_/Y 0.3465 ns (at most 0.32)
+   OPEN  slack        41 of 42 items passed, 4438 s
+         fail setup/func/SS: -0.090384 ns (at least 0), u_lane2/rx_head_block[3] to u_rx.u_restripe.drain_left[3]$_SDFFE_PN0P_/D; 161 of 27044 endpoints miss, by 3.598 ns in all
+   OPEN  clocks       14 of 16 items passed, 7062 s
+         fail slew/func/TT: 76.21 ps (at most 60), enable_txrp$_SDFF_PN1_/CLK; 1 of 11970 pins over
+   PASS  ir           2 of 2 items passed, 7354 s
+   FAIL  routing      5 of 6 items passed, 7738 s
+         fail pending/rules/*: nothing fails under the pending row lnk_top:routing:rules/*: remove the row
+   SIGNOFF FAIL lnk_top (not signed off): 23 passed; failed: crossings, routing, drc; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The 23 that pass include lock, size, design, structure, equiv, bench (21
+items), coverage, placement, gatesim (24 items), mutants, rtl, grid, lvs,
+power, parasitics, corners, macros, constrained, exceptions, sdc, ir,
+levels and goals. Hold passes at every corner in both modes (worst
++2.06 ps at FF), and the port registers lie within 34.1 ps (SS), 29.7 ps
+(TT) and 27.3 ps (FF) of their mean. IR drop is 0.875% (6.12 mV, est.)
+and the power 152.7 mW (est.).
+
+Three of the failures are of the configuration, not of the layout. The
+routing and drc pending rows of route-6 eco3 no longer have anything to
+cover, and are removed. The crossing is the top's own two-flop
+synchronizer of ``tx_rst_n`` (commit 8c4d237), which reads the reset as a
+level for the restripe's room check; it is listed as a synchroniser at
+commit 40e7aae. The setup miss is the lane trunks' delay chains (Chaffinch-LNK
+plan, Core clock trunk, Measured on the release build): the launch of
+``u_lane2/rx_head_block[3]`` arrives at 450.2 ps behind six BUFx2, and the
+capture in the VL buffer region at 372.4 ps.
+
+The project's own checks
+------------------------
+
+``make signoff`` ran phys-checks beside the sign-off and then stopped: the
+recipe's shell stops at a failing command, and phys-checks failed. The
+sim-checks and power-checks targets were then run by hand in the same
+clone (10:11 to 11:11 UTC), and the recipe is fixed at commit 8d20481
+(each step's status is caught; checked with a stand-in Makefile whose
+steps fail, where every step ran and the verdict listed each). Results:
+
+=====================  ======  ==================================================
+Check                  Result  Figures
+=====================  ======  ==================================================
+flat timing            FAIL    core_clk setup -104.2 ps at SS (223 of 32,118
+                               endpoints); hold +2.1 ps at FF, every corner and
+                               mode met; shift setup +503.7 ps
+clock report           FAIL    core_clk insertion 518.0 ps (met), skew 171.4 ps
+                               SS, 144.9 ps FF; transmit region 126.5 ps; ring,
+                               rx and tx met; gate pins 31.1 to 70.1 ps
+clock slew             FAIL    116 core_clk pin edges over 70 ps at SS, worst
+                               274.2 ps at u_lane3/clkbuf_0_core_clk/A (lanes 0
+                               to 2: 71.1 to 101.0 ps)
+gated share            PASS    98.5%
+SLVT share             PASS    2.16% (top and four partitions)
+floorplan figures      PASS    60.0%, channels 11.610 um
+scan shift             PASS    8 of 8 chains (core_clk 7,304 flops each), lane 4
+                               of 4
+four-state             PASS    0 unknown after reset
+idle ratio             PASS    2.35% of full x4 load (est.)
+=====================  ======  ==================================================
+
+Hand-off
+--------
+
+``make handoff HANDOFF_RUN="release 1.0 (clean build)"`` ran beside the
+sign-off (10:23 to 10:40 UTC). It wrote the top's LEF and three Liberty
+views, took the partition's views as they stood (their stamp unchanged),
+and wrote both manifests, which name commit 7576eaf (clean) and the run:
+
+.. code-block:: text
+
+   level     lnk_top
+   run       release 1.0 (clean build)
+   database  build/lnk_top/final.odb written 2026-12-27 09:13 UTC, finish stamp 39fb3039...
+   commit    7576eaf0ae949f34e69106f6fd8776e2e9806c7d (clean)
+   lnk_top.gds              252211278  d0df10d4...  build/lnk_top/final.gds
+   lnk_top.lef                 145882  033098aa...  build/lnk_top/lnk_top.lef, flow/abstract.tcl
+
+Elapsed time
+------------
+
+The partition to its views took 1 h 43 min, the top from synthesis to the
+end of detailed route 3 h 20 min, its ECO 2 h 55 min (three routing
+attempts), its finish 8 min and its sign-off 2 h 9 min, about 10 h 15 min
+of running, over two sessions. ``signoff run --release`` of the top was
+not run. The picture ``runs/lnk_top_overview.png`` is this build's final
+top (``make top-overview``).

@@ -141,17 +141,18 @@ setup, core_clk        161 endpoints, -90.4 ps (sign-off); 223, -104.2 ps (flat)
 hold                   met at every corner in both modes (sign-off and flat;
                        +2.1 ps flat at FF)
 routing violations     0 in the ECO's detailed route (third attempt, after
-                       DRT-1231 at two other scan inputs); @@ROUTING@@
+                       DRT-1231 at two other scan inputs); none in the sign-off's
+                       routing check (its pending row is removed)
 slew                   9 pins, 0.3469 ns at SS (sign-off)
-drc                    no marker in the deck's 216 sampled windows (the
+drc                    no judged marker in the deck's 216 sampled windows (the
                        M4.S.1 pending row is removed)
 core_clk insertion     518.0 ps SS, 361.4 ps FF
 core_clk skew          171.4 ps SS, 144.9 ps FF; transmit region 126.5 ps, lane 3's
                        partition 498.5 ps against 455.0 to 472.9 for lanes 0 to 2
 ring_clk skew          50.4 ps SS, 84.5 ps FF (limit 100, met)
-clock pin slew (TT)    @@CLKPIN@@
+clock pin slew (TT)    1 pin, 76.21 ps at enable_txrp (sign-off's clocks check)
 clock-path slew        116 core_clk pin edges over 70 ps at SS, worst 274.2 ps at
                        lane 3's first tree buffer
-port-register skew     @@PORTSKEW@@
+port-register skew     34.1 ps SS, 29.7 TT, 27.3 FF, none over (limit 47.05)
 hold buffers           181 at global route, 89 at the ECO
 =====================  ===========================================================
