@@ -265,7 +265,19 @@ routing and drc pending rows of route-6 eco3 no longer have anything to
 cover, and are removed. The crossing is the top's own two-flop
 synchronizer of ``tx_rst_n`` (commit 8c4d237), which reads the reset as a
 level for the restripe's room check; it is listed as a synchroniser at
-commit 40e7aae. The setup miss is the lane trunks' delay chains (Chaffinch-LNK
+commit 40e7aae. Run again with ``signoff run signoff/lnk_top.toml --only
+crossings,routing,drc -j6 --out build/signoff-recheck/lnk_top`` on commit
+97c459e (the same build), the crossings check passes:
+
+.. code-block:: text
+
+   PASS  crossings    9 of 9 items passed, 877 s
+
+Its routing and drc checks had not ended at 11:55 UTC, and the run was
+stopped then, so they are not judged again here; both rows that failed
+them are removed.
+
+The setup miss is the lane trunks' delay chains (Chaffinch-LNK
 plan, Core clock trunk, Measured on the release build): the launch of
 ``u_lane2/rx_head_block[3]`` arrives at 450.2 ps behind six BUFx2, and the
 capture in the VL buffer region at 372.4 ps.
