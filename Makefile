@@ -137,8 +137,9 @@ build/%/detail_place.stamp: build/%/6_global_place.odb flow/detail_place.tcl flo
 place_threads = $(or $($(1)_PLACE_THREADS),$($(1)_THREADS))
 route_threads = $(or $($(1)_ROUTE_THREADS),$($(1)_THREADS))
 
-# the ECO stage runs where a level sets its margins
-finish_input = build/$(1)/$(if $($(1)_ECO_SLEW_MARGIN),11_eco,10_route).odb
+# the ECO stage runs where a level sets its margins, and the threshold swap
+# after it where the level sets a setup margin for the swap
+finish_input = build/$(1)/$(if $($(1)_VT_SETUP_MARGIN),12_vt,$(if $($(1)_ECO_SLEW_MARGIN),11_eco,10_route)).odb
 
 # every openroad stage: the stamp of its inputs, then the script
 run_stage = @mkdir -p build/$*/logs; \
@@ -197,6 +198,9 @@ build/%/eco.stamp: build/%/10_route.odb flow/eco.tcl flow/eco_route.tcl flow/ext
     $$($$*_SDC_FILES) $$(call late_inputs,$$*) FORCE
 	$(call stamp,$(late_settings) $($*_ROUTE_THREADS) $($*_ECO_SLEW_MARGIN) $($*_ECO_HOLD_MARGIN) $($*_ECO_SETUP_MARGIN) $($*_ECO_NEIGHBOUR_UM))
 
+build/%/vt.stamp: build/%/11_eco.odb flow/vt_swap.tcl flow/common.tcl $$($$*_SDC_FILES) $$(call late_inputs,$$*) FORCE
+	$(call stamp,$(late_settings) $($*_VT_SETUP_MARGIN) $($*_VT_HOLD_GUARD) $($*_VT_TRUNK_CHAINS))
+
 build/%/finish.stamp: $$(call finish_input,$$*) flow/finish.tcl flow/common.tcl $$($$*_SDC_FILES) $$(call late_inputs,$$*) FORCE
 	$(call stamp,$(late_settings))
 
@@ -211,6 +215,10 @@ build/%/10_route.odb: build/%/detail_route.stamp
 
 build/%/11_eco.odb: build/%/eco.stamp
 	$(call run_late_stage,11_eco,flow/eco.tcl,THREADS=$(call route_threads,$*))
+
+build/%/12_vt.odb: build/%/vt.stamp
+	$(call run_late_stage,12_vt,flow/vt_swap.tcl,VT_FROM=build/$*/11_eco.odb VT_SPEF=build/$*/eco_after.spef \
+	  VT_SETUP_MARGIN=$($*_VT_SETUP_MARGIN) VT_HOLD_GUARD=$($*_VT_HOLD_GUARD) VT_TRUNK_CHAINS='$($*_VT_TRUNK_CHAINS)' VT_SAVE=12_vt)
 
 build/%/final.odb: build/%/finish.stamp
 	$(call run_late_stage,11_finish,flow/finish.tcl,FINISH_FROM=$(basename $(notdir $(call finish_input,$*))))

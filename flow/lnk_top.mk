@@ -73,4 +73,11 @@ lnk_top_ECO_SETUP_MARGIN :=
 # the nets of cells within 0.5 um of a changed cell are routed again too:
 # route-5's first ECO stopped with DRT-1231 at an untouched scan enable pin
 lnk_top_ECO_NEIGHBOUR_UM := 0.5
+# after the ECO, every cell on a path within 10 ps of missing setup, and every
+# driver of a pin over its slew limit, takes its SLVT twin, unless an output
+# has under 10 ps of hold slack (the clean build's routed top: 3.87% of its
+# cells in SLVT against a limit of 25%)
+lnk_top_VT_SETUP_MARGIN := 10
+lnk_top_VT_HOLD_GUARD := 10
+lnk_top_VT_TRUNK_CHAINS := gate_lane0 gate_lane1 gate_lane2 gate_lane3
 lnk_top_GDS_IN := build/lnk_lane/final.gds
