@@ -605,6 +605,37 @@ at -89.9 ps flat, against -65.4 ps with 283 flops on the third ECO. The
 split needs a far half no later than the near one, and the bound trades
 setup against a skew figure that misses its limit either way.
 
+Since commit 0e9c7c7 a threshold swap follows the ECO (``flow/vt_swap.tcl``).
+The kit's R, L and SL flavours of a cell share their outline, pins and
+obstructions and differ only in the implant layer, so a master swap leaves
+every wire valid and nothing is routed again. The stage reads the ECO's
+extraction and swaps three groups to SLVT: the delay buffers of the four lane
+trunk chains (22 BUFx2), every cell on a path within 10 ps of missing setup at
+the slow corner, and the driver of every pin over its slew limit. A cell
+whose outputs hold less than 10 ps of hold slack keeps its flavour, and a
+swapped cell whose output misses hold afterwards is swapped back. On the clean
+build's routed top the misses sort into these classes (record threshold
+swap):
+
+==================================================  =========  ==========
+Class, from the worst path's start (slow corner)    Endpoints  Worst (ps)
+==================================================  =========  ==========
+partitions' rx_head_block to the receive restripe   15         -90.4
+flag array read (lookup_line_n)                     11         -70.1
+flag array write (event_vl)                         80         -53.1
+transmit restripe (room_write_last to tx_block)     40         -25.7
+others                                              15         -19.1
+==================================================  =========  ==========
+
+The stage's own timing went from -90.4 ps at 161 endpoints to -37.4 ps at 7,
+with 918 cells swapped (SLVT from 3.87% to 4.94% of the top's cells, against
+the limit of 25%) and hold unchanged at +2.06 ps. The cells on the partitions'
+receive paths were SLVT already, so what is left of that class is its launch
+clock. Each bypassed BUFx2 of a lane chain moves the partitions about 25 ps
+earlier at the slow corner and 11 ps at the fast one, and after the second,
+hold from the partitions into the transmit restripe's ``space_seen`` misses
+(``scripts/setup_classes.tcl``, run by hand on the same database).
+
 Clock pins must see at most 60 ps of slew at the typical corner. The trees are
 built and repaired at the slow corner, so the SDC sets the clock-path limit
 for that corner. The kit's clock buffers (BUFx4 to BUFx12, LVT and SLVT) have

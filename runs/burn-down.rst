@@ -156,3 +156,27 @@ clock-path slew        116 core_clk pin edges over 70 ps at SS, worst 274.2 ps a
 port-register skew     34.1 ps SS, 29.7 TT, 27.3 FF, none over (limit 47.05)
 hold buffers           181 at global route, 89 at the ECO
 =====================  ===========================================================
+
+The threshold swap (record threshold swap, commit 0e9c7c7) takes the clean
+build's routed top through the new stage after the ECO, without any
+routing, then the finish, the sign-off command and the project's own checks:
+
+=====================  ===========================================================
+Class                  threshold swap on the clean build's routed top
+=====================  ===========================================================
+setup, core_clk        7 endpoints, -37.4 ps (sign-off); 37, -74.0 ps (flat), all
+                       from the partitions' receive outputs into the receive
+                       restripe; the top's own paths all met
+hold                   met at every corner in both modes (+2.1 ps flat at FF);
+                       2.9 ps left on the partitions' outputs at FF
+routing violations     none (no wire changed); the sign-off's routing check
+                       passes
+slew                   1 pin, 0.3428 ns at SS (sign-off)
+drc                    no judged marker
+core_clk insertion     518.0 ps SS, 361.4 ps FF; partitions 394.1 to 469.5 ps SS
+core_clk skew          171.4 ps SS, 144.9 ps FF; transmit region 126.5 ps
+clock pin slew (TT)    1 pin, 76.21 ps at enable_txrp (sign-off's clocks check)
+clock-path slew        116 core_clk pin edges over 70 ps at SS, worst 274.2 ps
+SLVT share             2.75% of the top's and partitions' cells (4.94% of the
+                       top's own)
+=====================  ===========================================================

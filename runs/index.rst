@@ -111,4 +111,10 @@ Date        Level     Stage reached           WNS (ps)      TNS (ps)      Hold (
                       ECO (flow's extraction)
 2026-12-27  lnk_top   clean build, sign-off    -90.4 core    -3,598        met          0         \-   \-            2026-12-27-clean-build.rst
                       (SIGNOFF FAIL)
+2026-12-27  lnk_top   clean build, release    -90.4 core    -3,598        met          0         \-   \-            2026-12-27-lnk_top-release.rst
+                      bars (SIGNOFF FAIL)
+2026-12-27  lnk_top   threshold swap, the     -37.4 core    -116.3        +2.06        0         0    \-            2026-12-27-threshold-swap.rst
+                      stage's own timing
+2026-12-27  lnk_top   threshold swap,         -37.4 core    -116.3        met          0         \-   \-            2026-12-27-threshold-swap.rst
+                      sign-off (FAIL)      
 ==========  ========  ======================  ============  ============  ===========  ========  ===  ============  ===================================

@@ -40,8 +40,8 @@ lnk_top,exceptions,14
 lnk_top,hold_slack_ns,0.002061
 lnk_top,max_delays_ns,0.941
 lnk_top,period_ns,0.941
-lnk_top,power_mw,152.743
-lnk_top,setup_slack_ns,-0.090384
+lnk_top,power_mw,132.829
+lnk_top,setup_slack_ns,-0.037404
 lnk_top,synth_cells,80157
 lnk_top,timed_endpoints,54940
 lnk_top,wire_length_um,914155
