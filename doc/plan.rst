@@ -671,7 +671,7 @@ gates held open.
 ======================  ======  ==============  =============  ===============
 core_clk region         Sinks   Gate clock pin  Insertion      Skew
                                 from the root   slow, fast     slow, fast
-                                slow, fast (ps) (ps)           (ps)
+                                slow/fast (ps)  (ps)           (ps)
 ======================  ======  ==============  =============  ===============
 u_lane0 (gate_lane0)    694     35.4, 23.2      472.9, 282.2   11.8, 10.5
 u_lane1 (gate_lane1)    694     34.1, 22.0      465.9, 268.1   11.9, 10.6

@@ -33,7 +33,7 @@ synthesized cells      78,950          75,423
 core_clk WNS (ps)      -835.6          -32.8
 core_clk TNS (ps)      -453,350        -3,831
 failing endpoints      3,063           332
-placed cells with taps  93,346          86,708
+placed cells and taps  93,346          86,708
 SLVT cells             1,659           575
 =====================  ==============  ==============
 

@@ -106,9 +106,9 @@ Date        Level     Stage reached           WNS (ps)      TNS (ps)      Hold (
 2026-12-27  lnk_top   clean build, routed     -115.7 core   -2,583        -1.1         0         1    \-            2026-12-27-clean-build.rst
                       (ECO's extraction)
 2026-12-27  lnk_lane  SIGNOFF PASS with        +21.1 core    0             +11.5        0         0    2,821         2026-12-27-clean-build.rst
-                      --release (clean build)
+                      --release (clean)      
 2026-12-27  lnk_top   clean build, after the   -90.4 core    -3,598        +2.06        0         0    \-            2026-12-27-clean-build.rst
-                      ECO (flow's extraction)
+                      ECO (flow extraction)  
 2026-12-27  lnk_top   clean build, sign-off    -90.4 core    -3,598        met          0         \-   \-            2026-12-27-clean-build.rst
                       (SIGNOFF FAIL)
 2026-12-27  lnk_top   clean build, release    -90.4 core    -3,598        met          0         \-   \-            2026-12-27-lnk_top-release.rst
