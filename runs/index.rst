@@ -117,4 +117,6 @@ Date        Level     Stage reached           WNS (ps)      TNS (ps)      Hold (
                       stage's own timing
 2026-12-27  lnk_top   threshold swap,         -37.4 core    -116.3        met          0         \-   \-            2026-12-27-threshold-swap.rst
                       sign-off (FAIL)      
+2026-12-27  lnk_top   lane trunk ECO (trial,  \-            \-            \-           \-        \-   \-            2026-12-27-lane-trunk-eco.rst
+                      DRT-1231, ended)
 ==========  ========  ======================  ============  ============  ===========  ========  ===  ============  ===================================
