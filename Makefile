@@ -137,9 +137,14 @@ build/%/detail_place.stamp: build/%/6_global_place.odb flow/detail_place.tcl flo
 place_threads = $(or $($(1)_PLACE_THREADS),$($(1)_THREADS))
 route_threads = $(or $($(1)_ROUTE_THREADS),$($(1)_THREADS))
 
-# the ECO stage runs where a level sets its margins, and the threshold swap
-# after it where the level sets a setup margin for the swap
-finish_input = build/$(1)/$(if $($(1)_VT_SETUP_MARGIN),12_vt,$(if $($(1)_ECO_SLEW_MARGIN),11_eco,10_route)).odb
+# the ECO stage runs where a level sets its margins, the threshold swap
+# after it where the level sets a setup margin for the swap, and a second
+# ECO round after the swap where the level has edits for it (flow/LEVEL.eco2.tcl)
+finish_input = build/$(1)/$(if $(wildcard flow/$(1).eco2.tcl),13_eco2,$(if $($(1)_VT_SETUP_MARGIN),12_vt,$(if $($(1)_ECO_SLEW_MARGIN),11_eco,10_route))).odb
+# an ECO round: the database it starts from, the one it saves, the level's
+# edits, the parasitics before and after, and the route's violation report
+eco_env = ECO_FROM=build/$*/$(1).odb ECO_SAVE=$(2) ECO_EDITS=flow/$*.$(3).tcl \
+  ECO_BEFORE_SPEF=build/$*/$(3)_before.spef ECO_AFTER_SPEF=build/$*/$(3)_after.spef ECO_DRC=$(3)_drc.rpt
 
 # every openroad stage: the stamp of its inputs, then the script
 run_stage = @mkdir -p build/$*/logs; \
@@ -198,6 +203,10 @@ build/%/eco.stamp: build/%/10_route.odb flow/eco.tcl flow/eco_route.tcl flow/ext
     $$($$*_SDC_FILES) $$(call late_inputs,$$*) FORCE
 	$(call stamp,$(late_settings) $($*_ROUTE_THREADS) $($*_ECO_SLEW_MARGIN) $($*_ECO_HOLD_MARGIN) $($*_ECO_SETUP_MARGIN) $($*_ECO_NEIGHBOUR_UM))
 
+build/%/eco2.stamp: build/%/12_vt.odb flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/common.tcl flow/%.eco2.tcl \
+    $$($$*_SDC_FILES) $$(call late_inputs,$$*) FORCE
+	$(call stamp,$(late_settings) $($*_ROUTE_THREADS) $($*_ECO_SLEW_MARGIN) $($*_ECO_HOLD_MARGIN) $($*_ECO_SETUP_MARGIN) $($*_ECO_NEIGHBOUR_UM))
+
 build/%/vt.stamp: build/%/11_eco.odb flow/vt_swap.tcl flow/common.tcl $$($$*_SDC_FILES) $$(call late_inputs,$$*) FORCE
 	$(call stamp,$(late_settings) $($*_VT_SETUP_MARGIN) $($*_VT_HOLD_GUARD) $($*_VT_TRUNK_CHAINS))
 
@@ -214,11 +223,14 @@ build/%/10_route.odb: build/%/detail_route.stamp
 	$(call run_late_stage,10_route,flow/detail_route.tcl,THREADS=$(call route_threads,$*))
 
 build/%/11_eco.odb: build/%/eco.stamp
-	$(call run_late_stage,11_eco,flow/eco.tcl,THREADS=$(call route_threads,$*))
+	$(call run_late_stage,11_eco,flow/eco.tcl,THREADS=$(call route_threads,$*) $(call eco_env,10_route,11_eco,eco))
 
 build/%/12_vt.odb: build/%/vt.stamp
 	$(call run_late_stage,12_vt,flow/vt_swap.tcl,VT_FROM=build/$*/11_eco.odb VT_SPEF=build/$*/eco_after.spef \
 	  VT_SETUP_MARGIN=$($*_VT_SETUP_MARGIN) VT_HOLD_GUARD=$($*_VT_HOLD_GUARD) VT_TRUNK_CHAINS='$($*_VT_TRUNK_CHAINS)' VT_SAVE=12_vt)
+
+build/%/13_eco2.odb: build/%/eco2.stamp
+	$(call run_late_stage,13_eco2,flow/eco.tcl,THREADS=$(call route_threads,$*) $(call eco_env,12_vt,13_eco2,eco2))
 
 build/%/final.odb: build/%/finish.stamp
 	$(call run_late_stage,11_finish,flow/finish.tcl,FINISH_FROM=$(basename $(notdir $(call finish_input,$*))))

@@ -2,23 +2,28 @@ source flow/common.tcl
 
 # ECO on the routed database: the slew, capacitance and hold misses that are
 # left after detailed routing are repaired against the extracted parasitics,
-# and only the nets that the repairs touch are routed again.
+# and only the nets that the repairs touch are routed again. A round starts
+# from ECO_FROM, sources the level's edits ECO_EDITS where that file exists,
+# and saves ECO_SAVE, extracted to ECO_AFTER_SPEF (flow/eco_route.tcl); the
+# first round runs on the detailed route, a second one after the threshold
+# swap.
+set eco_save $::env(ECO_SAVE)
 
 # parasitics of the routed wires, from a session of their own
 proc extract {odb spef} {
   set ::env(EXTRACT_ODB) $odb
   set ::env(EXTRACT_SPEF) $spef
   exec [info nameofexecutable] -no_init -no_splash -exit flow/extract.tcl \
-    > $::env(BUILD_DIR)/logs/11_eco_extract.log 2>@1
+    > $::env(BUILD_DIR)/logs/${::eco_save}_extract.log 2>@1
 }
-extract $build_dir/10_route.odb $build_dir/eco_before.spef
+extract $::env(ECO_FROM) $::env(ECO_BEFORE_SPEF)
 
 set ::clock_tree_built 1
-load_stage $build_dir/10_route.odb
+load_stage $::env(ECO_FROM)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-read_spef -corner slow $build_dir/eco_before.spef
-read_spef -corner fast $build_dir/eco_before.spef
+read_spef -corner slow $::env(ECO_BEFORE_SPEF)
+read_spef -corner fast $::env(ECO_BEFORE_SPEF)
 
 proc report_eco {title} {
   puts "eco: $title"
@@ -59,8 +64,8 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # a level's own edits, ahead of the repairs
-if {[file exists flow/$level.eco.tcl]} {
-  source flow/$level.eco.tcl
+if {[file exists $::env(ECO_EDITS)]} {
+  source $::env(ECO_EDITS)
 }
 
 # the slew limit is met with a margin, since the router's detours after the
@@ -228,8 +233,8 @@ global_connect
 # routing starts again from the edited database, up to three times.
 set attempts 0
 while 1 {
-  write_db $build_dir/11_eco_edited.odb
-  set log $build_dir/logs/11_eco_route_[incr attempts].log
+  write_db $build_dir/${eco_save}_edited.odb
+  set log $build_dir/logs/${eco_save}_route_[incr attempts].log
   if {![catch {exec [info nameofexecutable] -no_init -no_splash -exit flow/eco_route.tcl > $log 2>@1}]} {
     puts "eco: detailed route, attempt $attempts: done"
     break

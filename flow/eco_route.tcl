@@ -5,19 +5,21 @@ source flow/common.tcl
 # routed, the other wires stay. The result is saved, extracted and timed.
 
 set ::clock_tree_built 1
-load_stage $build_dir/11_eco_edited.odb
+set eco_save $::env(ECO_SAVE)
+set drc_report $build_dir/reports/$::env(ECO_DRC)
+load_stage $build_dir/${eco_save}_edited.odb
 set_propagated_clock [all_clocks]
 
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+detailed_route -output_drc $drc_report -verbose 1
 
 # a route that ends with violations stops the stage: route-6's retry stayed
 # at 670 violations through its last iterations and the run went on to GDS
-set report [open $build_dir/reports/eco_drc.rpt]
+set report [open $drc_report]
 set left [regexp -all {violation type:} [read $report]]
 close $report
 if {$left > 0} {
-  utl::error FLW 120 "eco: $left routing violations left after detailed routing (reports/eco_drc.rpt)"
+  utl::error FLW 120 "eco: $left routing violations left after detailed routing (reports/$::env(ECO_DRC))"
 }
 global_connect
 
@@ -41,15 +43,15 @@ foreach bterm [$block getBTerms] {
   incr renamed
 }
 puts "eco: $renamed nets named after a port they are not on, renamed"
-save_stage 11_eco
+save_stage $eco_save
 
 # the result, extracted again
-set ::env(EXTRACT_ODB) $build_dir/11_eco.odb
-set ::env(EXTRACT_SPEF) $build_dir/eco_after.spef
+set ::env(EXTRACT_ODB) $build_dir/$eco_save.odb
+set ::env(EXTRACT_SPEF) $::env(ECO_AFTER_SPEF)
 exec [info nameofexecutable] -no_init -no_splash -exit flow/extract.tcl \
-  > $build_dir/logs/11_eco_extract_after.log 2>@1
-read_spef -corner slow $build_dir/eco_after.spef
-read_spef -corner fast $build_dir/eco_after.spef
+  > $build_dir/logs/${eco_save}_extract_after.log 2>@1
+read_spef -corner slow $::env(ECO_AFTER_SPEF)
+read_spef -corner fast $::env(ECO_AFTER_SPEF)
 unset_case_analysis [get_ports {scan_en test_mode}]
 puts "eco: after the ECO"
 report_clock_slack "after the ECO: setup by clock"
