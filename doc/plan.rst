@@ -636,6 +636,43 @@ earlier at the slow corner and 11 ps at the fast one, and after the second,
 hold from the partitions into the transmit restripe's ``space_seen`` misses
 (``scripts/setup_classes.tcl``, run by hand on the same database).
 
+Since commit cd54d9e a second ECO round follows the threshold swap
+(``flow/lnk_top.eco2.tcl``, stage ``13_eco2``), through the same script as
+the first (``flow/eco.tcl``), with its own edits and then the same slew and
+hold repairs and the same routing of the changed nets and their
+neighbours. Its edits are few, so that its detailed route stays short:
+
+- a BUFx12f half way along a lane trunk's last wire where the partition's
+  pin sees more than 150 ps of slew. On the clean build lane 3's last wire
+  ran about 110 um from its wire buffer and reached the pin with 266.6 ps,
+  and the partition's view gave its receive outputs 303.6 ps from the pin
+  against 260.9 ps on lane 2 with 69 ps of slew;
+- a BUFx4f beside each register clock pin over the SDC's clock-path limit
+  at the slow corner (70 ps), where the register's outputs keep 25 ps of
+  setup slack: the transmit gate's enable flop ``enable_txrp`` hung on a
+  branch net whose driver stands about 110 um away (79.1 ps at SS,
+  76.21 ps at TT against the 60 ps bar);
+- a BUFx6f half way along each wire of a failing path longer than 80 um
+  and slower than 40 ps.
+
+On the clean build's routed top after the swap the round added 46 cells
+(37 of them hold buffers) and routed 76 changed nets and 370 beside them
+clean on its second attempt, after DRT-1231 at an untouched scan enable
+(``u_rx.u_reader.u_flags.odd_flag[1][192]/SE``). Its own extracted timing
+went from -37.4 ps at 7 endpoints to -30.1 ps at 2, and hold from +2.06 to
++8.83 ps (record second ECO round). Lane 3's receive paths pass. The
+repeaters on lane 2's path took 1.8 ps off it: its three wires of 105 to
+142 um are 40 to 55 ps each, so half of one is about a quarter of that
+plus the repeater's own delay. What is left of the class is the receive
+restripe's place: its drain select sits at x = 100 um, west of lane 0,
+while the partitions' pins lie between x = 111 and 373 um, so each path
+from lane 2 or 3 crosses the north band up to three times. The slew pin
+``place17315/A`` ends a 143 um wire from a BUFx10 that the round's
+``repair_design`` did not split, and ``_079720_/Y`` came out 0.4 ps over
+the limit after the round's reroute; why the repair passed over the first
+was not traced (it may time the wire by its own estimate rather than by
+the extraction).
+
 Clock pins must see at most 60 ps of slew at the typical corner. The trees are
 built and repaired at the slow corner, so the SDC sets the clock-path limit
 for that corner. The kit's clock buffers (BUFx4 to BUFx12, LVT and SLVT) have

@@ -180,3 +180,31 @@ clock-path slew        116 core_clk pin edges over 70 ps at SS, worst 274.2 ps
 SLVT share             2.75% of the top's and partitions' cells (4.94% of the
                        top's own)
 =====================  ===========================================================
+
+The second ECO round (record second ECO round, commit cd54d9e) takes the
+threshold swap's routed top through a short ECO of its own with a routed
+repair. Its ``make signoff`` finished the project's physical and simulation
+checks and the partition's sign-off, and was stopped before the top's
+sign-off command and the power checks finished, so the slew and clock-pin
+figures below are the flow's and no sign-off figure is given:
+
+=====================  ===========================================================
+Class                  second ECO round on the threshold swap's routed top
+=====================  ===========================================================
+setup, core_clk        2 endpoints, -30.1 ps (flow's extraction); 42, -43.9 ps
+                       (flat), worst from lane 2's rx_head_block[3] into the
+                       receive restripe's drain select; lane 3's paths met
+hold                   +8.83 ps (flow's extraction); met in both modes flat, +6.0
+                       ps at FF
+routing violations     0 in the round's detailed route (second attempt, after
+                       DRT-1231 at an untouched scan enable)
+slew                   2 pins at SS (flow's extraction), 338.8 ps at place17315/A
+                       and 320.4 ps at _079720_/Y
+core_clk insertion     524.7 ps SS, 367.3 ps FF; partitions 393.8 to 413.7 ps SS
+core_clk skew          179.4 ps SS, 151.7 ps FF; transmit region 133.0 ps
+ring_clk skew          52.9 ps SS, 87.0 ps FF (limit 100, met)
+clock-path slew        114 core_clk pin edges over 70 ps at SS, worst 218.7 ps at
+                       a leaf buffer of the ungated branch; lane 3's first tree
+                       buffer off the list
+SLVT share             2.75% of the top's and partitions' cells
+=====================  ===========================================================

@@ -119,4 +119,9 @@ Date        Level     Stage reached           WNS (ps)      TNS (ps)      Hold (
                       sign-off (FAIL)      
 2026-12-27  lnk_top   lane trunk ECO (trial,  \-            \-            \-           \-        \-   \-            2026-12-27-lane-trunk-eco.rst
                       DRT-1231, ended)
+2026-12-27  lnk_top   second ECO round, the   -30.1 core    -42.5         +8.83        0         0    \-            2026-12-27-eco-round2.rst
+                      stage's own timing
+2026-12-27  lnk_top   second ECO round, own   -43.9 core    \-            +6.0 (FF)    0         \-   \-            2026-12-27-eco-round2.rst
+                      flat checks (sign-off
+                      stopped)
 ==========  ========  ======================  ============  ============  ===========  ========  ===  ============  ===================================
