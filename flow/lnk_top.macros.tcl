@@ -62,12 +62,18 @@ for {set lane 0} {$lane < 3} {incr lane} {
 # route-7's placer put 1,923 of the flag array's 4,112 flops there (route-6:
 # 349), 300 um and more from the writer in the west that sets the flags.
 # Route-7 and route-8 placed with seeds and left setup at global route worse
-# than route-6 (record lnk_top route-7), so the flow does not seed.
+# than route-6 (record lnk_top route-7), so the flow does not seed the
+# transmit restripe.
+# PLACE_SEEDS=receive seeds the receive restripe's 30 control flops in a
+# box over the middle of the partitions' receive pins (flow/lnk_top.place.tcl),
+# with no blockage.
 set seeds [expr {[info exists ::env(PLACE_SEEDS)] ? $::env(PLACE_SEEDS) : ""}]
-if {$seeds ni {"" restripe}} {
-  utl::error FLW 138 "PLACE_SEEDS is '$seeds'; it may be empty or restripe"
+foreach seed $seeds {
+  if {$seed ni {restripe receive}} {
+    utl::error FLW 138 "PLACE_SEEDS holds '$seed'; it may hold restripe and receive"
+  }
 }
-if {$seeds eq "restripe"} {
+if {"restripe" in $seeds} {
   set core_x1 [expr {[$core xMax] / 1000.0}]
   soft_blockage [expr {[lindex [dict get $lane_span 3] 1] + $channel}] $core_y $core_x1 $lane_top
 }
@@ -181,10 +187,16 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
   -halo_width_x 2 -halo_width_y 2
 
-# the transmit restripe's flops, held in the logic band, when seeded
-if {$seeds eq "restripe"} {
+# the transmit restripe's flops and the receive restripe's control, held in
+# the logic band, when seeded
+if {[llength $seeds] > 0} {
   source flow/lnk_top.place.tcl
+}
+if {"restripe" in $seeds} {
   seed_box_flops
+}
+if {"receive" in $seeds} {
+  seed_receive_control
 }
 
 save_stage 4_macros

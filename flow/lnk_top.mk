@@ -27,9 +27,12 @@ lnk_top_CORE_MARGIN := 1.08
 
 # placement and routing
 # restripe seeds the transmit restripe's flops over the partitions before
-# global placement (route-8: make top-place lnk_top_PLACE_SEEDS=restripe);
-# empty, the placer places them, as on route-5 and route-6
-lnk_top_PLACE_SEEDS :=
+# global placement (route-8: make top-place lnk_top_PLACE_SEEDS=restripe),
+# which is off; receive seeds the receive restripe's 30 control flops over
+# the middle of the partitions' receive pins, since its drain select, left
+# to the placer, stood west of lane 0 and lane 2's paths into it missed
+# setup by 30.1 ps after the second ECO round (record second ECO round)
+lnk_top_PLACE_SEEDS := receive
 # setup repair works on every failing endpoint; with only the worst one
 # repaired, global route left 395 endpoints failing on the third pass, and
 # the hold repair and reroute after it exposed them again

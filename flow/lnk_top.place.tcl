@@ -1,4 +1,5 @@
-# Seeds for the top's global placement: the transmit restripe by data flow.
+# Seeds for the top's global placement: the transmit restripe, and the
+# receive restripe's control, by data flow.
 #
 # The restripe takes each partition's tx_space, decides in one cycle which
 # queued blocks go to which lane, and drives tx_block and tx_write into all
@@ -105,6 +106,95 @@ proc seed_box_flops {} {
     utl::error FLW 133 "the restripe queue has [llength $queue] flops, fewer than its 396 queue bits"
   }
 
+  set boxes {}
+  foreach lane {0 1 2 3} {
+    lappend boxes [lindex $lanes $lane] [lindex $spans [expr {2 * $lane}]] [lindex $spans [expr {2 * $lane + 1}]] \
+      $y_low $y_mid
+  }
+  lappend boxes $queue $x0 [expr {$x0 + $width}] $y_queue $y_high
+  set placed [seed_in_boxes $boxes]
+  utl::info FLW 134 [format "seeded %d transmit restripe flops: lanes' boxes %s um at y = %.2f to %.2f um, queue from x = %.2f to %.2f um at y = %.2f to %.2f um" \
+    $placed [lmap v $spans {format %.2f $v}] $y_low $y_mid $x0 [expr {$x0 + $width}] $y_queue $y_high]
+  return [concat {*}$lanes $queue]
+}
+
+# The receive restripe's control: the pop decision (rx_pop), the hunt and
+# drain state and the row buffer's occupancy, 30 flops. Each cycle they take
+# the heads of all four partitions (rx_head_block, rx_head_count), which the
+# partitions give late (517.8 ps of the 941 ps period on lane 2 in the
+# second ECO round), through each lane's ALIGN check into one decision, and
+# rx_pop goes back to all four. Left to the placer, the drain select stood at
+# x = 100 um, west of lane 0 beside the row buffer's readers, and lane 2's
+# paths crossed the logic band three times (record second ECO round). Here
+# the 30 flops are set in a box 24 um wide centred on the mean of the
+# partitions' receive pins, in the logic band just above the partitions,
+# and held, so that each lane's ALIGN check gathers between its pins and
+# the box.
+proc seed_receive_control {} {
+  set block [ord::get_db_block]
+  lassign [receive_pins_center] center lane_top
+
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^u_rx\.u_restripe\.(drain_left|drain_s1|drain_wait|hunt_q|hunt_write|mask_q|occupancy|parked|row_pop_q)\M} $name]
+        || [regexp {^(rx_pop\[[0-9]\]|rx_aligned|align_error)\$} $name]} {
+      lappend flops $inst
+    }
+  }
+  if {[llength $flops] != 30} {
+    utl::error FLW 142 "the receive restripe's control has [llength $flops] flops, not 30"
+  }
+  set x0 [expr {$center - 12.0}]
+  set x1 [expr {$center + 12.0}]
+  set y0 [expr {$lane_top + 2.5}]
+  set y1 [expr {$lane_top + 11.5}]
+  set placed [seed_in_boxes [list $flops $x0 $x1 $y0 $y1]]
+  utl::info FLW 143 [format "seeded %d receive restripe control flops from x = %.2f to %.2f um at y = %.2f to %.2f um (receive pins centred at x = %.2f um)" \
+    $placed $x0 $x1 $y0 $y1 $center]
+  return $flops
+}
+
+# The mean x of the partitions' receive pins (rx_head_block, rx_head_count,
+# rx_pop) and the top of the partition row, in um.
+proc receive_pins_center {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set xs {}
+  set lane_top 0
+  foreach lane {0 1 2 3} {
+    set inst [$block findInst u_lane$lane]
+    if {$inst eq "NULL"} {
+      utl::error FLW 140 "no partition u_lane$lane to seed the receive restripe against"
+    }
+    set lane_top [expr {max($lane_top, [[$inst getBBox] yMax] / double($units))}]
+    set count 0
+    foreach iterm [$inst getITerms] {
+      if {[regexp {^(rx_head_block|rx_head_count|rx_pop)} [[$iterm getMTerm] getName]]} {
+        set box [$iterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+        incr count
+      }
+    }
+    # 66 + 2 + 1 receive pins
+    if {$count != 69} {
+      utl::error FLW 141 "partition u_lane$lane has $count receive pins, not 69"
+    }
+  }
+  set sum 0.0
+  foreach x $xs { set sum [expr {$sum + $x}] }
+  return [list [expr {$sum / [llength $xs]}] $lane_top]
+}
+
+# Sets each box's flops on legal sites of every second row of the box, in
+# the dictionary order of their names, and holds them (FIRM); boxes is a
+# list of flops x0 x1 y0 y1 (um). Returns the count of flops set.
+proc seed_in_boxes {boxes} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
   # legal sites: every second row of each band, in the row's orientation,
   # with 1 um clear on each side of a seed, so that a seed that the repair
   # sizes up overlaps neither a tap nor another seed
@@ -127,12 +217,6 @@ proc seed_box_flops {} {
     }
   }
   set placed 0
-  set boxes {}
-  foreach lane {0 1 2 3} {
-    lappend boxes [lindex $lanes $lane] [lindex $spans [expr {2 * $lane}]] [lindex $spans [expr {2 * $lane + 1}]] \
-      $y_low $y_mid
-  }
-  lappend boxes $queue $x0 [expr {$x0 + $width}] $y_queue $y_high
   foreach {flops bx0 bx1 by0 by1} $boxes {
     set band_rows {}
     set band_row {}
@@ -193,9 +277,7 @@ proc seed_box_flops {} {
       incr placed
     }
   }
-  utl::info FLW 134 [format "seeded %d transmit restripe flops: lanes' boxes %s um at y = %.2f to %.2f um, queue from x = %.2f to %.2f um at y = %.2f to %.2f um" \
-    $placed [lmap v $spans {format %.2f $v}] $y_low $y_mid $x0 [expr {$x0 + $width}] $y_queue $y_high]
-  return [concat {*}$lanes $queue]
+  return $placed
 }
 
 # the flops in the dictionary order of their names, so bits stay in sequence
