@@ -30,7 +30,16 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
 read_sdc $::env(SDC_FUNC)
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt
+# The router's incremental update has stopped three times on the top after
+# a seeded placement, with an edge's usage at 65534 or 65535 against a limit
+# of 3,300 to 3,400 (GRT-0228, GRT-0229), a count run below zero; placements
+# without seeds never met it. When it stops, every net is routed again from
+# the start, with the first route's settings, and the log says so.
+if {[catch {global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt} message]} {
+  puts "global route: the incremental update stopped ($message); every net is routed again"
+  global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $build_dir/reports/congestion_repaired.rpt
+}
 
 estimate_parasitics -global_routing
 report_stage "global route, repaired"

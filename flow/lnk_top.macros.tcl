@@ -66,11 +66,11 @@ for {set lane 0} {$lane < 3} {incr lane} {
 # transmit restripe.
 # PLACE_SEEDS=receive seeds the receive restripe's 30 control flops in a
 # box over the middle of the partitions' receive pins (flow/lnk_top.place.tcl),
-# with no blockage.
+# with no blockage; rows seeds its row buffer's 404 flops above them.
 set seeds [expr {[info exists ::env(PLACE_SEEDS)] ? $::env(PLACE_SEEDS) : ""}]
 foreach seed $seeds {
-  if {$seed ni {restripe receive}} {
-    utl::error FLW 138 "PLACE_SEEDS holds '$seed'; it may hold restripe and receive"
+  if {$seed ni {restripe receive rows}} {
+    utl::error FLW 138 "PLACE_SEEDS holds '$seed'; it may hold restripe, receive and rows"
   }
 }
 if {"restripe" in $seeds} {
@@ -197,6 +197,9 @@ if {"restripe" in $seeds} {
 }
 if {"receive" in $seeds} {
   seed_receive_control
+}
+if {"rows" in $seeds} {
+  seed_receive_rows
 }
 
 save_stage 4_macros

@@ -31,8 +31,11 @@ lnk_top_CORE_MARGIN := 1.08
 # which is off; receive seeds the receive restripe's 30 control flops over
 # the middle of the partitions' receive pins, since its drain select, left
 # to the placer, stood west of lane 0 and lane 2's paths into it missed
-# setup by 30.1 ps after the second ECO round (record second ECO round)
-lnk_top_PLACE_SEEDS := receive
+# setup by 30.1 ps after the second ECO round (record second ECO round);
+# rows seeds the receive restripe's row buffer above the control, since with
+# the control alone the drain select's next state stayed beside the row
+# buffer in the west (record receive restripe placement)
+lnk_top_PLACE_SEEDS := receive rows
 # setup repair works on every failing endpoint; with only the worst one
 # repaired, global route left 395 endpoints failing on the third pass, and
 # the hold repair and reroute after it exposed them again

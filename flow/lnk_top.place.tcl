@@ -158,6 +158,42 @@ proc seed_receive_control {} {
   return $flops
 }
 
+# The receive restripe's row buffer (entry_block and entry_special, 404 flops
+# after synthesis). Seeding the control alone (above) left the drain
+# select's next state (the buffer's fill after this cycle's take and
+# write) beside the row buffer at x = 101 um, which the placer had put at
+# x = 70 um beside the decode: lane 2's path ran from the centre to x = 101
+# um and back to its held flop, -38.6 ps at detailed placement against
+# -4.8 ps without seeds (record receive restripe placement). The buffer's
+# writes take any lane's head late in the cycle and its reads leave from
+# its flops, so it is seeded in a box 90 um wide centred on the partitions'
+# receive pins, above the control's box.
+proc seed_receive_rows {} {
+  set block [ord::get_db_block]
+  lassign [receive_pins_center] center lane_top
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^u_rx\.u_restripe\.(entry_block|entry_special)\[} $name]} {
+      lappend flops $inst
+    }
+  }
+  if {[llength $flops] != 404} {
+    utl::error FLW 144 "the receive restripe's row buffer has [llength $flops] flops, not 404"
+  }
+  set x0 [expr {$center - 45.0}]
+  set x1 [expr {$center + 45.0}]
+  set y0 [expr {$lane_top + 13.5}]
+  set y1 [expr {$lane_top + 22.5}]
+  set placed [seed_in_boxes [list $flops $x0 $x1 $y0 $y1]]
+  utl::info FLW 145 [format "seeded %d receive restripe row buffer flops from x = %.2f to %.2f um at y = %.2f to %.2f um" \
+    $placed $x0 $x1 $y0 $y1]
+  return $flops
+}
+
 # The mean x of the partitions' receive pins (rx_head_block, rx_head_count,
 # rx_pop) and the top of the partition row, in um.
 proc receive_pins_center {} {
