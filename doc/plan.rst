@@ -981,6 +981,31 @@ credit unit in the north band further west. The regional gates,
 their enable flops and the core_clk pin buffer stand in the cluster below the
 core_clk pin.
 
+Since commit 33c637f the receive restripe is seeded (``lnk_top_PLACE_SEEDS
+= receive rows``, ``flow/lnk_top.place.tcl``). Left to the placer, its row
+buffer went to x = 75 um beside the decode, and its drain select to x = 100 um,
+while the partitions' receive pins lie between x = 130 and 341 um; every
+setup miss left after the second ECO round ran from lane 2's
+``rx_head_block`` to that drain select, crossing the logic band three
+times. The restripe's 30 control flops (the pop decision, the hunt and
+drain state and the buffer's occupancy) are set in a box 24 um wide over
+the mean of the receive pins (x = 235.7 um), just above the partitions,
+and the row buffer's 404 flops in a box 90 um wide above it; the global
+placer runs with them held and places each lane's ALIGN check between its
+pins and the box. Detailed placement then releases them. Seeding the
+control alone left the drain select's next state beside the row buffer in
+the west, since the buffer's fill is shared by both (-38.6 ps at detailed
+placement). With both seeded, the repair after global route ended at
+-10.1 ps at 56 endpoints, all between the top's own flops, against
+-57.5 ps at 13 without seeds (record receive restripe placement).
+The router's incremental update after those repairs stopped (GRT-0228), as
+on every seeded placement that reached it, so the stage then routes every
+net again; routed again without new repairs the top read -226.4 ps at
+3,039 endpoints, and the stage now repairs once more against the new
+routes before its last route. That path had not run to its end when this
+was written, and no detailed route has been started on the seeded
+placement.
+
 ==========  =========  =========
 Instance    x from     x to
 ==========  =========  =========

@@ -208,3 +208,22 @@ clock-path slew        114 core_clk pin edges over 70 ps at SS, worst 218.7 ps a
                        buffer off the list
 SLVT share             2.75% of the top's and partitions' cells
 =====================  ===========================================================
+
+The receive restripe placement (record receive restripe placement, commits
+33c637f and 5cbd3a2) was judged at placement and global route only, with the
+flow's estimates; it has no routed pass yet:
+
+=====================  ===========================================================
+Class                  receive restripe seeded (control and row buffer)
+=====================  ===========================================================
+setup, core_clk        -7.0 ps, 129 endpoints at placement (no path from a
+                       partition among them); -10.1 ps, 56, at the end of the
+                       first repair at global route, worst the flag array's
+                       read_end; -226.4 ps, 3,039, once routed again after the
+                       router's stop, before a second repair
+hold                   two scan inputs in the row buffer at -33.1 ps after the
+                       first repair at global route (-65.44 ps once routed
+                       again)
+overflow               none (17.63% of the resources used; 17.93% routed again)
+hold buffers           6,405 after the tree, 3 at global route
+=====================  ===========================================================

@@ -124,4 +124,13 @@ Date        Level     Stage reached           WNS (ps)      TNS (ps)      Hold (
 2026-12-27  lnk_top   second ECO round, own   -43.9 core    \-            +6.0 (FF)    0         \-   \-            2026-12-27-eco-round2.rst
                       flat checks (sign-off
                       stopped)
+2026-12-28  lnk_top   rebuild without seeds,  -77.3 core    -1,643        -8.58        0         \-   58,031 with   2026-12-27-rx-placement.rst
+                      global route                                                                    macros
+2026-12-28  lnk_top   receive restripe        -7.0 core     -285.1        -13.56       \-        \-   57,166 with   2026-12-27-rx-placement.rst
+                      seeded, detailed                                                                macros
+                      placement
+2026-12-28  lnk_top   receive restripe        -226.4 core   -138,132      -65.44       0         \-   \-            2026-12-27-rx-placement.rst
+                      seeded, global route
+                      routed again, no new
+                      repair
 ==========  ========  ======================  ============  ============  ===========  ========  ===  ============  ===================================
