@@ -173,10 +173,19 @@ once more against the new routes and routes every net a third time. Run
 again from global route on that flow (the clone's stage, with the seeds
 held; the script is the one committed with this record):
 
-That run was still in its second repairs when this record was written
-(it had repeated the first route, the first repairs and the stop exactly),
-and it ends with the session, so the seeded placement has no global route
-figure after a completed repair yet, and no detailed route was started. The
+That run repeated the first route, the first repairs, the stop and the
+route again exactly (-226.4 ps at 3,039 endpoints). Its second setup repair,
+against the new routes, ended at -39.1 ps at 41 endpoints (TNS -765.2 ps),
+worst ``tx_block[31]``, the transmit restripe's output:
+
+.. code-block:: text
+
+   final |      96 |    1206 |      189 |      0 |   262 |    +0.0% |  -39.125 |     -174.7 |     -765.2 |     41 | tx_block\[31\]$_SDFFE_PN0P_/D
+
+and its second hold repair (245 endpoints, worst -65.4 ps at
+``u_lane0/ring_in_data[2]``) was running when this record was written. The
+run ends with the session, so the seeded placement has no figure from a
+finished global route stage yet, and no detailed route was started. The
 next pass runs the stage to its end and judges it there.
 
 Where this leaves the class
