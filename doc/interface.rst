@@ -270,8 +270,9 @@ since training started, and is 0 before one arrives.
 4. The link is up once the ALIGN row is sent and the receiver is aligned. If
    either side's reset flag was set in the last TRAIN sent or received, both
    sides rebase: sequence numbers start again at 0, credits restart as
-   described below, and the queued ACK and NAK are cleared. Each side then
-   sends a CREDIT for every VL.
+   described below, and the queued ACK, NAK and CREDIT are cleared. Each side
+   then sends a CREDIT for every VL, and every CREDIT sent after the rebase
+   carries the grant as set at the rebase or counted since.
 5. After every link-up, a side sends no frame until it has received a valid
    CREDIT.
 

@@ -359,7 +359,7 @@ rebase          pulse    with link_start when either reset flag was set. The rec
 link_cut        pulse    a retrain starts. link_up is already low in this cycle. The
                          transmitter stops the frame being sent, empties its row queue
                          and keeps queued ACK, NAK and CREDIT, except that a rebase
-                         clears the queued ACK and NAK.
+                         clears the queued ACK, NAK and CREDIT.
 rx_link_down    level    the inverse of link_up, from a register of its own that is
                          placed near the parser. The receiver takes frames, ACK, NAK
                          and CREDIT only while it is low, and cuts the frame in

@@ -36,7 +36,12 @@ module lnk_lane_rx_front (
   wire [82:0]  history = {aligned[26:2], descrambler_state};
   wire [63:0]  payload = aligned[65:2] ^ history[82:19] ^ history[63:0];
 
-  wire skip = (header == 2'b10) && (payload[7:0] == 8'h1E);
+  // A SKIP is deleted by its descrambled type, or by its raw bits when it
+  // arrives unscrambled: the first unscrambled SKIP of a transmit reset
+  // descrambles with the scrambled bits before it, so its type alone would
+  // be a random value on each lane.
+  localparam [63:0] SKIP_PAYLOAD = {56'd0, 8'h1E};
+  wire skip = (header == 2'b10) && ((payload[7:0] == 8'h1E) || (aligned[65:2] == SKIP_PAYLOAD));
   wire lose_lock = !header_valid && (bad_count == 4'd15);
   wire [6:0] shift_slipped = (shift == 7'd66) ? 7'd1 : shift + 7'd1;
 

@@ -34,12 +34,14 @@ module lnk_lane_tx_back (
   end
 
   // The output resets to an unscrambled SKIP. The partner keeps block lock
-  // through a transmit reset and, once its descrambler has filled, deletes
-  // these words as SKIP blocks.
+  // through a transmit reset and deletes these words as SKIP blocks. The
+  // scrambler state resets to the last 58 payload bits of that block (all
+  // zero), the bits the partner's descrambler then holds, so the first
+  // scrambled block after the reset descrambles whole.
   always @(posedge clk) begin
     if (!rst_n) begin
       serdes_data <= SKIP_BLOCK;
-      scrambler_state <= {58{1'b1}};
+      scrambler_state <= SKIP_BLOCK[65:8];
       prbs_state <= {31{1'b1}};
     end else begin
       scrambler_state <= scrambled[121:64];

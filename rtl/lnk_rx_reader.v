@@ -122,6 +122,7 @@ module lnk_rx_reader (
   wire last_beat;
   wire free_line;
   wire drop_select;
+  wire finishing;
 
   assign flags_ready = ~moved;
   assign fail_current = fail_valid && event_vl == current_vl && busy && frame_start == fail_first;
@@ -135,10 +136,18 @@ module lnk_rx_reader (
   assign last_beat = issue_beat1 ? line_end : (flags_ready & single_last);
   assign free_line = issue_beat1 | (issue_beat0 & flags_ready & single_last) | resolved_last;
   assign drop_select = busy & ~started & ~avail_current & ~fail_current;
+  assign finishing = (issue_beat0 & flags_ready & single_last) | resolved_last | (issue_beat1 & line_end);
 
-  // round robin over VLs with data, starting behind the last one served:
-  // the lowest VL above the last one, else the lowest of all
+  // Round robin over VLs with data, starting behind the last one served:
+  // the lowest VL above the last one, else the lowest of all. The next frame
+  // is chosen in the cycle in which the current one issues its last beat, so
+  // that its first beat can go out in the next cycle that the phase allows.
+  // The current VL's read line then moves to the line after the current one
+  // only in two cycles, so its data and its line are taken from there.
   reg  [7:0] above_last;
+  wire [8:0] line_after;
+  wire [7:0] avail_after;
+  wire [7:0] avail_choice;
   wire [7:0] request_high;
   wire [7:0] pick_high;
   wire [7:0] pick_low;
@@ -149,11 +158,20 @@ module lnk_rx_reader (
   reg  [7:0] pick_above;
   integer    bit_index;
 
-  assign request_high = avail & above_last;
+  assign line_after = current_line + 9'd1;
+
+  generate
+    for (g = 0; g < 8; g = g + 1) begin : gen_after
+      assign avail_after[g] = line_after != limit_line[g];
+      assign avail_choice[g] = (busy & event_here_current[g]) ? avail_after[g] : avail[g];
+    end
+  endgenerate
+
+  assign request_high = avail_choice & above_last;
   assign pick_high = request_high & (~request_high + 8'd1);
-  assign pick_low = avail & (~avail + 8'd1);
+  assign pick_low = avail_choice & (~avail_choice + 8'd1);
   assign pick = (request_high != 8'd0) ? pick_high : pick_low;
-  assign found = avail != 8'd0;
+  assign found = avail_choice != 8'd0;
 
   always @(*) begin
     choice = 3'd0;
@@ -164,16 +182,20 @@ module lnk_rx_reader (
     end
     for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1) begin
       choice = choice | ({3{pick[bit_index]}} & bit_index[2:0]);
-      choice_line = choice_line | ({9{pick[bit_index]}} & read_line[bit_index]);
+      choice_line = choice_line | ({9{pick[bit_index]}} &
+                    ((busy & event_here_current[bit_index]) ? line_after : read_line[bit_index]));
     end
   end
 
   wire select_now;
 
-  assign select_now = ~busy & ~closing & found & (freed == 8'd0);
-
   // A freed line moves the VL's read line and is counted in the next
-  // cycle. No VL is selected in that cycle, so every read line is current.
+  // cycle. Only the current VL's read line can be behind at a choice made
+  // with the last beat, and its line is taken from line_after; an idle
+  // reader chooses only once every read line is current.
+  assign select_now = ~closing & found &
+                      ((~busy & (freed == 8'd0)) | (finishing & ((freed & ~event_here_current) == 8'd0)));
+
   reg       freed_counted;
   reg [8:0] freed_next_line;
 
@@ -266,6 +288,7 @@ module lnk_rx_reader (
         busy <= 1'b1;
         started <= 1'b0;
         next_beat <= 1'b0;
+        resolve <= 1'b0;
         current_vl <= choice;
         current_line <= choice_line;
         frame_start <= choice_line;

@@ -164,10 +164,11 @@ module lnk_tx_merge (
       else
         refresh <= refresh + 10'd1;
 
-      // an ACK or NAK numbered before a rebase is dropped
+      // A block held at a rebase is dropped: an ACK or NAK is numbered
+      // before it, and a CREDIT carries a grant from before it, while the
+      // rebase's link_start queues a CREDIT for every VL.
       if (rebase) begin
-        if (control_take | (held_kind != KIND_CREDIT))
-          held <= 1'b0;
+        held <= 1'b0;
       end else if (load_nak) begin
         held <= 1'b1;
         held_kind <= KIND_NAK;
@@ -214,8 +215,8 @@ module lnk_tx_merge (
     end
   endgenerate
 
-  // an ACK or NAK held at a rebase is not offered in that cycle either
-  assign control_valid = held & ~(rebase & (held_kind != KIND_CREDIT));
+  // a block held at a rebase is not offered in that cycle either
+  assign control_valid = held & ~rebase;
   assign control_kind = held_kind;
   assign control_vl = held_vl;
   assign control_value = held_value;
