@@ -53,6 +53,8 @@ random              top        random bit errors, lost ACKs and CREDITs, and hos
 skew_limit          \-         the specification's 25 words of lane skew
 nak_rewind          \-         a NAK 0 to 56 frames after a replay, answered within 1,000 cycles
 reset_in_training   \-         a core reset that overlaps a training round (below)
+host_rate           \-         40 stored frames of 1, 2, 3 and 8 beats each given to the host at full
+                               rate, the cycles for 30 beats (below)
 lane_lock           lane       relock time of a standalone lane after bit slips
 lane_receive        lane       ``rx_head_count``, ``rx_pending`` and the order of popped blocks of a
                                standalone lane, around core and receive resets
@@ -133,6 +135,36 @@ After the link-up of that retrain the run requires:
 
 The run fails on RTL that lets a side align on the rows of an earlier
 training round (CE7), which the bench case ``train_echo_ignored`` shows.
+
+Host receive rate
+~~~~~~~~~~~~~~~~~
+
+The run host_rate holds ``m_axis_tready`` low at x4 while the partner sends
+40 frames of L beats on random VLs, and waits until the partner has seen
+every frame acknowledged, so that all of them are stored. It then holds
+``m_axis_tready`` high and counts the core cycles from the first beat taken
+to the 31st. This is the time for 30 beats, with the idle cycle that follows
+an odd frame counted. A frame of L beats may take L cycles when L is even and
+L + 1 when L is odd, because its first beat waits for a cycle in which the
+reader owns SRAM A (Chaffinch-LNK interface, Host receive interface). One
+cycle is added for the phase in which the count starts. L is 1, 2, 3 and 8 in
+turn, and each count is printed as ``host_rate_cycles_L<L>`` and per beat as
+``host_rate_cycles_per_beat_L<L>``.
+
+===  ==============  ========
+L    Cycles allowed  Per beat
+===  ==============  ========
+1    61              2.03
+2    31              1.03
+3    41              1.37
+8    31              1.03
+===  ==============  ========
+
+The first six or seven beats after ``m_axis_tready`` rises come one a cycle
+whatever L is, because the design has read them ahead. With 1-beat frames the
+count is therefore about 54 cycles where the rule alone gives 60, so an extra
+idle cycle every few frames would still pass at L = 1. On failure the run
+prints each gap longer than the rule allows, with its place in the window.
 
 Bench cases
 ~~~~~~~~~~~

@@ -2119,6 +2119,127 @@ module lnk_tb;
     check_credits("random");
   endtask
 
+  // host receive rate: the core cycle of every beat taken while watched
+  bit rate_watch = 0;
+  longint rate_cycle = 0;
+  longint rate_beat_cycles[$];
+  bit rate_beat_last[$];
+
+  always @(posedge core_clk) begin
+    rate_cycle++;
+    if (rate_watch && m_axis_tvalid && m_axis_tready) begin
+      rate_beat_cycles.push_back(rate_cycle);
+      rate_beat_last.push_back(m_axis_tlast);
+    end
+  end
+
+  localparam int RATE_FRAMES = 40;
+  localparam int RATE_BEATS = 30;
+
+  // Cycles from the first beat of the window to the beat after its last. A
+  // frame of L beats takes L cycles, and L + 1 when L is odd, since its first
+  // beat waits for a cycle in which the reader owns SRAM A. One cycle more is
+  // allowed for the phase in which the count starts, because beats read ahead
+  // while m_axis_tready was low can end in either phase.
+  function automatic int host_rate_bound(int frame_beats);
+    int period;
+    period = frame_beats + frame_beats % 2;
+    return (RATE_BEATS / frame_beats) * period + RATE_BEATS % frame_beats + 1;
+  endfunction
+
+  task automatic measure_host_rate(int frame_beats);
+    realtime start;
+    int taken_before;
+    int waited;
+    int count;
+    int bound;
+    int excess;
+    string pattern;
+    string letter;
+    string what;
+    what = $sformatf("host_rate with %0d-beat frames", frame_beats);
+
+    // fill the VL buffers with the host held off
+    u_sink.hold = 1;
+    cycles(2);
+    taken_before = u_sink.beats_taken;
+    for (int i = 0; i < RATE_FRAMES; i++)
+      void'(u_partner.queue_frame(random_vl(), frame_beats));
+    start = $realtime;
+    while (u_partner.outstanding() != 0) begin
+      #50;
+      if ($realtime - start > 40000.0)
+        abort($sformatf("%s: %0d of %0d frames not acknowledged after 40 us",
+                        what, u_partner.outstanding(), RATE_FRAMES));
+    end
+    cycles(100);
+    if (u_sink.beats_taken != taken_before)
+      fail($sformatf("%s: %0d beats taken while m_axis_tready was low", what, u_sink.beats_taken - taken_before));
+
+    // release the host and time the first beats
+    rate_beat_cycles.delete();
+    rate_beat_last.delete();
+    rate_watch = 1;
+    u_sink.hold = 0;
+    waited = 0;
+    while (rate_beat_cycles.size() <= RATE_BEATS && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    rate_watch = 0;
+    if (rate_beat_cycles.size() <= RATE_BEATS) begin
+      fail($sformatf("%s: only %0d beats given in 2,000 cycles of m_axis_tready high",
+                     what, rate_beat_cycles.size()));
+      wait_quiet(what);
+      return;
+    end
+
+    count = int'(rate_beat_cycles[RATE_BEATS] - rate_beat_cycles[0]);
+    bound = host_rate_bound(frame_beats);
+    $display("FIGURE host_rate_cycles_L%0d %0d", frame_beats, count);
+    $display("FIGURE host_rate_cycles_per_beat_L%0d %0.2f", frame_beats, real'(count) / RATE_BEATS);
+
+    // one letter a cycle: b a beat, l a last beat, . no beat
+    pattern = "";
+    for (int i = 0; i < RATE_BEATS; i++) begin
+      letter = rate_beat_last[i] ? "l" : "b";
+      pattern = {pattern, letter};
+      for (longint cycle = rate_beat_cycles[i] + 1; cycle < rate_beat_cycles[i + 1]; cycle++)
+        pattern = {pattern, "."};
+    end
+    note($sformatf("%s: %0d beats in %0d cycles, allowed %0d: %s", what, RATE_BEATS, count, bound, pattern));
+
+    if (count > bound) begin
+      fail($sformatf("%s: %0d beats took %0d core cycles, allowed %0d", what, RATE_BEATS, count, bound));
+      for (int i = 0; i < RATE_BEATS; i++) begin
+        excess = int'(rate_beat_cycles[i + 1] - rate_beat_cycles[i]) - 1;
+        if (rate_beat_last[i] && frame_beats % 2 == 1)
+          excess--;
+        if (excess > 0)
+          note($sformatf("%s: %0d cycles without a beat after beat %0d (frame %0d, beat %0d), at cycles %0d to %0d of the window",
+                         what, excess, i, i / frame_beats, i % frame_beats,
+                         int'(rate_beat_cycles[i + 1] - rate_beat_cycles[0]) - excess,
+                         int'(rate_beat_cycles[i + 1] - rate_beat_cycles[0]) - 1));
+      end
+    end
+
+    wait_quiet(what);
+  endtask
+
+  task automatic test_host_rate();
+    int lengths[4] = '{1, 2, 3, 8};
+    expect_width(4'b1111, "host_rate");
+    foreach (lengths[n])
+      measure_host_rate(lengths[n]);
+
+    // the bench expects frames both ways
+    for (int i = 0; i < 8; i++)
+      void'(u_source.queue_frame(random_vl(), $urandom_range(8, 1)));
+    wait_quiet("host_rate frames to the partner");
+    check_partner_credit("host_rate");
+    check_clean_link("host_rate");
+  endtask
+
   // run
   initial begin
     real period_ns;
@@ -2164,7 +2285,7 @@ module lnk_tb;
         rx_ppm = '{60.0, 0.0, -60.0, 30.0};
         u_partner.bit_offset = '{5, 17, 44, 65};
       end
-      "workload", "idle": rx_ppm = '{0.0, 0.0, 0.0, 0.0};
+      "workload", "idle", "host_rate": rx_ppm = '{0.0, 0.0, 0.0, 0.0};
       "reset_in_training": begin
         rx_ppm = '{0.0, 0.0, 0.0, 0.0};
         u_partner.skew_words = '{TRAINING_LINE_WORDS, TRAINING_LINE_WORDS, TRAINING_LINE_WORDS, TRAINING_LINE_WORDS};
@@ -2205,6 +2326,7 @@ module lnk_tb;
       "skew": test_skew();
       "skew_limit": test_skew_limit();
       "random": test_random();
+      "host_rate": test_host_rate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
