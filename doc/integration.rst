@@ -181,21 +181,33 @@ Resets
 ------
 
 The four resets are asynchronous and active low. Each must be held for at
-least 100 ns while its clock runs, because every flop has a synchronous
-reset behind a two-stage synchronizer in each domain that uses it. No order
-is needed between them, and each may be applied alone, also in traffic. The
-specification (Chaffinch-LNK interface, Resets) gives what each clears and
-from which edge the ports are served again. The testbench's resets run
+least 100 ns while the clocks of its domains run, because every flop has a
+synchronous reset behind a two-stage synchronizer in each domain that uses
+it. Every clock must run at its rated frequency while core_rst_n is held,
+and rx_clkN, tx_clk and ring_clk each while its own reset is held. A lane's
+recovered clock must also keep running while the lane has no signal. ring_clk
+may stop while no reset is applied. No order is needed between the resets,
+and each may be applied alone, also in traffic. The specification
+(Chaffinch-LNK interface, Resets) gives the reasons, what each reset clears
+and from which edge the ports are served again. The testbench's resets run
 applies each alone and all together at the 100 ns minimum.
 
 ============  ===================================  ==========================================
 Reset         Domains                              Note
 ============  ===================================  ==========================================
-core_rst_n    core_clk, top and partitions         opens every regional gate; its longest
-                                                   sequence is 5 core_clk edges (50 ns at
-                                                   the 10 ns shift clock)
-rx_rstN_n     rx_clkN of lane N                    lane N loses lock, an active lane retrains
-tx_rst_n      tx_clk of all four lanes             the lanes send SKIP blocks while it is low
+core_rst_n    core_clk, top and partitions, and    opens every regional gate; its longest
+              through synchronizers rx_clk0 to     sequence is 5 core_clk edges (50 ns at
+              rx_clk3 (deskew write sides),        the 10 ns shift clock)
+              tx_clk (transmit FIFO read sides)
+              and ring_clk (the top ring node's
+              toggles)
+rx_rstN_n     rx_clkN of lane N, and lane N's      lane N loses lock, an active lane retrains
+              core_clk through the deskew drain
+              handshake
+tx_rst_n      tx_clk of all four lanes, and        the lanes send SKIP blocks while it is low
+              core_clk through synchronizers
+              (tx_space and the transmit
+              restripe)
 ring_rst_n    ring_clk, all five ring nodes        ring accesses are served from the third
                                                    ring_clk edge after its release
 ============  ===================================  ==========================================

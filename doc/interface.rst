@@ -102,9 +102,12 @@ pop, so a reader that pops in cycle t may pop again in cycle t+1 only if
 cycle. The writer may write in cycle t+1 only if ``tx_space`` in cycle t, less
 the write of cycle t, is at least 1. A transmit reset sets ``tx_space`` to 0
 without a write: it is 0 from the third ``core_clk`` edge after ``tx_rst_n``
-falls (the fourth, if the fall meets the first edge's setup window) until
-the reset has left the core side, and a write made while ``tx_space`` is 0 is
-discarded.
+falls (the fourth, if the fall meets the first edge's setup window), and it
+counts the free entries again from the ninth ``core_clk`` edge after
+``tx_rst_n`` rises at the latest. After a core reset ``tx_space`` counts them
+again from the tenth ``core_clk`` edge after ``core_rst_n`` rises at the latest
+(the eleventh, if the rise meets the first edge's setup or hold window). A
+write made while ``tx_space`` is 0 is discarded.
 
 ===========================================  =====================================
 Path                                         Latency
@@ -134,12 +137,17 @@ after its reset. The header is not scrambled.
 
 In a control block P[7:0] is the type. Every control block but SKIP and ERROR
 carries a CRC-8 in P[63:56] over P[55:0]. Field bits not named below are sent as
-0 and ignored, and the CRC covers them.
+0 and ignored, and the CRC covers them. A control block with a bad CRC-8 is
+dropped, also between the blocks of a frame, and the frame goes on.
 
 =========  ======  ===================================================================
 Type       P[7:0]  Fields
 =========  ======  ===================================================================
-SKIP       0x1E    P[63:8] = 0. Sent by a lane when its transmit FIFO is empty, deleted by the receiving lane.
+SKIP       0x1E    P[63:8] = 0. Sent by a lane when its transmit FIFO is empty. A receiving lane deletes
+                   every control block whose descrambled type is 0x1E, whatever P[63:8] holds, and every
+                   block that arrives as the unscrambled SKIP block (header 10, type 0x1E, zero payload),
+                   compared on its raw bits before descrambling. A block deleted on one lane alone leaves
+                   the rows one block apart until the link retrains (Deskew).
 ALIGN      0x2D    none. Sent as a whole row to mark row alignment.
 TRAIN      0x33    P[11:8] lane-good map, P[12] reset flag, P[15:13] training round, P[19:16] proposed lane mask, P[21:20] lane that carries the block, P[25:23] round echoed
 START      0x4B    P[10:8] VL, P[27:16] sequence number
@@ -225,9 +233,10 @@ each other and against core_clk.
 
 A larger skew can fill the early lane's buffer, and the next block that it
 receives is dropped. The rows are misaligned from then on, the frames that
-follow fail their CRC-32, and the link retrains once either side has rewound
-eight times without ACK progress. No frame is delivered good from the
-misaligned rows.
+follow fail their CRC-32, and the link retrains at the first of these: an
+ALIGN row that arrives on some but not all active lanes, a row left
+incomplete for 1,024 cycles, or eight rewinds of either side without ACK
+progress. No frame is delivered good from the misaligned rows.
 
 Training and link-up
 --------------------
@@ -303,9 +312,17 @@ A retrain cuts the frame being received and the frame being sent. The cut
 received frame is not NAKed. At the next link-up the sender rewinds to the
 oldest unacknowledged frame.
 
-While the link is up, an ALIGN row is sent ahead of the first row after each
-wake and after every 16,384 rows. A wake caused only by ``rx_pending`` sends
-nothing, so two idle ports never wake each other.
+The link idles after 16 core cycles with the link up, nothing queued to send,
+no frame unacknowledged or being received, no unread line or beat for the
+host, no block held in a lane, no host beat and no ``rx_pending``, and a host
+beat, ``rx_pending``, an access served by the top ring node (node 0) or a
+retrain wakes it. While the link is up, an ALIGN row is sent ahead of the
+first row after each wake and after every 16,384 rows. A wake caused only by
+``rx_pending`` sends nothing, so two idle ports never wake each other. An
+ACK, NAK or CREDIT that then goes out may still have an ALIGN row ahead of
+it, because an ALIGN row asked for by an earlier wake (by a ring access, for
+example) or by the row count waits for the next row, whenever that row is
+written.
 
 Frames, sequence numbers and retry
 ----------------------------------
@@ -317,7 +334,7 @@ number:
 
 - START with the expected number: the frame is accepted and written cut-through
   into its VL buffer.
-- START with an earlier number (within 2,048 behind): a duplicate, dropped, and
+- START with an earlier number (1 to 2,048 behind): a duplicate, dropped, and
   an ACK for the expected number less one is queued.
 - Any other number: a gap, dropped. A NAK with the expected number is queued
   unless one has been sent since the expected number last advanced.
@@ -382,8 +399,9 @@ frame. A frame longer than 128 beats is cut into frames of 128 beats. A beat
 is taken on a cycle with ``s_axis_tvalid`` and ``s_axis_tready`` both high.
 ``s_axis_tready`` comes from flops and does not depend on ``s_axis_tdest`` or
 ``s_axis_tvalid`` in the same cycle. It is low while the core reset is
-applied, while the link is down, while the replay buffer has no room, and while
-the transmit region's clock is stopped.
+applied, while the link is down, while the replay buffer has no free line,
+while it holds 16 frames (its limit, one descriptor each) that are not yet
+acknowledged, and while the transmit region's clock is stopped.
 
 Host receive interface
 ----------------------
@@ -473,6 +491,19 @@ starts an access that is served. Ring words that arrive earlier are dropped,
 and an access whose command word was dropped is dropped whole, its data word
 included, so it never reaches the later nodes and no answer returns.
 
+The core reset also acts through synchronizers in the rx_clk0 to rx_clk3,
+tx_clk and ring_clk domains, on the deskew write sides, the transmit FIFOs'
+read sides and the top ring node's toggles. Every clock must therefore run at
+its rated frequency while core_rst_n is held, and rx_clkN, tx_clk and ring_clk
+each while its own reset is held. A core reset with a lane's recovered clock
+stopped does not reset that lane's deskew write side, which stays in the state
+it had (its power-up state, if the clock has not run), and the lane then passes
+wrong blocks. rx_clkN must also keep running while lane N has no signal,
+because a lane whose clock stops keeps its last lock state and training goes on
+proposing it. ring_clk may stop while no reset is applied. The link then trains
+and carries traffic on the lane_allow and LANE_CONTROL values that the ring
+nodes hold, and no ring access is served until the clock runs again.
+
 ============  ===================================================================
 Reset         Effect
 ============  ===================================================================
@@ -487,10 +518,13 @@ core_rst_n    Opens every regional clock gate, clears the link controller, the V
               again every frame it has not seen acknowledged, so the host can
               receive again frames that it had already read before the reset.
 rx_rstN_n     Clears lane N's block lock, descrambler and counters, and empties
-              its deskew buffer on both sides. If the lane's core clock is
-              stopped, the buffer is emptied when it next runs, and the lane
-              writes no block before then. Lane N loses lock, so an active lane
-              starts a retrain.
+              its deskew buffer on both sides. ``rx_head_count`` reads 0 from
+              the seventh core_clk edge after rx_rstN_n falls at the latest. If
+              the lane's core clock is stopped, the buffer is emptied when it
+              next runs, with ``rx_head_count`` at 0 from the fourth edge after
+              it runs again, and the lane writes no block before then. Blocks
+              popped before ``rx_head_count`` reads 0 are from before the reset.
+              Lane N loses lock, so an active lane starts a retrain.
 tx_rst_n      Clears every lane's transmit back end and flushes both sides of its
               FIFO. The blocks in the FIFOs are lost, so the partner sees a gap
               or a failed frame and retry resends it. While the reset is applied

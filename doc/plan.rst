@@ -72,6 +72,12 @@ figure, 129/128 x 1.36 = 1.37 for 128-beat frames. The testbench prints both.
 The ALIGN row sent every 16,384 rows takes 0.006% of the line and is not
 corrected for.
 
+Frames of one or two beats do not fill the line at x4. Such a frame takes one
+row or a row and a half, so the 16 frames that the replay buffer holds (Top
+level) are sent in less than the ACK round trip, and the sender then waits
+for the ACK of the first. The frame length that fills the line depends on
+how soon the partner acknowledges.
+
 Clocks, resets and modes
 ------------------------
 
@@ -264,6 +270,9 @@ band.
 
 The transmit path is placed in the replay and transmit region. s_axis enters a
 two-entry input stage, from which beats are written into the replay buffer.
+The replay buffer keeps one descriptor for each frame, 16 in all, so it holds
+at most 16 frames however few of its 256 lines they use, and s_axis_tready is
+low while 16 frames are unacknowledged.
 s_axis_tready is registered from the stage's occupancy, and the credit and
 room checks use the staged beat's registered TDEST, so no port path runs from
 an s_axis input to s_axis_tready. The framer reads frames from the replay
