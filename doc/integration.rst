@@ -204,9 +204,9 @@ core_rst_n    core_clk, top and partitions, and    opens every regional gate; it
 rx_rstN_n     rx_clkN of lane N, and lane N's      lane N loses lock, an active lane retrains
               core_clk through the deskew drain
               handshake
-tx_rst_n      tx_clk of all four lanes, and        the lanes send SKIP blocks while it is low
-              core_clk through synchronizers
-              (tx_space and the transmit
+tx_rst_n      tx_clk of all four lanes, and        the lanes send unscrambled SKIP blocks
+              core_clk through synchronizers       while it is low, which the partner
+              (tx_space and the transmit           deletes on every lane
               restripe)
 ring_rst_n    ring_clk, all five ring nodes        ring accesses are served from the third
                                                    ring_clk edge after its release

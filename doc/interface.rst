@@ -132,8 +132,11 @@ data block and ``2'b10`` a control block. The other two values are invalid.
 
 The payload is scrambled on the line by the self-synchronous scrambler
 x^58 + x^39 + 1, which takes P[0] first: each sent bit is the payload bit XOR
-the sent bits 39 and 58 places earlier. The transmitter's state is all ones
-after its reset. The header is not scrambled.
+the sent bits 39 and 58 places earlier. The header is not scrambled. After a
+transmit reset the scrambler state is all zero. This is the state that the
+unscrambled SKIP blocks sent during the reset (Resets) leave in the partner's
+self-synchronous descrambler, which holds the last 58 payload bits received,
+so the first scrambled block after the reset descrambles whole.
 
 In a control block P[7:0] is the type. Every control block but SKIP and ERROR
 carries a CRC-8 in P[63:56] over P[55:0]. Field bits not named below are sent as
@@ -143,11 +146,12 @@ dropped, also between the blocks of a frame, and the frame goes on.
 =========  ======  ===================================================================
 Type       P[7:0]  Fields
 =========  ======  ===================================================================
-SKIP       0x1E    P[63:8] = 0. Sent by a lane when its transmit FIFO is empty. A receiving lane deletes
-                   every control block whose descrambled type is 0x1E, whatever P[63:8] holds, and every
-                   block that arrives as the unscrambled SKIP block (header 10, type 0x1E, zero payload),
-                   compared on its raw bits before descrambling. A block deleted on one lane alone leaves
-                   the rows one block apart until the link retrains (Deskew).
+SKIP       0x1E    P[63:8] = 0. Sent by a lane when its transmit FIFO is empty, and unscrambled while
+                   tx_rst_n is applied (Resets). A receiving lane deletes every control block whose
+                   descrambled type is 0x1E, whatever P[63:8] holds, and every block that arrives as the
+                   unscrambled SKIP block (header 10, type 0x1E, zero payload), compared on its raw bits
+                   before descrambling. A block deleted on one lane alone leaves the rows one block apart
+                   until the link retrains (Deskew).
 ALIGN      0x2D    none. Sent as a whole row to mark row alignment.
 TRAIN      0x33    P[11:8] lane-good map, P[12] reset flag, P[15:13] training round, P[19:16] proposed lane mask, P[21:20] lane that carries the block, P[25:23] round echoed
 START      0x4B    P[10:8] VL, P[27:16] sequence number
@@ -406,12 +410,17 @@ acknowledged, and while the transmit region's clock is stopped.
 Host receive interface
 ----------------------
 
-Frames are given in order within a VL. The reader picks a VL with data by
-round robin at frame boundaries, and gives one beat a cycle while
-``m_axis_tready`` is high. ``m_axis_tdest`` holds for the frame.
-``m_axis_tuser[0]`` is 0 on every beat of a good frame. ``m_axis_tvalid`` is
-low during the core reset. Every m_axis output comes from a flop, and none
-depends on ``m_axis_tready`` in the same cycle.
+Frames are given in order within a VL. The reader picks a VL with data by round
+robin at frame boundaries. It gives one beat a cycle while ``m_axis_tready`` is
+high, within a frame and from one frame to the next, except that a frame's
+first beat goes out only in a cycle in which the reader owns the memory that
+holds beat 0 of each line (every second cycle, as in Order at shared
+resources). A frame of an odd number of beats is therefore followed by one idle
+cycle. A 1-beat frame then takes two core cycles, which is faster than the line
+delivers it at x4 (one row, 2.72 core cycles). ``m_axis_tdest`` holds for the
+frame. ``m_axis_tuser[0]`` is 0 on every beat of a good frame.
+``m_axis_tvalid`` is low during the core reset. Every m_axis output comes from
+a flop, and none depends on ``m_axis_tready`` in the same cycle.
 
 Register ring
 -------------
@@ -526,11 +535,20 @@ rx_rstN_n     Clears lane N's block lock, descrambler and counters, and empties
               popped before ``rx_head_count`` reads 0 are from before the reset.
               Lane N loses lock, so an active lane starts a retrain.
 tx_rst_n      Clears every lane's transmit back end and flushes both sides of its
-              FIFO. The blocks in the FIFOs are lost, so the partner sees a gap
-              or a failed frame and retry resends it. While the reset is applied
-              ``serdes_txN_data`` carries an unscrambled SKIP block (sync
-              header 10, block type 0x1E, zero payload), so the partner keeps
-              block lock.
+              FIFO. While the reset is applied ``serdes_txN_data`` carries the
+              unscrambled SKIP block (sync header 10, block type 0x1E, zero
+              payload), so the partner keeps block lock, and the partner
+              deletes these blocks on every lane, the first included (Blocks,
+              SKIP). When the reset ends, the first scrambled block
+              descrambles whole (Blocks). The rows therefore stay aligned on
+              every lane through a transmit reset. The blocks in the FIFOs are
+              lost, and the partner sees a gap or a failed frame, which retry
+              resends after the partner's NAK or, if no later frame shows the
+              loss, when the replay timer finds no ACK progress. The lanes
+              enter reset at one tx_clk edge unless tx_rst_n falls inside the
+              setup or hold window of an edge. They can then enter it one edge
+              apart, and the rows are one block apart as after a deletion on
+              one lane alone.
 ring_rst_n    Clears the ring nodes and returns LINK_CONTROL and every
               LANE_CONTROL to their reset values. The link stays up on its
               active mask and no frame is lost. A ring reset alone never

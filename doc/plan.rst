@@ -78,6 +78,24 @@ level) are sent in less than the ACK round trip, and the sender then waits
 for the ACK of the first. The frame length that fills the line depends on
 how soon the partner acknowledges.
 
+On the receive side the reader gives the host a frame's first beat only in a
+cycle in which it owns the SRAM that holds beat 0 of each line, every second
+cycle, so a frame of an odd number of beats is followed by one idle cycle
+(Chaffinch-LNK interface, Host receive interface). With ``m_axis_tready``
+high and frames waiting, the host sees these rates:
+
+=============  ====================
+Frame          Core cycles per beat
+=============  ====================
+1 beat         2.00
+2 beats        1.00
+3 beats        1.33
+8 beats        1.00
+=============  ====================
+
+Even 1-beat frames are read faster than the line delivers them at x4 (one
+row, 2.72 core cycles, for each frame).
+
 Clocks, resets and modes
 ------------------------
 
@@ -358,10 +376,10 @@ link_start      pulse    the link comes up. The transmitter rewinds to the oldes
                          unacknowledged frame at the next frame boundary and queues a
                          CREDIT for every VL.
 rebase          pulse    with link_start when either reset flag was set. The receiver
-                         sets its expected sequence number to 0, forgets a sent NAK, clears
-                         its queued ACK and NAK, and
+                         sets its expected sequence number to 0, forgets a sent NAK and
                          sets every grant to the VL's free lines. The transmitter
-                         renumbers the oldest unacknowledged frame 0, sets each debit
+                         clears its queued ACK, NAK and CREDIT, renumbers the oldest
+                         unacknowledged frame 0, sets each debit
                          to the VL's lines in the replay buffer, and sets each last
                          grant equal to the debit, so the credit is 0 until a CREDIT
                          arrives.
