@@ -53,8 +53,8 @@ random              top        random bit errors, lost ACKs and CREDITs, and hos
 skew_limit          \-         the specification's 25 words of lane skew
 nak_rewind          \-         a NAK 0 to 56 frames after a replay, answered within 1,000 cycles
 reset_in_training   \-         a core reset that overlaps a training round (below)
-host_rate           \-         40 stored frames of 1, 2, 3 and 8 beats each given to the host at full
-                               rate, the cycles for 30 beats (below)
+host_rate           \-         stored frames of 1, 2, 3 and 8 beats given to the host at full rate,
+                               the cycles for 30 beats from the first and from the 11th (below)
 lane_lock           lane       relock time of a standalone lane after bit slips
 lane_receive        lane       ``rx_head_count``, ``rx_pending`` and the order of popped blocks of a
                                standalone lane, around core and receive resets
@@ -140,16 +140,25 @@ Host receive rate
 ~~~~~~~~~~~~~~~~~
 
 The run host_rate holds ``m_axis_tready`` low at x4 while the partner sends
-40 frames of L beats on random VLs, and waits until the partner has seen
-every frame acknowledged, so that all of them are stored. It then holds
-``m_axis_tready`` high and counts the core cycles from the first beat taken
-to the 31st. This is the time for 30 beats, with the idle cycle that follows
-an odd frame counted. A frame of L beats may take L cycles when L is even and
-L + 1 when L is odd, because its first beat waits for a cycle in which the
-reader owns SRAM A (Chaffinch-LNK interface, Host receive interface). One
-cycle is added for the phase in which the count starts. L is 1, 2, 3 and 8 in
-turn, and each count is printed as ``host_rate_cycles_L<L>`` and per beat as
-``host_rate_cycles_per_beat_L<L>``.
+frames of L beats on random VLs, and waits until the partner has seen every
+frame acknowledged, so that all of them are stored. The partner sends 40
+frames, or 60 where L is 1, so that at least 60 beats are stored. They hold
+at most 160 lines in all, which fits both a VL buffer and the partner's
+replay buffer (256 lines each). The run then holds ``m_axis_tready`` high and
+counts core cycles over two windows of 30 beats:
+
+- the first window, from the first beat taken to the 31st
+- the steady window, from the 11th beat taken to the 41st
+
+A frame of L beats may take L cycles when L is even and L + 1 when L is odd,
+because its first beat waits for a cycle in which the reader owns SRAM A
+(Chaffinch-LNK interface, Host receive interface). The idle cycle that
+follows an odd frame is counted, and one cycle is added for the phase in
+which the count starts. Both windows have the same bound. L is 1, 2, 3 and 8
+in turn. The counts are printed as ``host_rate_cycles_L<L>`` and
+``host_rate_steady_cycles_L<L>``, and per beat as
+``host_rate_cycles_per_beat_L<L>`` and
+``host_rate_steady_cycles_per_beat_L<L>``.
 
 ===  ==============  ========
 L    Cycles allowed  Per beat
@@ -162,9 +171,11 @@ L    Cycles allowed  Per beat
 
 The first six or seven beats after ``m_axis_tready`` rises come one a cycle
 whatever L is, because the design has read them ahead. With 1-beat frames the
-count is therefore about 54 cycles where the rule alone gives 60, so an extra
-idle cycle every few frames would still pass at L = 1. On failure the run
-prints each gap longer than the rule allows, with its place in the window.
+first window therefore takes 54 or 55 cycles where the rule alone gives 60,
+and a few idle cycles can hide in it. The steady window begins after those
+beats, so it is held to the rule with only the phase cycle to spare. On
+failure the run prints each gap longer than the rule allows, with its place
+in the window.
 
 Bench cases
 ~~~~~~~~~~~

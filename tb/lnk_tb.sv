@@ -2136,6 +2136,12 @@ module lnk_tb;
   localparam int RATE_FRAMES = 40;
   localparam int RATE_BEATS = 30;
 
+  // The steady window starts at the 11th beat taken, after the beats that
+  // the reader fetched ahead while m_axis_tready was low. At least 60 beats
+  // are stored, so the window ends well before the last stored frame.
+  localparam int RATE_STEADY_FIRST = 10;
+  localparam int RATE_STORED_BEATS = 60;
+
   // Cycles from the first beat of the window to the beat after its last. A
   // frame of L beats takes L cycles, and L + 1 when L is odd, since its first
   // beat waits for a cycle in which the reader owns SRAM A. One cycle more is
@@ -2147,15 +2153,61 @@ module lnk_tb;
     return (RATE_BEATS / frame_beats) * period + RATE_BEATS % frame_beats + 1;
   endfunction
 
-  task automatic measure_host_rate(int frame_beats);
-    realtime start;
-    int taken_before;
-    int waited;
+  function automatic int host_rate_frames(int frame_beats);
+    int frames;
+    frames = (RATE_STORED_BEATS + frame_beats - 1) / frame_beats;
+    return frames > RATE_FRAMES ? frames : RATE_FRAMES;
+  endfunction
+
+  // judge RATE_BEATS beats from beat first on
+  task automatic judge_host_rate_window(string what, string figure, int first, int frame_beats);
     int count;
     int bound;
     int excess;
+    int beat;
     string pattern;
     string letter;
+
+    count = int'(rate_beat_cycles[first + RATE_BEATS] - rate_beat_cycles[first]);
+    bound = host_rate_bound(frame_beats);
+    $display("FIGURE %s_L%0d %0d", figure, frame_beats, count);
+    $display("FIGURE %s_per_beat_L%0d %0.2f", figure, frame_beats, real'(count) / RATE_BEATS);
+
+    // one letter a cycle: b a beat, l a last beat, . no beat
+    pattern = "";
+    for (int i = 0; i < RATE_BEATS; i++) begin
+      beat = first + i;
+      letter = rate_beat_last[beat] ? "l" : "b";
+      pattern = {pattern, letter};
+      for (longint cycle = rate_beat_cycles[beat] + 1; cycle < rate_beat_cycles[beat + 1]; cycle++)
+        pattern = {pattern, "."};
+    end
+    note($sformatf("%s: beats %0d to %0d in %0d cycles, allowed %0d: %s",
+                   what, first, first + RATE_BEATS - 1, count, bound, pattern));
+
+    if (count > bound) begin
+      fail($sformatf("%s: beats %0d to %0d took %0d core cycles, allowed %0d",
+                     what, first, first + RATE_BEATS - 1, count, bound));
+      for (int i = 0; i < RATE_BEATS; i++) begin
+        beat = first + i;
+        excess = int'(rate_beat_cycles[beat + 1] - rate_beat_cycles[beat]) - 1;
+        if (rate_beat_last[beat] && frame_beats % 2 == 1)
+          excess--;
+        if (excess > 0)
+          note($sformatf("%s: %0d cycles without a beat after beat %0d (frame %0d, beat %0d), at cycles %0d to %0d of the window",
+                         what, excess, beat, beat / frame_beats, beat % frame_beats,
+                         int'(rate_beat_cycles[beat + 1] - rate_beat_cycles[first]) - excess,
+                         int'(rate_beat_cycles[beat + 1] - rate_beat_cycles[first]) - 1));
+      end
+    end
+  endtask
+
+  task automatic measure_host_rate(int frame_beats);
+    realtime start;
+    int frames;
+    int needed;
+    int taken_before;
+    int waited;
     string what;
     what = $sformatf("host_rate with %0d-beat frames", frame_beats);
 
@@ -2163,65 +2215,41 @@ module lnk_tb;
     u_sink.hold = 1;
     cycles(2);
     taken_before = u_sink.beats_taken;
-    for (int i = 0; i < RATE_FRAMES; i++)
+    frames = host_rate_frames(frame_beats);
+    for (int i = 0; i < frames; i++)
       void'(u_partner.queue_frame(random_vl(), frame_beats));
     start = $realtime;
     while (u_partner.outstanding() != 0) begin
       #50;
       if ($realtime - start > 40000.0)
         abort($sformatf("%s: %0d of %0d frames not acknowledged after 40 us",
-                        what, u_partner.outstanding(), RATE_FRAMES));
+                        what, u_partner.outstanding(), frames));
     end
     cycles(100);
     if (u_sink.beats_taken != taken_before)
       fail($sformatf("%s: %0d beats taken while m_axis_tready was low", what, u_sink.beats_taken - taken_before));
 
-    // release the host and time the first beats
+    // release the host and time the beats of both windows
     rate_beat_cycles.delete();
     rate_beat_last.delete();
     rate_watch = 1;
     u_sink.hold = 0;
+    needed = RATE_STEADY_FIRST + RATE_BEATS + 1;
     waited = 0;
-    while (rate_beat_cycles.size() <= RATE_BEATS && waited < 2000) begin
+    while (rate_beat_cycles.size() < needed && waited < 2000) begin
       cycles(1);
       waited++;
     end
     rate_watch = 0;
-    if (rate_beat_cycles.size() <= RATE_BEATS) begin
-      fail($sformatf("%s: only %0d beats given in 2,000 cycles of m_axis_tready high",
-                     what, rate_beat_cycles.size()));
+    if (rate_beat_cycles.size() < needed) begin
+      fail($sformatf("%s: only %0d beats given in 2,000 cycles of m_axis_tready high, %0d needed",
+                     what, rate_beat_cycles.size(), needed));
       wait_quiet(what);
       return;
     end
 
-    count = int'(rate_beat_cycles[RATE_BEATS] - rate_beat_cycles[0]);
-    bound = host_rate_bound(frame_beats);
-    $display("FIGURE host_rate_cycles_L%0d %0d", frame_beats, count);
-    $display("FIGURE host_rate_cycles_per_beat_L%0d %0.2f", frame_beats, real'(count) / RATE_BEATS);
-
-    // one letter a cycle: b a beat, l a last beat, . no beat
-    pattern = "";
-    for (int i = 0; i < RATE_BEATS; i++) begin
-      letter = rate_beat_last[i] ? "l" : "b";
-      pattern = {pattern, letter};
-      for (longint cycle = rate_beat_cycles[i] + 1; cycle < rate_beat_cycles[i + 1]; cycle++)
-        pattern = {pattern, "."};
-    end
-    note($sformatf("%s: %0d beats in %0d cycles, allowed %0d: %s", what, RATE_BEATS, count, bound, pattern));
-
-    if (count > bound) begin
-      fail($sformatf("%s: %0d beats took %0d core cycles, allowed %0d", what, RATE_BEATS, count, bound));
-      for (int i = 0; i < RATE_BEATS; i++) begin
-        excess = int'(rate_beat_cycles[i + 1] - rate_beat_cycles[i]) - 1;
-        if (rate_beat_last[i] && frame_beats % 2 == 1)
-          excess--;
-        if (excess > 0)
-          note($sformatf("%s: %0d cycles without a beat after beat %0d (frame %0d, beat %0d), at cycles %0d to %0d of the window",
-                         what, excess, i, i / frame_beats, i % frame_beats,
-                         int'(rate_beat_cycles[i + 1] - rate_beat_cycles[0]) - excess,
-                         int'(rate_beat_cycles[i + 1] - rate_beat_cycles[0]) - 1));
-      end
-    end
+    judge_host_rate_window(what, "host_rate_cycles", 0, frame_beats);
+    judge_host_rate_window({what, ", steady"}, "host_rate_steady_cycles", RATE_STEADY_FIRST, frame_beats);
 
     wait_quiet(what);
   endtask
