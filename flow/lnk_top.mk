@@ -34,8 +34,12 @@ lnk_top_CORE_MARGIN := 1.08
 # setup by 30.1 ps after the second ECO round (record second ECO round);
 # rows seeds the receive restripe's row buffer above the control, since with
 # the control alone the drain select's next state stayed beside the row
-# buffer in the west (record receive restripe placement)
-lnk_top_PLACE_SEEDS := receive rows
+# buffer in the west (record receive restripe placement). The seeds are off
+# since the RTL of the link repairs: seeded with receive rows, its first
+# global route ended with 60 overflows in the south strip after 50
+# congestion iterations, where the same netlist unseeded routed without
+# overflow (record link repairs)
+lnk_top_PLACE_SEEDS :=
 # setup repair works on every failing endpoint; with only the worst one
 # repaired, global route left 395 endpoints failing on the third pass, and
 # the hold repair and reroute after it exposed them again
