@@ -55,6 +55,10 @@ nak_rewind          \-         a NAK 0 to 56 frames after a replay, answered wit
 reset_in_training   \-         a core reset that overlaps a training round (below)
 host_rate           \-         stored frames of 1, 2, 3 and 8 beats given to the host at full rate,
                                the cycles for 30 beats from the first and from the 11th (below)
+credit_rebase       \-         a rebase while the host frees lines, read swept over 29 cycles around
+                               the start of training, every CREDIT after the link-up checked (below)
+tx_reset_rows       \-         transmit resets of the partner and of the design in traffic, rows kept
+                               and every waiting frame delivered within 2,000 cycles (below)
 lane_lock           lane       relock time of a standalone lane after bit slips
 lane_receive        lane       ``rx_head_count``, ``rx_pending`` and the order of popped blocks of a
                                standalone lane, around core and receive resets
@@ -86,7 +90,11 @@ follows it. In each reset three blocks are written on purpose while
 with no further writes ``tx_space`` must be 8 again within 200 ns. Neither the
 discarded blocks nor those that the reset flushed may appear on
 ``serdes_tx_data`` after the release, and the blocks written after it are held
-to the run's order, latency and ``tx_space`` checks.
+to the run's order, latency and ``tx_space`` checks. The run descrambles
+``serdes_tx_data`` self-synchronously, as the partner does, and takes the
+unscrambled SKIP by its raw bits. After each of the five transmit resets,
+the first one at the start included, the first scrambled word must decode
+to SKIP or to the block written next.
 
 The ring run makes its 33 retrains at x1, on lanes 1 and 0 in turn, with
 lanes 2 and 3 dead after the first. When a round starts, the partner's
@@ -176,6 +184,71 @@ and a few idle cycles can hide in it. The steady window begins after those
 beats, so it is held to the rule with only the phase cycle to spare. On
 failure the run prints each gap longer than the rule allows, with its place
 in the window.
+
+Rebase with a CREDIT due
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run credit_rebase holds the receiver's grant to the rule of the interface
+specification (Credits, and Training and link-up). At a rebase each VL's
+grant is set to its free lines, and every CREDIT sent after the rebase
+carries that grant or the count since. The run repeats one round 29 times,
+with the host's read starting 12 to 40 core cycles after the partner's reset
+falls and VL v taking the values 0 to 6 in turn:
+
+1. Three 2-beat frames each on VLs v and v+1 are delivered, so that both
+   grants move away from their values at the last rebase.
+2. With ``m_axis_tready`` low, the partner sends a 6-beat frame on VL v+1 and
+   a 2-beat frame on VL v, and the design acknowledges both.
+3. The partner's core reset is applied for 5 ns. The partner then trains
+   with its reset flag set, and its TRAIN rows reach the design around the
+   time of the read, so the design starts training while its grants move.
+4. ``m_axis_tready`` is high from the set cycle on, and the host takes both
+   frames. The link comes up with a rebase on both sides.
+
+From the partner's reset until 300 cycles after the host has taken the last
+line, every CREDIT that the partner receives after the design's ALIGN row must
+carry a grant between 256 less the lines that the host had not yet taken when
+the partner's reset ended, and 256. The grant of a VL must not fall from one
+CREDIT to the next, since no frame is written in the meantime. A range is
+needed because a line is freed when the reader issues the read of its last
+beat, which can come before the host takes the beat. Every VL must have a
+CREDIT checked in each round, and the partner may drop none.
+
+Transmit resets and rows
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run tx_reset_rows applies transmit resets of 100 ns at x4 with frames of
+1 to 16 beats both ways. The partner's transmit reset follows the
+specification. Its lanes send the unscrambled SKIP block while the reset is
+applied and restart the scrambler from zero. Each lane first finishes the
+last row that any lane has started, since the partner's lanes run on clocks of
+their own. The partner knows the scrambled bits that it has sent, so it can
+tell in advance the type that the design's descrambler gives the first
+unscrambled SKIP on each lane. In the first four of its eight resets the
+partner waits for a moment at which that type is 0x1E on exactly one lane.
+A receiver that deletes SKIP by its descrambled type alone then deletes that
+block on one lane and keeps it on the other three, and its rows are one block
+apart. The other four resets start at random points. Six transmit resets of
+the design follow, at random points.
+
+After every reset the run requires:
+
+- every frame that was waiting to be sent in either direction when the reset
+  started delivered within 2,000 core cycles of its end,
+- no retrain, at most one frame failing CRC-32 at the design
+  (CRC_ERROR_COUNT) and one failed frame at the partner, and no split ALIGN
+  row or row timeout at the partner,
+- no control block with a bad CRC-8 at the partner. The partner deletes every
+  unscrambled SKIP by its raw bits, as the specification requires, and the
+  first scrambled block after the design's reset must descramble whole.
+
+The bound is derived from the retry rules. A replay buffer holds at most 256
+lines (512 beats, about 700 cycles at the x4 rate of 1.36 cycles a beat), and
+each waiting frame goes out at most twice. The NAK that starts the resend
+waits for the rest of the cut frame, its way back and one frame boundary,
+about 200 cycles with frames of up to 16 beats, so 1,600 cycles cover it. The
+bound of 2,000 cycles is under half of the replay timer's 4,250 cycles and far
+below the eighth rewind that retrains a misaligned link, about 34,000 cycles.
 
 Bench cases
 ~~~~~~~~~~~

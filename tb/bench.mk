@@ -7,7 +7,8 @@ BENCH_RTL := $(wildcard rtl/*.v)
 BENCH_PERIOD_NS := 0.941
 BENCH_RUNS := workload idle width_change line_errors retry credits wake training resets ring skew random
 # runs beyond the twelve that the sign-off command repeats for the top
-BENCH_EXTRA_RUNS := skew_limit nak_rewind ring_reset_retrain reset_in_training host_rate
+BENCH_EXTRA_RUNS := skew_limit nak_rewind ring_reset_retrain reset_in_training host_rate credit_rebase \
+  tx_reset_rows
 # runs of the lane on its own, which the partition's sign-off adds to six of the top's
 BENCH_LANE_RUNS := lane_lock lane_receive lane_transmit
 BENCH_THREADS ?= 4

@@ -68,6 +68,27 @@ module lnk_partner
   int rx_inject_match[4];
   int rx_inject_bit[4];
 
+  // Transmit reset: while tx_reset is set the lanes send the unscrambled
+  // SKIP block. Each lane first finishes the last row that any lane has
+  // started, so rows stay whole across lanes on clocks of their own. With
+  // tx_reset_search set, tx_reset is raised at a lane edge, and with
+  // tx_reset_match only when exactly one lane's first SKIP will descramble
+  // to type SKIP in the design.
+  bit tx_reset = 0;
+  bit tx_reset_search = 0;
+  bit tx_reset_match = 0;
+  int tx_reset_last_row = -1;
+  bit tx_reset_lane_on[4] = '{0, 0, 0, 0};
+  logic [7:0] tx_reset_junk[4];
+  int tx_resets = 0;
+  int tx_reset_skips = 0;
+
+  // grants that the design's CREDITs must carry after a rebase
+  bit credit_check = 0;
+  int credit_floor[8];
+  int credit_previous[8];
+  int credit_checks[8];
+
   // extra block on a lane outside the active mask
   bit tx_stray_armed[4] = '{0, 0, 0, 0};
   bit stray_after_align = 0;
@@ -173,6 +194,10 @@ module lnk_partner
   localparam int TX_FIFO_DEPTH = 4;
   localparam int RX_QUEUE_DEPTH = 32;
   logic [66:0] tx_fifo[4][$];
+  int tx_fifo_row[4][$];
+  int tx_sent_row[4] = '{-1, -1, -1, -1};
+  int tx_row_count = 0;
+  logic [57:0] tx_line_state[4];
   logic [65:0] rx_queue[4][$];
   logic [3:0] rx_locked = 4'h0;
   logic [65:0] loop_queue[4][$];
@@ -374,13 +399,49 @@ module lnk_partner
     row_wait = 0;
     for (int lane = 0; lane < 4; lane++) begin
       tx_fifo[lane].delete();
+      tx_fifo_row[lane].delete();
       rx_queue[lane].delete();
     end
   endtask
 
+  // The first unscrambled SKIP of a lane descrambles in the design with the
+  // last 58 line bits before it. A lane that has not yet sent the last row
+  // started will send it first, so its state is carried through that row.
+  function automatic void tx_reset_try();
+    int last_row;
+    int skip_lanes;
+    logic [57:0] state;
+    logic [121:0] stream;
+    logic [65:0] skip;
+    logic [7:0] junk[4];
+    skip = skip_block();
+    last_row = -1;
+    for (int lane = 0; lane < 4; lane++)
+      if (tx_sent_row[lane] > last_row) last_row = tx_sent_row[lane];
+    skip_lanes = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      state = tx_line_state[lane];
+      foreach (tx_fifo_row[lane][i])
+        if (tx_fifo_row[lane][i] <= last_row) begin
+          stream = scramble64(state, tx_fifo[lane][i][65:2]);
+          state = stream[121:64];
+        end
+      stream = descramble64(state, skip[65:2]);
+      junk[lane] = stream[7:0];
+      if (junk[lane] == TYPE_SKIP) skip_lanes++;
+    end
+    if (tx_reset_match && skip_lanes != 1)
+      return;
+    tx_reset_last_row = last_row;
+    tx_reset_junk = junk;
+    tx_reset_search = 0;
+    tx_reset = 1;
+    tx_resets++;
+  endfunction
+
   // transmit lanes
   for (genvar lane = 0; lane < 4; lane++) begin : g_tx_lane
-    logic [57:0] scrambler = '1;
+    logic [57:0] scrambler = '0;
     logic [65:0] previous_block = '0;
     logic [66:0] delay_line[$];
     bit sample_pending = 0;
@@ -422,8 +483,17 @@ module lnk_partner
         tx_data[lane] <= word;
       end else begin
         entry = {1'b0, skip_block()};
-        if (rst_n && tx_fifo[lane].size() != 0)
+        if (!tx_reset)
+          tx_reset_lane_on[lane] = 0;
+        else if (tx_fifo_row[lane].size() == 0 || tx_fifo_row[lane][0] > tx_reset_last_row)
+          tx_reset_lane_on[lane] = 1;
+        if (tx_reset_lane_on[lane]) begin
+          tx_fifo[lane].delete();
+          tx_fifo_row[lane].delete();
+        end else if (rst_n && tx_fifo[lane].size() != 0) begin
           entry = tx_fifo[lane].pop_front();
+          tx_sent_row[lane] = tx_fifo_row[lane].pop_front();
+        end
         if (tx_stray_armed[lane] && !is_carried(entry[65:0])) begin
           entry = {1'b0, control_block(TYPE_FILL, '0)};
           tx_stray_armed[lane] = 0;
@@ -466,8 +536,19 @@ module lnk_partner
           end
         end
 
-        {scrambler, scrambled} = scramble64(scrambler, block[65:2]);
-        word = {scrambled, block[1:0]};
+        // in a transmit reset the block goes out as it is, and the scrambler
+        // takes its zero payload bits as the design's descrambler does
+        if (tx_reset_lane_on[lane]) begin
+          word = skip_block();
+          scrambler = '0;
+          tx_reset_skips++;
+        end else begin
+          {scrambler, scrambled} = scramble64(scrambler, block[65:2]);
+          word = {scrambled, block[1:0]};
+        end
+        tx_line_state[lane] = scrambler;
+        if (tx_reset_search)
+          tx_reset_try();
         if (bit_offset[lane] != 0) begin
           logic [131:0] joined;
           joined = {word, previous_block};
@@ -577,7 +658,12 @@ module lnk_partner
       end
 
       if (rx_locked[lane] && !rx_lane_ignore[lane]) begin
-        block = header_good ? {payload, candidate[1:0]} : error_block();
+        // An unscrambled SKIP is taken by its raw bits, since the first one
+        // of a transmit reset descrambles with the scrambled bits before it.
+        if (candidate == skip_block())
+          block = skip_block();
+        else
+          block = header_good ? {payload, candidate[1:0]} : error_block();
         if (rx_inject_armed[lane] &&
             ((rx_inject_match[lane] == MATCH_DATA && is_data(block)) ||
              (rx_inject_match[lane] != MATCH_DATA && is_control(block) &&
@@ -874,6 +960,8 @@ module lnk_partner
       control_crc_drops++;
       return;
     end
+    if (credit_check && kind == TYPE_CREDIT)
+      check_credit_grant(int'(block[12:10]), int'(block[29:18]));
     if (!up && kind != TYPE_TRAIN)
       return;
     if (kind != TYPE_TRAIN && kind != TYPE_ALIGN)
@@ -909,6 +997,20 @@ module lnk_partner
       end
       default: ;
     endcase
+  endtask
+
+  // A CREDIT after the rebase carries the VL's free lines: no fewer than
+  // were free at the rebase, as far as the host had read by then, no more
+  // than the whole VL, and no fewer than the CREDIT before it, since no frame
+  // is written in the meantime.
+  task automatic check_credit_grant(int vl, int value);
+    credit_checks[vl]++;
+    if (value > VL_LINES || value < credit_floor[vl] || value < credit_previous[vl]) begin
+      fail($sformatf("%s: CREDIT %0d for VL %0d after the rebase carries grant %0d, expected %0d to %0d and at least the %0d of the CREDIT before",
+                     name, credit_checks[vl], vl, value, credit_floor[vl], VL_LINES, credit_previous[vl]));
+    end else begin
+      credit_previous[vl] = value;
+    end
   endtask
 
   task automatic record_train(logic [65:0] block, int lane);
@@ -1180,13 +1282,19 @@ module lnk_partner
 
   task automatic write_row(logic [3:0] mask, logic [66:0] row[4]);
     for (int lane = 0; lane < 4; lane++)
-      if (mask[lane]) tx_fifo[lane].push_back(row[lane]);
+      if (mask[lane]) begin
+        tx_fifo[lane].push_back(row[lane]);
+        tx_fifo_row[lane].push_back(tx_row_count);
+      end
+    tx_row_count++;
   endtask
 
   task automatic transmit_step();
     logic [66:0] row[4];
     logic [66:0] entry;
     int count;
+    if (tx_reset)
+      return;
     if (!up) begin
       if (!lanes_have_room(4'hF))
         return;

@@ -2268,6 +2268,252 @@ module lnk_tb;
     check_clean_link("host_rate");
   endtask
 
+  // Lines of the partner's frames that the host has taken, per VL. A line
+  // counts with its second beat, or with the last beat of its frame.
+  int host_lines_taken[8] = '{default: 0};
+  int host_frame_beats = 0;
+
+  always @(posedge core_clk)
+    if (core_rst_n && m_axis_tvalid && m_axis_tready) begin
+      if (m_axis_tuser[0]) begin
+        host_frame_beats = 0;
+      end else begin
+        host_frame_beats++;
+        if (host_frame_beats % 2 == 0 || m_axis_tlast)
+          host_lines_taken[m_axis_tdest]++;
+        if (m_axis_tlast)
+          host_frame_beats = 0;
+      end
+    end
+
+  // Rebase with a CREDIT due. The host holds a 6-beat frame of VL v+1 and a
+  // 2-beat frame of VL v from the partner, and starts to take them a set
+  // number of cycles after the partner's core reset falls. The partner's
+  // reset is short, so the design starts training in the same window, and
+  // the grants of both VLs move while the link goes down and comes up with
+  // a rebase. Nothing else is in flight, so the reset loses no frame.
+  localparam int CREDIT_REBASE_FIRST = 12;
+  localparam int CREDIT_REBASE_LAST = 40;
+  localparam real PARTNER_RESET_NS = 5.0;
+
+  task automatic test_credit_rebase();
+    int checked;
+    checked = 0;
+    for (int offset = CREDIT_REBASE_FIRST; offset <= CREDIT_REBASE_LAST; offset++) begin
+      int vl;
+      int held[8];
+      int taken[8];
+      int dropped;
+      int rebases;
+      realtime start;
+      vl = (offset - CREDIT_REBASE_FIRST) % 7;
+
+      // grants moved on from the last rebase
+      for (int i = 0; i < 3; i++) begin
+        void'(u_partner.queue_frame(vl, 2));
+        void'(u_partner.queue_frame(vl + 1, 2));
+      end
+      void'(u_source.queue_frame(vl, 2));
+      wait_quiet("credit_rebase warm-up");
+
+      // two frames held in the design
+      u_sink.hold = 1;
+      void'(u_partner.queue_frame(vl + 1, 6));
+      void'(u_partner.queue_frame(vl, 2));
+      start = $realtime;
+      while (u_partner.outstanding() != 0) begin
+        #20;
+        if ($realtime - start > 5000.0)
+          abort("credit_rebase: the design did not acknowledge the two held frames");
+      end
+      cycles(200);
+      held = '{default: 0};
+      held[vl] = 1;
+      held[vl + 1] = 3;
+      taken = host_lines_taken;
+
+      // partner core reset, and m_axis_tready high from the set edge on
+      dropped = u_partner.credits_dropped;
+      rebases = u_partner.rebases;
+      fork
+        begin
+          partner_rst_n = 1'b0;
+          #(PARTNER_RESET_NS);
+          for (int v = 0; v < 8; v++) begin
+            u_partner.credit_floor[v] = VL_LINES - held[v] + (host_lines_taken[v] - taken[v]);
+            u_partner.credit_previous[v] = 0;
+            u_partner.credit_checks[v] = 0;
+          end
+          u_partner.credit_check = 1;
+          partner_rst_n = 1'b1;
+        end
+        begin
+          cycles(offset - 1);
+          u_sink.hold = 0;
+        end
+      join
+
+      wait_up($sformatf("the partner's reset, host read at cycle %0d", offset));
+      if (u_partner.rebases == rebases)
+        fail($sformatf("credit_rebase: the link came up without a rebase after the partner's reset (read at cycle %0d)", offset));
+      start = $realtime;
+      while (host_lines_taken[vl] - taken[vl] < 1 || host_lines_taken[vl + 1] - taken[vl + 1] < 3) begin
+        #20;
+        if ($realtime - start > 5000.0)
+          abort($sformatf("credit_rebase: the host did not get the frames held on VLs %0d and %0d", vl, vl + 1));
+      end
+
+      // the CREDITs of the lines freed reach the partner
+      cycles(300);
+      u_partner.credit_check = 0;
+      for (int v = 0; v < 8; v++) begin
+        checked += u_partner.credit_checks[v];
+        if (u_partner.credit_checks[v] == 0)
+          fail($sformatf("credit_rebase: no CREDIT for VL %0d reached the partner after the link-up (read at cycle %0d)", v, offset));
+      end
+      if (u_partner.credits_dropped != dropped)
+        fail($sformatf("credit_rebase: the partner dropped %0d CREDITs after the link-up (read at cycle %0d)",
+                       u_partner.credits_dropped - dropped, offset));
+      note($sformatf("read at cycle %0d on VLs %0d and %0d: %0d CREDITs after the link-up, last grants %0d and %0d",
+                     offset, vl, vl + 1, u_partner.credit_checks[vl] + u_partner.credit_checks[vl + 1],
+                     u_partner.credit_previous[vl], u_partner.credit_previous[vl + 1]));
+    end
+    note($sformatf("%0d CREDITs checked after %0d rebases", checked, CREDIT_REBASE_LAST - CREDIT_REBASE_FIRST + 1));
+    queue_frames(8, 1, 16);
+    check_credits("credit_rebase", 0);
+  endtask
+
+  // Transmit resets of 100 ns with traffic both ways, first the partner's
+  // and then the design's. Every frame waiting to be sent at a reset, at most
+  // a replay buffer of 256 lines (512 beats, about 700 cycles at the x4 rate
+  // of 1.36 cycles a beat), goes out at most twice. The NAK that starts the
+  // resend waits for the rest of the cut frame, its way back and one frame
+  // boundary, about 200 cycles with frames of up to 16 beats, so 1,600
+  // cycles cover it. The bound of 2,000 is under half of the replay timer's
+  // 4,250 cycles, and far below the eighth rewind that retrains a
+  // misaligned link (about 34,000 cycles).
+  localparam int TX_RESET_DELIVERY_CYCLES = 2000;
+  localparam int TX_RESET_DESIGN = 6;
+
+  // the first half of the partner's resets with one SKIP type matched
+  int partner_tx_resets = 8;
+  int tx_reset_worst_cycles = 0;
+
+  function automatic void collect_waiting(lnk_tb_scoreboard sb, ref int ids[$]);
+    ids.delete();
+    for (int vl = 0; vl < 8; vl++)
+      foreach (sb.expect_q[vl][i]) ids.push_back(sb.expect_q[vl][i]);
+  endfunction
+
+  function automatic int still_waiting(lnk_tb_scoreboard sb, int ids[$]);
+    int count = 0;
+    foreach (ids[i])
+      for (int vl = 0; vl < 8; vl++)
+        foreach (sb.expect_q[vl][j])
+          if (sb.expect_q[vl][j] == ids[i]) count++;
+    return count;
+  endfunction
+
+  task automatic tx_reset_round(string what, bit partner_side, bit match);
+    int to_partner[$];
+    int to_host[$];
+    int ups;
+    int drops;
+    int failures;
+    int align_errors;
+    int timeouts;
+    int taken;
+    logic [15:0] crc_before;
+    logic [15:0] crc_after;
+    realtime start;
+    realtime released;
+
+    ups = u_partner.link_ups;
+    drops = u_partner.control_crc_drops;
+    failures = u_partner.frame_failures;
+    align_errors = u_partner.align_errors;
+    timeouts = u_partner.row_timeouts;
+    ring_read(0, CRC_ERROR_COUNT, crc_before);
+    #($urandom_range(2000, 300) + $urandom_range(999) / 1000.0);
+
+    if (partner_side) begin
+      u_partner.tx_reset_match = match;
+      u_partner.tx_reset_search = 1;
+      start = $realtime;
+      while (!u_partner.tx_reset) begin
+        #0.1;
+        if ($realtime - start > 20000.0)
+          abort($sformatf("%s: no moment found for the partner's transmit reset", what));
+      end
+      collect_waiting(host_to_partner, to_partner);
+      collect_waiting(partner_to_host, to_host);
+      #(RESET_NS);
+      u_partner.tx_reset = 0;
+    end else begin
+      collect_waiting(host_to_partner, to_partner);
+      collect_waiting(partner_to_host, to_host);
+      pulse_resets(0, 4'h0, 1, 0, 0);
+    end
+    released = $realtime;
+
+    // every frame waiting at the reset delivered within the bound
+    taken = 0;
+    while (still_waiting(host_to_partner, to_partner) + still_waiting(partner_to_host, to_host) != 0) begin
+      @(posedge core_clk);
+      taken++;
+      if (taken > TX_RESET_DELIVERY_CYCLES)
+        abort($sformatf("%s: %0d of %0d frames to the partner and %0d of %0d to the host waiting at the reset not delivered %0d cycles after it ended (partner link-ups %0d, frame failures %0d)",
+                        what, still_waiting(host_to_partner, to_partner), to_partner.size(),
+                        still_waiting(partner_to_host, to_host), to_host.size(), TX_RESET_DELIVERY_CYCLES,
+                        u_partner.link_ups - ups, u_partner.frame_failures - failures));
+    end
+    if (taken > tx_reset_worst_cycles) tx_reset_worst_cycles = taken;
+    if (partner_side)
+      note($sformatf("%s: first SKIP on lanes 0 to 3 descrambles to types %02h %02h %02h %02h, %0d and %0d frames waiting delivered within %0d cycles",
+                     what, u_partner.tx_reset_junk[0], u_partner.tx_reset_junk[1], u_partner.tx_reset_junk[2],
+                     u_partner.tx_reset_junk[3], to_partner.size(), to_host.size(), taken));
+    else
+      note($sformatf("%s: %0d and %0d frames waiting delivered within %0d cycles", what, to_partner.size(), to_host.size(), taken));
+
+    // rows kept on both sides
+    #1000;
+    ring_read(0, CRC_ERROR_COUNT, crc_after);
+    if (u_partner.link_ups != ups)
+      fail($sformatf("%s: the link retrained", what));
+    if (16'(crc_after - crc_before) > 1)
+      fail($sformatf("%s: %0d frames to the design failed CRC-32, more than the one that the reset can cut",
+                     what, 16'(crc_after - crc_before)));
+    if (u_partner.frame_failures - failures > 1)
+      fail($sformatf("%s: %0d frames to the partner failed, more than the one that the reset can cut",
+                     what, u_partner.frame_failures - failures));
+    if (u_partner.control_crc_drops != drops)
+      fail($sformatf("%s: the partner took %0d control blocks with a bad CRC-8, so an unscrambled SKIP was kept or a block after it did not descramble whole",
+                     what, u_partner.control_crc_drops - drops));
+    if (u_partner.align_errors != align_errors || u_partner.row_timeouts != timeouts)
+      fail($sformatf("%s: the partner's rows came apart (%0d ALIGN rows split, %0d row timeouts)",
+                     what, u_partner.align_errors - align_errors, u_partner.row_timeouts - timeouts));
+  endtask
+
+  task automatic test_tx_reset_rows();
+    traffic_min_beats = 1;
+    traffic_max_beats = 16;
+    traffic(1);
+    #3000;
+    for (int round = 0; round < partner_tx_resets; round++) begin
+      string kind;
+      kind = round < partner_tx_resets / 2 ? "matched" : "random";
+      tx_reset_round($sformatf("partner transmit reset %0d (%s)", round, kind), 1, round < partner_tx_resets / 2);
+    end
+    for (int round = 0; round < TX_RESET_DESIGN; round++)
+      tx_reset_round($sformatf("design transmit reset %0d", round), 0, 0);
+    traffic(0);
+    $display("FIGURE tx_reset_delivery_cycles %0d", tx_reset_worst_cycles);
+    check_credits("tx_reset_rows", 0);
+    if (u_partner.tx_resets != partner_tx_resets || (partner_tx_resets != 0 && u_partner.tx_reset_skips == 0))
+      fail($sformatf("the partner made %0d transmit resets and sent %0d unscrambled SKIP blocks", u_partner.tx_resets,
+                     u_partner.tx_reset_skips));
+  endtask
+
   // run
   initial begin
     real period_ns;
@@ -2314,6 +2560,12 @@ module lnk_tb;
         u_partner.bit_offset = '{5, 17, 44, 65};
       end
       "workload", "idle", "host_rate": rx_ppm = '{0.0, 0.0, 0.0, 0.0};
+      "tx_reset_rows": begin
+        if ($value$plusargs("partner_tx_resets=%d", partner_tx_resets))
+          note($sformatf("%0d transmit resets of the partner", partner_tx_resets));
+        for (int lane = 0; lane < 4; lane++)
+          rx_ppm[lane] = real'($urandom_range(200)) - 100.0;
+      end
       "reset_in_training": begin
         rx_ppm = '{0.0, 0.0, 0.0, 0.0};
         u_partner.skew_words = '{TRAINING_LINE_WORDS, TRAINING_LINE_WORDS, TRAINING_LINE_WORDS, TRAINING_LINE_WORDS};
@@ -2355,6 +2607,8 @@ module lnk_tb;
       "skew_limit": test_skew_limit();
       "random": test_random();
       "host_rate": test_host_rate();
+      "credit_rebase": test_credit_rebase();
+      "tx_reset_rows": test_tx_reset_rows();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

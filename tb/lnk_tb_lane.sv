@@ -185,7 +185,7 @@ module lnk_tb_lane;
   bit rx_raw = 0;
   int rx_delay_bits = 0;
   logic [65:0] line_previous = '0;
-  logic [57:0] rx_scrambler = '1;
+  logic [57:0] rx_scrambler = '0;
   bit pattern_phase = 0;
   longint rx_edges = 0;
 
@@ -565,8 +565,11 @@ module lnk_tb_lane;
   int latency_checks = 0;
   int idle_checks = 0;
   int full_cycles = 0;
-  logic [57:0] tx_descrambler = '1;
+  logic [57:0] tx_descrambler = '0;
   int tx_id = 0;
+  bit first_after_reset = 0;
+  int first_checks = 0;
+  bit transmit_run = 0;
 
   // transmit reset
   bit tx_resetting = 0;
@@ -601,15 +604,25 @@ module lnk_tb_lane;
     logic [121:0] stream;
     logic [65:0] block;
     realtime out_edge;
-    // the unscrambled SKIP of a transmit reset, after which the scrambler
-    // starts from all ones
-    if (serdes_tx_data == skip_block()) begin
-      tx_descrambler = '1;
-      block = skip_block();
-    end else begin
-      stream = descramble64(tx_descrambler, serdes_tx_data[65:2]);
-      tx_descrambler = stream[121:64];
-      block = {stream[63:0], serdes_tx_data[1:0]};
+    bit raw_skip;
+    // The line is descrambled as the partner does, self-synchronously, so
+    // the unscrambled SKIPs of a transmit reset leave zero in the state. An
+    // unscrambled SKIP is taken by its raw bits, since it descrambles to
+    // junk after scrambled words.
+    stream = descramble64(tx_descrambler, serdes_tx_data[65:2]);
+    tx_descrambler = stream[121:64];
+    raw_skip = serdes_tx_data == skip_block();
+    block = raw_skip ? skip_block() : {stream[63:0], serdes_tx_data[1:0]};
+
+    // first scrambled word after each transmit reset of the transmit run
+    if (raw_skip) begin
+      first_after_reset = 1;
+    end else if (first_after_reset && transmit_run) begin
+      first_after_reset = 0;
+      first_checks++;
+      if (block != skip_block() && (tx_expected.size() == 0 || block != tx_expected[0]))
+        fail($sformatf("the first scrambled word after a transmit reset, %h, decodes to %h, which is neither SKIP nor the block written",
+                       serdes_tx_data, block));
     end
     out_edge = tx_edge_times[$];
     // the reset may take one tx_clk edge to act
@@ -851,9 +864,10 @@ module lnk_tb_lane;
       if (latency_checks - latency_before < 8)
         fail($sformatf("only %0d latency checks after transmit reset %0d", latency_checks - latency_before, round));
     end
-    note($sformatf("tx_space checked 0 in %0d cycles of transmit reset, %0d SKIP words, %0d writes discarded, %0d blocks flushed",
-                   reset_space_checks, reset_words, discarded_blocks.size(), flushed_blocks.size()));
-    if (reset_space_checks == 0 || reset_words == 0 || discarded_blocks.size() < 12 || flushed_blocks.size() == 0)
+    note($sformatf("tx_space checked 0 in %0d cycles of transmit reset, %0d SKIP words, %0d writes discarded, %0d blocks flushed, %0d first words after a reset decoded",
+                   reset_space_checks, reset_words, discarded_blocks.size(), flushed_blocks.size(), first_checks));
+    if (reset_space_checks == 0 || reset_words == 0 || discarded_blocks.size() < 12 || flushed_blocks.size() == 0 ||
+        first_checks < 5)
       fail("the transmit resets were not all checked");
   endtask
 
@@ -862,6 +876,7 @@ module lnk_tb_lane;
     core_period = core_period_ns;
     rx_phase_ns = $urandom_range(2550) / 1000.0;
     tx_phase_ns = $urandom_range(2550) / 1000.0;
+    transmit_run = test_name == "lane_transmit";
     if (test_name == "lane_lock") begin
       rx_raw = 1;
       rx_delay_bits = $urandom_range(18);
