@@ -461,7 +461,7 @@ Address  Name                  Kind  Bits
 0x001    LANE_CONTROL          RW    [0] send PRBS31, [1] check PRBS31 (reset 0)
 0x002    HEADER_ERROR_COUNT    RO    invalid headers while locked, wraps
 0x003    LOCK_LOSS_COUNT       RO    losses of lock, wraps
-0x004    SKIP_COUNT            RO    SKIP blocks received while locked, wraps
+0x004    SKIP_COUNT            RO    blocks deleted as SKIP while locked, wraps
 0x005    PRBS_ERROR_COUNT      RO    received words with a PRBS31 error, wraps
 =======  ====================  ====  =====================================================
 

@@ -304,7 +304,8 @@ which counts neither the write of that cycle nor the write of this one, so
 the restripe writes a lane in the next cycle only if the registered space,
 less both writes, is at least 1. Apart from writes, ``tx_space`` falls only
 when a transmit reset reaches the partition's core side, which the
-registered space would see a cycle late. The room check therefore also stops
+registered space would see a cycle late, and at a core reset, which resets
+the restripe too. The room check therefore also stops
 on the top's own two-flop synchronizer of ``tx_rst_n``. It runs on the
 ungated core clock, so it is current when the transmit region's clock
 restarts, and it is at most one cycle behind the partition's synchronizer,

@@ -49,8 +49,14 @@ host_rate, first        103, 55, 54, 37 cycles for 30 beats at L =  55, 30, 39, 
 window                  1, 2, 3, 8 (FAIL)
 host_rate, steady       \-                                          60, 30, 40, 30 on seeds 1 to 12
 window
-credit_rebase           see below                                   see below
-tx_reset_rows           see below                                   see below
+credit_rebase           FAIL: CREDITs of 260 lines after the        pass, 29 rounds (VL v 0 to 6, host read
+                        rebase where 255 to 256 were due            12 to 40 cycles after the partner's reset)
+tx_reset_rows           FAIL: 52 of 55 frames to the host not       pass, worst delivery 937 cycles after a
+                        delivered 2,000 cycles after the matched    reset's end (bound 2,000)
+                        partner reset
+lane_transmit           FAIL: the first scrambled word after a      pass
+                        transmit reset decodes to neither SKIP nor
+                        the block written
 ======================  ==========================================  ==========================================
 
 The steady window of host_rate starts at the 11th beat, after the beats
@@ -129,12 +135,29 @@ the repaired RTL.
 
 The picture shows the unseeded top after detailed placement.
 
+Sign-off and CI
+---------------
+
+The partition's sign-off run on commit 881f1ae (the repaired RTL and the
+testbench with the new runs) passed:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 605 s
+   PASS  mutants      2 of 2 items passed, 804 s
+           note: survivor 30 (all): rtl/lnk_lane_deskew.v:231: u_deskew.at_0 stuck at 1 [...]
+   SIGNOFF PASS lnk_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Coverage is 100% of lines and branches, mutants 29 of 30 and 20 of 20, and
+DRC and LVS pass. ``make bench`` passes 22 of 22 runs on the same commit
+(x4 1.36 and 1.36 cycles a beat, credit return 22 cycles). CI passed 11 of
+11 in 571 s in a fresh clone with an empty HOME; its top mutants left
+survivors 2, 5 and 26 of the full draw, as before the repairs.
+
 Not done
 --------
 
 - The top's detailed route, ECO and sign-off on the repaired RTL.
-- The partition's full sign-off run appears under its own heading below
-  once it has run.
 - The lanes enter a transmit reset at one tx_clk edge only if tx_rst_n does
   not fall inside an edge's setup or hold window, since each partition has
   its own synchronizer; otherwise one lane can send one more block than

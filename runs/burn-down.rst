@@ -227,3 +227,21 @@ hold                   two scan inputs in the row buffer at -33.1 ps after the
 overflow               none (17.63% of the resources used; 17.93% routed again)
 hold buffers           6,405 after the tree, 3 at global route
 =====================  ===========================================================
+
+The RTL of the link repairs (commit 7595e83, record link repairs) was laid
+out without seeds through global route only, with the flow's estimates; it
+has no routed pass yet:
+
+=====================  ===========================================================
+Class                  repaired RTL, no seeds, after the repairs at global route
+=====================  ===========================================================
+setup, core_clk        -71.2 ps, 150 endpoints: the receive restripe into
+                       ``u_rx`` (58, -31.9 ps), the flag array's writes (24,
+                       -69.7 ps), the reader's lookup (12, -31.8 ps), lane 3's
+                       receive outputs (14, -55.0 ps), the transmit restripe
+                       (10, -71.2 ps, from ``tx_rebase``), other (21)
+hold                   -8.80 ps, from lane 0 into ``u_tx.u_restripe.space_seen``
+overflow               none (15.78% of the resources used); the seeded placement
+                       of the same netlist ended with 60
+hold buffers           6,409 after the tree, 333 at global route
+=====================  ===========================================================

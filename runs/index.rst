@@ -133,4 +133,14 @@ Date        Level     Stage reached           WNS (ps)      TNS (ps)      Hold (
                       seeded, global route
                       routed again, no new
                       repair
+2026-12-28  lnk_lane  repaired RTL, SIGNOFF   +39.2 core    0             +12.0        0         0    2,747         2026-12-28-link-repairs.rst
+                      PASS
+2026-12-28  lnk_top   repaired RTL, seeded,   \-            \-            \-           60        \-   \-            2026-12-28-link-repairs.rst
+                      first global route
+                      (GRT-0116)
+2026-12-28  lnk_top   repaired RTL, no        -6.3 core     -33.8         \-           \-        \-   \-            2026-12-28-link-repairs.rst
+                      seeds, detailed
+                      placement
+2026-12-28  lnk_top   repaired RTL, no        -71.2 core    -3,205        -8.80        0         \-   \-            2026-12-28-link-repairs.rst
+                      seeds, global route
 ==========  ========  ======================  ============  ============  ===========  ========  ===  ============  ===================================
