@@ -416,7 +416,9 @@ high, within a frame and from one frame to the next, except that a frame's
 first beat goes out only in a cycle in which the reader owns the memory that
 holds beat 0 of each line (every second cycle, as in Order at shared
 resources). A frame of an odd number of beats is therefore followed by one idle
-cycle. A 1-beat frame then takes two core cycles, which is faster than the line
+cycle. Once after ``m_axis_tready`` rises, one more idle cycle can come where
+the beats read ahead while it was low run out, also inside a frame. A 1-beat
+frame then takes two core cycles, which is faster than the line
 delivers it at x4 (one row, 2.72 core cycles). ``m_axis_tdest`` holds for the
 frame. ``m_axis_tuser[0]`` is 0 on every beat of a good frame.
 ``m_axis_tvalid`` is low during the core reset. Every m_axis output comes from

@@ -180,7 +180,10 @@ L    Cycles allowed  Per beat
 The first six or seven beats after ``m_axis_tready`` rises come one a cycle
 whatever L is, because the design has read them ahead. With 1-beat frames the
 first window therefore takes 54 or 55 cycles where the rule alone gives 60,
-and a few idle cycles can hide in it. The steady window begins after those
+and a few idle cycles can hide in it. Where the beats read ahead run out, one
+more idle cycle can come once, also inside a frame (Chaffinch-LNK interface,
+Host receive interface); the first window's bound, with its one added cycle,
+allows it. The steady window begins after those
 beats, so it is held to the rule with only the phase cycle to spare. On
 failure the run prints each gap longer than the rule allows, with its place
 in the window.
