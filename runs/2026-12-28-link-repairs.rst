@@ -154,6 +154,25 @@ DRC and LVS pass. ``make bench`` passes 22 of 22 runs on the same commit
 11 in 571 s in a fresh clone with an empty HOME; its top mutants left
 survivors 2, 5 and 26 of the full draw, as before the repairs.
 
+After this record was first written, the partition's sign-off with the
+release bars ran on commit 0a4a1c4, whose partition inputs are those of
+881f1ae (``signoff run signoff/lnk_lane.toml --release``):
+
+.. code-block:: text
+
+   figures: ... synth_cells=17341 ... cell_area_um2=2747.1 ... power_mw=5.0173 period_ns=0.941
+            setup_slack_ns=0.039211 hold_slack_ns=0.011965 timed_endpoints=13490 ...
+   SIGNOFF PASS lnk_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+and the top's coverage and size checks on the repaired RTL on the same
+commit (``signoff run signoff/lnk_top.toml --only coverage,size``):
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 10 s
+   PASS  coverage     3 of 3 items passed, 62 s
+   figures: synth_cells=80989
+
 Not done
 --------
 
