@@ -193,7 +193,7 @@ build/%/cts.stamp: build/%/7_detail_place.odb flow/cts.tcl flow/common.tcl $$(wi
     $$($$*_SDC_FILES) $$(call late_inputs,$$*) FORCE
 	$(call stamp,$(late_settings))
 
-build/%/global_route.stamp: build/%/8_cts.odb flow/global_route.tcl flow/common.tcl $$($$*_SDC_FILES) $$(call late_inputs,$$*) FORCE
+build/%/global_route.stamp: build/%/8_cts.odb flow/global_route.tcl flow/common.tcl $$(wildcard flow/$$*.groute.tcl) $$($$*_SDC_FILES) $$(call late_inputs,$$*) FORCE
 	$(call stamp,$(late_settings))
 
 build/%/detail_route.stamp: build/%/9_global_route.odb flow/detail_route.tcl flow/common.tcl $$($$*_SDC_FILES) $$(call late_inputs,$$*) FORCE
@@ -216,8 +216,11 @@ build/%/finish.stamp: $$(call finish_input,$$*) flow/finish.tcl flow/common.tcl 
 build/%/8_cts.odb: build/%/cts.stamp
 	$(call run_late_stage,8_cts,flow/cts.tcl)
 
+# a level with flow/LEVEL.groute.tcl repairs its global route again in a
+# session of its own, which saves the stage's database once more
 build/%/9_global_route.odb: build/%/global_route.stamp
 	$(call run_late_stage,9_global_route,flow/global_route.tcl)
+	$(if $(wildcard flow/$*.groute.tcl),$(call run_late_stage,9_global_route_round2,flow/$*.groute.tcl))
 
 build/%/10_route.odb: build/%/detail_route.stamp
 	$(call run_late_stage,10_route,flow/detail_route.tcl,THREADS=$(call route_threads,$*))

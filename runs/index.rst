@@ -143,4 +143,6 @@ Date        Level     Stage reached           WNS (ps)      TNS (ps)      Hold (
                       placement
 2026-12-28  lnk_top   repaired RTL, no        -71.2 core    -3,205        -8.80        0         \-   \-            2026-12-28-link-repairs.rst
                       seeds, global route
+2026-12-29  lnk_top   repaired RTL, global    -3.5 core     -3.5          +15.00       0         \-   \-            2026-12-29-global-route-rounds.rst
+                      route, second round
 ==========  ========  ======================  ============  ============  ===========  ========  ===  ============  ===================================

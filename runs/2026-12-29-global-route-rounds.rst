@@ -1,0 +1,76 @@
+Global route rounds
+===================
+
+The top of the repaired RTL (commit 7595e83, record link repairs) had
+reached global route at -71.2 ps at 150 endpoints, which is not near enough
+to timing for detailed routing. This record finds where that miss came from
+and adds a second round of repairs to the top's global-route stage.
+
+Where the miss came from
+------------------------
+
+The stage's log (``build/lnk_top/logs/9_global_route.log``, the unseeded
+run of commit 68ce27e) shows the first route at -82.0 ps at 867 endpoints.
+The setup repair after it ended at +0.2 ps with no failing endpoint, timed on
+the routes that the changed nets had before it. The hold repair then added
+333 buffers (hold +15.0 ps), and the incremental update routed the changed
+nets again around the moved and new cells; after it the stage read -71.2 ps
+at 150 endpoints and hold -8.80 ps.
+
+A probe session (not committed; run by hand in ``build/probe``) loaded that
+database, estimated the global routes and ran the stage's setup repair once
+more against them, with ``-max_passes 200`` and the stage's move sequence,
+inside its own incremental update:
+
+.. code-block:: text
+
+   probe: loaded                -71.2 ps, 150 endpoints (TNS -3,206.2)
+   repair                       3 buffers removed, 198 cells resized (62 up,
+                                136 to a faster threshold), 17 inserted,
+                                90 pin swaps
+   probe: second setup repair   -0.1 ps, 1 endpoint; hold -8.93 ps
+
+So the miss was the update's change to the repaired nets, not paths that the
+repair could not reach.
+
+Change
+------
+
+``flow/lnk_top.groute.tcl`` repeats the first round's repairs (design rules,
+setup, hold with the flow's 15 ps margin, legalization) in a session of its
+own on the saved global route, with its own incremental update, and saves
+the stage's database again. ``make`` runs it after ``flow/global_route.tcl``
+for a level that has such a file, and the file is an input of the stage's
+stamp. The partition has none, so its stamps and layout are unchanged.
+
+Result
+------
+
+``make top-groute`` from the tree of commit 68ce27e's placement (stamps
+unchanged up to the tree), 04:08 to 04:33 UTC, eight threads:
+
+=====================================  ===========================  ===========
+Point (slow corner, core_clk)          Setup                        Hold (fast)
+=====================================  ===========================  ===========
+first route                            -82.0 ps, 867 endpoints      -77.52 ps
+first round, after its update          -71.2 ps, 150 (TNS -3,206)   -8.80 ps
+second round's setup repair (its own   +0.4 ps, 0                   \-
+view)
+second round's hold repair             \-                           -8.93 to
+                                                                    +15.0 ps,
+                                                                    108 buffers
+second round, after its update         -3.5 ps, 1 (TNS -3.5)        +15.00 ps
+=====================================  ===========================  ===========
+
+The first route and the first round repeat the earlier run exactly (the
+same figures at the same thread count). The second round resized 185
+cells (127 to a faster threshold), inserted 15 buffers for setup and 108
+for hold, and legalization moved cells by 127 um in all (19.1 um at most).
+The cells by threshold after it: 61,965 RVT, 38,311 LVT and 3,074 SLVT
+(3.4%). The update did not stop.
+
+The one failing endpoint is a scan path: lane 3's ``scan_out[2]`` across
+the die to the scan input of ``crc_error_count[12]``, through five
+BUFx16f repeaters. Every functional path meets setup at global route.
+
+Detailed routing was started on this database at 04:39 UTC.
