@@ -73,4 +73,14 @@ The one failing endpoint is a scan path: lane 3's ``scan_out[2]`` across
 the die to the scan input of ``crc_error_count[12]``, through five
 BUFx16f repeaters. Every functional path meets setup at global route.
 
-Detailed routing was started on this database at 04:39 UTC.
+Detailed route
+--------------
+
+Detailed routing was started on this database at 04:39 UTC (``make
+top-route``, 14 threads) and ended at 05:23 with no violation: 27,191,
+3,401, 2,170 and 29 violations after the first four iterations, then 6, 6
+and 0. It took 41 min 6 s of elapsed time in the router (peak 26.9 GB),
+against 1 h 34 min and one violation left for the clean build's top.
+
+The machine then stood idle until 07:49, when ``make top-final`` started the
+ECO, the threshold swap, the second ECO round and the finish on it.
