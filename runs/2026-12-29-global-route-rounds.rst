@@ -84,3 +84,20 @@ against 1 h 34 min and one violation left for the clean build's top.
 
 The machine then stood idle until 07:49, when ``make top-final`` started the
 ECO, the threshold swap, the second ECO round and the finish on it.
+
+ECO
+---
+
+The ECO stage (``flow/eco.tcl``) read the routed database with its own
+extraction before its edits: core_clk setup -56.6 ps at 281 endpoints (TNS
+-4,404.7 ps) and hold -22.0 ps at the fast corner, so routing lost about
+53 ps against the second round's estimate, as the clean build lost 58 ps
+(record clean build). The worst endpoints were the transmit restripe's
+``tx_block[61]`` (-56.6 ps) and the flag array's writes of VL 7
+(``u_flags.end_flag[7][*]`` and ``odd_flag[7][*]``, -42.5 to -33 ps). Its
+edits: 87 flops delayed for setup, repeaters on long wires of failing paths
+(up to 205 um and 137.8 ps), two clock branch splits
+(``clknet_5_31_0_gate_vlbuf.gated_clk``, 231.6 ps of leaf input slew, and
+``clknet_5_8_0_gate_txrp.gated_clk``, 257.5 ps). Its first detailed route
+stopped with DRT-1231 at one pin, and the stage started its second attempt
+at 08:16.
