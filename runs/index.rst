@@ -145,4 +145,10 @@ Date        Level     Stage reached           WNS (ps)      TNS (ps)      Hold (
                       seeds, global route
 2026-12-29  lnk_top   repaired RTL, global    -3.5 core     -3.5          +15.00       0         \-   \-            2026-12-29-global-route-rounds.rst
                       route, second round
+2026-12-29  lnk_top   repaired RTL, routed,   -56.6 core    -4,404.7      -22.01       0         \-   \-            2026-12-29-global-route-rounds.rst
+                      before the ECO
+2026-12-29  lnk_top   repaired RTL, after     -77.7 core    -4,583.4      -14.90       0         \-   \-            2026-12-29-global-route-rounds.rst
+                      the ECO
+2026-12-29  lnk_top   repaired RTL, after     +8.9 core     0             -14.90       0         \-   \-            2026-12-29-global-route-rounds.rst
+                      the threshold swap
 ==========  ========  ======================  ============  ============  ===========  ========  ===  ============  ===================================
