@@ -123,3 +123,25 @@ stage, because hold was missed after the swap (-14.90 ps, the same as before
 it). The guard required hold to be met, which the ECO had always left so
 until now. It now requires that the swap make hold no worse, where a second
 ECO round follows to repair hold, and the stage was run again at 09:07.
+
+Second ECO round
+----------------
+
+The second round (``flow/eco.tcl`` with ``flow/lnk_top.eco2.tcl``) started
+at 09:19 from the swapped database: +8.9 ps setup, hold -14.90 ps. Its
+edits found no lane trunk, register clock pin or long wire to mend; its
+hold repair added 33 cells, and 61 changed nets and 484 nets of 266
+neighbouring cells were routed again. The detailed route ended clean on
+its first attempt (17 min 8 s, 10 violations after the first passes, then
+0). The stage's extraction after it reads:
+
+.. code-block:: text
+
+   after the ECO: setup by clock
+   core_clk          -16.3        -16.3        1
+   worst slack min 10.28
+   _122021_/B                            320.00  342.94  -22.94 (VIOLATED)
+
+that is setup -16.3 ps at one endpoint, hold +10.3 ps, and one pin over the
+slew limit (342.9 ps against 320 ps at the slow corner), the worst of the
+six that the first round left. The finish stage started at 09:42.
