@@ -144,4 +144,17 @@ its first attempt (17 min 8 s, 10 violations after the first passes, then
 
 that is setup -16.3 ps at one endpoint, hold +10.3 ps, and one pin over the
 slew limit (342.9 ps against 320 ps at the slow corner), the worst of the
-six that the first round left. The finish stage started at 09:42.
+six that the first round left. The finish stage (09:42 to 09:50) wrote the
+final database and the GDS, whose reading by its own extraction gives the
+same setup figure (-16.3 ps at one endpoint).
+
+.. image:: lnk_top_repaired_routed.png
+   :width: 700
+
+The picture is drawn from the top's final GDS by ``scripts/gds_image.py``
+(the command of ``make runs/lnk_top_routed.png``, written to its own file),
+and ``runs/lnk_top_overview.png`` (``make top-overview``) now shows this
+layout's final database.
+
+``signoff run signoff/lnk_top.toml -j 14 --record`` was started on it at
+09:50 (flow of commit 6c33d2e).
