@@ -158,3 +158,32 @@ layout's final database.
 
 ``signoff run signoff/lnk_top.toml -j 14 --record`` was started on it at
 09:50 (flow of commit 6c33d2e).
+
+Sign-off, first results
+-----------------------
+
+By 10:07 the sign-off run on the finished top had passed these checks
+(the run's log, ``build/signoff-top-full.log``):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 34 s
+   PASS  design       14 of 14 items passed, 43 s
+   PASS  structure    6 of 6 items passed, 51 s
+   PASS  equiv        6 of 6 items passed, 52 s
+   PASS  bench        21 of 21 items passed, 92 s
+   PASS  coverage     3 of 3 items passed, 176 s
+   PASS  crossings    9 of 9 items passed, 234 s
+   PASS  placement    4 of 4 items passed, 351 s
+   PASS  gatesim      24 of 24 items passed, 488 s
+   PASS  mutants      2 of 2 items passed, 642 s
+           note: survivor 2 (all): rtl/lnk_rx_decode.v:156: [...]
+           note: survivor 5 (all): rtl/lnk_rx_reader.v:42: [...]
+           note: survivor 26 (all): rtl/lnk_sync.v:12: [...]
+   PASS  lvs          7 of 7 items passed, 810 s
+   PASS  grid         7 of 7 items passed, 927 s
+
+so the top's equivalence, gate-level simulation and LVS pass on the
+repaired RTL. The timing, clock, electrical, routing, drc, power and
+record checks were still running.
