@@ -139,8 +139,10 @@ route_threads = $(or $($(1)_ROUTE_THREADS),$($(1)_THREADS))
 
 # the ECO stage runs where a level sets its margins, the threshold swap
 # after it where the level sets a setup margin for the swap, and a second
-# ECO round after the swap where the level has edits for it (flow/LEVEL.eco2.tcl)
-finish_input = build/$(1)/$(if $(wildcard flow/$(1).eco2.tcl),13_eco2,$(if $($(1)_VT_SETUP_MARGIN),12_vt,$(if $($(1)_ECO_SLEW_MARGIN),11_eco,10_route))).odb
+# ECO round after the swap where the level has edits for it (flow/LEVEL.eco2.tcl),
+# and a third and a fourth round after that where it has edits for them
+# (flow/LEVEL.eco3.tcl, flow/LEVEL.eco4.tcl)
+finish_input = build/$(1)/$(if $(wildcard flow/$(1).eco4.tcl),15_eco4,$(if $(wildcard flow/$(1).eco3.tcl),14_eco3,$(if $(wildcard flow/$(1).eco2.tcl),13_eco2,$(if $($(1)_VT_SETUP_MARGIN),12_vt,$(if $($(1)_ECO_SLEW_MARGIN),11_eco,10_route))))).odb
 # an ECO round: the database it starts from, the one it saves, the level's
 # edits, the parasitics before and after, and the route's violation report
 eco_env = ECO_FROM=build/$*/$(1).odb ECO_SAVE=$(2) ECO_EDITS=flow/$*.$(3).tcl \
@@ -207,6 +209,14 @@ build/%/eco2.stamp: build/%/12_vt.odb flow/eco.tcl flow/eco_route.tcl flow/extra
     $$($$*_SDC_FILES) $$(call late_inputs,$$*) FORCE
 	$(call stamp,$(late_settings) $($*_ROUTE_THREADS) $($*_ECO_SLEW_MARGIN) $($*_ECO_HOLD_MARGIN) $($*_ECO_SETUP_MARGIN) $($*_ECO_NEIGHBOUR_UM))
 
+build/%/eco3.stamp: build/%/13_eco2.odb flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/common.tcl flow/%.eco3.tcl \
+    $$($$*_SDC_FILES) $$(call late_inputs,$$*) FORCE
+	$(call stamp,$(late_settings) $($*_ROUTE_THREADS) $($*_ECO_SLEW_MARGIN) $($*_ECO_HOLD_MARGIN) $($*_ECO_SETUP_MARGIN) $($*_ECO_NEIGHBOUR_UM))
+
+build/%/eco4.stamp: build/%/14_eco3.odb flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/common.tcl flow/%.eco4.tcl \
+    $$($$*_SDC_FILES) $$(call late_inputs,$$*) FORCE
+	$(call stamp,$(late_settings) $($*_ROUTE_THREADS) $($*_ECO_SLEW_MARGIN) $($*_ECO_HOLD_MARGIN) $($*_ECO_SETUP_MARGIN) $($*_ECO_NEIGHBOUR_UM))
+
 build/%/vt.stamp: build/%/11_eco.odb flow/vt_swap.tcl flow/common.tcl $$($$*_SDC_FILES) $$(call late_inputs,$$*) FORCE
 	$(call stamp,$(late_settings) $($*_VT_SETUP_MARGIN) $($*_VT_HOLD_GUARD) $($*_VT_TRUNK_CHAINS))
 
@@ -235,13 +245,23 @@ build/%/12_vt.odb: build/%/vt.stamp
 build/%/13_eco2.odb: build/%/eco2.stamp
 	$(call run_late_stage,13_eco2,flow/eco.tcl,THREADS=$(call route_threads,$*) $(call eco_env,12_vt,13_eco2,eco2))
 
+build/%/14_eco3.odb: build/%/eco3.stamp
+	$(call run_late_stage,14_eco3,flow/eco.tcl,THREADS=$(call route_threads,$*) $(call eco_env,13_eco2,14_eco3,eco3))
+
+build/%/15_eco4.odb: build/%/eco4.stamp
+	$(call run_late_stage,15_eco4,flow/eco.tcl,THREADS=$(call route_threads,$*) $(call eco_env,14_eco3,15_eco4,eco4))
+
 build/%/final.odb: build/%/finish.stamp
 	$(call run_late_stage,11_finish,flow/finish.tcl,FINISH_FROM=$(basename $(notdir $(call finish_input,$*))))
 
 build/%/final.def build/%/final.v build/%/final.spef: build/%/final.odb ;
 
-# the layout, cells from the kit's GDS and partitions from their own
-build/%/final.gds: build/%/final.odb scripts/write_gds.py $$($$*_GDS_IN)
+# the layout, cells from the kit's GDS and partitions from their own; the
+# stamp keeps a GDS whose inputs' content is unchanged, whatever their dates
+build/%/gds.stamp: build/%/final.odb scripts/write_gds.py $$($$*_GDS_IN) FORCE
+	$(call stamp,)
+
+build/%/final.gds: build/%/gds.stamp
 	@echo "$* final.gds"
 	@klayout -b -r scripts/write_gds.py -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=build/$*/final.def \
 	  -rd top=$($*_TOP) -rd lefs='$(TECH_LEF) $(CELL_LEFS) $(call late_macro_lefs,$*)' \

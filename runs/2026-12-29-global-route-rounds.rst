@@ -187,3 +187,78 @@ By 10:07 the sign-off run on the finished top had passed these checks
 so the top's equivalence, gate-level simulation and LVS pass on the
 repaired RTL. The timing, clock, electrical, routing, drc, power and
 record checks were still running.
+
+Sign-off, verdict
+-----------------
+
+The run ended with this verdict (the run's log):
+
+.. code-block:: text
+
+   SIGNOFF FAIL lnk_top (not signed off): 25 passed; failed: clocks, levels;
+   open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults,
+   record
+
+The checks that had not reported by 10:07 gave:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 1179 s
+   PASS  drc          3 of 3 items passed, 1393 s
+   PASS  macros       11 of 11 items passed, 1686 s
+   PASS  power        9 of 9 items passed, 1971 s
+   PASS  ir           2 of 2 items passed, 2565 s
+   PASS  parasitics   3 of 3 items passed, 2734 s
+   OPEN  electrical   7 of 13 items passed, 2734 s
+           fail slew/func/SS: 1 pins over; worst _122021_/B 0.3429 ns (at most 0.32)
+   OPEN  slack        41 of 42 items passed, 2735 s
+           fail setup/func/SS: -0.016265 ns (at least 0), train_own_map[0]$_SDFF_PN0_/QN
+                to tx_block[65]$_SDFFE_PN0P_/D; 1 of 27042 endpoints miss
+   PASS  corners      11 of 11 items passed, 2735 s
+   PASS  exceptions   3 of 3 items passed, 3862 s
+   PASS  constrained  19 of 19 items passed, 3862 s
+   FAIL  clocks       11 of 16 items passed, 3862 s
+           fail port_skew/func/SS/core_clk: 0.054413 ns (at most 0.04705),
+                m_axis_tdest[2]$_SDFFE_PN0P_/CLK at 0.4204, mean 0.366; 27 of 429 port registers over
+           fail port_skew/func/TT/core_clk: 0.051318 ns (at most 0.04705) [...] 13 of 429
+           fail port_skew/func/FF/core_clk: 0.050053 ns (at most 0.04705) [...] 11 of 429
+           fail slew/func/TT: 62.705 ps (at most 60), u_rx.gen_vl[4].read_word[94]$_SDFF_PN0_/CLK;
+                1 of 11969 pins over
+   PASS  sdc          28 of 28 items passed, 3863 s
+   PASS  routing      5 of 5 items passed, 4140 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail lnk_lane: no run of its own has judged this GDS
+
+Electrical and clocks fail in both modes alike ([...] marks the same text
+cut here). Hold passes at every corner (+10.3 ps at the worst), and setup
+and slew are the flow's own figures of the second round, read the same by
+sign-off. Three findings follow:
+
+- levels: ``make top-final`` had written the partition's GDS again, since
+  its rule compared dates and the checkout's files were new, and KLayout
+  stamps the library's date into the file. The partition's own sign-off had
+  judged the bytes before. The GDS is now written without timestamps and
+  from a content stamp (the same layout gives the same bytes; two writes
+  were compared), and the partition's run with the release bars on the
+  rewritten file gives SIGNOFF PASS (28 checks, flow of this change).
+- port skew: the host receive registers (``m_axis_*``) hang below
+  ``clknet_5_30_0_gate_vlbuf.gated_clk``, which reaches two branch buffers
+  beside its driver and, about 90 um north, two branch buffers and two SRAM
+  clock buffers. The far group sees 130 ps of slew and 42 ps of wire, and
+  the registers below it arrive 44 to 62 ps after the port registers' mean
+  in the flow's own reading of sign-off's slow-corner parasitics (the
+  project's probe of the final database; the mean there includes the
+  ring_clk and scan-side registers and differs from sign-off's). Their setup
+  slack (25.0 ps at ``m_axis_tdata[93]``) rules out feeding the group from
+  a level higher.
+- the clock pin (69.2 ps at the slow corner, 62.7 ps at TT) stands about
+  18 ps of wire from its leaf buffer; the second round's rule buffered clock
+  pins over 70 ps at the slow corner only. The setup path runs through
+  three repair buffers at their first size (BUFx2 and BUFx3, up to 129.6 ps
+  of output slew) from a scan flop of size 2, and the slew pin sits at the
+  end of a wire from ``wire32140`` that the rounds' slew repair did not
+  split: the resizer timed the changed wires by wire-load models
+  (EST-0027 in the rounds' logs), not by the extraction that the round
+  read.
+
+These decide the third ECO round (record third ECO round).

@@ -36,6 +36,10 @@ for cell in result.each_cell():
         print(f"write_gds: orphan cell {cell.name}")
         errors += 1
 
-result.write(out)
+# no timestamps in the library header, so that the same layout gives the same bytes
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+result.write(out, save_options)
 print(f"write_gds: {out} with {result.cells()} cells, {errors} errors")
 sys.exit(1 if errors else 0)
