@@ -11,17 +11,24 @@
 # arrives 58.5 ps after the port registers' mean there, against the limit of
 # 47.05 ps (flow/lnk_top.eco3.tcl gives the first reading).
 #
-# So a tree repeater of the third round whose port registers still arrive
-# more than 35 ps after their mean at the slow corner is fed from one level
-# higher, from the net that drives its driver, and becomes a BUFx6f. Tried
-# on the third round's database with the placement's wire estimates
-# (the project's probe, not committed), which read the third round's
-# repeater gain as 1.6 ps where the extraction read 3.7: fed from
-# clknet_4_15_0 as a BUFx12f the registers came 19 ps earlier and the far
-# group's worst setup slack fell by 19 ps; as a BUFx6f, 14 ps; as a BUFx4f,
-# 5 ps. The BUFx6f keeps about 15 ps of setup slack at the far group's host
-# receive registers (31.2 ps at m_axis_tdata[93] in the third round's
-# extraction) and should take the port skew about 10 ps under the limit.
+# A first version of this round fed that repeater from one level higher
+# (clknet_4_15_0) as a BUFx6f. The far group came 12.4 ps earlier, but the
+# repeater's wire from clkbuf_4_15_0 loaded that buffer, its other branch
+# (clkbuf_5_31_0) came 10 to 14 ps later, and its port registers
+# (u_rx.u_out_queue.read_slot, m_axis_tlast, m_axis_tdata[117]) then led at
+# 53 to 58 ps after the mean (record third and fourth ECO rounds).
+#
+# So the whole branch is moved instead: the lowest tree buffer above every
+# port register that arrives more than 35 ps after their mean at the slow
+# corner is fed from its driver's input net, one level higher, and the
+# registers below it move together, so that the paths among them keep their
+# slack. On the third round's database that buffer is clkbuf_4_15_0 (290
+# sinks, the receive output queue and the host receive registers). Tried
+# there with the placement's wire estimates (the project's probe, not
+# committed; that estimate read the third round's repeater as 1.6 ps where
+# the extraction read 3.7), the branch came 17 ps earlier, the worst setup
+# slack at its sinks' inputs fell from 48.8 to 33.8 ps and the worst hold
+# slack of the paths it launches stayed at 23.3 ps.
 
 set eco_block [ord::get_db_block]
 set eco_db [ord::get_db]
@@ -95,7 +102,8 @@ foreach bterm [$eco_block getBTerms] {
 set arrivals {}
 dict for {name inst} $port_registers {
   set pin [eco4_sta_pin [$inst findITerm CLK]]
-  if {$pin ne ""} {
+  # core_clk's port registers only, as sign-off takes a mean for each clock
+  if {$pin ne "" && "core_clk" in [lmap clock [get_property $pin clocks] {get_full_name $clock}]} {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival ne ""} {
       dict set arrivals $name $arrival
@@ -109,12 +117,14 @@ dict for {name arrival} $arrivals {
 set port_mean [expr {$total / [dict size $arrivals]}]
 puts [format "eco: %d port registers, clock arrival mean %.1f ps" [dict size $arrivals] $port_mean]
 
-# the third round's tree repeaters above late port registers
-set lift {}
+# the clock path of each late port register, from the register up to the
+# clock gate or port
+set paths {}
 dict for {name arrival} $arrivals {
   if {$arrival <= $port_mean + $port_late_ps} {
     continue
   }
+  set chain {}
   set term [[dict get $port_registers $name] findITerm CLK]
   while 1 {
     set net [$term getNet]
@@ -126,31 +136,51 @@ dict for {name arrival} $arrivals {
       break
     }
     set inst [$driver getInst]
-    if {[string match clkrep3_tree_* [$inst getName]]} {
-      dict set lift [$inst getName] $inst
-      dict lappend late [$inst getName] [format "%s %.1f" $name [expr {$arrival - $port_mean}]]
-      break
-    }
     set input [$inst findITerm A]
     if {$input eq "NULL"} {
+      # a clock gate or the root: the walk ends
       break
     }
+    lappend chain [$inst getName]
     set term $input
   }
+  lappend paths $chain
+  puts [format "eco: %s %.1f ps after the mean, below %s" $name [expr {$arrival - $port_mean}] [lrange $chain end-5 end]]
 }
 unset_case_analysis [get_ports {scan_en test_mode}]
 
-set master [$eco_db findMaster BUFx6f_ASAP7_75t_SL]
-dict for {name inst} $lift {
-  set input [$inst findITerm A]
-  set driver [eco4_driver [$input getNet]]
-  set upper [[[$driver getInst] findITerm A] getNet]
-  puts [format "eco: %s above %d late port registers (latest %s ps), fed from %s, becomes BUFx6f" \
-    $name [llength [dict get $late $name]] [lindex [lsort -real -index 1 [dict get $late $name]] end] [$upper getName]]
-  $input disconnect
-  $input connect $upper
-  if {![$inst swapMaster $master]} {
-    utl::error FLW 126 "eco: $name cannot become a BUFx6f"
+# the lowest buffer common to every path: the first of one path that the
+# others hold too
+set common ""
+if {[llength $paths]} {
+  foreach name [lindex $paths 0] {
+    set everywhere 1
+    foreach chain $paths {
+      if {[lsearch -exact $chain $name] < 0} {
+        set everywhere 0
+        break
+      }
+    }
+    if {$everywhere} {
+      set common $name
+      break
+    }
   }
 }
-puts "eco: [dict size $lift] tree repeaters fed from a level higher"
+set lifted 0
+if {$common ne ""} {
+  set inst [$eco_block findInst $common]
+  set input [$inst findITerm A]
+  set parent [eco4_driver [$input getNet]]
+  set parent_input [[$parent getInst] findITerm A]
+  if {$parent_input eq "NULL"} {
+    puts "eco: $common hangs on [[$parent getInst] getName], which has no buffer input; left"
+  } else {
+    set upper [$parent_input getNet]
+    puts "eco: $common, above [llength $paths] late port registers, fed from [$upper getName] in place of [[$input getNet] getName]"
+    $input disconnect
+    $input connect $upper
+    incr lifted
+  }
+}
+puts "eco: $lifted tree buffers fed from a level higher"
