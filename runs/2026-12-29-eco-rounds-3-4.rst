@@ -139,3 +139,37 @@ mean) from one level higher. Its first trial also counted ring_clk's port
 registers into the mean and found no common buffer, since three ring_clk
 registers were late against it; with core_clk's registers alone it finds
 429, as sign-off does, and lifts ``clkbuf_4_15_0`` above 56 of them.
+
+The round (17:21 to 17:52; 3 cells added, 8 changed nets and 72 neighbour
+nets routed again, detailed route clean in 20 min 37 s) read in its
+extraction:
+
+.. code-block:: text
+
+   after the ECO: setup by clock
+   core_clk          -56.3        -57.9        2
+   worst slack min -1.26
+
+The branch came about 10 ps earlier (``m_axis_tdest[2]`` at 436.9 ps,
+``u_rx.u_out_queue.read_slot[1]`` at 416.8 ps in a probe of the round's
+database and parasitics), but setup failed by 56.3 ps at ``tx_block[58]``,
+on the transmit side and outside the branch: from ``tx_rebase`` through
+``rebuffer25257`` (BUFx3 into 0.8 fF, 88.5 ps behind the 34.7 fF net of
+``_081883_``) and two BUFx2 repair buffers (``wire32306``, ``wire32423``,
+132.9 ps of slew into the AOI211 before the flop); the same path read
+-4.9 ps after the first version and passed after the third round. Hold
+failed by 1.3 ps at ``u_rx.u_reader.u_flags.odd_flag[5][191]`` from
+``u_tx.u_merge.sent_grant[3][1]``. Neither result was finished into a
+sign-off run.
+
+Both versions of the fourth round are kept in ``flow/retired`` (outside the
+build and CI, each with the commit it ran at), and the layout that the flow
+builds stops at the third round. The port skew stays open: the branch with
+the late port registers reaches them through a wire of about 90 um whose
+repeater gains little, and moving the branch or part of it earlier moved
+the misses to the branch's sibling (first version), or came with a
+transmit-side path that lost 65 ps against the third round (second version;
+why it lost was not traced). What was not tried:
+moving the receive output queue and host receive registers nearer the
+centre of their branch, or a tree for the branch built again by the tree
+builder in an ECO.

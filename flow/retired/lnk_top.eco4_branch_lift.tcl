@@ -1,3 +1,11 @@
+# Not part of the build or CI. The second version of the top's fourth ECO
+# round, as it ran at commit 3e26b45 (make top-final, stage 15_eco4 on
+# 14_eco3): it fed clkbuf_4_15_0_gate_vlbuf.gated_clk from one tree level
+# higher. Its round read setup -56.3 ps at two endpoints and hold -1.26 ps in
+# the flow's extraction (record third and fourth ECO rounds), and the layout
+# that the flow now builds stops at the third round. To run it again, check
+# out 3e26b45.
+#
 # The top's edits of the fourth ECO round, sourced by flow/eco.tcl on the
 # routed database of the third round (14_eco3), with its parasitics read and
 # before the round's repairs (slew, capacitance and hold).
