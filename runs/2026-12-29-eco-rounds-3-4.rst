@@ -173,3 +173,81 @@ why it lost was not traced). What was not tried:
 moving the receive output queue and host receive registers nearer the
 centre of their branch, or a tree for the branch built again by the tree
 builder in an ECO.
+
+Sign-off of the third round's layout
+------------------------------------
+
+With the fourth round retired, the finish stage ran from ``14_eco3``
+(flow of commit d03ee88) and wrote the final database and GDS (the
+partition's GDS is not written again: its content stamp is unchanged).
+``signoff run signoff/lnk_top.toml -j 11 --record`` ran from 18:04 to
+19:26 beside the project's own checks (``make -j3 phys-checks
+PHYS_THREADS=1``, ``make sim-checks``, ``make power-checks``):
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 1334 s
+   PASS  power        9 of 9 items passed, 1460 s
+   PASS  lvs          7 of 7 items passed, 1629 s
+   PASS  drc          3 of 3 items passed, 1792 s
+   PASS  macros       11 of 11 items passed, 2142 s
+   PASS  parasitics   3 of 3 items passed, 3004 s
+   FAIL  electrical   13 of 14 items passed, 3004 s
+           fail pending/slew/*: nothing fails under the pending row lnk_top:electrical:slew/*: remove the row
+   FAIL  slack        42 of 43 items passed, 3006 s
+           fail pending/setup/func/SS: nothing fails under the pending row lnk_top:slack:setup/func/SS: remove the row
+   PASS  corners      11 of 11 items passed, 3006 s
+   PASS  ir           2 of 2 items passed, 3218 s
+   PASS  exceptions   3 of 3 items passed, 4453 s
+   FAIL  clocks       15 of 17 items passed, 4453 s
+           fail port_skew/func/SS/core_clk: 0.051239 ns (at most 0.04705), m_axis_tdest[2]$_SDFFE_PN0P_/CLK
+                at 0.4171, mean 0.3659; 11 of 429 port registers over
+           fail pending/slew/*: nothing fails under the pending row lnk_top:clocks:slew/*: remove the row
+   PASS  constrained  19 of 19 items passed, 4454 s
+   PASS  sdc          28 of 28 items passed, 4454 s
+   PASS  routing      5 of 5 items passed, 4897 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF FAIL lnk_top (not signed off): 26 passed; failed: slack, clocks,
+   electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The checks before them (lock, size, design, structure, equiv, bench 21 of
+21, coverage, placement, crossings, gatesim 24 of 24, grid, mutants with
+survivors 2, 5 and 26) pass as in the second round's run. The worst slacks
+in the run's timing facts: setup +9.1 ps (func, SS), hold +10.4 ps (FF);
+shift mode's setup +417.8 ps. Port skew at TT and FF is within the limit.
+The three stale pending rows are removed, and port skew has a row, at
+commit c9fdb88; no run has been made since.
+
+The power figure rose from 133.1 to 153.1 mW. The top's own cells give
+97.0 mW in both runs' instance reports; the difference, 20.1 mW, is four
+times the partition's own run's 5.02 mW, which sign-off counts for each
+copy once the levels check finds the partition's run on the same GDS (it
+did not on the second round's run). This reading rests on the figures
+and was not tested further.
+
+The project's own checks on this build:
+
+.. code-block:: text
+
+   FAIL  setup func/slow core_clk: WNS -39.1 ps, TNS -910.0 ps, 47 of 32116 endpoints negative
+         (worst rx_pop[2] to u_lane2/rx_head_block[21])
+   pass  hold func/fast core_clk: WNS 9.5 ps
+   FAIL  core_clk every sink (14635 sinks): skew slow 149.9, fast 140.9 ps (limit 100)
+   pass  core_clk every sink (14635 sinks): insertion slow 501.7, fast 355.8 ps (limit 600)
+   FAIL  func/slow core_clk: worst clock-path slew 269.1 ps (rise) at clkbuf_leaf_24_core_clk_ungated/A,
+         151 of 43190 pin edges over (limit 70 ps)
+   pass  core_clk flops behind a regional gate: 14397 of 14617, 98.5% (limit at least 95%)
+   pass  SLVT share, top and 4 partitions: 4377 of 161645, 2.71% (limit at most 25%)
+   floorplan-figures: PASS (partition 58.4%, channels 11.610 um)
+   scan-shift: PASS (top core_clk chains 7,303 and 7,304 flops)
+   four-state: PASS
+   idle-ratio: 2.29 % of full x4 load (limit <= 20 %) ok (estimate)
+
+.. image:: lnk_top_eco3_routed.png
+   :width: 700
+
+The picture is drawn from this build's final GDS by ``scripts/gds_image.py``
+(the command of ``make runs/lnk_top_routed.png``, written to its own file);
+``runs/lnk_top_overview.png`` (``make top-overview``) shows its final
+database.

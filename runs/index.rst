@@ -151,4 +151,21 @@ Date        Level     Stage reached           WNS (ps)      TNS (ps)      Hold (
                       the ECO
 2026-12-29  lnk_top   repaired RTL, after     +8.9 core     0             -14.90       0         \-   \-            2026-12-29-global-route-rounds.rst
                       the threshold swap
+2026-12-29  lnk_top   repaired RTL, second    -16.3 core    -16.3         +10.28       0         0    12,322        2026-12-29-global-route-rounds.rst
+                      ECO round, SIGNOFF
+                      FAIL (levels, clocks)
+2026-12-29  lnk_lane  repaired RTL, GDS       +39.2 core    0             +12.0        0         0    2,747         2026-12-29-eco-rounds-3-4.rst
+                      without timestamps,
+                      SIGNOFF PASS release
+2026-12-29  lnk_top   repaired RTL, third     +9.1 core     0             +10.36       0         0    \-            2026-12-29-eco-rounds-3-4.rst
+                      ECO round (flow)
+2026-12-29  lnk_top   fourth ECO round,       -4.9 core     -4.9          +5.61        0         0    \-            2026-12-29-eco-rounds-3-4.rst
+                      repeater fed higher
+                      (flow, retired)
+2026-12-29  lnk_top   fourth ECO round,       -56.3 core    -57.9         -1.26        0         0    \-            2026-12-29-eco-rounds-3-4.rst
+                      branch fed higher
+                      (flow, retired)
+2026-12-29  lnk_top   repaired RTL, third     +9.1 core     0             +10.4        0         0    12,324        2026-12-29-eco-rounds-3-4.rst
+                      ECO round, SIGNOFF
+                      FAIL (port skew SS)
 ==========  ========  ======================  ============  ============  ===========  ========  ===  ============  ===================================

@@ -21,27 +21,27 @@ lnk_lane,setup_slack_ns,0.039211
 lnk_lane,synth_cells,17341
 lnk_lane,timed_endpoints,13490
 lnk_lane,wire_length_um,106730
-lnk_top,bench_credit_return_cycles,21
-lnk_top,bench_cycles,35248
-lnk_top,bench_idle_end_ns,22979.9
-lnk_top,bench_idle_start_ns,2980
+lnk_top,bench_credit_return_cycles,22
+lnk_top,bench_cycles,35274
+lnk_top,bench_idle_end_ns,23019.4
+lnk_top,bench_idle_start_ns,3020
 lnk_top,bench_rx_cycles_per_beat,1.36
 lnk_top,bench_rx_frame_cycles_per_beat,1.55
 lnk_top,bench_rx_host_cycles_per_beat,1.57
 lnk_top,bench_tx_cycles_per_beat,1.36
-lnk_top,bench_tx_host_cycles_per_beat,1.39
-lnk_top,bench_workload_end_ns,24780
-lnk_top,bench_workload_start_ns,4780
-lnk_top,cell_area_um2,12119.7
+lnk_top,bench_tx_host_cycles_per_beat,1.4
+lnk_top,bench_workload_end_ns,24820
+lnk_top,bench_workload_start_ns,4820
+lnk_top,cell_area_um2,12324.3
 lnk_top,core_area_um2,104847
 lnk_top,die_area_um2,106480
 lnk_top,excepted_endpoints,481
 lnk_top,exceptions,14
-lnk_top,hold_slack_ns,0.002061
+lnk_top,hold_slack_ns,0.010363
 lnk_top,max_delays_ns,0.941
 lnk_top,period_ns,0.941
-lnk_top,power_mw,132.829
-lnk_top,setup_slack_ns,-0.037404
-lnk_top,synth_cells,80157
-lnk_top,timed_endpoints,54940
-lnk_top,wire_length_um,914155
+lnk_top,power_mw,153.113
+lnk_top,setup_slack_ns,0.009109
+lnk_top,synth_cells,80989
+lnk_top,timed_endpoints,54936
+lnk_top,wire_length_um,901484
