@@ -8,6 +8,22 @@ This record adds two ECO rounds on the routed database, each a stage of the
 flow (``flow/eco.tcl`` with the level's edits), and the sign-off of the
 result. Runs on 15 cores, detailed route on 14 threads.
 
+The partition's GDS
+-------------------
+
+``scripts/write_gds.py`` now writes no timestamps, and the GDS rule follows
+a content stamp (commit 56ffb3f). The partition's GDS, written again so
+(SHA-256 f944f439...; two writes gave the same bytes), was judged by
+``signoff run signoff/lnk_lane.toml -j 6 --release`` (14:36 to 14:47):
+
+.. code-block:: text
+
+   SIGNOFF PASS lnk_lane: 28 passed; not applicable: frozen, macros, antenna,
+   rebuilt, levels, faults
+
+with setup +39.2 ps and hold +12.0 ps, as on commit 881f1ae. The top's
+levels check below finds this run.
+
 Probes
 ------
 
