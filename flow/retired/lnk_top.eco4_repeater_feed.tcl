@@ -2,8 +2,9 @@
 # round, as it ran at commit 56ffb3f (make top-final, stage 15_eco4 on
 # 14_eco3): it fed the third round's tree repeater from one level higher as a
 # BUFx6f. The layout that the flow now builds does not use it; the round's
-# present edits are flow/lnk_top.eco4.tcl (record third and fourth ECO
-# rounds gives both results). To run it again, check out 56ffb3f.
+# second version is flow/retired/lnk_top.eco4_branch_lift.tcl (record third
+# and fourth ECO rounds gives both results). To run it again, check out
+# 56ffb3f.
 #
 # The top's edits of the fourth ECO round, sourced by flow/eco.tcl on the
 # routed database of the third round (14_eco3), with its parasitics read and
