@@ -283,10 +283,11 @@ foreach pin [all_registers -clock_pins] {
 # place24775 (BUFx3, 103.5 ps of output slew), wire32308 (BUFx2, 72.8 ps) and
 # wire32377 (BUFx2, 129.6 ps into 25.6 fF, 110 ps by itself), repair buffers
 # left at their first size, and starts at a scan flop (SDFHx2) whose output
-# sees 133.5 ps of slew. On every path with under 10 ps of setup slack at the
-# slow corner, a BUFx2 or BUFx3 whose output slew is over 60 ps becomes a
-# BUFx6f, and a scan flop whose output slew is over 100 ps becomes an SDFHx4,
-# both SLVT.
+# sees 133.5 ps of slew. On every path that fails setup at the slow corner,
+# a BUFx2 or BUFx3 whose output slew is over 60 ps becomes a BUFx6f, and a
+# scan flop whose output slew is over 100 ps becomes an SDFHx4, both SLVT.
+# (The search's slack limit, 10e-12, is read in the timer's unit, ps, so it
+# takes the paths under zero slack; it was meant as 10 ps.)
 set weak_plan {}
 set path_pins {}
 foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 5000 \

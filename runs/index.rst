@@ -168,4 +168,8 @@ Date        Level     Stage reached           WNS (ps)      TNS (ps)      Hold (
 2026-12-29  lnk_top   repaired RTL, third     +9.1 core     0             +10.4        0         0    12,324        2026-12-29-eco-rounds-3-4.rst
                       ECO round, SIGNOFF
                       FAIL (port skew SS)
+2026-12-30  lnk_lane  rebuilt, SIGNOFF PASS   +39.2 core    0             +12.0        0         0    2,747         2026-12-30-rebuild-fourth-round.rst
+                      (same GDS)
+2026-12-30  lnk_top   rebuilt, third ECO      +8.1 core     0             +9.96        0         0    \-            2026-12-30-rebuild-fourth-round.rst
+                      round (flow)
 ==========  ========  ======================  ============  ============  ===========  ========  ===  ============  ===================================
